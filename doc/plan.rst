@@ -1,0 +1,664 @@
+Killifish-ACL plan
+==================
+
+Killifish-ACL is the ACL classifier of one 400G pipe. It takes an IPv4 five-tuple
+header in each cycle of the 1.0 GHz ``clk``, finds the lowest-numbered of 512 rules
+that matches it, and returns the rule index, the rule's 64-bit action and the
+header's tag 12 cycles later. The block is a top level, ``acl_top``, around four
+placements of one hardened partition, ``field_engine``, in the ASAP7 PDK. Its ports,
+registers and tables are given in the interface specification, which this plan does
+not repeat.
+
+No synthesis has been run yet. Area, power and delay figures below that are not
+read from the kit are estimates, and are marked so.
+
+Classification
+--------------
+
+We use the bit-vector scheme of Lakshman and Stiliadis (High-Speed Policy-based
+Packet Forwarding Using Efficient Multi-dimensional Range Matching, section 4). The
+range boundaries of all rules cut each field into elementary intervals. Each interval
+stores a 512-bit vector whose bit ``r`` is set when rule ``r`` covers the whole
+interval. A lookup finds the interval of each field separately, ANDs the five vectors
+and takes the lowest set bit, since a lower index means a higher priority.
+
+- Each address field and each port field has an engine. Ports are zero-extended
+  to 32 bits, so the four engines are one design, each with up to 511 boundaries and
+  512 intervals (``INTERVALS``).
+- The protocol field needs no search. A 256-entry table maps each protocol value to
+  one of 16 labels, and each label has a vector. Rule sets use very few
+  distinct protocol values (Guerra Pérez, Yang, Scott-Hayward and Sezer, A
+  Configurable Packet Classification Architecture for Software-Defined Networking,
+  section III.C), so 16 labels are ample.
+- All vectors are stored as four 128-bit words. Each interval and each label also
+  stores a 4-bit word summary, whose bit ``w`` is set when word ``w`` has any bit set.
+- The AND of the five summaries is the mask. Only words whose mask bit is set are
+  read, and the others are forced to zero, which does not change the AND. This
+  saves SRAM read power wherever some field leaves a whole word empty.
+
+Pipeline
+--------
+
+Edges count rising edges of ``clk`` after the edge at which a header is accepted.
+Each search level takes one cycle, for seven 32-bit compares, an encode and a select. Each engine port has a register on both sides of the boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 82
+
+   * - Edge
+     - Level
+     - Registered at the edge
+   * - 0
+     - top
+     - Header in the input registers
+   * - 1
+     - engine
+     - Key register at the engine's inner edge. In the top, the ``LABEL`` table gives the protocol's 4-bit label
+   * - 2
+     - engine
+     - First tree level. Seven compares against the ``ROOT`` boundaries (flops) give child ``c1``
+   * - 3
+     - engine
+     - Second tree level. Node ``c1`` of ``NODE`` (eight nodes in flops) is selected, and seven compares give ``c2``. The ``LEAF`` SRAM latches row ``{c1,c2}``
+   * - 4
+     - engine
+     - Third tree level. Seven compares against the ``LEAF`` row give ``c3``, which selects the child's summary. Interval ``{c1,c2,c3}`` and summary registered. In the top, the label's ``PSUMMARY`` entry is aligned to this edge
+   * - 5
+     - top
+     - Mask, the AND of the four engine summaries and the protocol summary
+   * - 6
+     - engine
+     - Mask register
+   * - 7
+     - engine
+     - ``VECTOR`` SRAMs latch the interval, with one chip enable per word from the mask. The top's ``PVECTOR`` SRAMs latch the label in the same way
+   * - 8
+     - engine
+     - Bank select, unread words forced to zero, 512-bit vector register. The top registers the protocol vector in the same way
+   * - 9
+     - top
+     - AND of the five vectors
+   * - 10
+     - top
+     - Priority encode, first stage (eight groups of 64 rules)
+   * - 11
+     - top
+     - Priority encode, second stage. The ``ACTION`` SRAM latches the rule index
+   * - 12
+     - top
+     - Result, with the ``DEFAULT`` action on a miss, driven on ``res_*``
+
+The latency is exactly 12 cycles for all headers, against the limit of 17. Nothing
+in the pipeline stalls, because an update slot only withholds ``hdr_ready`` for one
+cycle, so the latency does not depend on traffic, rule set or updates. The RTL keeps
+these edges, because the table stages and reset lags of the interface specification
+rest on them.
+
+Interval search
+---------------
+
+A boundary is the last value of its interval, and a key counts a boundary only when
+it is strictly greater than it. The interval index is the number of boundaries below
+the key. Unused slots hold 0xFFFFFFFF, which no key passes. For example, with
+boundaries 99 and 199 and all other slots padded, key 99 is in interval 0, key 100
+in interval 1, and keys 200 to 0xFFFFFFFF in interval 2.
+
+The 511 sorted boundaries form a three-level tree of nodes with seven boundaries
+each. The root holds every 64th boundary. Node ``c1`` of level 2 holds every 8th
+boundary within its block of 64, and row ``8*c1 + c2`` of the level-3 SRAM holds the
+seven in between, with the word summaries of its eight children. Each child number
+is the count of compares passed, so the interval is the concatenation ``{c1,c2,c3}``
+with no adder. Interval bit 8 selects the rule-vector bank and bits 7:0 the row. The
+classification section of the interface specification gives the index of each
+boundary in the tree.
+
+At ``INTERVALS`` = 256 the engine has one bank of four rule SRAMs. The root makes
+three compares and gives a 2-bit ``c1``, level 2 has four nodes and the level-3 SRAM
+uses rows 0 to 31. The pipeline and latency do not change.
+
+We chose the strict compare because the inclusive one fails at the top of the key
+range (design review, R2). If a key counted a boundary that it equals, the key
+0xFFFFFFFF would pass all the pads. At 256 intervals it would then give ``c1`` = 7,
+read level-3 row 63, which is not written, and set a bank bit for which there is
+no bank. At 512 intervals it would land in interval 511, whose vector is not written
+unless all 511 boundaries are in use. With the strict compare that key stays in the
+last real interval, and no key reaches an unwritten row.
+
+Memories
+--------
+
+The block contains 40 SRAM macros from the platform.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Macro
+     - Size (um)
+     - Per engine
+     - Top
+     - Total
+     - IR power (mW each)
+   * - Level-3 nodes (``LEAF``)
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - 1
+     -
+     - 4
+     - 4.5
+   * - Rule vectors (``VECTOR``)
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - 8
+     -
+     - 32
+     - 4.0
+   * - Protocol vectors (``PVECTOR``)
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     -
+     - 2
+     - 2
+     - 4.5
+   * - Actions (``ACTION``)
+     - fakeram_256x64
+     - 16.72 x 42.0
+     -
+     - 2
+     - 2
+     - 2.5
+
+- A level-3 row holds seven 32-bit boundaries and eight 4-bit summaries, which fill
+  its 256 bits exactly.
+- An engine's eight rule SRAMs are two banks of four words. The SRAM of word ``w``
+  in bank ``b`` holds that word for intervals ``256*b`` to ``256*b + 255``, one row
+  per interval. The two banks of one word form a pair, which the floorplan places
+  face to face.
+- Protocol-vector SRAM ``h`` holds rule words ``2h`` and ``2h+1`` of the 16 labels in
+  rows 0 to 15.
+- Action SRAM ``h`` holds the actions of rules ``256*h`` to ``256*h + 255``, so rule
+  index bit 8 selects the macro.
+
+Each macro sits behind a wrapper (``sram_64x256``, ``sram_256x128``, ``sram_256x64``).
+The fakerams have no bit mask, so each write is a whole row taken from a staging
+register. A disabled fakeram reads X, and the read path forces the output of a macro
+that was not enabled to zero before it reaches a register. In scan test,
+``test_mode`` holds all macros disabled.
+
+We write a simulation model of each macro, in which a write replaces the row and a
+disabled read gives X, and all configurations name these models. The
+platform ships only a blackbox for fakeram7_64x256, and its models of the other two
+OR the write data into the old row. Memory starts at X, so with those models a
+written row keeps X bits, the five-way AND gives X, and a cleared rule bit does not
+take effect (design review, R1). The platform models are never compiled.
+
+The macro timing views are typical-only (0.7 V, 25 C), with 218 ps from clock to
+output and 50 ps of setup and of hold on all inputs. All SRAM timing figures in
+this plan are therefore estimates.
+
+Table updates
+-------------
+
+Tables are written through staging registers, one of 256 bits per target. ``STAGE``
+writes fill the staging register directly. A ``COMMIT`` writes a whole row or entry
+from it, and a ``DATA`` read returns one. Both are carried by update slots, which
+work as follows:
+
+- The update controller lowers ``hdr_ready`` for one cycle, but only while a commit
+  or a read is waiting, and one spacing counter keeps any two slots, commits and
+  reads alike, at least eight cycles apart.
+- A slot token takes the pipeline position of the header that was not accepted. It
+  carries the target, entry and direction.
+- The stage that reads a table for lookups owns its port, and writes or reads the
+  table as the token passes. The pipeline table above shows that stage for each
+  table, and the flop tables follow the same rule as the SRAMs.
+- Because the token holds a pipeline position, no lookup uses an SRAM port at the
+  same edge. A header accepted before the slot sees the old contents at all stages,
+  and a header accepted after it sees the new ones.
+
+The AXI slave is serial. It handles one transaction at a time and gives a commit's
+response, or a read's data, only after the token has passed edge 12. It takes no
+new write until then, so single buffering of the staging registers is enough, and
+at most one token is ever in flight. In practice slots are therefore well over
+eight cycles apart, and the spacing counter sets a floor on throughput rather than
+the usual rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Headers per 8 cycles
+     - Lookups per second
+   * - No commit or read waiting
+     - 8
+     - 1000 M
+   * - Worst case that the spacing counter allows, one slot in eight
+     - 7
+     - 875 M
+   * - Need of 64-byte 400GbE (595 Mpps) times 1.28 for recirculation
+     -
+     - 762 M
+   * - Separate slot limits for commits and reads, rejected (design review, R5)
+     - 6
+     - 750 M
+
+The worst update rate leaves 15% above the need.
+
+Resets
+------
+
+``rst_n`` and ``axi_rst_n`` are synchronous and active low. Each pin is registered in
+its domain before it acts, and ``rst_n`` is also registered on ``axi_clk`` for
+the AXI slave. Each side of the command handshake is cleared by the other domain's
+registered copy of its reset, never by a pin. Tables, staging registers and the
+through-bus are not reset. The resets clear valid bits, tokens, the update controller
+and the AXI slave.
+
+The ready outputs are registers and cannot follow a reset pin in the same cycle.
+The internal reset of the ``clk`` domain is delayed until the readies are low, which
+makes the lag of each reset a fixed number of cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` cycles after the pin is first sampled
+     - ``rst_n`` alone
+     - ``axi_rst_n`` alone
+   * - Readies low
+     - 1 (``hdr_ready``), at most 3 (AXI)
+     - 2 (AXI)
+   * - Internal reset acts
+     - 4
+     - 4
+   * - Readies high again after release
+     - 4 (``hdr_ready``)
+     - at most 24 (AXI)
+
+- ``rst_n`` alone drops the headers that have no result when its internal reset
+  acts, and earlier results are delivered. A token that has not reached its table's
+  stage by then is dropped, so a cut-off commit is written whole or not at all, and
+  the waiting ``COMMIT`` or ``DATA`` access is answered with SLVERR.
+- ``axi_rst_n`` alone drops the AXI transaction in progress without a response and
+  abandons a commit or read that is still waiting for its slot. A token already in
+  flight finishes. Lookups and ``hdr_ready`` are not affected.
+- After either reset the AXI readies stay low until the handshake is idle, so an
+  access in the first cycle after a reset waits for its ready and then runs normally.
+
+The resets section of the interface specification gives the exact edges and
+responses.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Mode
+     - Source
+   * - ``clk``
+     - 1.0 GHz
+     - ``func``
+     - Port, north centre of the die
+   * - ``axi_clk``
+     - 500 MHz
+     - ``func``
+     - Port, ``clk`` divided by two with rising edges aligned. A generated clock of ``clk`` in the SDC
+   * - Scan shift
+     - 100 MHz
+     - ``shift``
+     - Both clock ports
+
+The engines run on ``clk`` alone. ``clk`` and ``axi_clk`` are timed together, with no
+synchronizer. A path between them has one ``clk`` period, so ``axi_clk`` must be
+balanced to ``clk`` and our clock script builds the two trees to one target. Requests
+between the domains use a four-phase level handshake with a register on each side,
+which does not depend on the phase of ``axi_clk`` against ``clk``.
+
+- ``clk`` enters at the north centre. The top's tree runs down the column and feeds
+  the four engine clock pins and the top's registers. It reaches the engine pins
+  earlier than the top's registers by the engine's insertion delay, as given by the
+  engine abstract, so top clock figures that rest on it are estimates.
+- SRAM clock pins are joined to leaves of the register tree after clock tree
+  synthesis, not to a separate macro tree, so that each SRAM is clocked with the
+  registers that drive it.
+- Clock gates sit behind a ``clock_gate`` wrapper around the kit's ``ICGx2`` cell,
+  with ``scan_en`` on its test enable. We use x2 rather than x1 because the kit update
+  bans ``ICGx1``, and a swap inside a built clock tree is an ECO we want to avoid.
+  Table registers (per 32-bit word), staging registers and wide pipeline registers
+  (gated by valid) are gated.
+- The design has no asynchronous reset. The only asynchronous flop in the kit
+  (``DFFASRHQNx1``) is x1, which the kit update bans, and has no scan equivalent.
+
+Scan
+----
+
+The design is full scan. Both clock ports run at 100 MHz in shift mode as one clock,
+so chains need no lockup latches. An odb script of ours replaces ``DFFHQN`` flops by
+``SDFH`` after the floorplan and stitches the chains by location after global
+placement. Chains may hold 500 flops, and we plan at most 450.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flops at 450 a chain
+   * - Engine
+     - 8
+     - 3,600
+   * - Top
+     - 10
+     - 4,500
+   * - Top ports ``scan_in``, ``scan_out``
+     - 42 (10 + 4 x 8)
+     -
+
+The synthesized flop counts must fit these chains. If a level does not fit, the chain
+count changes and with it the width of the scan ports.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle, long east-west. The four engines sit at its corners, and
+the top's logic is a column in the middle, so that the 2,064 vector and summary wires
+from the engines are short and the AND sits at the centre.
+
+::
+
+              north: clk, axi_clk, rst_n, axi_rst_n, scan, test
+   +----------------+---------+----------------+
+   | engine 0       |         | engine 1       |
+   | src address R0 |   top   | dst address MY |
+   +----------------+  column +----------------+  <- 12 um channel
+   | engine 2       |         | engine 3       |
+   | src port MX    |         | dst port R180  |
+   +----------------+---------+----------------+
+   west: hdr, pkt_in      south: s_axi      east: res, pkt_out
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Derivation
+   * - Engine macros
+     - 12,792 um2
+     - 8 x 16.72 x 84.0 + 33.25 x 46.8
+   * - Engine cells
+     - about 2,500 um2 (estimate)
+     - about 21,000 cells
+   * - Engine outline
+     - about 230 x 128 um (estimate)
+     - (12,792 + 2,500) / 0.52 = 29,400 um2. The height is the 84 um band and a 44 um logic strip
+   * - Top macros
+     - 4,517 um2
+     - 2 x 33.25 x 46.8 + 2 x 16.72 x 42.0
+   * - Top column
+     - about 52 um wide (estimate)
+     - 52 x 268 um at 52% holds 7,250 um2, which leaves 2,730 um2 for cells against about 2,300 um2 for 19,000 cells
+   * - Channels
+     - at most 12 um
+     - between each engine and the column, and between north and south engines
+   * - Die
+     - about 536 x 268 um (estimate)
+     - 2 x 230 + 52 + 2 x 12 by 2 x 128 + 12
+
+Utilization is (standard cells + macros) / core, as OpenROAD counts it, measured at
+the floorplan on the synthesized netlist. Engines and the column both start at 52%.
+These sizes are estimates. At RTL freeze they are replaced by the synthesized areas
+and the outline is fixed.
+
+Engines
+~~~~~~~
+
+- Engine 0 (source address) is placed R0, engine 1 (destination address) MY, engine
+  2 (source port) MX and engine 3 (destination port) R180. Each engine has its
+  inner edge toward the column and its macro band along the die edge.
+- All engine signal pins are on M4 along the inner edge. Vector bits are ordered from
+  the channel outward, so bit ``i`` of a north engine and bit ``i`` of the south
+  engine below it meet near the channel. One engine abstract serves all four
+  placements.
+- The eight rule SRAMs and the level-3 SRAM form a band along the outer 230 um edge.
+  Their widths add up to 167 um, which leaves about 63 um of channel between macros.
+- Rule SRAMs go in facing pairs (MY and R0 about a shared pin channel). A pair holds
+  bank 0 and bank 1 of one word, and that word's bank select, zero forcing and
+  128-bit vector register sit in the pair's channel. About 270 nets leave each pair
+  channel instead of about 400, and at the same track use the escape needs about
+  44 um of the 63 um (estimate) instead of 58 um (design review, R6).
+- Fakeram blocks M1 to M4 and has its pins on its left edge, so nets leave a pin
+  channel along it on M3 and M5. The floorplan script checks this escape before
+  placement.
+- The clock, enable, write and address pins sit at one end of the macro's pin edge.
+  All macros are flipped so that this end faces the logic strip (design review, R7).
+  In engine coordinates, which match the north-west placement, the level-3 SRAM is
+  MX and each pair is R180 and MX.
+- Logic fills the strip between the band and the horizontal channel.
+
+Top
+~~~
+
+- Header and ``pkt_in`` pins are on the west edge, result and ``pkt_out`` pins on the
+  east edge, AXI pins at the column's south end, and clock, reset and test pins at its
+  north end.
+- Top pins over an engine use M6 on the west and east edges and M7 on the north and
+  south edges. Top signals cross the engines on M6 and M7, where the top has no
+  buffer site. A west or east pin is therefore about 242 um of wire from the column,
+  and the header, result and through-bus registers sit at the column's edges.
+- The vector and summary wires cross the channels and converge vertically on M5 and
+  M7 at the centre of the column, where the AND and the priority encoder sit at
+  mid-height. The column's four macros sit away from mid-height.
+- The through-bus crosses east-west on M6. Its first register stage sits near the
+  column's west side and its second near the east side, both away from the priority
+  encoder.
+
+Power grid
+----------
+
+Static IR drop is limited to 3% per rail. The two levels' drops add, so the budget is
+shared between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Fed from
+     - IR drop
+   * - Engine
+     - M1 to M5
+     - its M5 straps, which are its supply pins
+     - 0.8%
+   * - Top
+     - mesh on M8 and M9, with via stacks to the cell rows
+     - flip-chip bumps
+     - 2.2%
+   * - Block
+     -
+     -
+     - 3.0%
+
+- The bumps of each rail are on a 50 um grid, with the two rails interleaved. The
+  configuration gives each bump as a source on M9, spread over its 16 um pad. The
+  die takes about 50 bumps per rail (estimate).
+- The top reaches the engines' M5 straps through via stacks from M8 down through M6.
+- For IR analysis the SRAMs draw the powers in the memory table, 36.5 mW per engine
+  and 14 mW in the top. The block is estimated at about 0.35 W, so the top mesh on M8
+  and M9 must be dense.
+
+Timing budgets
+--------------
+
+Setup is signed off at SS (0.63 V, 100 C), and hold at SS and FF. Scan flops, clock
+gates, OCV and uncertainty are in all placed figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Setup
+     - Hold
+   * - Uncertainty
+     - 30 ps
+     - 8 ps
+   * - OCV derate, cells and nets
+     - 5%
+     - 5%
+   * - OCV derate, SRAM instances (typical-only view)
+     - 10%
+     - 10%
+   * - Margin kept for the kit update, at SS
+     - 25 ps
+     -
+
+A ``clk`` stage therefore has 945 ps for clock to output, logic, wire and setup. The
+level-2 stage (node select, seven compares, encode) is estimated at about 880 ps at
+SS and is the first path to read at placement. The level-3 stage begins with about
+240 ps of SRAM clock to output, derate included (estimate).
+
+The port budgets of the top are locked. All are taken against the mean clock arrival
+at the port registers, with minimum delays of 0, a ``BUFx4_ASAP7_75t_R`` driver on
+each input and 10 fF on each output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+   * - ``hdr_*``, ``rst_n``
+     - ``clk``
+     - 400 ps
+     - 400 ps
+   * - ``pkt_in``, ``pkt_out``
+     - ``clk``
+     - 450 ps
+     - 450 ps
+   * - ``res_*``
+     - ``clk``
+     - 
+     - 500 ps
+   * - ``s_axi_*``, ``axi_rst_n``
+     - ``axi_clk``
+     - 900 ps
+     - 900 ps
+   * - Other ports, functional mode
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - All ports, shift mode
+     - shift
+     - 2.0 ns
+     - 2.0 ns
+
+The engine's port budgets are set by the project and stand in its configuration.
+Since both ends of each engine boundary path are registers placed beside the pins,
+each such path is a flop, a short route and a flop. The top's sign-off times the
+engines through their abstracts, so our flat timing script checks the assembled
+paths across the hierarchy. Both resets and the paths between ``clk`` and
+``axi_clk`` are timed as ordinary paths, with no exception.
+
+The SRAM inputs need 50 ps of hold at all corners, on about 1,300 write-data pins
+per engine. This is why the SRAM clock pins hang on the register tree's leaves, since
+a late SRAM clock would turn into thousands of hold buffers.
+
+Kit update and ECO
+------------------
+
+After the first sign-off the kit changes:
+
+- All x1 sequential cells are banned in all Vts: ``DFFHQNx1``, ``DFFLQNx1``,
+  ``SDFHx1``, ``SDFLx1``, ``ICGx1``, ``DHLx1``, ``DLLx1`` and ``DFFASRHQNx1``.
+- AO, AOI, OA and OAI cells, compound ones included, with three transistors in
+  series in either network are banned at all drives and Vts. The stack height is the
+  longest prime implicant of the Liberty function or of its complement.
+- Capacitance per unit length rises 10% on M1 to M7.
+
+In the installed kit the rule leaves only the two-input families ``AO21``, ``AO22``,
+``AOI21``, ``AOI22``, ``OA21``, ``OA22``, ``OAI21`` and ``OAI22``. The other 45
+families are banned, which are all remaining AO, AOI, OA and OAI families and the
+compound ``A2O1A1I``, ``A2O1A1O1I`` and ``O2A1O1I``.
+
+A script derives both changes from the installed kit into a build folder. The base
+design uses the kit as installed, and the ECO is designed in from the start:
+
+- Each sequential cell has one site of placement padding on its right, so an x1 to
+  x2 swap (one site wider) fits in place.
+- The 52% start leaves room to decompose banned AOI and OAI cells.
+- About 1% of cells are spare gates and flops, in tied-off clusters.
+- The base design closes with the 25 ps setup margin above.
+
+The ECO runs on the frozen routed database of each level. It swaps banned cells,
+repairs timing on the new RC, reroutes incrementally and writes new GDS and views. It
+moves no macro, pin or outline, and one engine ECO serves all four placements. A
+script of ours requires no banned instance and at most 5% of standard-cell instances
+changed beyond the swaps, at each level.
+
+Verification
+------------
+
+- A Python reference model (``model/``) compiles a rule set into all tables
+  (boundaries, tree, vectors, summaries, labels, actions) and computes the expected
+  results. Its self-test (``model/selftest.py``) checks the tables against a
+  brute-force first match at both 512 and 256 intervals.
+- The self-checking top-level testbench is written from this specification by an
+  author other than the RTL's. It programs all tables over AXI only, checks each
+  result against a brute-force first match over the rule list, checks the latency of
+  12 cycles on each result, and checks ``pkt_out`` against ``pkt_in`` two cycles
+  earlier in each cycle, reset included.
+- The engines are tested where they stand, by the top's testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``test=workload``
+     - Sustained lookups with commits and SRAM reads back to back at the worst slot rate. Prints ``FIGURE lookups_per_us``, which must be at least 875, and gives the activity for power
+   * - ``test=edges``
+     - Keys 0, ``b-1``, ``b``, ``b+1`` and 0xFFFFFFFF at boundaries ``b`` of both address engines
+   * - ``test=same_entry``
+     - A ``VECTOR`` row written, then one bit cleared, with lookups of that interval just before and after each slot
+   * - ``test=reset_clk``
+     - ``rst_n`` alone in mid-traffic and during a commit, with a header and an AXI write at the reset edge and in the first cycle after it ends
+   * - ``test=reset_axi``
+     - ``axi_rst_n`` alone during a commit and a read, lookups running, and an access in the first cycle after it ends
+   * - ``test=table_reads``
+     - ``DATA`` reads of each table against what was written, the SLVERR cases and reads of write-only registers
+   * - ``test=deep``
+     - All 511 boundaries in use in all four engines, the last intervals, both banks, all four words and rules 255 and 511
+   * - ``test=ports``
+     - Port keys 0 and 65535, zero extension, and all 256 protocol values
+   * - ``test=random``
+     - Random rule sets, headers and updates, misses included
+
+CI runs the lock, design and bench checks of ``signoff`` on each landing, with
+mutants from the first landing whose testbench passes and coverage from RTL freeze.
+It also runs the flow through global placement of the engine and the early check on
+each level.
+
+Scripts of our own cover what ``signoff`` does not measure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Requires
+   * - Scan shift simulation
+     - A pattern passes through each chain unchanged
+   * - Four-state simulation (Icarus)
+     - No control output is unknown after reset
+   * - Flat timing
+     - No setup or hold violation across the hierarchy
+   * - Floorplan and scan targets
+     - 52% start, channels of at most 12 um, pin sides, macro orientation, routing layers, chains of at most 500 flops
+   * - Vt mix
+     - SLVT at most 32% of cells
+   * - Banned cells and ECO changes
+     - No banned instance, and at most 5% changed beyond the swaps at each level

@@ -1,0 +1,15 @@
+from .acl import (
+    CompileError,
+    Header,
+    ProgramError,
+    Result,
+    Rule,
+    RuleSet,
+    Tables,
+    UnwrittenEntry,
+    compile,
+    first_match,
+    load,
+    lookup,
+    program,
+)
