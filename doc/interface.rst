@@ -82,7 +82,8 @@ Header and result
      - 8
      - The header's tag
 
-All ``res_*`` outputs are registers and hold their value between results.
+All ``res_*`` outputs are registers and hold their value between results. Only
+``res_valid`` is reset, so the others are unknown until the first result.
 
 A header accepted at edge 0 gives its result in the cycle after edge 12, with
 ``res_valid`` high. The latency is exactly 12 cycles for every header, whatever the
@@ -238,7 +239,9 @@ AXI4-Lite slave
 All ready and valid outputs are registers. Address bits 1:0 are ignored. The slave
 handles one transaction at a time. While idle it holds ``awready``, ``wready`` and
 ``arready`` high. The write address and data can arrive in either order or together,
-and each ready drops once its channel has been taken. When a write and a read are
+and each ready drops once its channel has been taken. Once a write channel has been
+taken, ``arready`` drops too, and once a read address has been taken, ``awready`` and
+``wready`` drop, until the operation is complete. When a write and a read are
 taken at the same edge, the write is carried out first. The B or R response is
 given once the operation is complete, and the readies rise again one ``axi_clk``
 cycle after the response has been taken.
@@ -274,8 +277,9 @@ Registers
      - RO
      - Word ``k`` of the entry that ``ENTRY`` names, read from the table
 
-Reads of a write-only register return 0 with OKAY. Every other offset gives SLVERR,
-with read data 0 and no effect.
+Reads of a write-only register return 0 with OKAY, and writes to a read-only
+register are ignored with OKAY. Every other offset gives SLVERR, with read data 0 and
+no effect. ``ENTRY`` is cleared by ``axi_rst_n``.
 
 ``ENTRY`` fields (other bits read as 0 and are ignored when written):
 
@@ -367,7 +371,8 @@ only its bit 0.
      - ignored
      - 0: default action bits 31:0; 1: bits 63:32
 
-With ``INTERVALS`` = 256, interval bit 8 and ``LEAF`` row bit 5 are ignored.
+With ``INTERVALS`` = 256, interval bit 8, ``NODE`` row bit 2 and ``LEAF`` row bit 5
+are ignored, and ``ROOT`` words 3 to 6 read as 0xFFFFFFFF.
 
 Nothing is reset, so every entry that lookups can reach must be written before
 traffic starts. The order is free.
@@ -464,7 +469,9 @@ is sampled low.
   waiting for its slot is abandoned and not carried out. A token already in flight
   finishes, so a commit is written whole or not at all. Read data of a token in
   flight is discarded.
-- ``axi_rst_n`` alone does not stop lookups or change ``hdr_ready``.
+- ``axi_rst_n`` alone does not stop lookups. If its clear lands on a slot cycle
+  that has already been granted, ``hdr_ready`` is still low for that one cycle and no
+  token is sent.
 - After ``axi_rst_n`` is sampled high, the readies rise once the handshake with the
   ``clk`` side is idle, within 24 ``clk`` cycles. An access presented in the first
   cycle after the reset ends waits for its ready and is then carried out normally.
