@@ -459,11 +459,11 @@ is sampled low.
   before edge R+4.
 
 ``axi_rst_n`` alone. Let G be the first rising edge of ``axi_clk`` at which
-``axi_rst_n`` is sampled low.
+``axi_rst_n`` is sampled low. Edges below are counted in ``clk`` edges from G.
 
-- The AXI readies drop at the next ``axi_clk`` edge, G+2 in ``clk`` edges. A
+- The AXI readies drop at the next ``axi_clk`` edge, G+2. A
   transfer taken at that edge is dropped. The slave's internal reset acts at
-  ``axi_clk`` edge G+4, clears ``bvalid`` and ``rvalid`` and drops any transaction
+  edge G+4, clears ``bvalid`` and ``rvalid`` and drops any transaction
   in progress without a response.
 - The ``clk`` side of the handshake is cleared at edge G+4 too. A commit or read still
   waiting for its slot is abandoned and not carried out. A token already in flight

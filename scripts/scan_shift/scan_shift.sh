@@ -1,0 +1,86 @@
+#!/bin/bash
+set -euo pipefail
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+out=$root/build/checks/scan_shift/run
+listing=
+limit=500
+usage="usage: $0 [-o DIR] [-l LISTING] [-n LIMIT] NETLIST.v|NETLIST.odb [ENGINE_NETLIST ...]"
+while getopts "o:l:n:" option; do
+    case $option in
+        o) out=$OPTARG ;;
+        l) listing=$OPTARG ;;
+        n) limit=$OPTARG ;;
+        *) echo "$usage" >&2; exit 2 ;;
+    esac
+done
+shift $((OPTIND - 1))
+[ $# -ge 1 ] || { echo "$usage" >&2; exit 2; }
+
+fail() {
+    echo "SCAN_SHIFT FAIL: $*" >&2
+    exit 1
+}
+
+mkdir -p "$out"
+out=$(cd "$out" && pwd)
+rm -f "$out"/design.json "$out"/chains.hex "$out"/sim.vvp "$out"/*.log
+export TMPDIR=/tmp
+
+# NETLISTS
+netlists=()
+for input in "$@"; do
+    [ -f "$input" ] || fail "no netlist $input"
+    case $input in
+        *.odb)
+            verilog=$out/$(basename "$input" .odb).v
+            NETLIST_ODB=$input NETLIST_OUT=$verilog \
+                openroad -no_init -exit -threads 2 "$root/scripts/fourstate/write_netlist.tcl" >"$out/write_netlist.log" 2>&1 \
+                || fail "openroad could not write a netlist from $input (see $out/write_netlist.log)"
+            netlists+=("$verilog")
+            ;;
+        *.v) netlists+=("$(cd "$(dirname "$input")" && pwd)/$(basename "$input")") ;;
+        *) fail "$input is neither a Verilog netlist nor an .odb" ;;
+    esac
+done
+
+top=field_engine
+define=
+if grep -q -E "^[[:space:]]*module[[:space:]]+acl_top[[:space:]]*[(;]" "${netlists[@]}"; then
+    top=acl_top
+    define=-DACL_TOP
+fi
+
+# CELL MODELS
+cells=$root/build/checks/cells/asap7_cells.v
+if [ ! -s "$cells" ]; then
+    mkdir -p "$(dirname "$cells")"
+    CELL_MODELS=$cells.part FLOW_HOME=$flow_home yosys -q -c "$root/scripts/fourstate/cell_models.tcl" >"$out/cell_models.log" 2>&1 \
+        || fail "cell models could not be made (see $out/cell_models.log)"
+    mv "$cells.part" "$cells"
+fi
+
+# CHAINS
+# The design is flattened with every cell a black box, so that the tracer sees pins and their
+# directions. A block that the netlists don't define stops hierarchy -check.
+yosys -q -l "$out/flatten.log" -p "read_verilog -lib $cells $root/sim/*.v; read_verilog ${netlists[*]}; \
+    hierarchy -check -top $top; flatten; write_json $out/design.json" >/dev/null 2>&1 \
+    || fail "yosys could not flatten $top (see $out/flatten.log)"
+python3 "$here/trace_chains.py" "$out/design.json" "$out/chains.hex" --limit "$limit" ${listing:+--listing "$listing"} \
+    | tee "$out/chains.log"
+[ "${PIPESTATUS[0]}" -eq 0 ] || fail "chains of $top could not be traced (see $out/chains.log)"
+
+# SHIFT SIMULATION
+chains=$(grep -c -v '^//' "$out/chains.hex")
+iverilog -g2012 $define -DSCAN_CHAINS="$chains" -s scan_shift_tb -o "$out/sim.vvp" "$here/scan_shift_tb.sv" "${netlists[@]}" "$cells" "$root"/sim/*.v \
+    >"$out/compile.log" 2>&1 || { head -20 "$out/compile.log" >&2; fail "iverilog failed (see $out/compile.log)"; }
+status=0
+timeout 3600 vvp -n "$out/sim.vvp" +chains="$out/chains.hex" >"$out/sim.log" 2>&1 || status=$?
+grep -E "^chain .*(wrong|expected)|SCAN_SHIFT" "$out/sim.log" | grep -v " 0 wrong" || true
+if [ $status -ne 0 ]; then
+    fail "simulation ended with status $status (see $out/sim.log)"
+fi
+grep -q "^SCAN_SHIFT PASS" "$out/sim.log" && ! grep -q "SCAN_SHIFT FAIL" "$out/sim.log" \
+    || fail "no pass line in $out/sim.log"
