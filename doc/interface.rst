@@ -552,7 +552,7 @@ top, as above.
    * - ``vector``
      - out
      - 512
-     - The interval's rule vector, registered at edge 8. Words outside the mask, and every word of a cycle with no lookup, are zero
+     - The interval's rule vector, registered at edge 8. In a cycle with a lookup, words outside the mask are zero. In other cycles the vector is not defined, and a ``VECTOR`` read shows its word there
    * - ``cfg_token``
      - in
      - 1
@@ -576,7 +576,7 @@ top, as above.
    * - ``cfg_rvalid``, ``cfg_rdata``
      - out
      - 1, 32
-     - Read data, registered after the table's stage and held until the next read
+     - Read data, registered by edge 9 and held until the next read
 
 The level-3 SRAM latches its address at edge 3 and the rule SRAMs at edge 7, so the
 engine's SRAM ports see at most one access per edge.

@@ -75,7 +75,7 @@ module action_path (
   ) u_result (
     .clk        (clk),
     .test_enable(scan_en),
-    .load       (valid11),
+    .load       (valid11 & ~reset),
     .data       ({hit11, rule11, hit11 ? action_read : default_action, tag11}),
     .value      ({res_hit, res_rule, res_action, res_tag})
   );

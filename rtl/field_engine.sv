@@ -65,7 +65,7 @@ module field_engine #(
 
   // VALID AND TOKEN PIPELINE
   logic [6:1] stage_valid;                 // bit e: lookup registered at edge e
-  logic [7:1] stage_token;                 // bit e: token registered at edge e
+  logic [8:1] stage_token;                 // bit e: token registered at edge e
   logic       cfg_stage_q;
 
   always_ff @(posedge clk) begin
@@ -75,7 +75,7 @@ module field_engine #(
       cfg_stage_q <= 1'b0;
     end else begin
       stage_valid <= {stage_valid[5:1], key_valid};
-      stage_token <= {stage_token[6:1], cfg_token};
+      stage_token <= {stage_token[7:1], cfg_token};
       cfg_stage_q <= cfg_stage;
     end
   end
@@ -98,7 +98,7 @@ module field_engine #(
   assign leaf_access = stage_token[2] & engine_rst_n & (cfg_table_q == TABLE_LEAF);
   assign leaf_result = stage_token[3] & engine_rst_n & (cfg_table_q == TABLE_LEAF);
   assign vector_access = stage_token[6] & engine_rst_n & (cfg_table_q == TABLE_VECTOR);
-  assign vector_result = stage_token[7] & engine_rst_n & (cfg_table_q == TABLE_VECTOR);
+  assign vector_result = stage_token[8] & engine_rst_n & (cfg_table_q == TABLE_VECTOR);
 
   assign root_commit = root_access & cfg_write_q;
   assign node_commit = node_access & cfg_write_q;
@@ -312,7 +312,6 @@ module field_engine #(
   logic [3:0]            word_target;
   logic [3:0][BANKS-1:0] bank_enable;
   logic                  vector_write;
-  logic [3:0][31:0]      word_read_data;
 
   if (BANKS > 1) begin : g_two_banks
     assign bank_match[0] = ~stage6_interval[INTERVAL_BITS-1];
@@ -342,11 +341,10 @@ module field_engine #(
       .bank_enable (bank_enable[w]),
       .write       (vector_write),
       .address     (stage6_interval[7:0]),
-      .wdata       (staging[127:0]),
-      .lookup      (word_lookup[w]),
-      .read_select (cfg_sub_q[1:0]),
-      .vector_word (vector[128*w +: 128]),
-      .read_word   (word_read_data[w])
+      .stage_load  (staging_load[3:0]),
+      .stage_data  (cfg_wdata_q),
+      .read        (word_lookup[w] | (word_target[w] & ~cfg_write_q)),
+      .vector_word (vector[128*w +: 128])
     );
   end
 
@@ -371,9 +369,8 @@ module field_engine #(
   assign root_entry = {32'h0, root_bits};
   assign node_entry = {32'h0, selected_node};
 
-  // Only the addressed bank and word was read, so the words combine by OR.
-  assign vector_read_word = (word_read_data[0] | word_read_data[1] | word_read_data[2] | word_read_data[3])
-                          & {32{~cfg_sub_q[2]}};
+  // A vector read is taken from the vector outputs, one edge after the word's register.
+  assign vector_read_word = vector[128*cfg_word_q + 32*cfg_sub_q[1:0] +: 32] & {32{~cfg_sub_q[2]}};
 
   assign read_data = ({32{root_read}} & root_entry[32*cfg_sub_q +: 32])
                    | ({32{node_read}} & node_entry[32*cfg_sub_q +: 32])

@@ -1,0 +1,46 @@
+# Killifish-ACL build, test and sign-off.
+SHELL := /bin/bash
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR ?= /tmp
+
+.PHONY: all ci test model-test cases-check function lock early early-engine early-top signoff clean
+all: field_engine-place acl_top-place
+
+include flow/field_engine/rules.mk
+include flow/acl_top/rules.mk
+include scripts/rules.mk
+
+# MODEL AND CASES
+model-test:
+	python3 -m model.selftest
+
+cases-check:
+	python3 -m model.cases --check
+
+# FUNCTION
+lock:
+	signoff lock
+
+function:
+	signoff run signoff/acl_top.toml --only lock,design,bench,mutants --out build/signoff/acl_top.function
+
+# EARLY CONSTRAINT CHECKS
+early-engine: field_engine-place
+	signoff run signoff/field_engine.toml --early build/field_engine/placed.odb
+
+early-top: acl_top-synth
+	signoff run signoff/acl_top.toml --early $(ACL_TOP_RESULTS)/1_2_yosys.v
+
+early: early-engine early-top
+
+# CONTINUOUS INTEGRATION
+# The functional checks and the engine's flow run side by side.
+ci:
+	$(MAKE) model-test cases-check lock
+	$(MAKE) -j2 function ci-layout
+
+.PHONY: ci-layout
+ci-layout:
+	$(MAKE) field_engine-check early-engine early-top
+
+test: ci

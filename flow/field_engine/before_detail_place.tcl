@@ -1,0 +1,7 @@
+source $::env(COMMON_FLOW)/padding.tcl
+
+# SETUP REPAIR
+# The stock flow repairs timing only after the tree. Here the long paths are mended once on
+# the placement estimate, so that placed timing is read after sizing and buffering.
+estimate_parasitics -placement
+repair_timing_helper -setup

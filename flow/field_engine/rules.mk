@@ -1,0 +1,131 @@
+FIELD_ENGINE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_HOME ?= /opt/orfs/flow
+include $(FIELD_ENGINE_ROOT)/flow/field_engine/rtl.mk
+
+FIELD_ENGINE_FLOW := $(FIELD_ENGINE_ROOT)/flow/field_engine
+FIELD_ENGINE_COMMON := $(FIELD_ENGINE_ROOT)/flow/common
+FIELD_ENGINE_BUILD := $(FIELD_ENGINE_ROOT)/build/field_engine
+FIELD_ENGINE_WORK := $(FIELD_ENGINE_BUILD)/work
+FIELD_ENGINE_RESULTS := $(FIELD_ENGINE_WORK)/results/asap7/field_engine/base
+FIELD_ENGINE_REPORTS := $(FIELD_ENGINE_WORK)/reports/asap7/field_engine/base
+FIELD_ENGINE_LOGS := $(FIELD_ENGINE_WORK)/logs/asap7/field_engine/base
+FIELD_ENGINE_STAMPS := $(FIELD_ENGINE_BUILD)/stamps
+
+# HAND-OFF FILES
+FIELD_ENGINE_SYNTH_NETLIST := $(FIELD_ENGINE_RESULTS)/1_2_yosys.v
+FIELD_ENGINE_PLACED_ODB := $(FIELD_ENGINE_BUILD)/placed.odb
+FIELD_ENGINE_GRT_ODB := $(FIELD_ENGINE_BUILD)/grt.odb
+FIELD_ENGINE_LEF := $(FIELD_ENGINE_BUILD)/views/field_engine.lef
+FIELD_ENGINE_LIBS := $(foreach corner,slow typical fast,$(FIELD_ENGINE_BUILD)/views/field_engine_$(corner).lib)
+FIELD_ENGINE_IMAGES := $(FIELD_ENGINE_BUILD)/images
+
+# The platform overwrites DONT_USE_CELLS, so the whole list goes on make's command line.
+# DFFHQx4 is barred because it has no scan twin.
+FIELD_ENGINE_ORFS = cd $(FIELD_ENGINE_BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(FIELD_ENGINE_FLOW)/config.mk WORK_HOME=$(FIELD_ENGINE_WORK) NUM_CORES=6 \
+    'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
+
+# CONTENT KEYS
+# A stage runs again only when the content of its inputs, or the key of the stage before it,
+# has changed, or when its database is missing. File dates play no part.
+field_engine_key = $(shell { echo '$(2)'; cat $(1); } | sha1sum | cut -c1-16)
+
+FIELD_ENGINE_CONFIG := $(FIELD_ENGINE_FLOW)/config.mk $(FIELD_ENGINE_FLOW)/rtl.mk
+FIELD_ENGINE_SYNTH_KEY := $(call field_engine_key, \
+    $(addprefix $(FIELD_ENGINE_ROOT)/rtl/,$(FIELD_ENGINE_RTL)) $(FIELD_ENGINE_CONFIG) \
+    $(FIELD_ENGINE_FLOW)/synth_keep.tcl $(FIELD_ENGINE_ROOT)/constraints/field_engine/field_engine.sdc,)
+FIELD_ENGINE_FLOORPLAN_KEY := $(call field_engine_key, $(FIELD_ENGINE_CONFIG) \
+    $(addprefix $(FIELD_ENGINE_FLOW)/,outline.tcl pins.tcl macros.tcl pdn.tcl floorplan_checks.tcl) \
+    $(FIELD_ENGINE_COMMON)/scan_replace.tcl,$(FIELD_ENGINE_SYNTH_KEY))
+FIELD_ENGINE_PLACE_KEY := $(call field_engine_key, $(FIELD_ENGINE_CONFIG) \
+    $(FIELD_ENGINE_FLOW)/after_global_place.tcl $(FIELD_ENGINE_FLOW)/before_detail_place.tcl \
+    $(addprefix $(FIELD_ENGINE_COMMON)/,padding.tcl scan_stitch.tcl spares.tcl constraint_check.tcl placement_checks.tcl), \
+    $(FIELD_ENGINE_FLOORPLAN_KEY))
+FIELD_ENGINE_CTS_KEY := $(call field_engine_key, $(FIELD_ENGINE_CONFIG) \
+    $(FIELD_ENGINE_FLOW)/before_cts.tcl $(FIELD_ENGINE_FLOW)/after_cts.tcl $(FIELD_ENGINE_COMMON)/padding.tcl,$(FIELD_ENGINE_PLACE_KEY))
+FIELD_ENGINE_GRT_KEY := $(call field_engine_key, $(FIELD_ENGINE_CONFIG) \
+    $(FIELD_ENGINE_FLOW)/after_global_route.tcl $(FIELD_ENGINE_COMMON)/padding.tcl,$(FIELD_ENGINE_CTS_KEY))
+
+# $(1) stage, $(2) key, $(3) database that the stage leaves, $(4) ORFS steps
+define field_engine_stage
+	@mkdir -p $(FIELD_ENGINE_STAMPS)
+	@if [ "$$(cat $(FIELD_ENGINE_STAMPS)/$(1) 2>/dev/null)" = "$(2)" ] && [ -f $(3) ]; then \
+	    echo "field_engine: $(1) is up to date ($(2))"; \
+	else \
+	    rm -f $(FIELD_ENGINE_STAMPS)/$(1) && \
+	    start=$$(date +%s) && \
+	    $(FIELD_ENGINE_ORFS) $(4) && \
+	    echo "$(2)" > $(FIELD_ENGINE_STAMPS)/$(1) && \
+	    echo "field_engine: $(1) took $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+# FLOW STAGES
+.PHONY: field_engine-synth field_engine-floorplan field_engine-place field_engine-cts field_engine-grt
+
+field_engine-synth:
+	$(call field_engine_stage,synth,$(FIELD_ENGINE_SYNTH_KEY),$(FIELD_ENGINE_RESULTS)/1_synth.odb, \
+	    do-yosys-canonicalize do-yosys do-1_synth)
+
+field_engine-floorplan: field_engine-synth
+	$(call field_engine_stage,floorplan,$(FIELD_ENGINE_FLOORPLAN_KEY),$(FIELD_ENGINE_RESULTS)/2_floorplan.odb, \
+	    do-floorplan)
+
+field_engine-place: field_engine-floorplan
+	$(call field_engine_stage,place,$(FIELD_ENGINE_PLACE_KEY),$(FIELD_ENGINE_RESULTS)/3_place.odb, \
+	    do-place)
+	cp $(FIELD_ENGINE_RESULTS)/3_place.odb $(FIELD_ENGINE_PLACED_ODB)
+
+field_engine-cts: field_engine-place
+	$(call field_engine_stage,cts,$(FIELD_ENGINE_CTS_KEY),$(FIELD_ENGINE_RESULTS)/4_cts.odb, \
+	    do-cts)
+
+field_engine-grt: field_engine-cts
+	$(call field_engine_stage,grt,$(FIELD_ENGINE_GRT_KEY),$(FIELD_ENGINE_RESULTS)/5_1_grt.odb, \
+	    do-5_1_grt)
+	cp $(FIELD_ENGINE_RESULTS)/5_1_grt.odb $(FIELD_ENGINE_GRT_ODB)
+
+# TARGET CHECK
+# Holds the placed database and the flow's settings to the floorplan and scan targets.
+.PHONY: field_engine-check
+field_engine-check: field_engine-place
+	cd $(FIELD_ENGINE_BUILD) && CHECK_ODB=$(FIELD_ENGINE_PLACED_ODB) \
+	    CHECK_SYNTH_ODB=$(FIELD_ENGINE_RESULTS)/1_synth.odb \
+	    CHECK_TARGETS=$(FIELD_ENGINE_FLOW)/targets.tcl CHECK_CONFIG=$(FIELD_ENGINE_FLOW)/config.mk \
+	    openroad -no_init -no_splash -threads 6 -exit $(FIELD_ENGINE_COMMON)/target_check.tcl
+
+# PICTURES
+# The congestion map is routed afresh from the database after the tree, so that it can be
+# drawn when the flow's own global route stops on overflow.
+.PHONY: field_engine-images
+field_engine-images: field_engine-cts
+	mkdir -p $(FIELD_ENGINE_IMAGES)
+	cd $(FIELD_ENGINE_BUILD) && IMAGE_ODB=$(FIELD_ENGINE_PLACED_ODB) IMAGE_KIND=layout IMAGE_WIDTH=800 \
+	    IMAGE_PNG=$(FIELD_ENGINE_IMAGES)/field_engine_placed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -threads 6 -exit $(FIELD_ENGINE_COMMON)/layout_image.tcl
+	cd $(FIELD_ENGINE_BUILD) && IMAGE_ODB=$(FIELD_ENGINE_RESULTS)/4_cts.odb IMAGE_KIND=congestion \
+	    IMAGE_WIDTH=800 IMAGE_PNG=$(FIELD_ENGINE_IMAGES)/field_engine_congestion.png QT_QPA_PLATFORM=offscreen \
+	    MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M5 MIN_CLK_ROUTING_LAYER=M4 \
+	    openroad -no_init -no_splash -threads 6 -exit $(FIELD_ENGINE_COMMON)/layout_image.tcl
+
+# VIEWS FOR THE TOP
+# Taken after the tree, so that the top can start before the engine is routed. Their clock
+# latency will move once the engine is routed.
+.PHONY: field_engine-abstract
+field_engine-abstract: field_engine-cts
+	mkdir -p $(FIELD_ENGINE_BUILD)/views
+	for corner in slow typical fast; do \
+	    (cd $(FIELD_ENGINE_BUILD) && VIEW_CORNER=$$corner VIEW_ODB=$(FIELD_ENGINE_RESULTS)/4_cts.odb \
+	        VIEW_DIR=$(FIELD_ENGINE_BUILD)/views \
+	        ENGINE_SDC=$(FIELD_ENGINE_ROOT)/constraints/field_engine/field_engine.sdc \
+	        openroad -no_init -no_splash -threads 6 -exit $(FIELD_ENGINE_FLOW)/abstract.tcl \
+	        > $(FIELD_ENGINE_BUILD)/views/$$corner.log 2>&1) || exit 1; \
+	done
+
+# TIMING AND CELL REPORTS
+.PHONY: field_engine-report
+field_engine-report: field_engine-place
+	mkdir -p $(FIELD_ENGINE_BUILD)/reports
+	cd $(FIELD_ENGINE_BUILD) && REPORT_ODB=$(FIELD_ENGINE_PLACED_ODB) REPORT_SDC=$(FIELD_ENGINE_RESULTS)/3_place.sdc \
+	    openroad -no_init -no_splash -threads 6 -exit $(FIELD_ENGINE_FLOW)/timing_report.tcl \
+	    > $(FIELD_ENGINE_BUILD)/reports/place_timing.txt 2>&1
