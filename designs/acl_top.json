@@ -11,9 +11,10 @@
   "bench": {
     "top": "acl_top_tb",
     "files": ["tb/acl_top_tb.sv"],
-    "inc": ["tb"],
+    "inc": [],
     "data": ["tests/cases"],
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=edges", "+test=same_entry", "+test=reset_clk", "+test=reset_axi",
+                 "+test=table_reads", "+test=deep", "+test=ports", "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/plan.rst",
   "model": "model/acl.py",
