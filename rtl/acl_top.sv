@@ -1,7 +1,5 @@
 // Top level of the Killifish-ACL five-tuple rule classifier.
-module acl_top #(
-  parameter int INTERVALS = 512
-) (
+module acl_top (
   input  logic         clk,
   input  logic         axi_clk,
   input  logic         rst_n,
@@ -46,6 +44,9 @@ module acl_top #(
   input  logic [41:0]  scan_in,
   output logic [41:0]  scan_out
 );
+
+  // The engines are hardened with their default INTERVALS, which INFO reports.
+  localparam int INTERVALS = 512;
 
   // RESETS
   // The clk domain acts on rst_n after four registers, once hdr_ready and the AXI readies are low.
@@ -252,9 +253,7 @@ module acl_top #(
   logic [3:0]        engine_read_valid;
   logic [3:0]        mask;
 
-  field_engine #(
-    .INTERVALS(INTERVALS)
-  ) u_src_addr (
+  field_engine u_src_addr (
     .clk          (clk),
     .rst_n        (pipe_reset_stage[2]),
     .scan_en      (scan_en),
@@ -279,9 +278,7 @@ module acl_top #(
     .cfg_rdata    (engine_read_data[0])
   );
 
-  field_engine #(
-    .INTERVALS(INTERVALS)
-  ) u_dst_addr (
+  field_engine u_dst_addr (
     .clk          (clk),
     .rst_n        (pipe_reset_stage[2]),
     .scan_en      (scan_en),
@@ -306,9 +303,7 @@ module acl_top #(
     .cfg_rdata    (engine_read_data[1])
   );
 
-  field_engine #(
-    .INTERVALS(INTERVALS)
-  ) u_src_port (
+  field_engine u_src_port (
     .clk          (clk),
     .rst_n        (pipe_reset_stage[2]),
     .scan_en      (scan_en),
@@ -333,9 +328,7 @@ module acl_top #(
     .cfg_rdata    (engine_read_data[2])
   );
 
-  field_engine #(
-    .INTERVALS(INTERVALS)
-  ) u_dst_port (
+  field_engine u_dst_port (
     .clk          (clk),
     .rst_n        (pipe_reset_stage[2]),
     .scan_en      (scan_en),

@@ -1,0 +1,72 @@
+source $::env(ACL_TOP_FLOW)/geometry.tcl
+
+# FENCES
+# The detailed placer crashes on fenced cells that have padding (in checkPadding), so the bus
+# fences are dropped once the global placement has put the bus in its strips. The cells stay
+# where they are, and legalization moves them only a few sites.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
+}
+
+# PORT NETS
+# Only the through-bus port nets stay held, so that the repair steps can buffer the others.
+set released [lmap bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match {pkt_*} [$bterm getName]]} continue
+  $net getName
+}]
+unset_dont_touch [get_nets $released]
+
+# SCAN CHAINS AND SPARES
+source $::env(COMMON_FLOW)/scan_stitch.tcl
+
+# The stitch joins the top's chains straight to their ports, after the ports were buffered, so
+# each of those ports gets its own buffer next to its pin.
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+for {set k 0} {$k < $::env(SCAN_CHAINS)} {incr k} {
+  foreach port [list $::env(SCAN_IN) $::env(SCAN_OUT)] {
+    set bterm [$block findBTerm "$port\[$k\]"]
+    set inner [$bterm getNet]
+    set outer [odb::dbNet_create $block "${port}_${k}_pin"]
+    set buffer [odb::dbInst_create $block $port_buffer "${port}_${k}_buffer"]
+    $bterm disconnect
+    $bterm connect $outer
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $outer
+      [$buffer findITerm Y] connect $inner
+    } else {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $outer
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {[$pin yMin] - [acl_top_dbu 2.0]}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+source $::env(COMMON_FLOW)/spares.tcl
+
+# The spare clusters are spread for the engine's logic strip, which at the top lies over the
+# engines. Each cluster is moved as a whole onto the column, evenly down its height.
+lassign [acl_top_column] column_x0 column_y0 column_x1 column_y1
+for {set c 0} {$c < $::env(SPARE_CLUSTERS)} {incr c} {
+  lassign [[$block findInst spare_${c}_tie] getLocation] tie_x tie_y
+  set dx [expr {[acl_top_dbu [expr {($column_x0 + $column_x1) / 2.0}]] - $tie_x}]
+  set dy [expr {[acl_top_dbu [expr {$column_y0 + ($c + 0.5) * ($column_y1 - $column_y0) / $::env(SPARE_CLUSTERS)}]] - $tie_y}]
+  foreach inst [$block getInsts] {
+    if {[string match "spare_${c}_*" [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+    }
+  }
+}
+estimate_parasitics -placement
+
+# CONSTRAINTS
+source $::env(COMMON_FLOW)/constraint_check.tcl
+check_constraints global_place

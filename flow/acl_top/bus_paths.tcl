@@ -1,0 +1,65 @@
+# THROUGH-BUS CONNECTIVITY
+proc passes_through {inst} {
+  set inputs 0
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    if {[$iterm isInputSignal]} { incr inputs }
+    if {[$iterm isOutputSignal]} { incr outputs }
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+proc pin_net {inst output} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    if {$output ? [$iterm isOutputSignal] : [$iterm isInputSignal]} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
+# From an input port to the register that takes it: buffers and inverters, then the register.
+proc cells_after {bterm} {
+  set net [$bterm getNet]
+  set cells {}
+  while {$net ne "NULL" && [llength $cells] < 16} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} { return [concat $cells [list $inst]] }
+      if {[passes_through $inst]} { set next $inst }
+    }
+    if {$next eq "NULL"} break
+    lappend cells $next
+    set net [pin_net $next 1]
+  }
+  error "no register takes [$bterm getName] through [lmap inst $cells {[$inst getMaster] getName}]"
+}
+
+# From an output port back to the register that drives it: buffers and inverters, then the register.
+proc cells_before {bterm} {
+  set net [$bterm getNet]
+  set cells {}
+  while {$net ne "NULL" && [llength $cells] < 16} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} break
+    if {[[$driver getMaster] isSequential]} { return [concat $cells [list $driver]] }
+    if {![passes_through $driver]} break
+    lappend cells $driver
+    set net [pin_net $driver 0]
+  }
+  error "no register drives [$bterm getName] through [lmap inst $cells {[$inst getMaster] getName}]"
+}
+
+proc bus_ports {name} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match "$name\\\[*\\\]" [$bterm getName]]} { lappend found $bterm }
+  }
+  if {![llength $found]} { error "no port $name" }
+  return $found
+}

@@ -1,0 +1,69 @@
+export ACL_TOP_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export ACL_TOP_FLOW := $(ACL_TOP_ROOT)/flow/acl_top
+export COMMON_FLOW := $(ACL_TOP_ROOT)/flow/common
+
+ifeq ($(strip $(ACL_TOP_ENGINE_LEF)),)
+  $(error ACL_TOP_ENGINE_LEF and the engine's Liberty come from flow/acl_top/rules.mk)
+endif
+
+export DESIGN_NAME = acl_top
+export DESIGN_NICKNAME = acl_top
+export PLATFORM = asap7
+
+# SYNTHESIS
+export VERILOG_FILES = $(sort $(wildcard $(ACL_TOP_ROOT)/rtl/*.sv))
+export SDC_FILE = $(ACL_TOP_ROOT)/constraints/acl_top/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = field_engine
+export SYNTH_CANONICALIZE_TCL = $(ACL_TOP_FLOW)/synth_blackbox.tcl
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT
+export ADDER_MAP_FILE =
+
+# MACROS
+ACL_TOP_SRAMS = fakeram7_64x256 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach m,$(ACL_TOP_SRAMS),$(PLATFORM_DIR)/lef/$(m).lef) $(ACL_TOP_ENGINE_LEF)
+export ADDITIONAL_LIBS = $(foreach m,$(ACL_TOP_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# The engine's RTL is read for its ports, and the elaborator wants its SRAM defined as well.
+export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Liberty for each corner after synthesis; the fakerams have only the typical view.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach m,$(ACL_TOP_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(ACL_TOP_ENGINE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach m,$(ACL_TOP_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(ACL_TOP_ENGINE_FAST_LIB)
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(ACL_TOP_FLOW)/outline.tcl
+export FOOTPRINT_TCL = $(ACL_TOP_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(ACL_TOP_FLOW)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(ACL_TOP_FLOW)/macros.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(ACL_TOP_FLOW)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export DONT_BUFFER_PORTS = 1
+export SPARE_PERCENT = 1.0
+export SPARE_CLUSTERS = 4
+export PRE_GLOBAL_PLACE_TCL = $(ACL_TOP_FLOW)/before_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(ACL_TOP_FLOW)/after_global_place.tcl
+export PRE_RESIZE_TCL = $(COMMON_FLOW)/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(ACL_TOP_FLOW)/before_detail_place.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/placement_checks.tcl
+
+# Setup margin kept for the kit update, in every repair from placement on.
+export ACL_TOP_SETUP_MARGIN = 25
+export SETUP_SLACK_MARGIN = $(ACL_TOP_SETUP_MARGIN)
+
+# SCAN
+export SCAN_CHAINS = 10
+export SCAN_CHAIN_LIMIT = 450
+export SCAN_ENABLE = scan_en
+export SCAN_IN = scan_in
+export SCAN_OUT = scan_out
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(ACL_TOP_FLOW)/layer_rc.tcl

@@ -1,0 +1,130 @@
+source $::env(ACL_TOP_FLOW)/geometry.tcl
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set height [acl_top_um [$die dy]]
+set middle [expr {$height / 2.0}]
+lassign [acl_top_column] column_x0 - column_x1 -
+
+# Ports of one name in index order, lowest first.
+proc bus_bits {name} {
+  set bits {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set port [$bterm getName]
+    if {$port eq $name} {
+      lappend bits [list -1 $port]
+    } elseif {[string first "$name\[" $port] == 0 && [regexp {\[([0-9]+)\]$} $port -> index]} {
+      lappend bits [list $index $port]
+    }
+  }
+  if {![llength $bits]} {
+    error "no port $name"
+  }
+  return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
+}
+
+proc ports_of {names} {
+  set ports {}
+  foreach name $names {
+    lappend ports {*}[bus_bits $name]
+  }
+  return $ports
+}
+
+# Tracks of a layer between two coordinates, across the edge's direction.
+proc tracks {layer low high} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set found {}
+  set horizontal [expr {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "HORIZONTAL"}]
+  foreach position [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}] {
+    set position [acl_top_um $position]
+    if {$position >= $low && $position <= $high} {
+      lappend found $position
+    }
+  }
+  return $found
+}
+
+# M6 tracks clear of the mesh via stacks, so that wires from the west and east pins run
+# straight across the engines.
+proc free_m6_tracks {low high} {
+  set bands [acl_top_mesh_bands 0.2]
+  return [lmap y [tracks M6 $low $high] {
+    set blocked 0
+    foreach band $bands {
+      if {$y >= [lindex $band 0] && $y <= [lindex $band 1]} {
+        set blocked 1
+        break
+      }
+    }
+    if {$blocked} continue
+    set y
+  }]
+}
+
+# Puts the ports on evenly spread positions taken from the given tracks.
+proc spread {ports positions layer edge} {
+  set count [llength $ports]
+  set available [llength $positions]
+  if {$count > $available} {
+    error "$count pins on $edge need more than $available tracks of $layer"
+  }
+  set die [[ord::get_db_block] getDieArea]
+  set step [expr {double($available) / $count}]
+  set placed {}
+  for {set i 0} {$i < $count} {incr i} {
+    set position [lindex $positions [expr {int(($i + 0.5) * $step)}]]
+    switch $edge {
+      west  { set location [list 0.25 $position]; set size {0.5 0.032} }
+      east  { set location [list [expr {[acl_top_um [$die xMax]] - 0.25}] $position]; set size {0.5 0.032} }
+      south { set location [list $position 0.25]; set size {0.032 0.5} }
+      north { set location [list $position [expr {[acl_top_um [$die yMax]] - 0.25}]]; set size {0.032 0.5} }
+    }
+    place_pin -pin_name [lindex $ports $i] -layer $layer -location $location -pin_size $size \
+      -force_to_die_boundary
+    lappend placed $position
+  }
+  return $placed
+}
+
+# WEST AND EAST
+# Header and result sit on the north-south channel, the through-bus above and below it. Each
+# pkt_out bit is level with its pkt_in bit.
+set window 12.0
+spread [ports_of {hdr_data hdr_valid hdr_ready}] \
+  [free_m6_tracks [expr {$middle - $window}] [expr {$middle + $window}]] M6 west
+spread [ports_of {res_valid res_hit res_rule res_tag res_action}] \
+  [free_m6_tracks [expr {$middle - $window}] [expr {$middle + $window}]] M6 east
+
+set bus_in [bus_bits pkt_in]
+set bus_out [bus_bits pkt_out]
+set half [expr {[llength $bus_in] / 2}]
+set south_tracks [free_m6_tracks 2.0 [expr {$middle - $window - 1.0}]]
+set north_tracks [free_m6_tracks [expr {$middle + $window + 1.0}] [expr {$height - 2.0}]]
+spread [lrange $bus_in 0 [expr {$half - 1}]] \
+  [spread [lrange $bus_out 0 [expr {$half - 1}]] $south_tracks M6 east] M6 west
+spread [lrange $bus_in $half end] \
+  [spread [lrange $bus_out $half end] $north_tracks M6 east] M6 west
+
+# SOUTH
+spread [ports_of {s_axi_awvalid s_axi_awready s_axi_awaddr s_axi_wvalid s_axi_wready s_axi_wdata
+  s_axi_wstrb s_axi_bvalid s_axi_bready s_axi_bresp s_axi_arvalid s_axi_arready s_axi_araddr
+  s_axi_rvalid s_axi_rready s_axi_rdata s_axi_rresp}] \
+  [tracks M7 [expr {$column_x0 + 2.0}] [expr {$column_x1 - 2.0}]] M7 south
+
+# NORTH
+# Clocks in the middle of the column, where the tree starts.
+set center [expr {($column_x0 + $column_x1) / 2.0}]
+spread {clk axi_clk} [tracks M7 [expr {$center - 0.5}] [expr {$center + 0.5}]] M7 north
+spread [ports_of {scan_in scan_en rst_n}] \
+  [tracks M7 [expr {$column_x0 + 2.0}] [expr {$center - 2.0}]] M7 north
+spread [ports_of {axi_rst_n test_mode scan_out}] \
+  [tracks M7 [expr {$center + 2.0}] [expr {$column_x1 - 2.0}]] M7 north
+
+# Every port must have a pin by now.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {![llength [$bterm getBPins]]} {
+    error "port [$bterm getName] has no pin"
+  }
+}

@@ -1,0 +1,98 @@
+ACL_TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+ACL_TOP_BUILD := $(ACL_TOP_ROOT)/build/acl_top
+ACL_TOP_RESULTS := $(ACL_TOP_BUILD)/results/asap7/acl_top/base
+ACL_TOP_REPORTS := $(ACL_TOP_BUILD)/reports/asap7/acl_top/base
+ACL_TOP_STAMPS := $(ACL_TOP_BUILD)/stamps
+ACL_TOP_THREADS ?= 4
+
+# ENGINE ABSTRACT
+# The views that flow/field_engine/rules.mk writes (field_engine-abstract), which the top's stages
+# read from synthesis on. A stage stops on a missing view, when its stamp is taken.
+ACL_TOP_ENGINE_LEF ?= $(FIELD_ENGINE_LEF)
+ACL_TOP_ENGINE_SLOW_LIB ?= $(filter %_slow.lib,$(FIELD_ENGINE_LIBS))
+ACL_TOP_ENGINE_FAST_LIB ?= $(filter %_fast.lib,$(FIELD_ENGINE_LIBS))
+
+# ORFS
+# The platform sets DONT_USE_CELLS after the design's configuration, so the list goes on the command line.
+ACL_TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ACL_TOP_ORFS = cd $(ACL_TOP_BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ACL_TOP_ROOT)/flow/acl_top/config.mk WORK_HOME=$(ACL_TOP_BUILD) \
+  NUM_CORES=$(ACL_TOP_THREADS) DONT_USE_CELLS="$(ACL_TOP_DONT_USE)" \
+  ACL_TOP_ENGINE_LEF=$(ACL_TOP_ENGINE_LEF) ACL_TOP_ENGINE_SLOW_LIB=$(ACL_TOP_ENGINE_SLOW_LIB) \
+  ACL_TOP_ENGINE_FAST_LIB=$(ACL_TOP_ENGINE_FAST_LIB)
+
+# STAGE INPUTS
+# A stamp holds the digest of a stage's inputs and changes only with their content, so that
+# a stage is redone when an input changes, not when it is merely touched.
+ACL_TOP_SYNTH_INPUTS = $(sort $(wildcard $(ACL_TOP_ROOT)/rtl/*.sv)) \
+  $(addprefix $(ACL_TOP_ROOT)/constraints/acl_top/, flow.sdc func.sdc) $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, config.mk synth_blackbox.tcl) \
+  $(ACL_TOP_ENGINE_SLOW_LIB)
+ACL_TOP_FLOORPLAN_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, geometry.tcl outline.tcl \
+  pins.tcl post_floorplan.tcl bus_paths.tcl bus_regions.tcl macros.tcl pdn.tcl) \
+  $(ACL_TOP_ROOT)/flow/common/scan_replace.tcl $(ACL_TOP_ENGINE_LEF) $(ACL_TOP_ENGINE_FAST_LIB)
+ACL_TOP_PLACE_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, before_global_place.tcl \
+  after_global_place.tcl before_detail_place.tcl) \
+  $(addprefix $(ACL_TOP_ROOT)/flow/common/, padding.tcl scan_stitch.tcl spares.tcl constraint_check.tcl \
+  placement_checks.tcl)
+
+define acl_top_stamp
+$(ACL_TOP_STAMPS)/$(1).sha: acl_top-always
+	@mkdir -p $$(@D)
+	@cat $(2) | sha256sum > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+$(eval $(call acl_top_stamp,synth,$(ACL_TOP_SYNTH_INPUTS)))
+$(eval $(call acl_top_stamp,floorplan,$(ACL_TOP_FLOORPLAN_INPUTS)))
+$(eval $(call acl_top_stamp,place,$(ACL_TOP_PLACE_INPUTS)))
+
+.PHONY: acl_top-always
+acl_top-always:
+
+# STAGES
+$(ACL_TOP_RESULTS)/1_synth.odb: $(ACL_TOP_STAMPS)/synth.sha
+	rm -f $(ACL_TOP_RESULTS)/1_*
+	$(ACL_TOP_ORFS) synth
+
+$(ACL_TOP_RESULTS)/2_floorplan.odb: $(ACL_TOP_RESULTS)/1_synth.odb $(ACL_TOP_STAMPS)/floorplan.sha
+	rm -f $(ACL_TOP_RESULTS)/2_*
+	$(ACL_TOP_ORFS) floorplan
+
+$(ACL_TOP_RESULTS)/3_place.odb: $(ACL_TOP_RESULTS)/2_floorplan.odb $(ACL_TOP_STAMPS)/place.sha
+	rm -f $(ACL_TOP_RESULTS)/3_*
+	$(ACL_TOP_ORFS) place
+
+.PHONY: acl_top-synth acl_top-floorplan acl_top-place acl_top-clean
+acl_top-synth: $(ACL_TOP_RESULTS)/1_synth.odb
+acl_top-floorplan: $(ACL_TOP_RESULTS)/2_floorplan.odb
+acl_top-place: $(ACL_TOP_RESULTS)/3_place.odb
+
+acl_top-clean:
+	rm -rf $(ACL_TOP_BUILD)/results $(ACL_TOP_BUILD)/logs $(ACL_TOP_BUILD)/objects \
+	  $(ACL_TOP_BUILD)/reports $(ACL_TOP_STAMPS)
+
+# REPORTS
+# Placed timing at the slow corner and cell counts, a picture of the placement, and the bump
+# feed points for the sign-off configuration, one line for each bump on the M9 straps under its pad.
+$(ACL_TOP_REPORTS)/place_timing.txt: $(ACL_TOP_RESULTS)/3_place.odb $(ACL_TOP_ROOT)/flow/acl_top/report_place.tcl \
+  $(ACL_TOP_ROOT)/constraints/acl_top/func_test_off.sdc
+	$(ACL_TOP_ORFS) run RUN_SCRIPT=$(ACL_TOP_ROOT)/flow/acl_top/report_place.tcl
+
+$(ACL_TOP_REPORTS)/place.png: $(ACL_TOP_RESULTS)/3_place.odb $(ACL_TOP_ROOT)/flow/acl_top/image.tcl
+	IMAGE_ODB=$< IMAGE_WIDTH=1200 IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(ACL_TOP_THREADS) -exit $(ACL_TOP_ROOT)/flow/acl_top/image.tcl
+
+$(ACL_TOP_BUILD)/power_sources.toml: $(ACL_TOP_RESULTS)/2_floorplan.odb $(ACL_TOP_ROOT)/flow/acl_top/bumps.tcl
+	ACL_TOP_DB=$< ACL_TOP_OUT=$@ openroad -no_init -no_splash -threads $(ACL_TOP_THREADS) -exit $(ACL_TOP_ROOT)/flow/acl_top/bumps.tcl
+
+.PHONY: acl_top-place-report acl_top-place-image acl_top-bumps
+acl_top-place-report: $(ACL_TOP_REPORTS)/place_timing.txt
+acl_top-place-image: $(ACL_TOP_REPORTS)/place.png
+acl_top-bumps: $(ACL_TOP_BUILD)/power_sources.toml
+
+# NETLIST ALONE
+# Synthesis without the database step, which needs the engine's LEF; the constraint checks
+# on the netlist need nothing more, so CI can run them before the engine has views.
+.PHONY: acl_top-netlist
+acl_top-netlist:
+	mkdir -p $(ACL_TOP_BUILD)
+	$(ACL_TOP_ORFS) do-yosys-canonicalize do-yosys
