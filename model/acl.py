@@ -220,9 +220,11 @@ def compile(ruleset, intervals=512):
                 if interval <= last:
                     packed |= summaries[interval] << (4 * child)
             entries[(field, LEAF, row, 0)] = tuple(slots[8 * row + j] for j in range(7)) + (packed,)
+        # A word whose summary bit is clear is never read, so it is left out.
         for word in range(WORDS):
             for interval, vector in enumerate(vectors):
-                entries[(field, VECTOR, interval, word)] = split_words(vector >> (128 * word), 4)
+                if summaries[interval] >> word & 1:
+                    entries[(field, VECTOR, interval, word)] = split_words(vector >> (128 * word), 4)
 
     # PROTOCOL LABELS
     members = {}

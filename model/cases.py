@@ -128,37 +128,41 @@ def basic(rng):
 
 # DEEP
 
+def spaced(count, step, width, first):
+    """count disjoint ranges of width values, step apart, the first starting at first."""
+    return [(first + k * step, first + k * step + width - 1) for k in range(count)]
+
+
 def deep(rng):
-    # One destination range in each /8, the first from 0, gives 511 boundaries.
-    ranges = []
+    # Every field is deep enough to reach its level-2 nodes. One destination range in each /8,
+    # the first from 0, gives 511 destination boundaries; the ports give 480 and 300, the
+    # source addresses 100, so bank 1 and node 7 are used in more than one engine.
+    destinations = []
     for k in range(256):
         size = rng.randint(0, 16)
         offset = rng.randrange(1, (1 << (24 - size)) - 1) << size if k else 0
         low = k << 24 | offset
-        ranges.append((low, low | ((1 << size) - 1)))
+        destinations.append((low, low | ((1 << size) - 1)))
+    dports = spaced(240, 272, 136, 1)
+    sports = spaced(150, 436, 200, 7)
+    sources = spaced(50, 1 << 26, 1 << 20, 1 << 22)
 
     actions = action_pool(rng, 32)
-    owners = sorted(rng.sample(range(RULES), 256))
-    order = list(range(256))
-    rng.shuffle(order)
-    owner_of = dict(zip(owners, order))
-    sources = [prefix("10.0.0.0/8"), prefix("192.168.0.0/16"), prefix("172.16.0.0/12")]
+    orders = []
+    for count in (256, 240, 150, 50):
+        order = list(range(RULES))
+        rng.shuffle(order)
+        orders.append([position % count for position in order])
     rules = []
     for r in range(RULES):
-        if r in owner_of:
-            dport = rng.choice((PORT, PORT, (0, 1023), (1024, 65535), (443, 443)))
-            protocols = rng.choice((protocol_set(TCP, UDP), protocol_set(TCP), ALL_PROTOCOLS))
-            rules.append(Rule(ADDRESS, ranges[owner_of[r]], PORT, dport, protocols, rng.choice(actions)))
-            continue
-        if rng.random() < 0.2:
-            first, last = sorted(rng.sample(range(256), 2))
-            dst = (ranges[first][0], ranges[last][1])
-        else:
-            dst = ADDRESS
-        sport = rng.choice((PORT, PORT, (1024, 65535), (53, 53)))
-        dport = rng.choice(((80, 80), (443, 443), (22, 22), (0, 1023), PORT))
-        protocols = rng.choice((protocol_set(TCP), protocol_set(UDP), protocol_set(ICMP), protocol_set(TCP, UDP)))
-        rules.append(Rule(rng.choice(sources), dst, sport, dport, protocols, rng.choice(actions)))
+        src = ADDRESS if rng.random() < 0.1 else sources[orders[3][r]]
+        dst = destinations[orders[0][r]]
+        sport = PORT if rng.random() < 0.1 else sports[orders[2][r]]
+        dport = dports[orders[1][r]]
+        protocols = rng.choice((protocol_set(TCP, UDP), protocol_set(TCP), protocol_set(UDP), ALL_PROTOCOLS))
+        if rng.random() < 0.03:
+            dport = empty(*dport) if dport[0] < dport[1] else dport
+        rules.append(Rule(src, dst, sport, dport, protocols, rng.choice(actions)))
     return RuleSet(tuple(rules), action_pool(rng, 33)[-1])
 
 
@@ -234,9 +238,8 @@ def keys_for(name, rng, ruleset, tables):
         keys = edge_keys(rng, ruleset, tables, range(4), (0, 1))
         keys += [box_header(rng, rng.choice(ruleset.rules)) for _ in range(150)]
     elif name == "deep":
-        keys = edge_keys(rng, ruleset, tables, (1,), (1,))
-        keys += edge_keys(rng, ruleset, tables, (0, 2, 3), (0, 1))
-        keys += [box_header(rng, rng.choice(ruleset.rules)) for _ in range(50)]
+        keys = edge_keys(rng, ruleset, tables, range(4), (1,))
+        keys += [box_header(rng, rng.choice(ruleset.rules)) for _ in range(200)]
     else:
         keys = edge_keys(rng, ruleset, tables, (2, 3), (-1, 0, 1))
         sweep = box_header(rng, ruleset.rules[4])
