@@ -177,6 +177,19 @@ module acl_top_tb;
   int live_rule [$];
   int boundary_count [4];
 
+  function automatic void rebuild_rules();
+    used_protocols = '0;
+    live_rule.delete();
+    for (int r = 0; r < RULES; r++) begin
+      bit live = rule_protocols[r] != '0;
+      for (int f = 0; f < 4; f++) live &= rule_low[f][r] <= rule_high[f][r];
+      if (live) begin
+        live_rule.push_back(r);
+        used_protocols |= rule_protocols[r];
+      end
+    end
+  endfunction
+
   task automatic load_case(string name);
     string folder;
     folder = {case_root, "/", name};
@@ -191,10 +204,7 @@ module acl_top_tb;
 
     if (default_file[0] == 64'hdead_beef_dead_beef) fail({folder, "/default.hex holds no action"});
     default_action = default_file[0];
-    used_protocols = '0;
-    live_rule.delete();
     for (int r = 0; r < RULES; r++) begin
-      bit live;
       if (rule_file[r] == {16{32'hdead_beef}}) fail($sformatf("%s/rules.hex has no rule %0d", folder, r));
       rule_low[0][r] = rule_file[r][31:0];
       rule_high[0][r] = rule_file[r][63:32];
@@ -206,13 +216,8 @@ module acl_top_tb;
       rule_high[3][r] = {16'd0, rule_file[r][191:176]};
       rule_protocols[r] = rule_file[r][447:192];
       rule_action[r] = rule_file[r][511:448];
-      live = rule_protocols[r] != '0;
-      for (int f = 0; f < 4; f++) live &= rule_low[f][r] <= rule_high[f][r];
-      if (live) begin
-        live_rule.push_back(r);
-        used_protocols |= rule_protocols[r];
-      end
     end
+    rebuild_rules();
 
     // boundaries are strictly rising, then padded with all ones
     for (int f = 0; f < 4; f++) begin
@@ -1902,10 +1907,75 @@ module acl_top_tb;
         fail("edges: the lookups did not give both hits and misses");
     endtask
 
+    // Copy the tree of one field into the engine of another so that every engine works with a full tree. Port engines
+    // get the boundaries relabelled into 0 to 65535. Only rule word 0 is copied, and the summaries mask the other words,
+    // so rules 128 and up match nothing from then on.
+    static task transplant(int source, int target, output bit done);
+      logic [31:0] mapped [511];
+      logic [31:0] low [RULES];
+      logic [31:0] high [RULES];
+      int count = boundary_count[source];
+      logic [255:0] row;
+      done = 0;
+      for (int i = 0; i < 511; i++) begin
+        if (i >= count) mapped[i] = 32'hffff_ffff;
+        else mapped[i] = target < 2 ? boundary_file[511*source + i] : 32'(128*i + 64);
+      end
+
+      // rule ranges, which must start and end on boundaries
+      for (int r = 0; r < RULES; r++) begin
+        int first_interval = 0;
+        int last_interval = 0;
+        low[r] = 1;
+        high[r] = 0;
+        if (r >= 128 || rule_low[source][r] > rule_high[source][r]) continue;
+        for (int i = 0; i < count; i++) begin
+          if (rule_low[source][r] > boundary_file[511*source + i]) first_interval++;
+          if (rule_high[source][r] > boundary_file[511*source + i]) last_interval++;
+        end
+        if (rule_low[source][r] != (first_interval == 0 ? 0 : boundary_file[511*source + first_interval - 1] + 1)
+            || rule_high[source][r] != (last_interval == count ? field_max(source) : boundary_file[511*source + last_interval])) begin
+          $display("field %0d: rule %0d does not end on boundaries, no transplant", source, r);
+          return;
+        end
+        low[r] = first_interval == 0 ? 0 : mapped[first_interval - 1] + 1;
+        high[r] = last_interval == count ? field_max(target) : mapped[last_interval];
+      end
+
+      // tree rows, then rule word 0 of every interval
+      for (int j = 0; j < 7; j++) row[32*j +: 32] = mapped[64*j + 63];
+      commit_row(row_key(target, ROOT, 0, 0), row & row_mask(target, ROOT));
+      for (int node = 0; node < 8; node++) begin
+        if (!table_now.exists(row_key(source, NODE, 0, node))) continue;
+        for (int j = 0; j < 7; j++) row[32*j +: 32] = mapped[64*node + 8*j + 7];
+        commit_row(row_key(target, NODE, 0, node), row & row_mask(target, NODE));
+      end
+      for (int leaf = 0; leaf < intervals / 8; leaf++) begin
+        if (!table_now.exists(row_key(source, LEAF, 0, leaf))) continue;
+        row = table_now[row_key(source, LEAF, 0, leaf)];
+        for (int j = 0; j < 7; j++) row[32*j +: 32] = mapped[8*leaf + j];
+        row[255:224] &= 32'h1111_1111;
+        commit_row(row_key(target, LEAF, 0, leaf), row);
+      end
+      for (int interval = 0; interval < intervals; interval++) begin
+        if (!table_now.exists(row_key(source, VECTOR, 0, interval))) continue;
+        commit_row(row_key(target, VECTOR, 0, interval), table_now[row_key(source, VECTOR, 0, interval)]);
+      end
+
+      // the rules and boundaries that lookups now follow
+      for (int r = 0; r < RULES; r++) begin
+        rule_low[target][r] = low[r];
+        rule_high[target][r] = high[r];
+      end
+      for (int i = 0; i < 511; i++) boundary_file[511*target + i] = mapped[i];
+      boundary_count[target] = count;
+      done = 1;
+    endtask
+
     static task test_case_traffic();
       int results_before = results_total;
       int hits_before = hits_total;
-      queue_edges(128);
+      queue_edges(64);
       traffic = LISTED_TRAFFIC;
       valid_percent = 95;
       drain();
@@ -1921,6 +1991,40 @@ module acl_top_tb;
       traffic = NO_TRAFFIC;
       drain();
       $display("%s: %0d results, %0d hits", test_name, results_total - results_before, hits_total - hits_before);
+
+      // full trees in the engines whose own tree does not reach its last node
+      if (test_name == "deep") begin
+        int source = 0;
+        bit done = 1;
+        for (int f = 1; f < 4; f++) if (boundary_count[f] > boundary_count[source]) source = f;
+        for (int f = 0; f < 4 && done; f++) if (f != source && boundary_count[f] < 448) transplant(source, f, done);
+        if (!done) return;
+        rebuild_rules();
+        wait_cycles(4);
+        table_programmed = table_now;
+        dirty.delete();
+        collect_keys();
+        check_tree();
+        results_before = results_total;
+        hits_before = hits_total;
+        queue_edges(64);
+        traffic = LISTED_TRAFFIC;
+        valid_percent = 95;
+        drain();
+        traffic = RANDOM_TRAFFIC;
+        for (int i = 0; i < 20; i++) begin
+          int key = random_key();
+          logic [31:0] value;
+          commit_row(key, table_now[key]);
+          read_ok(DATA_ADDR + 16'(4*below(8)), value);
+          wait_cycles(below(40));
+        end
+        traffic = NO_TRAFFIC;
+        drain();
+        $display("%s with field %0d's tree copied: %0d results, %0d hits", test_name, source,
+                 results_total - results_before, hits_total - hits_before);
+        if (hits_total == hits_before) fail("no lookup hit a rule after the transplant");
+      end
     endtask
 
     // Commit one row under steady traffic on a focus header, and see the result switch at the slot.
@@ -1983,6 +2087,23 @@ module acl_top_tb;
       switch_under_traffic("PVECTOR bit clear", key, row, header);
       switch_under_traffic("PVECTOR bit restore", key, table_programmed[key], header);
 
+      // A summary bit cleared over a word that has bits set hides that word, since unread words read as zero.
+      for (int f = 0; f < 4; f++) begin
+        int interval = interval_of(header, f);
+        key = row_key(f, LEAF, 0, interval / 8);
+        row = table_now[key];
+        if (!row[224 + 4*(interval % 8) + first / 128]) continue;
+        row[224 + 4*(interval % 8) + first / 128] = 1'b0;
+        switch_under_traffic($sformatf("LEAF summary clear in field %0d", f), key, row, header);
+        switch_under_traffic($sformatf("LEAF summary restore in field %0d", f), key, table_programmed[key], header);
+      end
+      row = table_now[row_key(TOP, LABEL, 0, int'(header[15:8]))];
+      key = row_key(TOP, PSUMMARY, 0, int'(row[3:0]));
+      row = table_now[key];
+      row[first / 128] = 1'b0;
+      switch_under_traffic("PSUMMARY clear", key, row, header);
+      switch_under_traffic("PSUMMARY restore", key, table_programmed[key], header);
+
       // label
       key = row_key(TOP, LABEL, 0, int'(header[15:8]));
       row = table_now[key];
@@ -1997,7 +2118,7 @@ module acl_top_tb;
       switch_under_traffic("ACTION change", key, {192'd0, random32(), random32()}, header);
       switch_under_traffic("ACTION restore", key, table_programmed[key], header);
 
-      // two commits to one row: the second stays
+      // the second of two commits to one row stays
       commit_row(key, {192'd0, 64'h0123_4567_89ab_cdef});
       commit_row(key, {192'd0, 64'hfedc_ba98_7654_3210});
       read_back(key);
@@ -2183,6 +2304,46 @@ module acl_top_tb;
     endtask
 
 
+    // Rows that program.hex leaves unwritten are unreachable, so they take random contents as their programmed value.
+    static task fill_row(int key);
+      int target = key >> 14;
+      int table_id = (key >> 11) & 7;
+      logic [255:0] row = random256() & row_mask(target, table_id);
+      table_programmed[key] = row;
+      commit_row(key, row);
+    endtask
+
+    static task read_words(int key, int words);
+      logic [31:0] value;
+      set_entry(key);
+      for (int k = 0; k < words; k++) read_ok(DATA_ADDR + 16'(4*k), value);
+    endtask
+
+    static task sweep_row(int key, int words);
+      if (!table_now.exists(key)) fill_row(key);
+      read_words(key, words);
+    endtask
+
+    // Every flop-table row, and at least one row of every SRAM, bank and word.
+    static task sweep_tables();
+      int rows = intervals == 256 ? 256 : 512;
+      for (int f = 0; f < 4; f++) begin
+        read_words(row_key(f, ROOT, 0, 0), 8);
+        for (int node = 0; node < (intervals == 256 ? 4 : 8); node++) sweep_row(row_key(f, NODE, 0, node), node == 0 ? 8 : 7);
+        for (int i = 0; i < 4; i++) sweep_row(row_key(f, LEAF, 0, below(intervals / 8)), 8);
+        for (int w = 0; w < 4; w++) begin
+          for (int bank = 0; bank < rows / 256; bank++) sweep_row(row_key(f, VECTOR, w, 256*bank + below(256)), w == 0 ? 8 : 4);
+        end
+      end
+      for (int protocol = 0; protocol < 256; protocol++) sweep_row(row_key(TOP, LABEL, 0, protocol), 1);
+      for (int label = 0; label < 16; label++) begin
+        sweep_row(row_key(TOP, PSUMMARY, 0, label), 1);
+        sweep_row(row_key(TOP, PVECTOR, label % 2, label), 8);
+      end
+      for (int i = 0; i < 32; i++) sweep_row(row_key(TOP, ACTION, 0, below(RULES)), 2);
+      read_words(row_key(TOP, DEFAULT, 0, 0), 8);
+    endtask
+
     static task test_table_reads();
       logic [31:0] value;
       logic [1:0] response;
@@ -2194,15 +2355,9 @@ module acl_top_tb;
       valid_percent = 70;
 
       // every table of every target
-      for (int t = 0; t < 5; t++) begin
-        for (int b = 0; b < (t == TOP ? 5 : 4); b++) begin
-          int rows = key_count[t][b];
-          for (int i = 0; i < 3 && i < rows; i++) begin
-            key = i == 0 ? keys_of[t][b][0] : i == 1 ? keys_of[t][b][rows - 1] : any_key(t, b);
-            read_back(key);
-          end
-        end
-      end
+      axi_delay_percent = 0;
+      sweep_tables();
+      axi_delay_percent = 40;
 
       // row bits above the table, and ENTRY bits outside its fields
       write_ok(ENTRY_ADDR, ~ENTRY_FIELDS | key_entry(any_key(TOP, LABEL)) | 32'h100);
@@ -2267,7 +2422,7 @@ module acl_top_tb;
       read_back(key);
       write_ok(STAGE_ADDR + 16'hc, row[127:96]);
 
-      // write and read taken at one edge: the write goes first
+      // a write taken with a read at one edge goes first
       axi_delay_percent = 0;
       axi_write_and_read(ENTRY_ADDR, key_entry(any_key(1, NODE)), ENTRY_ADDR, value);
       key = any_key(TOP, ACTION);
@@ -2301,10 +2456,15 @@ module acl_top_tb;
           commit_row(key, table_now[key]);
           read_ok(DATA_ADDR + 16'(4*below(8)), value);
         end else if (choice < 40) begin
-          // clear a rule bit, or restore the row
-          key = chance(20) ? any_key(TOP, PVECTOR) : any_key(below(4), VECTOR);
+          // clear a rule bit or a summary bit, or restore the row
+          case (below(5))
+            0: key = any_key(TOP, PVECTOR);
+            1: key = any_key(below(4), LEAF);
+            default: key = any_key(below(4), VECTOR);
+          endcase
           row = table_now[key];
-          row[below(key >> 14 == TOP ? 256 : 128)] = 1'b0;
+          if (((key >> 11) & 7) == LEAF) row[224 + below(32)] = 1'b0;
+          else row[below(key >> 14 == TOP ? 256 : 128)] = 1'b0;
           commit_row(key, chance(50) ? row : table_programmed[key]);
         end else if (choice < 50) begin
           key = chance(20) ? row_key(TOP, DEFAULT, 0, 0) : any_key(TOP, ACTION);
