@@ -28,7 +28,7 @@ function:
 early-engine: field_engine-place
 	signoff run signoff/field_engine.toml --early build/field_engine/placed.odb
 
-early-top: acl_top-synth
+early-top: acl_top-netlist
 	signoff run signoff/acl_top.toml --early $(ACL_TOP_RESULTS)/1_2_yosys.v
 
 early: early-engine early-top
