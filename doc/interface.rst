@@ -278,8 +278,9 @@ Registers
      - Word ``k`` of the entry that ``ENTRY`` names, read from the table
 
 Reads of a write-only register return 0 with OKAY, and writes to a read-only
-register are ignored with OKAY. Every other offset gives SLVERR, with read data 0 and
-no effect. ``ENTRY`` is cleared by ``axi_rst_n``.
+register are ignored with OKAY, where the access is valid as described below. Every
+other offset gives SLVERR, with read data 0 and no effect. ``ENTRY`` is cleared by
+``axi_rst_n`` and kept through ``rst_n``.
 
 ``ENTRY`` fields (other bits read as 0 and are ignored when written):
 
@@ -302,8 +303,9 @@ no effect. ``ENTRY`` is cleared by ``axi_rst_n``.
      - ``target``
      - 0 source address, 1 destination address, 2 source port, 3 destination port, 4 top
 
-A ``COMMIT``, ``STAGE`` or ``DATA`` access whose target is 5 to 7, or whose table is
-not listed below for its target, gives SLVERR and has no effect. Row bits above a
+A ``COMMIT``, ``STAGE`` or ``DATA`` access, read or write, whose target is 5 to 7, or
+whose table is not listed below for its target, gives SLVERR, has no effect and takes
+no update slot. Row bits above a
 table's size are ignored. ``DATA[k]`` for a word that the entry does not have
 returns 0.
 
@@ -455,8 +457,8 @@ is sampled low.
   SLVERR and may or may not have reached the staging register.
 - Let edge R be the first edge at which ``rst_n`` is sampled high. ``hdr_ready``
   rises at edge R+4, so the first header can be taken at edge R+5. The AXI readies
-  rise once the ``clk`` side is out of reset and idle, and no AXI transfer is taken
-  before edge R+4.
+  rise once the ``clk`` side is out of reset and idle, within 24 ``clk`` cycles of
+  edge R, and no AXI transfer is taken before edge R+4.
 
 ``axi_rst_n`` alone. Let G be the first rising edge of ``axi_clk`` at which
 ``axi_rst_n`` is sampled low. Edges below are counted in ``clk`` edges from G.
