@@ -22,7 +22,7 @@ lock:
 	signoff lock
 
 function:
-	signoff run signoff/acl_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/acl_top.function
+	signoff run signoff/acl_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/acl_top.function
 
 # EARLY CONSTRAINT CHECKS
 early-engine: field_engine-place
