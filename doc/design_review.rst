@@ -5,18 +5,19 @@ The plan was reviewed against the requirements before any design work. Each find
 below is a fault shown by a concrete failing case, and the plan now carries its fix.
 The last row is a remark that needs no change. Nothing had been synthesized or
 placed, so the delays, slews, widths and buffer counts in the failing cases are
-estimates. None of the covering tests or runs exists yet, so each row is marked as
-not yet run.
+estimates. The last column gives the state of each covering test or run, from the
+sign-off runs at commit 773ad96 and from runs E1 and T1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 8 35 30 22
+   :widths: 5 7 28 24 18 18
 
    * - ID
      - Severity
      - Failing case
      - Fix, or reason for none
      - Covered by
+     - State
    * - R1
      - high
      - The platform models of fakeram_256x128 and fakeram_256x64 OR the write data
@@ -27,7 +28,8 @@ not yet run.
        a disabled read gives X. All configurations name them, and the platform
        models are never compiled.
      - Bench run ``test=same_entry``, which writes a ``VECTOR`` row, clears one bit
-       and looks the interval up. Not yet run.
+       and looks the interval up.
+     - Passes.
    * - R2
      - medium
      - The compare rule was open. If a key counted a boundary that it equals,
@@ -40,8 +42,9 @@ not yet run.
        three compares and gives a 2-bit ``c1``.
      - Model self-test ``model/selftest.py`` at 512 and 256 intervals. Bench runs
        ``test=edges`` (keys 0, ``b-1``, ``b``, ``b+1`` and 0xFFFFFFFF), ``test=deep``
-       (all 511 boundaries in use) and ``test=ports`` (keys 0 and 65535). Not yet
-       run.
+       (all 511 boundaries in use) and ``test=ports`` (keys 0 and 65535).
+     - The self-test passes all 94,473 checks at both sizes. The three bench runs
+       pass.
    * - R3
      - high
      - A reset of one domain alone left a toggle handshake unequal. After
@@ -56,7 +59,8 @@ not yet run.
        all, with its response given in the interface specification.
      - Bench runs ``test=reset_axi`` (``axi_rst_n`` during a commit, and a read in
        the first cycle after it ends) and ``test=reset_clk`` (``rst_n`` during a
-       commit). Not yet run.
+       commit).
+     - Both pass.
    * - R4
      - high
      - A combinational ready could not follow ``rst_n`` within the port budgets.
@@ -69,7 +73,9 @@ not yet run.
        internal reset acts is dropped without a result.
      - Bench run ``test=reset_clk``, with a header and an AXI write at the reset
        edge and in the first cycle after the reset ends. Placed timing of the reset
-       paths, with no exception on them. Not yet run.
+       paths, with no exception on them.
+     - The bench run passes. The reset paths are timed in the placement of run T1
+       with no exception.
    * - R5
      - medium
      - Table reads use the slot token, but slots were granted only for waiting
@@ -79,7 +85,8 @@ not yet run.
      - One spacing counter serves commits and reads together, so there is at most
        one slot in any eight cycles (875 M lookups/s at worst).
      - Bench run ``test=workload``, with commits and SRAM reads back to back. Its
-       ``FIGURE lookups_per_us`` must be at least 875. Not yet run.
+       ``FIGURE lookups_per_us`` must be at least 875.
+     - Passes with 961.5 lookups per us.
    * - R6
      - medium
      - The engine's macro band (eight 16.72 x 84 um rule SRAMs and one
@@ -91,7 +98,11 @@ not yet run.
        select, zero forcing and vector register inside the pair's channel, so about
        270 nets leave it. The floorplan script checks the escape before placement.
      - The engine's global route with no overflow, and its congestion map kept in
-       ``runs/``. Not yet run.
+       ``runs/``.
+     - Open. The global route of run E1 overflowed (19,170), mostly over the band.
+       Since then each rule word keeps its own staging copy and vector reads return
+       through the vector register, so 32 write-data nets cross the strip instead
+       of 128 and the 128 read-data nets are gone. The next engine run is pending.
    * - R7
      - medium
      - With the macros unflipped in a north engine, the rule SRAMs' clock pins are
@@ -101,7 +112,9 @@ not yet run.
      - All macros are flipped so that their clock, address, enable and write pins
        face the strip.
      - The engine's clock tree report, with SRAM clock-pin slew, SRAM clock arrival
-       against the register mean, and the hold-buffer count. Not yet run.
+       against the register mean, and the hold-buffer count.
+     - Not yet run. The engine's clock tree in run E1 had 200 to 325 ps of skew, and
+       no SRAM report was taken.
    * - Note
      - not a fault
      - The level-2 stage (node select, seven compares, encode) is estimated at
@@ -109,4 +122,5 @@ not yet run.
        margin is kept.
      - No change, because the estimate closes. The path is the first one read at
        the first placement of the engine.
-     - Placed timing of the engine's level-2 path. Not yet run.
+     - Placed timing of the engine's level-2 path.
+     - Run E1 placed it at 829 ps against 920 ps, with 91 ps of slack.

@@ -9,8 +9,13 @@ placements of one hardened partition, ``field_engine``, in the ASAP7 PDK. Its po
 registers and tables are given in the interface specification, which this plan does
 not repeat.
 
-No synthesis has been run yet. Area, power and delay figures below that are not
-read from the kit are estimates, and are marked so.
+The engine has been synthesized, placed and globally routed once (run E1), and the
+top synthesized and placed against the engine's views from that run (run T1). Their
+records are in ``runs/``. Each measured figure below names its run, and the bench and
+mutant results come from the sign-off runs at commit 773ad96. The top's timing rests on
+the engine's abstract, and all SRAM timing on the fakerams' typical-only view, so those
+figures are estimates. Other figures that are not read from the kit are estimates too,
+and are marked so. RTL freeze has not been declared.
 
 Classification
 --------------
@@ -217,6 +222,17 @@ work as follows:
   same edge. A header accepted before the slot sees the old contents at all stages,
   and a header accepted after it sees the new ones.
 
+Two details of the engine follow from its routing in run E1:
+
+- Each rule word keeps its own copy of staging words 0 to 3 beside its SRAM pair,
+  loaded by the same ``STAGE`` writes as the engine's staging register. Only the 32-bit
+  write data then crosses the logic strip, instead of 128 write-data nets to every
+  pair. The copies add about 512 flops to the engine and are not visible at the ports.
+- A ``VECTOR`` read returns its word through the word's vector register at edge 8,
+  so the pairs need no read-data nets of their own. The engine's ``vector`` output
+  shows that word in the token's position, where the top has no lookup. Every engine
+  registers its read data by edge 9.
+
 The AXI slave is serial. It handles one transaction at a time and gives a commit's
 response, or a read's data, only after the token has passed edge 12. It takes no
 new write until then, so single buffering of the staging registers is enough, and
@@ -281,7 +297,8 @@ makes the lag of each reset a fixed number of cycles:
   the waiting ``COMMIT`` or ``DATA`` access is answered with SLVERR.
 - ``axi_rst_n`` alone drops the AXI transaction in progress without a response and
   abandons a commit or read that is still waiting for its slot. A token already in
-  flight finishes. Lookups and ``hdr_ready`` are not affected.
+  flight finishes. Lookups are not affected, but a slot that was already granted
+  still holds ``hdr_ready`` low for its cycle, with no token.
 - After either reset the AXI readies stay low until the handshake is idle, so an
   access in the first cycle after a reset waits for its ready and then runs normally.
 
@@ -346,18 +363,28 @@ placement. Chains may hold 500 flops, and we plan at most 450.
    * - Level
      - Chains
      - Flops at 450 a chain
+     - Scan flops
+     - Flops a chain
    * - Engine
      - 8
      - 3,600
+     - 3,046 (run E1), about 3,560 with the staging copies
+     - 380 to 381, then about 445
    * - Top
      - 10
      - 4,500
+     - 4,322 (run T1)
+     - 432 to 433
    * - Top ports ``scan_in``, ``scan_out``
      - 42 (10 + 4 x 8)
      -
+     -
+     -
 
-The synthesized flop counts must fit these chains. If a level does not fit, the chain
-count changes and with it the width of the scan ports.
+The synthesized flop counts must fit these chains, and both levels do. With the
+staging copies the engine's chains come within about 5 flops of the planned 450,
+which still leaves about 55 below the limit of 500, so the chain counts and the 42
+scan ports stay as planned.
 
 Floorplan
 ---------
@@ -372,7 +399,7 @@ from the engines are short and the AND sits at the centre.
    +----------------+---------+----------------+
    | engine 0       |         | engine 1       |
    | src address R0 |   top   | dst address MY |
-   +----------------+  column +----------------+  <- 12 um channel
+   +----------------+  column +----------------+  <- 11.88 um channel
    | engine 2       |         | engine 3       |
    | src port MX    |         | dst port R180  |
    +----------------+---------+----------------+
@@ -388,31 +415,68 @@ Sizes
      - Figure
      - Derivation
    * - Engine macros
-     - 12,792 um2
+     - 12,791.9 um2
      - 8 x 16.72 x 84.0 + 33.25 x 46.8
    * - Engine cells
-     - about 2,500 um2 (estimate)
-     - about 21,000 cells
+     - 1,774.4 um2 (run E1)
+     - The synthesized netlist of 11,487 cells. The staging copies since add about 512 flops
+   * - Engine core
+     - 223.02 x 125.82 um at 51.91% (run E1)
+     - The band sets the width, 8 x 16.72 + 33.25 + 4 x 10 + 16 = 223.01 um on the site grid. The height is (1,774.4 + 12,791.9) / 0.52 = 28,012 um2 over that width, rounded up to 466 rows
    * - Engine outline
-     - about 230 x 128 um (estimate)
-     - (12,792 + 2,500) / 0.52 = 29,400 um2. The height is the 84 um band and a 44 um logic strip
+     - 225.18 x 127.98 um (run E1)
+     - The core and a 1.08 um margin on each side
    * - Top macros
      - 4,517 um2
      - 2 x 33.25 x 46.8 + 2 x 16.72 x 42.0
-   * - Top column
-     - about 52 um wide (estimate)
-     - 52 x 268 um at 52% holds 7,250 um2, which leaves 2,730 um2 for cells against about 2,300 um2 for 19,000 cells
+   * - Top cells
+     - 2,128 um2 synthesized, 3,046 um2 placed (run T1)
+     - 14,147 cells at synthesis and 18,972 after placement
    * - Channels
-     - at most 12 um
-     - between each engine and the column, and between north and south engines
+     - 12 um between each engine and the column, 11.88 um between north and south engines (run T1)
+     - The die height is rounded down to whole rows
    * - Die
-     - about 536 x 268 um (estimate)
-     - 2 x 230 + 52 + 2 x 12 by 2 x 128 + 12
+     - 535.68 x 267.84 um, 2.000:1 (run T1)
+     - 2 x 127.98 + 11.88 high, and twice that wide
+   * - Top column
+     - 61.32 um wide at 40.5% (run T1)
+     - 535.68 - 2 x (225.18 + 12). A 52% start would need 47.7 um
 
 Utilization is (standard cells + macros) / core, as OpenROAD counts it, measured at
-the floorplan on the synthesized netlist. Engines and the column both start at 52%.
-These sizes are estimates. At RTL freeze they are replaced by the synthesized areas
-and the outline is fixed.
+the floorplan on the synthesized netlist. The engine starts at 51.91%, just under 52%
+because its height is rounded up to whole rows. The column cannot start at 52%,
+because the die must stay 2:1 with the engines at its corners. It starts at 40.5%,
+and its spare room lies at its north and south ends. Until RTL freeze the outline
+follows the synthesized areas at each run. At freeze it is fixed and joins the limits.
+
+Cell counts
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesis
+     - Placed
+     - Planned
+   * - ``field_engine``
+     - 11,487 cells, 3,046 flops, 78 clock gates (run E1)
+     - 13,794 (run E1)
+     - about 21,000
+   * - ``acl_top``
+     - 14,147 cells, 4,322 flops (run T1)
+     - 18,972 (run T1)
+     - about 19,000
+   * - Block, four engines and the top
+     -
+     - about 74,100
+     - about 103,000
+
+The engine is smaller than planned because its tables are flops and SRAMs and its
+datapath is three levels of seven compares. We keep ``INTERVALS`` at 512, which gives
+the planned 40 macros and the size nearest the plan (the size record in ``runs/``
+gives the trial at 256). The engine's counts predate the staging copies, which add
+about 512 flops to each engine.
 
 Engines
 ~~~~~~~
@@ -420,25 +484,36 @@ Engines
 - Engine 0 (source address) is placed R0, engine 1 (destination address) MY, engine
   2 (source port) MX and engine 3 (destination port) R180. Each engine has its
   inner edge toward the column and its macro band along the die edge.
-- All engine signal pins are on M4 along the inner edge. Vector bits are ordered from
-  the channel outward, so bit ``i`` of a north engine and bit ``i`` of the south
+- The 658 engine signal pins are on M4 along the inner edge. Vector bits are ordered
+  from the channel outward, so bit ``i`` of a north engine and bit ``i`` of the south
   engine below it meet near the channel. One engine abstract serves all four
   placements.
-- The eight rule SRAMs and the level-3 SRAM form a band along the outer 230 um edge.
-  Their widths add up to 167 um, which leaves about 63 um of channel between macros.
-- Rule SRAMs go in facing pairs (MY and R0 about a shared pin channel). A pair holds
-  bank 0 and bank 1 of one word, and that word's bank select, zero forcing and
-  128-bit vector register sit in the pair's channel. About 270 nets leave each pair
-  channel instead of about 400, and at the same track use the escape needs about
-  44 um of the 63 um (estimate) instead of 58 um (design review, R6).
+- The eight rule SRAMs and the level-3 SRAM form a band along the outer edge. Their
+  widths add up to 167 um. Four 10 um pair channels and a 16 um channel at the
+  level-3 SRAM complete the band, which sets the engine's width.
+- Rule SRAMs go in facing pairs about a common pin channel. A pair holds bank 0 and
+  bank 1 of one word, and that word's staging copy, bank select, zero forcing and
+  128-bit vector register sit in the pair's channel. In run E1 the floorplan's escape
+  check counted 306 of 341 tracks in each pair channel and 521 of 555 in the level-3
+  channel (design review, R6). These counts predate the staging copies and the reads
+  through the vector register.
 - Fakeram blocks M1 to M4 and has its pins on its left edge, so nets leave a pin
   channel along it on M3 and M5. The floorplan script checks this escape before
   placement.
 - The clock, enable, write and address pins sit at one end of the macro's pin edge.
   All macros are flipped so that this end faces the logic strip (design review, R7).
-  In engine coordinates, which match the north-west placement, the level-3 SRAM is
-  MX and each pair is R180 and MX.
-- Logic fills the strip between the band and the horizontal channel.
+  In engine coordinates, which match the north-west placement, bank 0 of each pair is
+  R180 and bank 1 is MX, and the level-3 SRAM is R180 with its pins toward the 16 um
+  channel at the east end.
+- Logic fills the strip, about 42 um high, between the band and the horizontal
+  channel. Nothing horizontal can cross a fakeram below M5, so the strip carries every
+  east-west net of the engine.
+- The engine's global route in run E1 overflowed (19,170), mostly in horizontal
+  tracks over the macros, around the last pair and the level-3 SRAM. At its east end
+  the strip had to carry the vector nets and the read and write data of every pair.
+  Since then only 32 write-data nets cross the strip instead of 128, and the 128
+  read-data nets are gone. The next engine run is pending, and the record of run E1
+  gives the diagnosis.
 
 Top
 ~~~
@@ -448,7 +523,7 @@ Top
   north end.
 - Top pins over an engine use M6 on the west and east edges and M7 on the north and
   south edges. Top signals cross the engines on M6 and M7, where the top has no
-  buffer site. A west or east pin is therefore about 242 um of wire from the column,
+  buffer site. A west or east pin is therefore about 237 um of wire from the column,
   and the header, result and through-bus registers sit at the column's edges.
 - The vector and summary wires cross the channels and converge vertically on M5 and
   M7 at the centre of the column, where the AND and the priority encoder sit at
@@ -461,7 +536,7 @@ Power grid
 ----------
 
 Static IR drop is limited to 3% per rail. The two levels' drops add, so the budget is
-shared between them.
+split between them.
 
 .. list-table::
    :header-rows: 1
@@ -483,13 +558,14 @@ shared between them.
      -
      - 3.0%
 
-- The bumps of each rail are on a 50 um grid, with the two rails interleaved. The
-  configuration gives each bump as a source on M9, spread over its 16 um pad. The
-  die takes about 50 bumps per rail (estimate).
+- The bumps of each rail are on a 50 um grid, with the two rails interleaved and the
+  lattice centred on the die. The configuration gives each bump as a source on M9,
+  spread over its 16 um pad. The die of run T1 takes 66 ``VDD`` and 50 ``VSS`` bumps.
 - The top reaches the engines' M5 straps through via stacks from M8 down through M6.
 - For IR analysis the SRAMs draw the powers in the memory table, 36.5 mW per engine
   and 14 mW in the top. The block is estimated at about 0.35 W, so the top mesh on M8
   and M9 must be dense.
+- Neither level's IR drop has been analysed yet.
 
 Timing budgets
 --------------
@@ -517,9 +593,19 @@ gates, OCV and uncertainty are in all placed figures.
      -
 
 A ``clk`` stage therefore has 945 ps for clock to output, logic, wire and setup. The
-level-2 stage (node select, seven compares, encode) is estimated at about 880 ps at
-SS and is the first path to read at placement. The level-3 stage begins with about
-240 ps of SRAM clock to output, derate included (estimate).
+level-2 stage (node select, seven compares, encode) was estimated at about 880 ps at
+SS. Placed in run E1, it arrives at 829 ps against a required time of 920 ps, which
+leaves 91 ps. The level-3 stage begins with about 240 ps of SRAM clock to output,
+derate included (estimate).
+
+Placed timing so far, at SS:
+
+- Engine, run E1. After placement the WNS is -20.6 ps and the TNS -23.1 ps. The clock
+  tree had 200 to 325 ps of skew, because the tree builder put the clock gates on
+  branches of their own. After setup repair on that tree the WNS is -68.6 ps, and
+  hold (-220 ps) was not repaired.
+- Top, run T1. The WNS is +8.3 ps and the TNS 0, against the engine's abstract from
+  run E1 (estimate). The top has no clock tree yet.
 
 The port budgets of the top are locked. All are taken against the mean clock arrival
 at the port registers, with minimum delays of 0, a ``BUFx4_ASAP7_75t_R`` driver on
@@ -606,7 +692,8 @@ Verification
 - A Python reference model (``model/``) compiles a rule set into all tables
   (boundaries, tree, vectors, summaries, labels, actions) and computes the expected
   results. Its self-test (``model/selftest.py``) checks the tables against a
-  brute-force first match at both 512 and 256 intervals.
+  brute-force first match at both 512 and 256 intervals, and passes all 94,473
+  checks.
 - The self-checking top-level testbench is written from this specification by an
   author other than the RTL's. It programs all tables over AXI only, checks each
   result against a brute-force first match over the rule list, checks the latency of
@@ -614,34 +701,52 @@ Verification
   earlier in each cycle, reset included.
 - The engines are tested where they stand, by the top's testbench.
 
+The results below are from the sign-off runs at commit 773ad96. The ten runs take
+about 37 s of simulation together.
+
 .. list-table::
    :header-rows: 1
+   :widths: 16 64 20
 
    * - Run
      - Covers
+     - Result
    * - ``test=workload``
      - Sustained lookups with commits and SRAM reads back to back at the worst slot rate. Prints ``FIGURE lookups_per_us``, which must be at least 875, and gives the activity for power
+     - Passes, 961.5 lookups per us
    * - ``test=edges``
      - Keys 0, ``b-1``, ``b``, ``b+1`` and 0xFFFFFFFF at boundaries ``b`` of both address engines
+     - Passes
    * - ``test=same_entry``
      - A ``VECTOR`` row written, then one bit cleared, with lookups of that interval just before and after each slot
+     - Passes
    * - ``test=reset_clk``
      - ``rst_n`` alone in mid-traffic and during a commit, with a header and an AXI write at the reset edge and in the first cycle after it ends
+     - Passes
    * - ``test=reset_axi``
      - ``axi_rst_n`` alone during a commit and a read, lookups running, and an access in the first cycle after it ends
+     - Passes
    * - ``test=table_reads``
      - ``DATA`` reads of each table against what was written, the SLVERR cases and reads of write-only registers
+     - Passes
    * - ``test=deep``
      - All 511 boundaries in use in all four engines, the last intervals, both banks, all four words and rules 255 and 511
+     - Passes
    * - ``test=ports``
      - Port keys 0 and 65535, zero extension, and all 256 protocol values
+     - Passes
    * - ``test=random``
      - Random rule sets, headers and updates, misses included
+     - Passes with seeds 1 and 2
 
-CI runs the lock, design and bench checks of ``signoff`` on each landing, with
-mutants from the first landing whose testbench passes and coverage from RTL freeze.
-It also runs the flow through global placement of the engine and the early check on
-each level.
+The bench catches all 30 mutants drawn over all modules and all 20 drawn in control
+logic.
+
+CI (``make ci``) runs the model self-test, the check of the generated cases and the
+lock, design, bench and mutant checks of ``signoff`` on each landing, with coverage
+from RTL freeze. Beside them it runs the engine's flow through placement with its
+target check, and the early check on each level, the top's on its synthesized
+netlist.
 
 Scripts of our own cover what ``signoff`` does not measure:
 
