@@ -3,8 +3,11 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR ?= /tmp
 
-.PHONY: all ci test model-test cases-check function lock early early-engine early-top signoff clean
-all: field_engine-place acl_top-place
+.PHONY: all ci test model-test cases-check function lock early early-engine early-top
+# The top reads the engine's views, so the engine goes first.
+all:
+	$(MAKE) field_engine-abstract
+	$(MAKE) acl_top-place
 
 include flow/field_engine/rules.mk
 include flow/acl_top/rules.mk

@@ -3,10 +3,17 @@ Killifish-ACL design review
 
 The plan was reviewed against the requirements before any design work. Each finding
 below is a fault shown by a concrete failing case, and the plan now carries its fix.
-The last row is a remark that needs no change. Nothing had been synthesized or
+The row marked Note is a remark that needs no change. Nothing had been synthesized or
 placed, so the delays, slews, widths and buffer counts in the failing cases are
 estimates. The last column gives the state of each covering test or run, from the
 sign-off runs at commit 773ad96 and from runs E1 and T1.
+
+Rows R8 to R10 come from a later review of two changes to the engine that followed
+run E1 (commit 3fa8858). Each rule word now keeps its own copy of staging words 0 to
+3, and a ``VECTOR`` read returns through the word's vector register. We checked them
+on the current RTL by reading, by simulation of the engine alone and by runs of the
+top-level testbench. R8 and R9 are fixed, and R10 records what was checked without a
+fault.
 
 .. list-table::
    :header-rows: 1
@@ -124,3 +131,69 @@ sign-off runs at commit 773ad96 and from runs E1 and T1.
        the first placement of the engine.
      - Placed timing of the engine's level-2 path.
      - Run E1 placed it at 829 ps against 920 ps, with 91 ps of slack.
+   * - R8
+     - low
+     - The vector register now loads the bank output unmasked, and its clearing load
+       after a read is armed by the read flag or by the reset. With ``rst_n`` low for
+       one cycle, the engine's reset is high for one cycle. A lookup at edge 6 in that
+       cycle still enables its rule SRAMs but sets no read flag, so the reset's own
+       clearing load takes the row one edge later and nothing clears it afterwards.
+       Every later lookup whose mask leaves that word out then sees the old row on
+       ``vector``, against the port rule that such words are zero. In a simulation of
+       the engine alone with every vector bit set and mask 0001 after the pulse, words
+       1 to 3 are non-zero in all 25 later lookups. The engine before commit 3fa8858,
+       or a reset of two cycles, gives none. The top's result is not affected,
+       because the protocol vector register forces words outside the mask to zero.
+     - Gate each word's lookup enable with the engine's reset (``word_lookup`` AND
+       ``engine_rst_n``), so that no SRAM read starts while the reset acts and the
+       clearing load takes zero. With that change the same simulation gives no fault.
+     - Proposed: a bench check that words outside the mask are zero at each engine's
+       ``vector`` port in every cycle with a lookup, and a one-cycle ``rst_n`` pulse
+       in run ``test=reset_clk`` while a lookup is at edge 6. The bench checks only
+       the top's outputs, and its shortest ``rst_n`` pulse is four cycles.
+     - Fixed in the RTL as proposed. The bench cannot see the engine's ports, so the
+       proposed port check was not added, and the interface now asks for pulses of at
+       least four cycles (R9), with which the case cannot arise at the top.
+   * - R9
+     - low
+     - The interface gives no shortest ``rst_n`` pulse. With a one-cycle pulse first
+       sampled at an ``axi_clk`` edge E, a ``COMMIT`` write can be taken at E+2, where
+       the AXI readies drop. The slave's registered ``rst_n`` is low only from E to
+       E+2, so the write is decoded after the reset and raises its request at E+4,
+       the edge at which the ``clk`` side's internal reset acts. The commit is then
+       carried out in a slot and answered OKAY at E+20. The bench counts an access
+       taken at E+2 as cut off and expects SLVERR, so run ``test=random`` with
+       one-cycle pulses fails at seeds 1 and 2 (``access 0x0014 cut off by rst_n got
+       no response``), although the written row and the OKAY agree.
+     - The interface gives a shortest low time of four ``clk`` cycles for each reset.
+       The slave then still sees the reset when it decodes an access taken where the
+       readies drop, in either phase of ``axi_clk``, and answers SLVERR. R8 cannot
+       arise at the top with such pulses.
+     - Runs ``test=random`` (pulses of 4 to 11 cycles) and ``test=reset_clk`` (5 to
+       8 cycles) keep to that rule.
+     - Fixed in the interface. With pulses of 3 cycles run ``test=random`` passes at
+       seeds 1 and 2, and the bench's pulses are 4 cycles or longer.
+   * - R10
+     - none
+     - Checked without a fault. The staging copies take the same data and load
+       enable as the engine's staging register, so a ``STAGE`` write cut off by
+       either reset loads both or neither. ``VECTOR`` commits and reads keep their
+       order against lookups taken just before and after the slot. A pulse of one or
+       three cycles on the engine's ``rst_n`` at each of edges 1 to 12 of a
+       ``VECTOR`` commit writes the row whole exactly when the reset acts after edge
+       7, and a read registers its data exactly when the reset acts after edge 9. In
+       ``test_mode`` the wrappers hold the bank outputs at zero, so no SRAM X reaches
+       the vector or read registers. The top captures engine read data at edge 12,
+       three edges after the engine registers it. The engine has 3,559 flops in
+       eight chains of 444 to 445, under the planned 450.
+     - No change.
+     - Staging copies: runs ``test=table_reads`` (a ``VECTOR`` row of every word and
+       bank written and read back), ``test=same_entry`` (a ``VECTOR`` bit cleared
+       and restored under traffic) and ``test=reset_clk`` (``VECTOR`` commits cut at
+       slot+2 to slot+4, repeated with reused staging). Reads through the vector
+       register: ``DATA`` reads next to lookups in runs ``test=table_reads`` and
+       ``test=workload``, each compared with the table image. The AND register
+       loaded only for lookups: the result check of every run.
+     - The four runs pass on the current RTL, with 961.5 lookups per us in the
+       workload. A check added at the engine ports found no word outside the mask
+       in any of them.

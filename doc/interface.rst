@@ -33,7 +33,9 @@ edge numbers below count rising edges of ``clk``.
      - in
      - Synchronous reset of the ``axi_clk`` domain, active low
 
-Both resets are registered in their own domain before they act. ``rst_n`` is also
+Both resets are registered in their own domain before they act. Each must be held low
+for at least four ``clk`` cycles, so that the ``axi_clk`` registers see ``rst_n`` on
+two of their edges. ``rst_n`` is also
 registered on ``axi_clk`` for the AXI slave, and the ``clk`` side of the command
 handshake is cleared by a ``clk`` register fed from the AXI slave's internal reset.
 Tables, staging registers and the through-bus are never reset. The resets clear

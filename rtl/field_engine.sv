@@ -322,7 +322,7 @@ module field_engine #(
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      word_lookup[w] = stage_valid[6] & stage6_mask[w];
+      word_lookup[w] = stage_valid[6] & stage6_mask[w] & engine_rst_n;
       word_target[w] = vector_access & (cfg_word_q == 2'(w));
       bank_enable[w] = {BANKS{word_lookup[w] | word_target[w]}} & bank_match;
     end
