@@ -47,3 +47,12 @@ ci-layout:
 	$(MAKE) field_engine-check early-engine early-top
 
 test: ci
+
+# README PICTURE
+# The placed top, scaled to 900 pixels; the engines show as their abstracts.
+.PHONY: picture
+picture: acl_top-place
+	mkdir -p build/picture
+	IMAGE_ODB=$(ACL_TOP_RESULTS)/3_place.odb IMAGE_PNG=build/picture/acl_top_full.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -threads 2 -exit flow/acl_top/picture.tcl
+	convert build/picture/acl_top_full.png -filter box -resize 900x -level 0%,35% doc/images/acl_top_placed.png

@@ -1,0 +1,45 @@
+Runs
+====
+
+One line per flow run that decided something. Slacks are at SS with 5% OCV, 30 ps
+setup uncertainty, scan flops and clock gates in. Top figures rest on the engine's
+abstract and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - E1
+     - ``field_engine``
+     - 5567702 RTL, 3fa8858 flow
+     - global route (stopped)
+     - -20.6 placed, -68.6 after the tree
+     - -23.1 placed, -900 after the tree
+     - -220 after the tree, not repaired
+     - 19,170
+     - not run
+     - core 223.02 x 125.82 um, 13,794 logic cells placed
+     - ``e1_engine_first_route.rst``
+   * - T1
+     - ``acl_top``
+     - 3fa8858
+     - detailed placement
+     - +8.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - die 535.68 x 267.84 um, 18,972 cells placed
+     - ``t1_top_first_place.rst``
+
+``size.rst`` records the cell counts and the choice of ``INTERVALS``.
