@@ -3,7 +3,6 @@ set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-flow_home=${FLOW_HOME:-/opt/orfs/flow}
 out=$root/build/checks/scan_shift/run
 listing=
 limit=500
@@ -30,21 +29,8 @@ rm -f "$out"/design.json "$out"/chains.hex "$out"/sim.vvp "$out"/*.log
 export TMPDIR=/tmp
 
 # NETLISTS
-netlists=()
-for input in "$@"; do
-    [ -f "$input" ] || fail "no netlist $input"
-    case $input in
-        *.odb)
-            verilog=$out/$(basename "$input" .odb).v
-            NETLIST_ODB=$input NETLIST_OUT=$verilog \
-                openroad -no_init -exit -threads 2 "$root/scripts/fourstate/write_netlist.tcl" >"$out/write_netlist.log" 2>&1 \
-                || fail "openroad could not write a netlist from $input (see $out/write_netlist.log)"
-            netlists+=("$verilog")
-            ;;
-        *.v) netlists+=("$(cd "$(dirname "$input")" && pwd)/$(basename "$input")") ;;
-        *) fail "$input is neither a Verilog netlist nor an .odb" ;;
-    esac
-done
+source "$root/scripts/netlist_inputs.sh"
+collect_netlists "$@"
 
 top=field_engine
 define=
@@ -54,13 +40,7 @@ if grep -q -E "^[[:space:]]*module[[:space:]]+acl_top[[:space:]]*[(;]" "${netlis
 fi
 
 # CELL MODELS
-cells=$root/build/checks/cells/asap7_cells.v
-if [ ! -s "$cells" ]; then
-    mkdir -p "$(dirname "$cells")"
-    CELL_MODELS=$cells.part FLOW_HOME=$flow_home yosys -q -c "$root/scripts/fourstate/cell_models.tcl" >"$out/cell_models.log" 2>&1 \
-        || fail "cell models could not be made (see $out/cell_models.log)"
-    mv "$cells.part" "$cells"
-fi
+make_cell_models
 
 # CHAINS
 # The design is flattened with every cell a black box, so that the tracer sees pins and their
