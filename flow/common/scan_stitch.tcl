@@ -38,6 +38,43 @@ set keyed [lsort -integer -index 2 $keyed]
 set keyed [lsort -integer -index 1 $keyed]
 set keyed [lsort -integer -index 0 $keyed]
 
+# ORDER BY CLOCK NET
+# With SCAN_ORDER = clock, the flops on one clock net (one clock gate, or the ungated clock)
+# follow each other, so that only the hops between those groups cross branches of the tree
+# and need hold repair in shift. The groups come in the location order above, by their
+# first flop, and each group runs along the longer side of its bounding box.
+if {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "clock"} {
+    set groups {}
+    foreach entry $keyed {
+        set inst [lindex $entry 3]
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+            error "scan_stitch: [$inst getName] has no clock net on CLK"
+        }
+        dict lappend groups [$clock getNet] $inst
+    }
+    set keyed {}
+    foreach members [dict values $groups] {
+        set xs {}
+        set ys {}
+        foreach inst $members {
+            lassign [$inst getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+        set along {}
+        foreach inst $members {
+            lappend along [list [lindex [$inst getLocation] $index] $inst]
+        }
+        foreach item [lsort -integer -index 0 $along] {
+            lappend keyed [list 0 0 0 [lindex $item 1]]
+        }
+    }
+}
+
 proc output_net {inst} {
     set iterm [$inst findITerm QN]
     set net [$iterm getNet]

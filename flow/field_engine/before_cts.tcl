@@ -6,8 +6,8 @@ set_wire_rc -clock -layer M5
 
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, clocked well apart from
-# the registers that talk to them. Their clock pins are taken off the net here and hung on
-# the register tree's nearest leaf once the tree is built (after_cts.tcl).
+# the registers that talk to them. Their clock pins are taken off the net here and get
+# drivers of their own on the register tree once the tree is built (after_cts.tcl).
 set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue

@@ -5,3 +5,7 @@ source $::env(COMMON_FLOW)/padding.tcl
 # the placement estimate, so that placed timing is read after sizing and buffering.
 estimate_parasitics -placement
 repair_timing_helper -setup
+
+# CHANNEL GUARD
+source $::env(ENGINE_FLOW)/channel_guard.tcl
+clear_channels

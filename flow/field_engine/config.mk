@@ -5,7 +5,7 @@ export COMMON_FLOW := $(PROJECT_ROOT)/flow/common
 export DESIGN_NAME = field_engine
 export DESIGN_NICKNAME = field_engine
 export PLATFORM = asap7
-export NUM_CORES = 6
+export NUM_CORES = 8
 
 # SYNTHESIS
 include $(ENGINE_FLOW)/rtl.mk
@@ -51,12 +51,22 @@ export MAX_ROUTING_LAYER = M5
 export MIN_CLK_ROUTING_LAYER = M4
 
 # PLACEMENT
-export PLACE_DENSITY = 0.60
+# The strip below the band is only about a sixth full, and at 0.60 the placer packed all logic
+# into its east end, beside the level-3 SRAM and the pins, where global routing overflowed.
+export PLACE_DENSITY = 0.35
+# The timing-driven placer's buffers join no channel group and were pushed out of the
+# channels, often far, so none are kept. Its net weights still serve: without it the level-3
+# read path was 390 ps short before repair.
+export GPL_KEEP_OVERFLOW = 0
+export CHANNEL_BUFFER = BUFx4_ASAP7_75t_L
 export SCAN_CHAINS = 8
 export SCAN_CHAIN_LIMIT = 450
 export SCAN_ENABLE = scan_en
 export SCAN_IN = scan_in
 export SCAN_OUT = scan_out
+# Flops on one clock net follow each other in the chains, so that few shift hops cross
+# branches of the tree and need hold buffers.
+export SCAN_ORDER = clock
 export SPARE_PERCENT = 1.0
 export SPARE_CLUSTERS = 4
 export PRE_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/padding.tcl
@@ -66,15 +76,31 @@ export PRE_DETAIL_PLACE_TCL = $(ENGINE_FLOW)/before_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/placement_checks.tcl
 
 # CLOCK TREE
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+# The tree builder takes the clock gates for macro sinks and by default clustered them four at
+# a time over up to 168 um, so that neighbouring registers behind different gates hung on
+# opposite halves of the tree. Local clusters halved the hold misses at the fast corner.
+# The 56 node-word gates sit together in the middle of their bit-sliced registers, and the
+# double-spaced root nets of their trees overflowed M4 there, so the tree has no NDR.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 4 \
+                  -macro_clustering_max_diameter 15 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(ENGINE_FLOW)/before_cts.tcl
 export POST_CTS_TCL = $(ENGINE_FLOW)/after_cts.tcl
-export HOLD_SLACK_MARGIN = 15
+export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export SRAM_CLOCK_REACH = 60
+# Clock lead of the SRAMs on the register mean, in ps (after_cts.tcl).
+export RULE_SRAM_CLOCK_LEAD = 70
+export LEAF_SRAM_CLOCK_LEAD = 20
+# Hold inside a block reads a few ps worse in flat timing at the top than alone.
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 25
 
 # GLOBAL ROUTE
-# No repair after the route until the tree is balanced (after_cts.tcl).
+# Timing is repaired after the tree at both corners (after_cts.tcl), and only read here.
 export SKIP_INCREMENTAL_REPAIR = 1
-export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/before_global_route.tcl
+# Horizontal tracks run out first, since the macros block M2 and M4 over most of the band.
+# M4 keeps more of its tracks and M2, which the cells' pins need, fewer, so that long
+# horizontal wires move up to M4. The placer has read the stock 0.25 from the floorplan.
+export ROUTING_ADJUSTMENTS = M2 0.35 M3 0.25 M4 0.10 M5 0.10
 export POST_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/after_global_route.tcl

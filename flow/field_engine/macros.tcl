@@ -78,10 +78,12 @@ foreach inst [concat [dict values [dict get $rule 0]] [dict values [dict get $ru
 }
 
 # WORD LOGIC IN ITS CHANNEL
-# The bank OR, the zero forcing and the vector register of word w are held between the
-# pair's two macros, so that 128 vector nets leave the channel instead of 256 read nets.
+# The staging copy, the bank OR, the zero forcing and the vector register of word w are held
+# between the pair's two macros, so that the 32-bit write data enters the channel and 128
+# vector nets leave it. The region reaches 8.1 um below the macros, a mouth that holds the
+# buffers of the nets that cross the channel's edge (channel_buffers.tcl).
 set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
-set mouth [expr {round(5.4 * $dbu)}]
+set mouth [expr {round(8.1 * $dbu)}]
 foreach word {0 1 2 3} {
     set left [[[dict get $rule $word 0] getBBox] xMax]
     set right [[[dict get $rule $word 1] getBBox] xMin]
@@ -103,3 +105,15 @@ foreach word {0 1 2 3} {
     }
     puts "macros: word $word keeps $members cells in its channel"
 }
+
+# ROUTING CORRIDOR
+# Every net between the strip and the east pins passes below pair 3's bank 1, where the strip
+# is still only as tall as the logic strip, just before the free area under the level-3 SRAM.
+# Global route overflowed there by one track a gcell over the whole height, so no cells are
+# placed below that macro and all its tracks serve the passing nets. The rows just under the
+# macro stay free for the word 3 channel's mouth.
+set corridor [[dict get $rule 3 1] getBBox]
+odb::dbBlockage_create $block [$corridor xMin] [$core yMin] [$corridor xMax] \
+    [expr {[$corridor yMin] - round(2.7 * $dbu)}]
+puts [format "macros: no cells below pair 3 bank 1, x %.2f to %.2f um" \
+    [expr {double([$corridor xMin]) / $dbu}] [expr {double([$corridor xMax]) / $dbu}]]

@@ -1,7 +1,8 @@
 # EAST EDGE
-# Signal pins on M4 along the east (inner) edge, every third track, from the south end up.
+# Signal pins on M4 along the east (inner) edge, every second track, from the south end up.
 # Vector bit 0 sits nearest the south edge, so that the north and south copies of the
-# engine (the south one mirrored) meet bit by bit near the channel between them.
+# engine (the south one mirrored) meet bit by bit near the channel between them. All pins
+# stay below the level-3 SRAM, beside the logic, and leave its channel to the SRAM's nets.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -47,9 +48,18 @@ foreach y $tracks {
         lappend usable $y
     }
 }
-set step 3
-if {[llength $ranked] * $step > [llength $usable]} {
-    error "pins: [llength $ranked] pins need [expr {[llength $ranked] * $step}] M4 tracks, the east edge has [llength $usable]"
+set step 2
+set leaf [[ord::get_db] findMaster fakeram7_64x256]
+set row [expr {round(0.27 * $dbu)}]
+set leaf_bottom [expr {[$core yMax] - int(ceil(double([$leaf getHeight]) / $row)) * $row}]
+set below {}
+foreach y $usable {
+    if {$y < $leaf_bottom - round(1.08 * $dbu)} {
+        lappend below $y
+    }
+}
+if {[llength $ranked] * $step > [llength $below]} {
+    error "pins: [llength $ranked] pins need [expr {[llength $ranked] * $step}] M4 tracks, the east edge has [llength $below] below the level-3 SRAM"
 }
 
 # PLACEMENT
@@ -57,11 +67,11 @@ set length 0.192
 set x [expr {double([$die xMax]) / $dbu - $length / 2}]
 set index 0
 foreach entry $ranked {
-    set y [expr {double([lindex $usable [expr {$index * $step}]]) / $dbu}]
+    set y [expr {double([lindex $below [expr {$index * $step}]]) / $dbu}]
     place_pin -pin_name [lindex $entry 3] -layer M4 -location [list $x $y] \
         -pin_size [list $length 0.024]
     incr index
 }
-set first [expr {double([lindex $usable 0]) / $dbu}]
-set last [expr {double([lindex $usable [expr {($index - 1) * $step}]]) / $dbu}]
+set first [expr {double([lindex $below 0]) / $dbu}]
+set last [expr {double([lindex $below [expr {($index - 1) * $step}]]) / $dbu}]
 puts [format "pins: %d pins on M4 along the east edge, y %.3f to %.3f um" $index $first $last]

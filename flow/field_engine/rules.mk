@@ -22,7 +22,7 @@ FIELD_ENGINE_IMAGES := $(FIELD_ENGINE_BUILD)/images
 # The platform overwrites DONT_USE_CELLS, so the whole list goes on make's command line.
 # DFFHQx4 is barred because it has no scan twin.
 FIELD_ENGINE_ORFS = cd $(FIELD_ENGINE_BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(FIELD_ENGINE_FLOW)/config.mk WORK_HOME=$(FIELD_ENGINE_WORK) NUM_CORES=6 \
+    DESIGN_CONFIG=$(FIELD_ENGINE_FLOW)/config.mk WORK_HOME=$(FIELD_ENGINE_WORK) NUM_CORES=8 \
     'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
 # CONTENT KEYS
@@ -38,13 +38,15 @@ FIELD_ENGINE_FLOORPLAN_KEY := $(call field_engine_key, $(FIELD_ENGINE_CONFIG) \
     $(addprefix $(FIELD_ENGINE_FLOW)/,outline.tcl pins.tcl macros.tcl pdn.tcl floorplan_checks.tcl) \
     $(FIELD_ENGINE_COMMON)/scan_replace.tcl,$(FIELD_ENGINE_SYNTH_KEY))
 FIELD_ENGINE_PLACE_KEY := $(call field_engine_key, $(FIELD_ENGINE_CONFIG) \
-    $(FIELD_ENGINE_FLOW)/after_global_place.tcl $(FIELD_ENGINE_FLOW)/before_detail_place.tcl \
-    $(addprefix $(FIELD_ENGINE_COMMON)/,padding.tcl scan_stitch.tcl spares.tcl constraint_check.tcl placement_checks.tcl), \
+    $(addprefix $(FIELD_ENGINE_FLOW)/,after_global_place.tcl channel_buffers.tcl channel_guard.tcl before_detail_place.tcl) \
+    $(addprefix $(FIELD_ENGINE_COMMON)/,padding.tcl regions.tcl scan_stitch.tcl spares.tcl constraint_check.tcl placement_checks.tcl), \
     $(FIELD_ENGINE_FLOORPLAN_KEY))
 FIELD_ENGINE_CTS_KEY := $(call field_engine_key, $(FIELD_ENGINE_CONFIG) \
-    $(FIELD_ENGINE_FLOW)/before_cts.tcl $(FIELD_ENGINE_FLOW)/after_cts.tcl $(FIELD_ENGINE_COMMON)/padding.tcl,$(FIELD_ENGINE_PLACE_KEY))
+    $(addprefix $(FIELD_ENGINE_FLOW)/,before_cts.tcl after_cts.tcl channel_guard.tcl corner_slack.tcl) \
+    $(FIELD_ENGINE_COMMON)/padding.tcl,$(FIELD_ENGINE_PLACE_KEY))
 FIELD_ENGINE_GRT_KEY := $(call field_engine_key, $(FIELD_ENGINE_CONFIG) \
-    $(FIELD_ENGINE_FLOW)/after_global_route.tcl $(FIELD_ENGINE_COMMON)/padding.tcl,$(FIELD_ENGINE_CTS_KEY))
+    $(FIELD_ENGINE_FLOW)/before_global_route.tcl $(FIELD_ENGINE_FLOW)/after_global_route.tcl \
+    $(FIELD_ENGINE_COMMON)/padding.tcl,$(FIELD_ENGINE_CTS_KEY))
 
 # $(1) stage, $(2) key, $(3) database that the stage leaves, $(4) ORFS steps
 define field_engine_stage
@@ -92,21 +94,38 @@ field_engine-check: field_engine-place
 	cd $(FIELD_ENGINE_BUILD) && CHECK_ODB=$(FIELD_ENGINE_PLACED_ODB) \
 	    CHECK_SYNTH_ODB=$(FIELD_ENGINE_RESULTS)/1_synth.odb \
 	    CHECK_TARGETS=$(FIELD_ENGINE_FLOW)/targets.tcl CHECK_CONFIG=$(FIELD_ENGINE_FLOW)/config.mk \
-	    openroad -no_init -no_splash -threads 6 -exit $(FIELD_ENGINE_COMMON)/target_check.tcl
+	    openroad -no_init -no_splash -threads 8 -exit $(FIELD_ENGINE_COMMON)/target_check.tcl
 
 # PICTURES
-# The congestion map is routed afresh from the database after the tree, so that it can be
-# drawn when the flow's own global route stops on overflow.
+# The layout after global route, and the congestion map, routed afresh in the picture's own
+# session with the flow's layers and adjustments. Both are small enough to keep in doc/images.
+FIELD_ENGINE_DOC_IMAGES := $(FIELD_ENGINE_ROOT)/doc/images
 .PHONY: field_engine-images
-field_engine-images: field_engine-cts
-	mkdir -p $(FIELD_ENGINE_IMAGES)
-	cd $(FIELD_ENGINE_BUILD) && IMAGE_ODB=$(FIELD_ENGINE_PLACED_ODB) IMAGE_KIND=layout IMAGE_WIDTH=800 \
-	    IMAGE_PNG=$(FIELD_ENGINE_IMAGES)/field_engine_placed.png QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_splash -threads 6 -exit $(FIELD_ENGINE_COMMON)/layout_image.tcl
+field_engine-images: field_engine-grt
+	mkdir -p $(FIELD_ENGINE_IMAGES) $(FIELD_ENGINE_DOC_IMAGES)
+	cd $(FIELD_ENGINE_BUILD) && IMAGE_ODB=$(FIELD_ENGINE_GRT_ODB) IMAGE_KIND=layout IMAGE_WIDTH=900 \
+	    IMAGE_PNG=$(FIELD_ENGINE_IMAGES)/field_engine_layout.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -threads 8 -exit $(FIELD_ENGINE_COMMON)/layout_image.tcl
 	cd $(FIELD_ENGINE_BUILD) && IMAGE_ODB=$(FIELD_ENGINE_RESULTS)/4_cts.odb IMAGE_KIND=congestion \
-	    IMAGE_WIDTH=800 IMAGE_PNG=$(FIELD_ENGINE_IMAGES)/field_engine_congestion.png QT_QPA_PLATFORM=offscreen \
+	    IMAGE_WIDTH=900 IMAGE_PNG=$(FIELD_ENGINE_IMAGES)/field_engine_congestion.png QT_QPA_PLATFORM=offscreen \
 	    MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M5 MIN_CLK_ROUTING_LAYER=M4 \
-	    openroad -no_init -no_splash -threads 6 -exit $(FIELD_ENGINE_COMMON)/layout_image.tcl
+	    ROUTING_ADJUSTMENTS="$$(sed -n 's/^export ROUTING_ADJUSTMENTS = //p' $(FIELD_ENGINE_FLOW)/config.mk)" \
+	    openroad -no_init -no_splash -threads 8 -exit $(FIELD_ENGINE_COMMON)/layout_image.tcl
+	cp $(FIELD_ENGINE_IMAGES)/field_engine_layout.png $(FIELD_ENGINE_IMAGES)/field_engine_congestion.png \
+	    $(FIELD_ENGINE_DOC_IMAGES)/
+
+# CLOCK TREE REPORT
+# SRAM clock arrival against the register mean and SRAM clock-pin slew, at each corner in a
+# session of its own, with the skew and the count of hold buffers.
+.PHONY: field_engine-clock-report
+field_engine-clock-report: field_engine-grt
+	mkdir -p $(FIELD_ENGINE_BUILD)/reports
+	for corner in slow typical fast; do \
+	    (cd $(FIELD_ENGINE_BUILD) && REPORT_CORNER=$$corner REPORT_ODB=$(FIELD_ENGINE_GRT_ODB) \
+	        ENGINE_SDC=$(FIELD_ENGINE_ROOT)/constraints/field_engine/field_engine.sdc \
+	        openroad -no_init -no_splash -threads 8 -exit $(FIELD_ENGINE_FLOW)/clock_report.tcl \
+	        > $(FIELD_ENGINE_BUILD)/reports/clock_$$corner.txt 2>&1) || exit 1; \
+	done
 
 # VIEWS FOR THE TOP
 # Taken after the tree, so that the top can start before the engine is routed. Their clock
@@ -118,7 +137,7 @@ field_engine-abstract: field_engine-cts
 	    (cd $(FIELD_ENGINE_BUILD) && VIEW_CORNER=$$corner VIEW_ODB=$(FIELD_ENGINE_RESULTS)/4_cts.odb \
 	        VIEW_DIR=$(FIELD_ENGINE_BUILD)/views \
 	        ENGINE_SDC=$(FIELD_ENGINE_ROOT)/constraints/field_engine/field_engine.sdc \
-	        openroad -no_init -no_splash -threads 6 -exit $(FIELD_ENGINE_FLOW)/abstract.tcl \
+	        openroad -no_init -no_splash -threads 8 -exit $(FIELD_ENGINE_FLOW)/abstract.tcl \
 	        > $(FIELD_ENGINE_BUILD)/views/$$corner.log 2>&1) || exit 1; \
 	done
 
@@ -127,5 +146,5 @@ field_engine-abstract: field_engine-cts
 field_engine-report: field_engine-place
 	mkdir -p $(FIELD_ENGINE_BUILD)/reports
 	cd $(FIELD_ENGINE_BUILD) && REPORT_ODB=$(FIELD_ENGINE_PLACED_ODB) REPORT_SDC=$(FIELD_ENGINE_RESULTS)/3_place.sdc \
-	    openroad -no_init -no_splash -threads 6 -exit $(FIELD_ENGINE_FLOW)/timing_report.tcl \
+	    openroad -no_init -no_splash -threads 8 -exit $(FIELD_ENGINE_FLOW)/timing_report.tcl \
 	    > $(FIELD_ENGINE_BUILD)/reports/place_timing.txt 2>&1
