@@ -30,6 +30,17 @@ abstract and are estimates.
      - not run
      - core 223.02 x 125.82 um, 13,794 logic cells placed
      - ``e1_engine_first_route.rst``
+   * - E2
+     - ``field_engine``
+     - 3fa8858 RTL, next commit's flow
+     - global route (overflow left)
+     - +0.9 placed, -72.2 after the tree
+     - 0 placed, -105.3 after the tree
+     - -2.7 after repair (478 buffers)
+     - 153
+     - not run
+     - core 223.02 x 127.71 um (2,000 um2 of cells at synthesis)
+     - ``e2_engine_second_route.rst``
    * - T1
      - ``acl_top``
      - 3fa8858
