@@ -18,11 +18,7 @@ set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 source $::env(ENGINE_SDC)
 set_propagated_clock [all_clocks]
-if {[string match *grt* [file tail $::env(REPORT_ODB)]]} {
-    estimate_parasitics -global_routing
-} else {
-    estimate_parasitics -placement
-}
+estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 

@@ -105,15 +105,3 @@ foreach word {0 1 2 3} {
     }
     puts "macros: word $word keeps $members cells in its channel"
 }
-
-# ROUTING CORRIDOR
-# Every net between the strip and the east pins passes below pair 3's bank 1, where the strip
-# is still only as tall as the logic strip, just before the free area under the level-3 SRAM.
-# Global route overflowed there by one track a gcell over the whole height, so no cells are
-# placed below that macro and all its tracks serve the passing nets. The rows just under the
-# macro stay free for the word 3 channel's mouth.
-set corridor [[dict get $rule 3 1] getBBox]
-odb::dbBlockage_create $block [$corridor xMin] [$core yMin] [$corridor xMax] \
-    [expr {[$corridor yMin] - round(2.7 * $dbu)}]
-puts [format "macros: no cells below pair 3 bank 1, x %.2f to %.2f um" \
-    [expr {double([$corridor xMin]) / $dbu}] [expr {double([$corridor xMax]) / $dbu}]]

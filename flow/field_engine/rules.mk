@@ -98,7 +98,8 @@ field_engine-check: field_engine-place
 
 # PICTURES
 # The layout after global route, and the congestion map, routed afresh in the picture's own
-# session with the flow's layers and adjustments. Both are small enough to keep in doc/images.
+# session with the flow's layers and adjustments. Only a GUI session fills the router's heat
+# map, hence -gui for the map. Both are small enough to keep in doc/images.
 FIELD_ENGINE_DOC_IMAGES := $(FIELD_ENGINE_ROOT)/doc/images
 .PHONY: field_engine-images
 field_engine-images: field_engine-grt
@@ -110,18 +111,18 @@ field_engine-images: field_engine-grt
 	    IMAGE_WIDTH=900 IMAGE_PNG=$(FIELD_ENGINE_IMAGES)/field_engine_congestion.png QT_QPA_PLATFORM=offscreen \
 	    MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M5 MIN_CLK_ROUTING_LAYER=M4 \
 	    ROUTING_ADJUSTMENTS="$$(sed -n 's/^export ROUTING_ADJUSTMENTS = //p' $(FIELD_ENGINE_FLOW)/config.mk)" \
-	    openroad -no_init -no_splash -threads 8 -exit $(FIELD_ENGINE_COMMON)/layout_image.tcl
+	    openroad -gui -no_init -no_splash -threads 8 $(FIELD_ENGINE_COMMON)/layout_image.tcl
 	cp $(FIELD_ENGINE_IMAGES)/field_engine_layout.png $(FIELD_ENGINE_IMAGES)/field_engine_congestion.png \
 	    $(FIELD_ENGINE_DOC_IMAGES)/
 
 # CLOCK TREE REPORT
-# SRAM clock arrival against the register mean and SRAM clock-pin slew, at each corner in a
-# session of its own, with the skew and the count of hold buffers.
+# SRAM clock arrival against the register mean and SRAM clock-pin slew after the tree, at
+# each corner in a session of its own, with the skew and the count of hold buffers.
 .PHONY: field_engine-clock-report
-field_engine-clock-report: field_engine-grt
+field_engine-clock-report: field_engine-cts
 	mkdir -p $(FIELD_ENGINE_BUILD)/reports
 	for corner in slow typical fast; do \
-	    (cd $(FIELD_ENGINE_BUILD) && REPORT_CORNER=$$corner REPORT_ODB=$(FIELD_ENGINE_GRT_ODB) \
+	    (cd $(FIELD_ENGINE_BUILD) && REPORT_CORNER=$$corner REPORT_ODB=$(FIELD_ENGINE_RESULTS)/4_cts.odb \
 	        ENGINE_SDC=$(FIELD_ENGINE_ROOT)/constraints/field_engine/field_engine.sdc \
 	        openroad -no_init -no_splash -threads 8 -exit $(FIELD_ENGINE_FLOW)/clock_report.tcl \
 	        > $(FIELD_ENGINE_BUILD)/reports/clock_$$corner.txt 2>&1) || exit 1; \
