@@ -28,10 +28,10 @@ estimates.
 | Bench | all runs pass, under 40 s | 10 of 10, 36.6 s | signoff `bench`, 773ad96 |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | signoff `mutants`, 773ad96 |
 | Coverage | 90% of lines and branches | 100% and 100% | signoff `coverage`, 773ad96 |
-| Engine placed setup at SS (OCV, 30 ps uncertainty, scan) | WNS at least -50 ps | -20.6 ps | E1, 5567702 RTL |
+| Engine placed setup at SS (OCV, 30 ps uncertainty, scan) | WNS at least -50 ps | +0.9 ps (E1: -20.6 ps) | E2, 3fa8858 RTL |
 | Top placed setup at SS (estimate) | WNS at least -50 ps | +8.3 ps | T1, 3fa8858 |
-| Engine global route | no overflow | 19,170 (open) | E1 |
-| Engine utilization at the floorplan | 52% start | 51.91% | E1 |
+| Engine global route | no overflow | 153 (open; E1: 19,170) | E2 |
+| Engine utilization at the floorplan | 52% start | 51.93% | E2 |
 | Top channels | at most 12 um | 11.88 um | T1 |
 | Die | 2:1, long east-west | 535.68 x 267.84 um | T1 |
 | Scan chains | at most 500 flops (450 planned) | engine 8 x 381, top 10 x 433 | E1, T1 |
@@ -50,12 +50,15 @@ goal.
 
 Open:
 
-- The engine's global route does not close yet (run E1 overflowed, R6). The RTL was
-  changed for it (staging copies in each rule word, vector reads through the vector
-  register) and the next run is in progress in the flow.
+- The engine's global route does not close yet (R6): run E2 left 153 overflow,
+  against 19,170 in run E1, after the RTL changes (staging copies in each rule word,
+  vector reads through the vector register) and the floorplan and placement changes
+  recorded in `runs/`. Setup after the engine's clock tree is -72.2 ps at SS (E2).
 - Clock trees, routing, GDS and a whole sign-off run at either level have not been
-  done, so the design is not signed off. The engine's first clock tree had 200 to
-  325 ps of skew (R7).
+  done, so the design is not signed off. The engine's clock tree still has over
+  200 ps of skew, and its SRAM clock-pin slew has not been reported (R7).
+- The top was placed (T1) against the engine outline of run E1; the engine is 1.89 um
+  taller since its staging copies, so the die must be derived again.
 - The placed size is about 74,100 cells against the planned 103,000, with
   `INTERVALS` at its largest value (512).
 - RTL freeze has not been declared.
