@@ -109,7 +109,7 @@ content of their inputs changes.
 | `model/` | Python reference model and case generator |
 | `tests/cases/` | generated test cases (rule sets, table programs, boundaries) |
 | `constraints/` | SDC of each level and mode |
-| `flow/` | ORFS configurations and Tcl hooks of each level, and shared hooks |
+| `flow/` | ORFS configurations and Tcl hooks of each level, and common hooks |
 | `scripts/` | own checks: four-state run, Vt mix, scan shift simulation |
 | `signoff/` | sign-off configurations and the locked limits |
 | `designs/` | design descriptions of both levels for `signoff` |
