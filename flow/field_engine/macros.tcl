@@ -48,7 +48,7 @@ proc place_band_macro {inst x y orientation} {
 
 # RULE SRAM PAIRS
 # The band runs along the north (outer) edge of the north-west copy (R0 at the top). From the
-# west come four facing pairs, bank 0 and bank 1 of word w about a shared pin channel, then
+# west come four facing pairs, bank 0 and bank 1 of word w about a common pin channel, then
 # the level-3 SRAM with its pins toward a channel at the east end. Every macro is flipped in
 # y (MX, or R180 where its pins also face east), so that the clock, address, enable and
 # write pins face the logic strip to the south.
