@@ -1,6 +1,11 @@
 include = "signoff/field_engine.limits.toml"
 design = "designs/field_engine.json"
 
+[files]
+synth = "build/field_engine/work/results/asap7/field_engine/base/1_2_yosys.v"
+odb = "build/field_engine/work/results/asap7/field_engine/base/6_final.odb"
+gds = "build/field_engine/work/results/asap7/field_engine/base/6_final.gds"
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.v"]

@@ -101,7 +101,8 @@ if {$::env(IMAGE_KIND) eq "congestion"} {
     file delete $ppm
 } else {
     # Standard cells are drawn only where they span a few pixels, so the picture is taken at
-    # 0.05 um a pixel and then scaled down, which leaves the cells as a grey texture.
+    # 0.05 um a pixel and then scaled down, which leaves the cells as a grey texture, in a
+    # palette of 16 greys to keep the file small.
     set options {}
     foreach setting {
         {Nets/* false}
@@ -114,7 +115,8 @@ if {$::env(IMAGE_KIND) eq "congestion"} {
     }
     set large [file rootname $::env(IMAGE_PNG)]_full.png
     save_image -resolution 0.05 {*}$options $large
-    exec convert $large -filter box -resize $::env(IMAGE_WIDTH)x -level 0%,35% $::env(IMAGE_PNG)
+    exec convert $large -filter box -resize $::env(IMAGE_WIDTH)x -level 0%,35% -colorspace Gray \
+        -colors 16 PNG8:$::env(IMAGE_PNG)
     file delete $large
 }
 exit

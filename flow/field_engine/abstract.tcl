@@ -22,7 +22,11 @@ set_propagated_clock [all_clocks]
 # write_timing_model counts the clock port's driving cell into every arc (about 25 ps), so
 # the clock port is driven ideally here. The other ports keep their drivers and loads.
 set_drive 0 [get_ports clk]
-estimate_parasitics -placement
+if {[info exists ::env(VIEW_SPEF)]} {
+    read_spef $::env(VIEW_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name field_engine_$::env(VIEW_CORNER) -cell_name field_engine \
     $::env(VIEW_DIR)/field_engine_$::env(VIEW_CORNER).lib

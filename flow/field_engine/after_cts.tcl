@@ -6,11 +6,22 @@ source $::env(ENGINE_SDC)
 set_propagated_clock [all_clocks]
 
 # CHANNEL GUARD
-# The tree's buffers of other branches leave the pair channels before the SRAM clocks are hung.
+# The tree builder put branch buffers over the macros, and legalization carried them into the
+# pair channels, up to 80 um from their sinks (223 ps of clock slew). They move to their sinks
+# before the SRAM clocks are hung.
 source $::env(ENGINE_FLOW)/channel_guard.tcl
 if {[clear_channels]} {
     detailed_placement
 }
+
+# LONG CLOCK WIRES
+# The few ungated registers in the channels share leaves across up to 90 um, which left clock
+# slews of 100 to 200 ps at the typical corner against the limit of 60. Clock wires over 40 um
+# are buffered, which took about 90 buffers and left every clock pin under 50 ps.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 40
+clear_channels
+detailed_placement
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
@@ -88,7 +99,8 @@ proc sta_pin {iterm} {
 # clock closest to its target: the register mean less a lead. The rule SRAMs lead by more
 # than their 50 ps hold time, because the lead shrinks with the tree's delays at the fast
 # corner, so that the write data and addresses from the registers meet hold with few
-# buffers. The level-3 SRAM leads less, because its address ends the level-2 path.
+# buffers. The level-3 SRAM is clocked with the registers, because its address ends the
+# level-2 path, which a lead of 20 ps left 20 ps short of the setup margin.
 set groups {}
 foreach pin $::sram_clock_pins {
     set iterm [lindex $pin 0]
@@ -201,8 +213,12 @@ close $report
 
 # TIMING REPAIR
 # Setup and hold at both corners, with the flow's margins, now that the SRAMs sit on the tree.
+# Legalizing the repair left a few hold misses (17 ps), so hold is repaired once more after it.
 repair_timing_helper
 clear_channels
+detailed_placement
+estimate_parasitics -placement
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

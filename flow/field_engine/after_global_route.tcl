@@ -1,6 +1,26 @@
 # Global route stops with GRT-0116 on any overflow left after its congestion iterations,
 # so a database here routed clean.
 
+# DESIGN REPAIR ON THE ROUTER'S PARASITICS
+# Where the router detoured around the strip's full M4 tracks, wires came out longer than the
+# placement estimate, and some drivers slewed over 240 ps. Slew and capacitance are repaired
+# here, which is quick. A full timing repair at this stage did not finish (config.mk).
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+source $::env(ENGINE_FLOW)/channel_guard.tcl
+clear_channels
+detailed_placement
+# The router writes the report only where overflow is left.
+set congestion $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+file delete $congestion
+global_route -end_incremental -congestion_report_file $congestion
+if {[file exists $congestion] && [file size $congestion]} {
+    error "after_global_route: overflow after the design repair, see $congestion"
+}
+check_placement -verbose
+estimate_parasitics -global_routing
+
 # TIMING AT GLOBAL ROUTE
 source $::env(ENGINE_FLOW)/corner_slack.tcl
 report_corner_slack 5_grt

@@ -11,17 +11,7 @@ if {$master eq "NULL"} {
     error "channel_buffers: no master $::env(CHANNEL_BUFFER)"
 }
 
-proc is_clock_net {net} {
-    if {[$net getSigType] eq "CLOCK"} {
-        return 1
-    }
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK clk GCLK}} {
-            return 1
-        }
-    }
-    return 0
-}
+source $::env(ENGINE_FLOW)/channel_guard.tcl
 
 set total 0
 foreach group [$block getGroups] {

@@ -2,10 +2,10 @@
 # A pair channel holds its word's logic only. Repair and clock buffers of other nets landed in
 # the channels' free rows, and their wires then crossed the macros, where M2 and M4 are
 # blocked. Before each legalization, every cell in a channel that does not reach the word's
-# logic through cells in the channel moves to just below the channel's mouth. Cells that do
-# reach it stay, since moving them broke repaired paths (80 ps on a vector output). The
-# detailed placer crashed on fenced regions (signal 11 in checkPadding), so this stands in
-# for them.
+# logic through cells in the channel moves to the middle of its pins, or below that into the
+# strip. Cells that do reach it stay, since moving them broke repaired paths (80 ps on a
+# vector output). The detailed placer crashed on fenced regions (signal 11 in checkPadding),
+# so this stands in for them.
 proc pair_channels {} {
     set block [ord::get_db_block]
     set banks {}
@@ -25,10 +25,67 @@ proc pair_channels {} {
     return $channels
 }
 
+proc is_clock_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK clk GCLK}} {
+            return 1
+        }
+    }
+    return [expr {[$net getSigType] eq "CLOCK"}]
+}
+
+# A spot for a moved cell: the middle of its pins, brought down into the strip when that
+# falls on a macro or in a pair channel.
+proc strip_spot {inst channels macros} {
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $inst} continue
+            lassign [$other getAvgXY] found px py
+            if {$found} {
+                set x [expr {$x + $px}]
+                set y [expr {$y + $py}]
+                incr count
+            }
+        }
+    }
+    if {!$count} {
+        return [[$inst getBBox] xMin]
+    }
+    set x [expr {round($x / $count)}]
+    set y [expr {round($y / $count)}]
+    set floor ""
+    foreach box [concat $channels $macros] {
+        lassign $box left bottom right top
+        if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+            set floor [expr {$floor eq "" ? $bottom : min($floor, $bottom)}]
+        }
+    }
+    if {$floor ne ""} {
+        set y [expr {$floor - round(2.16 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    }
+    return [list $x $y]
+}
+
 proc clear_channels {} {
     set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set moved 0
+    set channels {}
+    foreach channel [pair_channels] {
+        lappend channels [lrange $channel 1 end]
+    }
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+
+    set moved {}
     foreach channel [pair_channels] {
         lassign $channel word left bottom right top
 
@@ -53,7 +110,9 @@ proc clear_channels {} {
             }
         }
 
-        # Cells in the channel that reach the word's logic through other cells in the channel.
+        # Cells in the channel that reach the word's logic through other cells in the channel,
+        # on clock nets only from a sink up to its driver, so that a tree buffer stays only
+        # where it clocks the channel.
         set frontier [dict keys $attached]
         while {[llength $frontier]} {
             set inst [lindex $frontier end]
@@ -61,7 +120,10 @@ proc clear_channels {} {
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                set clock [is_clock_net $net]
+                if {$clock && [$iterm isOutputSignal]} continue
                 foreach other [$net getITerms] {
+                    if {$clock && ![$other isOutputSignal]} continue
                     set neighbour [$other getInst]
                     if {[dict exists $present $neighbour] && ![dict exists $attached $neighbour]} {
                         dict set attached $neighbour 1
@@ -70,15 +132,17 @@ proc clear_channels {} {
                 }
             }
         }
-
-        set below [expr {$bottom - round(2.16 * $dbu)}]
         foreach inst [dict keys $present] {
             if {![dict exists $attached $inst]} {
-                $inst setLocation [[$inst getBBox] xMin] $below
-                incr moved
+                lappend moved $inst
             }
         }
     }
-    puts "channel_guard: $moved cells of other nets moved out of the pair channels"
-    return $moved
+
+    foreach inst $moved {
+        lassign [strip_spot $inst $channels $macros] x y
+        $inst setLocation $x $y
+    }
+    puts "channel_guard: [llength $moved] cells of other nets moved out of the pair channels"
+    return [llength $moved]
 }

@@ -86,21 +86,27 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_s
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(ENGINE_FLOW)/before_cts.tcl
 export POST_CTS_TCL = $(ENGINE_FLOW)/after_cts.tcl
-export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export SRAM_CLOCK_REACH = 60
 # Clock lead of the SRAMs on the register mean, in ps (after_cts.tcl).
 export RULE_SRAM_CLOCK_LEAD = 70
-export LEAF_SRAM_CLOCK_LEAD = 20
+export LEAF_SRAM_CLOCK_LEAD = 0
 # Hold inside a block reads a few ps worse in flat timing at the top than alone.
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 25
 
 # GLOBAL ROUTE
-# Timing is repaired after the tree at both corners (after_cts.tcl), and only read here.
+# Timing is repaired after the tree at both corners (after_cts.tcl) and only read here. A
+# repair on the router's parasitics ran for 25 minutes without passing its tenth step.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/before_global_route.tcl
-# Horizontal tracks run out first, since the macros block M2 and M4 over most of the band.
-# M4 keeps more of its tracks and M2, which the cells' pins need, fewer, so that long
-# horizontal wires move up to M4. The placer has read the stock 0.25 from the floorplan.
-export ROUTING_ADJUSTMENTS = M2 0.35 M3 0.25 M4 0.10 M5 0.10
+# Horizontal tracks run out first, since the macros block M2 and M4 over most of the band,
+# and every net to the east pins passes the strip below pair 3. M4 keeps more of its tracks
+# and M2, which the cells' pins need, fewer, so that long horizontal wires move up to M4. The
+# placer has read the stock 0.25 from the floorplan.
+export ROUTING_ADJUSTMENTS = M2 0.30 M3 0.25 M4 0.05 M5 0.10
 export POST_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/after_global_route.tcl
+
+# Detailed route and the final stage have settings of their own, so that a change there
+# leaves the earlier stages' databases standing.
+include $(ENGINE_FLOW)/route.mk

@@ -45,8 +45,11 @@ FIELD_ENGINE_CTS_KEY := $(call field_engine_key, $(FIELD_ENGINE_CONFIG) \
     $(addprefix $(FIELD_ENGINE_FLOW)/,before_cts.tcl after_cts.tcl channel_guard.tcl corner_slack.tcl) \
     $(FIELD_ENGINE_COMMON)/padding.tcl,$(FIELD_ENGINE_PLACE_KEY))
 FIELD_ENGINE_GRT_KEY := $(call field_engine_key, $(FIELD_ENGINE_CONFIG) \
-    $(FIELD_ENGINE_FLOW)/before_global_route.tcl $(FIELD_ENGINE_FLOW)/after_global_route.tcl \
+    $(addprefix $(FIELD_ENGINE_FLOW)/,before_global_route.tcl after_global_route.tcl channel_guard.tcl corner_slack.tcl) \
     $(FIELD_ENGINE_COMMON)/padding.tcl,$(FIELD_ENGINE_CTS_KEY))
+FIELD_ENGINE_ROUTE_KEY := $(call field_engine_key, $(FIELD_ENGINE_FLOW)/route.mk \
+    $(FIELD_ENGINE_FLOW)/after_detail_route.tcl $(FIELD_ENGINE_FLOW)/corner_slack.tcl,$(FIELD_ENGINE_GRT_KEY))
+FIELD_ENGINE_FINAL_KEY := $(call field_engine_key, $(FIELD_ENGINE_FLOW)/route.mk,$(FIELD_ENGINE_ROUTE_KEY))
 
 # $(1) stage, $(2) key, $(3) database that the stage leaves, $(4) ORFS steps
 define field_engine_stage
@@ -63,7 +66,8 @@ define field_engine_stage
 endef
 
 # FLOW STAGES
-.PHONY: field_engine-synth field_engine-floorplan field_engine-place field_engine-cts field_engine-grt
+.PHONY: field_engine-synth field_engine-floorplan field_engine-place field_engine-cts field_engine-grt \
+    field_engine-route field_engine-final
 
 field_engine-synth:
 	$(call field_engine_stage,synth,$(FIELD_ENGINE_SYNTH_KEY),$(FIELD_ENGINE_RESULTS)/1_synth.odb, \
@@ -86,6 +90,15 @@ field_engine-grt: field_engine-cts
 	$(call field_engine_stage,grt,$(FIELD_ENGINE_GRT_KEY),$(FIELD_ENGINE_RESULTS)/5_1_grt.odb, \
 	    do-5_1_grt)
 	cp $(FIELD_ENGINE_RESULTS)/5_1_grt.odb $(FIELD_ENGINE_GRT_ODB)
+
+field_engine-route: field_engine-grt
+	$(call field_engine_stage,route,$(FIELD_ENGINE_ROUTE_KEY),$(FIELD_ENGINE_RESULTS)/5_route.odb, \
+	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Fill, the final report with extraction, netlist and SPEF, then the GDS.
+field_engine-final: field_engine-route
+	$(call field_engine_stage,final,$(FIELD_ENGINE_FINAL_KEY),$(FIELD_ENGINE_RESULTS)/6_final.gds, \
+	    do-finish do-gds)
 
 # TARGET CHECK
 # Holds the placed database and the flow's settings to the floorplan and scan targets.
@@ -129,18 +142,27 @@ field_engine-clock-report: field_engine-cts
 	done
 
 # VIEWS FOR THE TOP
-# Taken after the tree, so that the top can start before the engine is routed. Their clock
-# latency will move once the engine is routed.
-.PHONY: field_engine-abstract
-field_engine-abstract: field_engine-cts
+# One corner a session. $(1) database, $(2) extracted SPEF, or nothing for placement estimates.
+define field_engine_write_views
 	mkdir -p $(FIELD_ENGINE_BUILD)/views
 	for corner in slow typical fast; do \
-	    (cd $(FIELD_ENGINE_BUILD) && VIEW_CORNER=$$corner VIEW_ODB=$(FIELD_ENGINE_RESULTS)/4_cts.odb \
+	    (cd $(FIELD_ENGINE_BUILD) && VIEW_CORNER=$$corner VIEW_ODB=$(1) $(if $(2),VIEW_SPEF=$(2)) \
 	        VIEW_DIR=$(FIELD_ENGINE_BUILD)/views \
 	        ENGINE_SDC=$(FIELD_ENGINE_ROOT)/constraints/field_engine/field_engine.sdc \
 	        openroad -no_init -no_splash -threads 8 -exit $(FIELD_ENGINE_FLOW)/abstract.tcl \
 	        > $(FIELD_ENGINE_BUILD)/views/$$corner.log 2>&1) || exit 1; \
 	done
+endef
+
+# Taken after the tree, so that the top can start before the engine is routed. Their clock
+# latency will move once the engine is routed.
+.PHONY: field_engine-abstract field_engine-views
+field_engine-abstract: field_engine-cts
+	$(call field_engine_write_views,$(FIELD_ENGINE_RESULTS)/4_cts.odb,)
+
+# The routed engine, with the final stage's extraction.
+field_engine-views: field_engine-final
+	$(call field_engine_write_views,$(FIELD_ENGINE_RESULTS)/6_final.odb,$(FIELD_ENGINE_RESULTS)/6_final.spef)
 
 # TIMING AND CELL REPORTS
 .PHONY: field_engine-report
