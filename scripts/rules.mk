@@ -13,10 +13,39 @@ CHECKS_ENGINE_FINAL ?= $(CHECKS_ENGINE_RESULTS)/6_final.odb
 CHECKS_TOP_FINAL ?= $(CHECKS_TOP_RESULTS)/6_final.odb
 CHECKS_ENGINE_CHAINS ?= $(CHECKS_ENGINE_RESULTS)/scan_chains.txt
 CHECKS_TOP_CHAINS ?= $(CHECKS_TOP_RESULTS)/scan_chains.txt
+CHECKS_ENGINE_SYNTH_ODB ?= $(CHECKS_ENGINE_RESULTS)/1_synth.odb
+CHECKS_ENGINE_FLOORPLAN ?= $(CHECKS_ENGINE_FINAL)
+CHECKS_TOP_FLOORPLAN ?= $(CHECKS_TOP_FINAL)
+CHECKS_ENGINE_VIEWS ?= $(CHECKS_ROOT)/build/field_engine/views
 
-.PHONY: own-checks fourstate fourstate-synth fourstate-final vt-mix scan-shift scan-shift-field_engine scan-shift-acl_top
+# SIGN-OFF FOLDERS
+CHECKS_SIGNOFF_ENGINE ?= $(CHECKS_ROOT)/build/signoff/field_engine
+CHECKS_SIGNOFF_TOP ?= $(CHECKS_ROOT)/build/signoff/acl_top
+CHECKS_THREADS ?= 2
 
-own-checks: fourstate fourstate-final vt-mix scan-shift
+.PHONY: own-checks own-checks-cases fourstate fourstate-synth fourstate-final vt-mix scan-shift scan-shift-field_engine \
+    scan-shift-acl_top flat-timing flat-timing-cases clock-report clock-report-cases floorplan-targets floorplan-targets-cases \
+    checks-timing-cases checks-floorplan-cases
+
+# ALL OWN CHECKS
+# Every check runs, whatever the others give, and the target fails when any of them fails.
+CHECKS_ALL := fourstate fourstate-final vt-mix scan-shift flat-timing clock-report floorplan-targets
+CHECKS_ALL_CASES := flat-timing-cases clock-report-cases floorplan-targets-cases
+
+define checks_run_all
+	@failed=; \
+	for check in $(1); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$@ FAIL:$$failed"; exit 1; fi; \
+	echo "$@ PASS"
+endef
+
+own-checks:
+	$(call checks_run_all,$(CHECKS_ALL))
+
+own-checks-cases:
+	$(call checks_run_all,$(CHECKS_ALL_CASES))
 
 # CELL MODELS
 CHECKS_CELLS := $(CHECKS_BUILD)/cells/asap7_cells.v
@@ -52,3 +81,87 @@ scan-shift-field_engine: $(CHECKS_CELLS)
 scan-shift-acl_top: $(CHECKS_CELLS)
 	$(CHECKS_SCRIPTS)/scan_shift/scan_shift.sh -o $(CHECKS_BUILD)/scan_shift/acl_top \
 	    -l $(CHECKS_TOP_CHAINS) $(CHECKS_TOP_FINAL) $(CHECKS_ENGINE_FINAL)
+
+# FLAT TIMING
+# Both levels from their sign-off folders, one sta session a corner.
+flat-timing:
+	$(CHECKS_SCRIPTS)/flat_timing/flat_timing.sh -t $(CHECKS_SIGNOFF_TOP) -e $(CHECKS_SIGNOFF_ENGINE) \
+	    -o $(CHECKS_BUILD)/flat_timing/signoff -j $(CHECKS_THREADS)
+
+# CLOCKS AT THE TOP
+# The top's own layout and parasitics, the engines by their timing views.
+clock-report:
+	$(CHECKS_SCRIPTS)/clock_report/clock_report.sh -t $(CHECKS_SIGNOFF_TOP) -v $(CHECKS_ENGINE_VIEWS) \
+	    -o $(CHECKS_BUILD)/clock_report/signoff -j $(CHECKS_THREADS)
+
+# FLOORPLAN TARGETS
+# The final databases, or the placed ones through CHECKS_ENGINE_FLOORPLAN and CHECKS_TOP_FLOORPLAN.
+floorplan-targets:
+	$(CHECKS_SCRIPTS)/floorplan_targets/floorplan_targets.sh -o $(CHECKS_BUILD)/floorplan_targets/run -j $(CHECKS_THREADS) \
+	    -e $(CHECKS_ENGINE_FLOORPLAN) -s $(CHECKS_ENGINE_SYNTH_ODB) -t $(CHECKS_TOP_FLOORPLAN)
+
+# BAD INPUTS
+# Each case must make its check fail with the line named, and each clean case must pass.
+CHECKS_CASES := $(CHECKS_ROOT)/tests/cases/checks
+CHECKS_CASES_BUILD := $(CHECKS_BUILD)/cases
+CHECKS_EXPECT_FAIL := $(CHECKS_SCRIPTS)/expect_fail.sh
+TIMING_CASES := $(CHECKS_CASES_BUILD)/timing
+FLOORPLAN_CASES := $(CHECKS_CASES_BUILD)/floorplan
+
+checks-timing-cases:
+	python3 $(CHECKS_CASES)/timing/write_cases.py $(TIMING_CASES)
+	for corner in slow fast; do \
+	    VIEW_CORNER=$$corner VIEW_ENGINE=$(TIMING_CASES)/clean/field_engine VIEW_DIR=$(TIMING_CASES)/views \
+	        sta -no_init -no_splash -exit $(CHECKS_CASES)/timing/write_views.tcl >$(TIMING_CASES)/views_$$corner.log 2>&1 \
+	        || { tail -5 $(TIMING_CASES)/views_$$corner.log; exit 1; }; \
+	done
+
+checks-floorplan-cases:
+	rm -rf $(FLOORPLAN_CASES)
+	mkdir -p $(CHECKS_CASES_BUILD)
+	for level in engine top; do \
+	    CASES_LEVEL=$$level CASES_OUT=$(FLOORPLAN_CASES) openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit \
+	        $(CHECKS_CASES)/floorplan/write_cases.tcl >$(CHECKS_CASES_BUILD)/floorplan_$$level.log 2>&1 \
+	        || { tail -5 $(CHECKS_CASES_BUILD)/floorplan_$$level.log; exit 1; }; \
+	done
+
+# $(1) case, $(2) the line expected, $(3) inputs, $(4) more options
+flat_timing_case = $(CHECKS_EXPECT_FAIL) $(1) '$(2)' $(CHECKS_SCRIPTS)/flat_timing/flat_timing.sh \
+    -t $(TIMING_CASES)/$(3)/acl_top -e $(TIMING_CASES)/$(3)/field_engine -o $(CHECKS_BUILD)/flat_timing/$(1) -j $(CHECKS_THREADS) $(4)
+CHECKS_EXTRA_PORT_SDC := "constraints/acl_top/func_test_off.sdc constraints/acl_top/func.sdc $(CHECKS_CASES)/timing/extra_port.sdc"
+
+flat-timing-cases: checks-timing-cases
+	$(CHECKS_SCRIPTS)/flat_timing/flat_timing.sh -t $(TIMING_CASES)/clean/acl_top -e $(TIMING_CASES)/clean/field_engine \
+	    -o $(CHECKS_BUILD)/flat_timing/clean -j $(CHECKS_THREADS)
+	$(call flat_timing_case,missing_spef,FAIL: missing file .*field_engine/parasitics/slow.spef,missing_spef)
+	$(call flat_timing_case,key_wire,FAIL: setup slack .* in class across,key_wire)
+	$(call flat_timing_case,engine_clock_detour,FAIL: hold slack .* in class across,engine_clock_detour)
+	$(call flat_timing_case,tied_clock,FAIL: [0-9]+ unconstrained endpoints,tied_clock)
+	$(call flat_timing_case,renamed_nets,FAIL: [0-9]+ SPEF nets or pins not found,renamed_nets)
+	$(call flat_timing_case,extra_port,FAIL: [0-9]+ unparsed lines,clean,-s $(CHECKS_EXTRA_PORT_SDC))
+
+# $(1) case, $(2) the line expected, $(3) inputs, $(4) engine views
+clock_report_case = $(CHECKS_EXPECT_FAIL) $(1) '$(2)' $(CHECKS_SCRIPTS)/clock_report/clock_report.sh \
+    -t $(TIMING_CASES)/$(3)/acl_top -v $(TIMING_CASES)/$(4) -o $(CHECKS_BUILD)/clock_report/$(1) -j $(CHECKS_THREADS)
+
+clock-report-cases: checks-timing-cases
+	$(CHECKS_SCRIPTS)/clock_report/clock_report.sh -t $(TIMING_CASES)/clean/acl_top -v $(TIMING_CASES)/views \
+	    -o $(CHECKS_BUILD)/clock_report/clean -j $(CHECKS_THREADS)
+	$(call clock_report_case,missing_view,FAIL: missing file .*field_engine_slow.lib,clean,no_views)
+	$(call clock_report_case,register_clock_detour,FAIL: clk port register pkt_1_reg is,register_clock_detour,views)
+	$(call clock_report_case,engine_clock_detour,FAIL: u_dst_port registers are clocked,engine_clock_detour,views)
+	$(call clock_report_case,axi_clock_detour,FAIL: axi_clk arrives,axi_clock_detour,views)
+
+# $(1) case, $(2) the line expected, $(3) engine database, $(4) top database
+floorplan_case = $(CHECKS_EXPECT_FAIL) $(1) '$(2)' $(CHECKS_SCRIPTS)/floorplan_targets/floorplan_targets.sh \
+    -o $(CHECKS_BUILD)/floorplan_targets/$(1) -e $(FLOORPLAN_CASES)/$(3).odb -s $(FLOORPLAN_CASES)/engine_synth.odb \
+    -t $(FLOORPLAN_CASES)/$(4).odb
+
+floorplan-targets-cases: checks-floorplan-cases
+	$(CHECKS_SCRIPTS)/floorplan_targets/floorplan_targets.sh -o $(CHECKS_BUILD)/floorplan_targets/clean \
+	    -e $(FLOORPLAN_CASES)/engine.odb -s $(FLOORPLAN_CASES)/engine_synth.odb -t $(FLOORPLAN_CASES)/top.odb
+	$(call floorplan_case,engine_crowded,FAIL: engine starts at,engine_crowded,top)
+	$(call floorplan_case,top_wide_channel,FAIL: channel west engines is,engine,top_wide_channel)
+	$(call floorplan_case,top_column_gap,FAIL: channel northwest engine to column is,engine,top_column_gap)
+	$(call floorplan_case,top_outline,FAIL: die is,engine,top_outline)
+	$(call floorplan_case,missing_odb,FAIL: missing file,engine,top_missing)

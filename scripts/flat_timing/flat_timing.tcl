@@ -1,0 +1,167 @@
+source [file join [file dirname [info script]] .. kit_libraries.tcl]
+
+set corner $::env(FLAT_CORNER)
+set engines {u_src_addr u_dst_addr u_src_port u_dst_port}
+set findings {}
+
+proc finding {message} {
+    global findings corner
+    lappend findings $message
+    puts "FLAT_TIMING $corner FAIL: $message"
+}
+
+proc ps {seconds} {
+    return [format %.1f [expr {$seconds * 1e12}]]
+}
+
+# DESIGN
+read_kit_libraries $corner
+read_verilog $::env(FLAT_TOP_OUT)/layout/final.v
+read_verilog $::env(FLAT_ENGINE_OUT)/layout/final.v
+link_design acl_top
+foreach engine $engines {
+    set cell [get_cells -quiet $engine]
+    if {![llength $cell] || ![get_property $cell is_hierarchical]} {
+        finding "$engine is not an instance of the engine's netlist"
+    }
+}
+
+# PARASITICS
+# Every SPEF line that names a net or pin missing from the netlist is counted as unread.
+sta::redirect_string_begin
+read_spef $::env(FLAT_TOP_OUT)/parasitics/$corner.spef
+foreach engine $engines {
+    read_spef -path $engine $::env(FLAT_ENGINE_OUT)/parasitics/$corner.spef
+}
+set spef_messages [sta::redirect_string_end]
+set unread [regexp -all -line {\.spef line \d+, (net|pin) .* not found\.$} $spef_messages]
+foreach line [split [string trim $spef_messages] \n] {
+    if {$line ne "" && ![regexp {\.spef line \d+, (net|pin) .* not found\.$} $line]} {
+        finding "read_spef: $line"
+    }
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers\.} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers\.} $annotation -> partial]} {
+    finding "report_parasitic_annotation gave no counts"
+    set unannotated 0
+    set partial 0
+}
+puts "FLAT_TIMING $corner spef unread $unread unannotated [expr {$unannotated + $partial}]"
+if {$unread > $::env(FLAT_SPEF_LIMIT)} {
+    finding "$unread SPEF nets or pins not found in the netlists, the bound is $::env(FLAT_SPEF_LIMIT)"
+}
+if {$unannotated + $partial > $::env(FLAT_SPEF_LIMIT)} {
+    finding "$unannotated unannotated and $partial partly annotated drivers, the bound is $::env(FLAT_SPEF_LIMIT)"
+}
+
+# CONSTRAINTS
+# The top's functional mode as sign-off reads it, after the tree. The top's constraints give
+# the typical-only derate to the two SRAMs of the top, so the engine's rule SRAMs get it here.
+set ::clock_tree_built 1
+foreach sdc $::env(FLAT_SDC) {
+    source $sdc
+}
+set_propagated_clock [all_clocks]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+sta::redirect_string_begin
+check_setup -unconstrained_endpoints -verbose
+set unconstrained_report [sta::redirect_string_end]
+set unconstrained 0
+regexp {There are (\d+) unconstrained endpoints} $unconstrained_report -> unconstrained
+puts "FLAT_TIMING $corner unconstrained $unconstrained"
+if {$unconstrained > 0} {
+    set names [lrange [regexp -all -inline -line {^  \S+$} $unconstrained_report] 0 4]
+    finding "$unconstrained unconstrained endpoints ([join [lmap name $names {string trim $name}] {, }])"
+}
+
+# PATH CLASSES
+# Inside an engine: both ends in one engine. Across the boundary: through any engine pin. The
+# top's own: both ends in the top. Every engine port is a register on both sides, so no path
+# leaves an engine and comes back, and no path of the top passes through an engine.
+set top_cells {}
+foreach cell [get_cells *] {
+    if {[get_full_name $cell] ni $engines} {
+        lappend top_cells $cell
+    }
+}
+set classes [dict create \
+    across [list -through [get_pins -of_objects [get_cells $engines]]] \
+    top [list -from [concat [all_inputs] $top_cells] -to [concat [all_outputs] $top_cells]]]
+foreach engine $engines {
+    dict set classes $engine [list -from [get_cells $engine/*] -to [get_cells $engine/*]]
+}
+
+# SLACK BY CLASS
+# Each class is searched once for its worst path, and again for its total only when it fails,
+# because a filtered search of the whole design takes a while.
+set report $::env(FLAT_REPORT)
+file delete $report
+proc report_title {title} {
+    set handle [open $::env(FLAT_REPORT) a]
+    puts $handle "\n[string toupper $title]"
+    close $handle
+}
+foreach {check type} {setup max hold min} {
+    report_title "$check, worst paths"
+    report_checks -path_delay $type -group_path_count 5 -format full_clock_expanded >> $report
+    set engine_worst ""
+    set engine_tns 0.0
+    set engine_failing 0
+    dict for {class filter} $classes {
+        # A path end lives only until the next search, so its figures are taken at once.
+        set worst ""
+        foreach path_end [find_timing_paths -path_delay $type {*}$filter -group_path_count 1 -endpoint_path_count 1] {
+            if {$worst eq "" || [$path_end slack] < [lindex $worst 0]} {
+                set worst [list [$path_end slack] [get_full_name [[[$path_end path] start_path] pin]] \
+                    [get_full_name [$path_end pin]]]
+            }
+        }
+        if {$worst eq ""} {
+            finding "$check: no path in class $class"
+            continue
+        }
+        lassign $worst slack start end
+        set tns 0.0
+        set failing 0
+        if {$slack < 0} {
+            foreach path_end [find_timing_paths -path_delay $type {*}$filter -slack_max 0 \
+                                  -group_path_count 1000000 -endpoint_path_count 1] {
+                set tns [expr {$tns + [$path_end slack]}]
+                incr failing
+            }
+            report_title "$check, worst paths of class $class"
+            report_checks -path_delay $type {*}$filter -group_path_count 5 -format full_clock_expanded >> $report
+        }
+        if {$class in $engines} {
+            set engine_tns [expr {$engine_tns + $tns}]
+            incr engine_failing $failing
+            if {$engine_worst eq "" || $slack < [lindex $engine_worst 0]} {
+                set engine_worst [list $slack $start $end]
+            }
+        } else {
+            puts "FLAT_TIMING $corner $check $class worst [ps $slack] tns [ps $tns] failing $failing from $start to $end"
+            if {$slack < 0} {
+                finding "$check slack [ps $slack] ps in class $class, $start to $end"
+            }
+        }
+    }
+    if {$engine_worst ne ""} {
+        lassign $engine_worst slack start end
+        puts "FLAT_TIMING $corner $check engines worst [ps $slack] tns [ps $engine_tns] failing $engine_failing from $start to $end"
+        if {$slack < 0} {
+            finding "$check slack [ps $slack] ps inside an engine, $start to $end"
+        }
+    }
+}
+
+if {[llength $findings]} {
+    puts "FLAT_TIMING $corner FAIL: findings [llength $findings]"
+} else {
+    puts "FLAT_TIMING $corner PASS"
+}

@@ -1,0 +1,26 @@
+module field_engine (clk,
+    key_valid,
+    summary_valid);
+ input clk;
+ input key_valid;
+ output summary_valid;
+
+ wire clk_leaf;
+ wire key_n;
+ wire key_q;
+ wire stage_n;
+
+ BUFx4_ASAP7_75t_R clkbuf_0 (.A(clk),
+    .Y(clk_leaf));
+ DFFHQNx2_ASAP7_75t_R key_reg (.CLK(clk_leaf),
+    .D(key_valid),
+    .QN(key_n));
+ INVx2_ASAP7_75t_R key_inv (.A(key_n),
+    .Y(key_q));
+ DFFHQNx2_ASAP7_75t_R stage_reg (.CLK(clk_leaf),
+    .D(key_q),
+    .QN(stage_n));
+ DFFHQNx2_ASAP7_75t_R summary_reg (.CLK(clk_leaf),
+    .D(stage_n),
+    .QN(summary_valid));
+endmodule
