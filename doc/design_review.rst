@@ -9,7 +9,8 @@ estimates. The last column gives the state of each covering test or run, from th
 sign-off runs at commit 773ad96 and from runs E1 and T1.
 
 Rows R8 to R10 come from a later review of two changes to the engine that followed
-run E1 (commit 3fa8858). Each rule word now keeps its own copy of staging words 0 to
+run E1 (commit 3fa8858). Rows R11 to R14 come from a second reading of the plan,
+worked through on the RTL of commit b16acb0 by directed bench runs. Each rule word now keeps its own copy of staging words 0 to
 3, and a ``VECTOR`` read returns through the word's vector register. We checked them
 on the current RTL by reading, by simulation of the engine alone and by runs of the
 top-level testbench. R8 and R9 are fixed, and R10 records what was checked without a
@@ -171,8 +172,8 @@ fault.
        arise at the top with such pulses.
      - Runs ``test=random`` (pulses of 4 to 11 cycles) and ``test=reset_clk`` (5 to
        8 cycles) keep to that rule.
-     - Fixed in the interface. With pulses of 3 cycles run ``test=random`` passes at
-       seeds 1 and 2, and the bench's pulses are 4 cycles or longer.
+     - Fixed in the interface at first, then in the RTL by R13, which removes the
+       shortest pulse again.
    * - R10
      - none
      - Checked without a fault. The staging copies take the same data and load
@@ -197,3 +198,69 @@ fault.
      - The four runs pass on the current RTL, with 961.5 lookups per us in the
        workload. A check added at the engine ports found no word outside the mask
        in any of them.
+   * - R11
+     - none
+     - ``axi_rst_n`` alone, sampled low for one ``axi_clk`` edge just after an
+       ``ACTION`` commit's token has entered the pipeline. If the ``clk`` side of the
+       handshake looked idle once cleared, the slave would raise its readies, take a
+       new ``STAGE`` write and change staging before the token writes it at edge 11,
+       and the token's read data could answer the next read. It does not happen,
+       because ``link_idle`` also waits for the token in flight, which ``axi_rst_n``
+       does not clear. With a token at edge 210 the first transfer after the reset
+       was taken at edge 227 and the row read back whole from the old staging.
+     - No change to the RTL. The interface now gives the edge at which the readies
+       rise after ``axi_rst_n``: the first ``axi_clk`` edge at or after both H+6
+       and T+14.
+     - Run ``test=reset_axi`` (commits and reads of ``VECTOR`` and ``ACTION`` rows
+       cut by one-edge resets at twelve distances) and the bench's check that no AXI
+       transfer is taken while a token is in flight.
+     - Passes on the RTL of commit b16acb0 and on the current RTL.
+   * - R12
+     - none
+     - ``rst_n`` alone while a ``DATA`` read's token is in flight, or while
+       ``rvalid`` or ``bvalid`` waits for its ready. If ``rst_n`` reset the slave,
+       the read would be dropped, the master would wait forever, and a waiting
+       response would be withdrawn. It does not happen, because the slave's reset
+       comes from ``axi_rst_n`` alone. ``rst_n`` reaches the slave as a separate
+       input that answers a cut-off access with SLVERR and holds the readies low,
+       and never clears a response.
+     - No change to the RTL. The interface no longer says that ``rst_n`` clears
+       the slave, and gives the edge of each SLVERR.
+     - Run ``test=reset_clk`` (responses held with the ready low through pulses of
+       1 to 12 cycles, and ``DATA`` reads and commits at every distance from the
+       take), with assertions in every run that ``rvalid`` and ``bvalid`` fall only
+       at a handshake or after ``axi_rst_n`` and that a waiting response is stable.
+     - Passes on the RTL of commit b16acb0 and on the current RTL.
+   * - R13
+     - medium
+     - A one-cycle ``rst_n`` pulse, which the requirements allow. The internal reset,
+       the engines and the slave's copy each saw the reset on one edge only. A
+       ``COMMIT`` taken where the readies drop (E+2, or E+3 between ``axi_clk``
+       edges) was decoded after the slave's copy had risen again, carried out and
+       answered OKAY about 20 cycles later, where a long pulse answers SLVERR and
+       writes nothing. A two-cycle pulse between ``axi_clk`` edges did the same.
+     - The first ``rst_n`` register is held low for at least four cycles, and every
+       ``clk`` and ``axi_clk`` copy of the reset is taken from it, so that every
+       pulse acts as one of four cycles or more. The interface gives the release
+       edge as R = max(first high edge, E+4), and the lags of longer pulses are
+       unchanged. The shortest pulse of R9 is gone.
+     - Run ``test=reset_clk`` (pulses of 1, 2 and 3 cycles in mid-traffic, in both
+       phases of ``axi_clk``, with an access as the pulse falls and another in the
+       first cycle after it), and the assertions that no header or AXI transfer is
+       taken while either internal reset acts.
+     - Fails on the RTL of commit b16acb0 (an access cut off by ``rst_n`` got no
+       SLVERR, and ``hdr_ready`` rose at E+5). Passes on the current RTL.
+   * - R14
+     - medium
+     - The top's static IR-drop run must load each engine with its own power. Each
+       engine's SRAMs alone draw 8 x 4.0 + 4.5 = 36.5 mW at the specification's
+       figures, 146 mW for four, against 14 mW for the top's own SRAMs. The top's
+       limits give SRAM power for the top's macros only, so a run without the
+       engines' power would miss well over 40% of the estimated 0.35 W.
+     - The sign-off configuration names the engine as a hardened macro with no
+       power figure of its own, so that each instance is loaded with the power of
+       the engine's own sign-off run, and the top's run needs that run's result.
+       The limits share the drop between the levels, 0.8% in the engine and 2.2% at
+       the top.
+     - The top's ``ir`` check, in a whole sign-off run of both levels.
+     - Not run yet. The top is not routed.

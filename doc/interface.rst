@@ -33,13 +33,39 @@ edge numbers below count rising edges of ``clk``.
      - in
      - Synchronous reset of the ``axi_clk`` domain, active low
 
-Both resets are registered in their own domain before they act. Each must be held low
-for at least four ``clk`` cycles, so that the ``axi_clk`` registers see ``rst_n`` on
-two of their edges. ``rst_n`` is also
-registered on ``axi_clk`` for the AXI slave, and the ``clk`` side of the command
-handshake is cleared by a ``clk`` register fed from the AXI slave's internal reset.
-Tables, staging registers and the through-bus are never reset. The resets clear
-valid bits, slot tokens, the update controller and the AXI slave.
+Both resets are registered in their own domain before they act. Once the block is
+running, neither has a shortest width: ``rst_n`` acts once it is sampled low at one
+``clk`` edge, and ``axi_rst_n`` once it is sampled low at one ``axi_clk`` edge. The
+first ``rst_n`` register holds its value low for at least four ``clk`` cycles, and
+every other copy of ``rst_n`` on either clock is taken from it, so a one-cycle pulse
+resets the block exactly as a four-cycle pulse does. The state of that register is
+unknown at power-up, so the first ``rst_n`` after power-up must be sampled low at
+four edges or more. ``rst_n`` is also registered on ``axi_clk`` for the AXI slave,
+and the ``clk`` side of the command handshake is cleared by a ``clk`` register fed
+from the AXI slave's internal reset. Tables, staging registers and the through-bus
+are never reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - ``rst_n``
+     - ``axi_rst_n``
+   * - Valid bits, ``res_valid``, slot tokens, slot spacing
+     - Cleared
+     - Not cleared. A token in flight finishes
+   * - ``clk`` side of the command handshake
+     - Cleared
+     - Cleared
+   * - AXI transaction in progress
+     - Answered, with SLVERR where it needs the ``clk`` domain
+     - Dropped without a response
+   * - ``bvalid``, ``rvalid``
+     - Never cleared. A response waits until it is taken
+     - Cleared
+   * - ``ENTRY``
+     - Kept
+     - Cleared to 0
 
 Header and result
 -----------------
@@ -432,7 +458,11 @@ Requests that meet
    * - An AXI read and write to one address
      - Carried out in the order taken; taken at the same edge, the write comes first.
    * - Staging writes while a commit is in flight
-     - Cannot happen. The slave takes no new write until the commit's response has been given, so staging stays stable while the token reads it.
+     - Cannot happen. The slave takes no new write until the commit's response has been given, so staging stays stable while the token reads it. After ``axi_rst_n``, which drops the response, the readies wait until the token has passed (see Resets).
+   * - A ``DATA`` read in flight at ``axi_rst_n`` and the next read
+     - The next read returns its own entry. The data of the read in flight is discarded.
+   * - A response waiting for its ready at ``rst_n``
+     - Held, unchanged, until it is taken. Only ``axi_rst_n`` withdraws a response.
    * - SRAM reads and commits competing for slots
      - The slave holds one operation at a time, so at most one token is in flight. Reads and commits are carried out in the order taken.
    * - Lookups and tokens on one SRAM port
@@ -442,43 +472,59 @@ Resets
 ~~~~~~
 
 ``rst_n`` alone. Let edge E be the first rising edge of ``clk`` at which ``rst_n``
-is sampled low.
+is sampled low, and edge R the first edge at or after E+4 at which ``rst_n`` is
+sampled high. A pulse shorter than four cycles therefore acts as one of exactly four
+(R = E+4), and a longer pulse is not lengthened. Let S be E+2 when E is an
+``axi_clk`` edge, and E+3 otherwise.
 
 - ``hdr_ready`` is low from edge E+1. The header taken at edge E+1, if any, is the
   last one accepted.
-- On ``axi_clk``, ``awready``, ``wready`` and ``arready`` drop at the first
-  ``axi_clk`` edge after the one at which ``rst_n`` is sampled low, which is edge
-  E+3 at the latest.
-- The ``clk`` domain's internal reset acts at edge E+4. Headers accepted at edges
-  E-8 to E+1 are dropped without a result. Results of headers accepted at edge E-9
-  or earlier are delivered. ``res_valid`` is low from edge E+4.
+- ``awready``, ``wready`` and ``arready`` are low from edge S. A transfer taken at
+  S, if any, is the last one taken before the reset.
+- The ``clk`` domain's internal reset acts at edges E+4 to R+3. Headers accepted at
+  edges E-8 to E+1 are dropped without a result. Results of headers accepted at edge
+  E-9 or earlier are delivered. ``res_valid`` is low from edge E+4.
 - A token in flight that has not reached its table's stage by edge E+3 is dropped,
-  so a commit cut off by ``rst_n`` is written whole or not at all. The pending
-  ``COMMIT`` write or ``DATA`` read is answered with SLVERR (read data 0) as soon
-  as the slave sees the reset. A ``STAGE`` write that is cut off is answered with
-  SLVERR and may or may not have reached the staging register.
-- Let edge R be the first edge at which ``rst_n`` is sampled high. ``hdr_ready``
-  rises at edge R+4, so the first header can be taken at edge R+5. The AXI readies
-  rise once the ``clk`` side is out of reset and idle, within 24 ``clk`` cycles of
-  edge R, and no AXI transfer is taken before edge R+4.
+  so a commit cut off by ``rst_n`` is written whole or not at all.
+- ``rst_n`` clears no AXI response. Every access that has been taken is answered (a
+  write is taken once both its address and its data are), and each response is held,
+  unchanged, until it is taken. A ``STAGE``, ``COMMIT`` or ``DATA`` access that has
+  not been answered before edge S is answered with SLVERR (read data 0) at edge S,
+  or at S+2 if it was taken at S. Its commit follows the token rule above, and a
+  ``STAGE`` write answered this way may or may not have reached the staging
+  register. Other accesses complete normally. A write of which only the address or
+  only the data has been taken by edge S waits for the other ready and is then
+  carried out normally.
+- ``hdr_ready`` rises at edge R+4, so the first header can be taken at edge R+5. The
+  AXI readies rise at the first ``axi_clk`` edge at or after R+5 at which no response
+  is waiting. The first AXI
+  transfer can therefore be taken at edge R+7 at the earliest.
 
 ``axi_rst_n`` alone. Let G be the first rising edge of ``axi_clk`` at which
-``axi_rst_n`` is sampled low. Edges below are counted in ``clk`` edges from G.
+``axi_rst_n`` is sampled low, and H the first ``axi_clk`` edge after G at which it
+is sampled high. Edges below are counted in ``clk`` edges, so H is G+2 for a reset
+that is sampled low at one ``axi_clk`` edge.
 
-- The AXI readies drop at the next ``axi_clk`` edge, G+2. A
-  transfer taken at that edge is dropped. The slave's internal reset acts at
-  edge G+4, clears ``bvalid`` and ``rvalid`` and drops any transaction
-  in progress without a response.
-- The ``clk`` side of the handshake is cleared at edge G+4 too. A commit or read still
-  waiting for its slot is abandoned and not carried out. A token already in flight
-  finishes, so a commit is written whole or not at all. Read data of a token in
-  flight is discarded.
-- ``axi_rst_n`` alone does not stop lookups. If its clear lands on a slot cycle
-  that has already been granted, ``hdr_ready`` is still low for that one cycle and no
-  token is sent.
-- After ``axi_rst_n`` is sampled high, the readies rise once the handshake with the
-  ``clk`` side is idle, within 24 ``clk`` cycles. An access presented in the first
-  cycle after the reset ends waits for its ready and is then carried out normally.
+- The AXI readies drop at the next ``axi_clk`` edge, G+2. A transfer taken at that
+  edge is dropped.
+- The slave's internal reset acts at ``axi_clk`` edges G+4 to H+2. It clears
+  ``bvalid``, ``rvalid`` and ``ENTRY`` and drops every transaction in progress
+  without a response, so a response that has not been taken by edge G+4 is
+  withdrawn. A dropped ``STAGE`` write may or may not have reached the staging
+  register.
+- The ``clk`` side of the handshake is cleared at edges G+4 to H+3. A commit or read
+  still waiting for its slot is abandoned and not carried out. A slot at edge G+4,
+  if one was already granted, holds ``hdr_ready`` low for its cycle but carries no
+  token. A token sent at edge G+3 or earlier finishes, and a commit that it carries
+  is written whole, from the staging register as it stood before the reset. The read
+  data of such a token is discarded and never answers a later read.
+- ``axi_rst_n`` alone does not stop lookups.
+- The AXI readies rise at the first ``axi_clk`` edge that is at or after H+6 and at
+  or after T+14, where T is the slot edge of the last token sent. No transfer is
+  taken while a token is in flight, so no staging register changes under a commit.
+  An access presented in the first cycle after the reset ends waits for its ready
+  and is then carried out normally. ``ENTRY`` must be written again first, since
+  ``STAGE``, ``COMMIT`` and ``DATA`` act on the entry that it names.
 
 Scan and test
 -------------

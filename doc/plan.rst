@@ -268,8 +268,17 @@ Resets
 its domain before it acts, and ``rst_n`` is also registered on ``axi_clk`` for
 the AXI slave. Each side of the command handshake is cleared by the other domain's
 registered copy of its reset, never by a pin. Tables, staging registers and the
-through-bus are not reset. The resets clear valid bits, tokens, the update controller
-and the AXI slave.
+through-bus are not reset. ``rst_n`` clears valid bits, tokens and the update
+controller. ``axi_rst_n`` clears the AXI slave and the ``clk`` side of the handshake.
+
+Once the block is running, neither reset has a shortest width. The first ``rst_n``
+register holds its value low for at least four ``clk`` cycles once it samples the pin
+low, and every other copy of ``rst_n``, on ``clk`` and on ``axi_clk``, is taken from
+that register. A one-cycle pulse therefore reaches the AXI slave on at least two
+``axi_clk`` edges and resets the block exactly as a four-cycle pulse does, and a
+longer pulse is not lengthened. The register's state is unknown at power-up, so only
+the first ``rst_n`` after power-up must last four cycles.
+``axi_rst_n`` is sampled on ``axi_clk`` alone, and one edge low is enough.
 
 The ready outputs are registers and cannot follow a reset pin in the same cycle.
 The internal reset of the ``clk`` domain is delayed until the readies are low, which
@@ -282,25 +291,34 @@ makes the lag of each reset a fixed number of cycles:
      - ``rst_n`` alone
      - ``axi_rst_n`` alone
    * - Readies low
-     - 1 (``hdr_ready``), at most 3 (AXI)
+     - 1 (``hdr_ready``), 2 or 3 (AXI, by the phase of ``axi_clk``)
      - 2 (AXI)
    * - Internal reset acts
      - 4
      - 4
    * - Readies high again after release
-     - 4 (``hdr_ready``)
-     - at most 24 (AXI)
+     - 4 (``hdr_ready``), 5 or 6 (AXI)
+     - 6 (AXI), later while a token is in flight
+
+Release counts from the first edge at which the pin is sampled high, and for
+``rst_n`` from no earlier than four cycles after it was first sampled low.
 
 - ``rst_n`` alone drops the headers that have no result when its internal reset
   acts, and earlier results are delivered. A token that has not reached its table's
-  stage by then is dropped, so a cut-off commit is written whole or not at all, and
-  the waiting ``COMMIT`` or ``DATA`` access is answered with SLVERR.
-- ``axi_rst_n`` alone drops the AXI transaction in progress without a response and
+  stage by then is dropped, so a cut-off commit is written whole or not at all.
+- ``rst_n`` never clears an AXI response. Every access that the slave has taken is
+  answered, with SLVERR where the reset cuts off a ``STAGE``, ``COMMIT`` or ``DATA``
+  access, and each response waits until the master takes it.
+- ``axi_rst_n`` alone drops the AXI transaction in progress and its response, and
   abandons a commit or read that is still waiting for its slot. A token already in
   flight finishes. Lookups are not affected, but a slot that was already granted
   still holds ``hdr_ready`` low for its cycle, with no token.
-- After either reset the AXI readies stay low until the handshake is idle, so an
-  access in the first cycle after a reset waits for its ready and then runs normally.
+- After ``axi_rst_n`` the AXI readies stay low until no token is in flight. The
+  ``clk`` side reports this on a register that ``axi_rst_n`` does not clear, so a
+  commit in flight is written whole from the staging register as it stood before
+  the reset, and the read data of a token in flight never answers a later read.
+- After either reset an access in the first cycle after the reset waits for its
+  ready and then runs normally.
 
 The resets section of the interface specification gives the exact edges and
 responses.
@@ -700,9 +718,13 @@ Verification
   12 cycles on each result, and checks ``pkt_out`` against ``pkt_in`` two cycles
   earlier in each cycle, reset included.
 - The engines are tested where they stand, by the top's testbench.
+- Assertions in every run check the AXI handshake rules across both resets: a
+  waiting ``rvalid`` or ``bvalid`` falls only at its handshake or after
+  ``axi_rst_n``, a waiting response is stable, and no header or AXI transfer is taken
+  while the internal reset of its domain acts.
 
-The results below are from the sign-off runs at commit 773ad96. The ten runs take
-about 37 s of simulation together.
+The results below are from the sign-off runs of the landing that added rows R11 to
+R14 of the design review. The ten runs take about 33 s of simulation together.
 
 .. list-table::
    :header-rows: 1
@@ -721,10 +743,10 @@ about 37 s of simulation together.
      - A ``VECTOR`` row written, then one bit cleared, with lookups of that interval just before and after each slot
      - Passes
    * - ``test=reset_clk``
-     - ``rst_n`` alone in mid-traffic and during a commit, with a header and an AXI write at the reset edge and in the first cycle after it ends
+     - ``rst_n`` alone in mid-traffic and during a commit, with a header and an AXI write at the reset edge and in the first cycle after it ends. Pulses of 1 to 3 cycles in both phases of ``axi_clk``, ``DATA`` reads and commits cut at every distance from the take, and responses held with the ready low through the reset
      - Passes
    * - ``test=reset_axi``
-     - ``axi_rst_n`` alone during a commit and a read, lookups running, and an access in the first cycle after it ends
+     - ``axi_rst_n`` alone during a commit and a read, lookups running, and an access in the first cycle after it ends. One-edge resets at twelve distances after a ``VECTOR`` or ``ACTION`` commit or read is taken, with a ``STAGE`` write as soon as the readies allow and the next read checked against its own row
      - Passes
    * - ``test=table_reads``
      - ``DATA`` reads of each table against what was written, the SLVERR cases and reads of write-only registers

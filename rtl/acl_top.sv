@@ -50,6 +50,10 @@ module acl_top (
 
   // RESETS
   // The clk domain acts on rst_n after four registers, once hdr_ready and the AXI readies are low.
+  logic       pipe_reset_held_n;  // rst_n after one register, held low for at least four cycles
+  logic [2:0] pipe_reset_low;     // bit k: pipe_reset_held_n was low k+1 edges ago
+  logic       pipe_reset_long;
+  logic [2:0] pipe_reset_delay;
   logic [3:0] pipe_reset_stage;
   logic [1:0] axi_reset_stage;
   logic       pipe_reset_axi_n;
@@ -57,13 +61,25 @@ module acl_top (
   logic       reset;
   logic       reset_pending;
 
+  // The first register holds rst_n low for at least four cycles, so that a one-cycle pulse resets
+  // every part of the block, the AXI slave included, exactly as a long one does. A longer pulse is
+  // not lengthened.
+  assign pipe_reset_long = &pipe_reset_low;
+
+  always_ff @(posedge clk) begin
+    pipe_reset_held_n <= rst_n & (pipe_reset_held_n | pipe_reset_long);
+    pipe_reset_low <= {pipe_reset_low[1:0], !pipe_reset_held_n};
+  end
+
   reset_delay #(
-    .STAGES(4)
+    .STAGES(3)
   ) u_pipe_reset (
     .clk       (clk),
-    .reset_in_n(rst_n),
-    .stage_n   (pipe_reset_stage)
+    .reset_in_n(pipe_reset_held_n),
+    .stage_n   (pipe_reset_delay)
   );
+
+  assign pipe_reset_stage = {pipe_reset_delay, pipe_reset_held_n};
 
   reset_delay #(
     .STAGES(2)
@@ -73,12 +89,14 @@ module acl_top (
     .stage_n   (axi_reset_stage)
   );
 
-  // The first clk register joins the pin so that a pulse shorter than an axi_clk cycle still reaches the slave.
+  // The pin joins the held copy so that the AXI readies are low within three clk edges of rst_n
+  // being sampled low, before the clk domain's internal reset acts. The held copy keeps the slave's
+  // copy low for at least two axi_clk edges.
   reset_delay #(
     .STAGES(1)
   ) u_axi_pipe_reset (
     .clk       (axi_clk),
-    .reset_in_n(rst_n & pipe_reset_stage[0]),
+    .reset_in_n(rst_n & pipe_reset_held_n),
     .stage_n   (pipe_reset_axi_n)
   );
 

@@ -124,6 +124,8 @@ module update_controller (
     end
   end
 
+  // link_idle also waits for a token in flight, which link_reset does not clear. After axi_rst_n the
+  // slave then takes no write while a commit in flight still reads its staging register.
   always_ff @(posedge clk) begin
     link_idle <= (state == IDLE) & !in_flight & !reset_pending & !link_reset;
   end

@@ -33,7 +33,6 @@ module acl_top_tb;
   localparam int PROGRAM_LINES = 1 << 17;
   localparam int LATENCY = 12;
   localparam int WINDOW = 64;
-  localparam int READY_LIMIT = 24;
 
   // SETTINGS
   real period_ns = 1.0;
@@ -448,8 +447,9 @@ module acl_top_tb;
   bit axi_reset = 0;
   int axi_reset_edge = NEVER;
   int axi_release_edge = NEVER;
-  bit axi_waiting = 1;
-  int ready_deadline = NEVER;
+  bit clk_rise_pending = 0;
+  bit axi_rise_pending = 0;
+  int last_token_edge = NEVER;
   int b_handshake_edge = NEVER;
   int r_handshake_edge = NEVER;
 
@@ -479,6 +479,7 @@ module acl_top_tb;
     bit had_old;
     logic [255:0] old_row;
     bit cut;
+    bit clk_cut;
     int cut_edge;
     bit responded;
     bit dropped;
@@ -495,6 +496,7 @@ module acl_top_tb;
   logic [31:0] w_data;
   logic [3:0] w_strb;
   int last_response_edge = NEVER;
+  int last_take_edge = NEVER;
 
   function automatic void add_entry_choice(logic [31:0] value);
     value &= ENTRY_FIELDS;
@@ -505,10 +507,21 @@ module acl_top_tb;
     end
   endfunction
 
+  // Under rst_n an access either completes normally or is answered SLVERR, which check_response handles.
   function automatic bit effect_uncertain(int n);
-    bit clk_side = reset_edge != NEVER && n >= reset_edge && (clk_reset || n < release_edge + 4);
-    bit axi_side = axi_reset_edge != NEVER && n >= axi_reset_edge && (axi_reset || n <= axi_reset_edge + 4);
-    return clk_side || axi_side;
+    return axi_reset_edge != NEVER && n >= axi_reset_edge && (axi_reset || n <= axi_reset_edge + 4);
+  endfunction
+
+  // STAGE and COMMIT writes and DATA reads need the clk domain, so rst_n answers them with SLVERR at edge S.
+  function automatic bit needs_clk(op_t op);
+    if (op.write) return op.addr == COMMIT_ADDR || (op.addr >= STAGE_ADDR && op.addr < DATA_ADDR);
+    return op.addr >= DATA_ADDR && op.addr < DATA_ADDR + 16'h20;
+  endfunction
+
+  // Reads of STAGE or COMMIT and writes to DATA need no clk domain, and either answer is taken.
+  function automatic bit may_need_clk(op_t op);
+    if (op.write) return op.addr >= DATA_ADDR && op.addr < DATA_ADDR + 16'h20;
+    return op.addr == COMMIT_ADDR || (op.addr >= STAGE_ADDR && op.addr < DATA_ADDR);
   endfunction
 
   function automatic op_t new_op(int n, bit write, logic [15:0] addr);
@@ -519,10 +532,12 @@ module acl_top_tb;
     op.resp = OKAY;
     op.slot_edge = NEVER;
     op.cut_edge = NEVER;
+    last_take_edge = n;
 
     // taken while a reset is on its way
     if (reset_edge != NEVER && n >= reset_edge && (clk_reset || n < release_edge + 4)) begin
       op.cut = 1;
+      op.clk_cut = 1;
       op.cut_edge = slave_reset_edge;
       op.slot_closed = n > reset_edge;
     end
@@ -670,6 +685,8 @@ module acl_top_tb;
     if (token - last_slot_edge < 8) fail($sformatf("update slots at edges %0d and %0d are closer than eight cycles", last_slot_edge, token));
     last_slot_edge = token;
     slot_count++;
+    if (!token_sure(token)) return;
+    last_token_edge = token;
     foreach (ops[i]) begin
       if (!ops[i].slotted && !ops[i].slot_closed && !ops[i].responded && (ops[i].needs_slot || ops[i].may_slot)) begin
         found = i;
@@ -706,8 +723,21 @@ module acl_top_tb;
       return;
     end
 
-    // cut off by rst_n
-    if (ops[i].cut) begin
+    // cut off by rst_n before it was answered
+    if (ops[i].clk_cut && n >= ops[i].cut_edge && (needs_clk(ops[i]) || (may_need_clk(ops[i]) && resp == SLVERR))) begin
+      int due = ops[i].take_edge == ops[i].cut_edge ? ops[i].cut_edge + 2 : ops[i].cut_edge;
+      if (n != due) fail($sformatf("%s was answered at edge %0d, rst_n gives edge %0d", what, n, due));
+      if (resp != SLVERR) begin
+        fail($sformatf("%s cut off by rst_n answered OKAY", what));
+        return;
+      end
+      if (!ops[i].write && rdata != 0) fail($sformatf("%s answered SLVERR with data 0x%08h", what, rdata));
+      if (stage_write) for (int t = 0; t < 5; t++) staging_known[t][ops[i].addr[4:2]] = 0;
+      return;
+    end
+
+    // taken around axi_rst_n
+    if (ops[i].cut && !ops[i].clk_cut) begin
       if (!ops[i].write && resp == SLVERR && rdata != 0) fail($sformatf("%s answered SLVERR with data 0x%08h", what, rdata));
       if (resp == SLVERR) begin
         if (stage_write) for (int t = 0; t < 5; t++) staging_known[t][ops[i].addr[4:2]] = 0;
@@ -864,11 +894,11 @@ module acl_top_tb;
     foreach (ops[i]) begin
       if (!ops[i].responded) begin
         ops[i].cut = 1;
+        ops[i].clk_cut = 1;
         ops[i].cut_edge = slave_reset_edge;
       end
     end
-    axi_waiting = 1;
-    ready_deadline = NEVER;
+    clk_rise_pending = 1;
   endfunction
 
   // At edge E+1 every slot that rst_n let through has been seen.
@@ -890,23 +920,30 @@ module acl_top_tb;
     end
   endfunction
 
+  // The slave's reset clears ENTRY after every write that it dropped, so ENTRY is 0 from here on.
   function automatic void drop_axi_ops(int n);
     foreach (ops[i]) begin
-      if (ops[i].write && ops[i].addr == ENTRY_ADDR) add_entry_choice(ops[i].data);
       if (ops[i].write && ops[i].addr >= STAGE_ADDR && ops[i].addr < DATA_ADDR)
         for (int t = 0; t < 5; t++) staging_known[t][ops[i].addr[4:2]] = 0;
       ops[i].dropped = 1;
     end
     aw_taken = 0;
     w_taken = 0;
-    add_entry_choice(0);
+    entry_choices = 1;
+    entry_choice[0] = 0;
   endfunction
 
-  function automatic void release_check(int n);
-    if (!clk_reset && !axi_reset) ready_deadline = n + READY_LIMIT;
+  // A slot at G+4 was granted before the axi_rst_n clear and carries no token.
+  function automatic bit token_sure(int slot);
+    return axi_reset_edge == NEVER || slot != axi_reset_edge + 4;
   endfunction
 
   function automatic void axi_events(int n, inputs_t in, outputs_t out);
+    bit transfer = (in.awvalid && out.awready) || (in.wvalid && out.wready) || (in.arvalid && out.arready);
+    bit token_busy = last_slot_edge != NEVER && n <= last_slot_edge + LATENCY && token_sure(last_slot_edge);
+    assert (!(transfer && token_busy))
+      else fail($sformatf("an AXI transfer was taken while the token of slot %0d was in flight", last_slot_edge));
+
     if (out.bvalid && in.bready) begin
       int found = -1;
       foreach (ops[i]) if (found < 0 && ops[i].write && ops[i].responded && !ops[i].dropped) found = i;
@@ -921,7 +958,6 @@ module acl_top_tb;
       r_handshake_edge = n;
       last_response_edge = n;
     end
-    if (axi_waiting && last_response_edge == n && ready_deadline != NEVER && ready_deadline < n + 4) ready_deadline = n + 4;
     if (in.awvalid && out.awready) begin
       if (aw_taken) fail("a second write address was taken before the write data");
       aw_taken = 1;
@@ -949,11 +985,12 @@ module acl_top_tb;
       clk_reset = 1;
       reset_edge = n;
       release_edge = NEVER;
+      if (trace) $display("trace %0d: rst_n sampled low", n);
       on_clk_reset(n);
-    end else if (in.rst_n && clk_reset) begin
+    end else if (in.rst_n && clk_reset && n >= reset_edge + 4) begin
       clk_reset = 0;
       release_edge = n;
-      release_check(n);
+      if (trace) $display("trace %0d: rst_n released", n);
     end
     if (n == reset_edge + 1) cut_commits(n);
     if (n == reset_edge + 4) last_slot_edge = NEVER;
@@ -964,12 +1001,12 @@ module acl_top_tb;
         axi_reset = 1;
         axi_reset_edge = n;
         axi_release_edge = NEVER;
-        axi_waiting = 1;
-        ready_deadline = NEVER;
+        axi_rise_pending = 1;
+        if (trace) $display("trace %0d: axi_rst_n sampled low", n);
       end else if (in.axi_rst_n && axi_reset) begin
         axi_reset = 0;
         axi_release_edge = n;
-        release_check(n);
+        if (trace) $display("trace %0d: axi_rst_n sampled high", n);
       end
     end
     if (n == axi_reset_edge + 4) drop_axi_ops(n);
@@ -1027,8 +1064,6 @@ module acl_top_tb;
   endfunction
 
   function automatic void check_axi(int n, outputs_t out);
-    bit clk_window;
-    bit axi_window;
     if (n < check_from) return;
 
     // axi_clk registers change only on axi_clk edges
@@ -1069,17 +1104,30 @@ module acl_top_tb;
       fail("rvalid dropped before rready");
     end
 
-    // readies
-    clk_window = slave_reset_edge != NEVER && n >= slave_reset_edge && (clk_reset || n <= release_edge + 1);
-    axi_window = axi_reset_edge != NEVER && n >= axi_reset_edge + 2 && (axi_reset || n <= axi_release_edge - 2);
-    if (clk_window || axi_window) begin
-      if (out.awready || out.wready || out.arready)
-        fail($sformatf("an AXI ready is high while %s is in reset", clk_window ? "rst_n" : "axi_rst_n"));
-    end else if (axi_waiting) begin
-      // after a reset the readies rise once the handshake is idle
-      if (out.awready && out.wready && out.arready && !clk_reset && !axi_reset) axi_waiting = 0;
-      else if (ready_deadline != NEVER && n > ready_deadline && ops.size() == 0 && !aw_taken && !w_taken)
-        fail($sformatf("AXI readies still low %0d cycles after the reset ended", n - ready_deadline + READY_LIMIT));
+    // readies, which after a reset rise at an edge that the reset gives
+    if ((clk_rise_pending && n >= slave_reset_edge) || (axi_rise_pending && n >= axi_reset_edge + 2)) begin
+      bit due = 1;
+      if (clk_rise_pending)
+        due &= !clk_reset && n >= release_edge + 5 && last_out.bvalid !== 1'b1 && last_out.rvalid !== 1'b1;
+      if (axi_rise_pending)
+        due &= !axi_reset && n >= axi_release_edge + 6 && (last_token_edge == NEVER || n >= last_token_edge + 14);
+      if (due) begin
+        bit want_aw = !aw_taken;
+        bit want_w = !w_taken;
+        bit want_ar = !aw_taken && !w_taken;
+        if (out.awready !== want_aw || out.wready !== want_w || out.arready !== want_ar)
+          fail($sformatf("AXI readies %0d%0d%0d at edge %0d, where they must rise to %0d%0d%0d (rst_n %0d to %0d, axi_rst_n %0d to %0d, token %0d)",
+                         out.awready, out.wready, out.arready, n, want_aw, want_w, want_ar, reset_edge, release_edge,
+                         axi_reset_edge, axi_release_edge, last_token_edge));
+        clk_rise_pending = 0;
+        axi_rise_pending = 0;
+      end else if (out.awready || out.wready || out.arready) begin
+        fail($sformatf("an AXI ready is high at edge %0d, before the edge at which %s lets it rise (released at %0d, last response taken at %0d)",
+                       n, string'(clk_rise_pending ? "rst_n" : "axi_rst_n"), clk_rise_pending ? release_edge : axi_release_edge,
+                       last_response_edge));
+        clk_rise_pending = 0;
+        axi_rise_pending = 0;
+      end
     end else if (ops.size() > 0) begin
       if (out.awready || out.wready || out.arready) fail("an AXI ready is high while a transaction is outstanding");
     end else if (aw_taken || w_taken) begin
@@ -1095,7 +1143,7 @@ module acl_top_tb;
   function automatic void check_timeouts(int n);
     foreach (ops[i]) begin
       if (ops[i].responded || ops[i].dropped) continue;
-      if (ops[i].cut && n > ops[i].cut_edge + 6) begin
+      if (ops[i].clk_cut && needs_clk(ops[i]) && n > ops[i].cut_edge + (ops[i].take_edge == ops[i].cut_edge ? 2 : 0)) begin
         fail($sformatf("access 0x%04h cut off by rst_n got no response", ops[i].addr));
         ops[i].responded = 1;
       end else if (n > ops[i].take_edge + 600) begin
@@ -1147,6 +1195,9 @@ module acl_top_tb;
                now_in.awvalid, now_out.awready, now_in.wvalid, now_out.wready, now_out.bvalid, now_in.bready,
                now_in.arvalid, now_out.arready, now_out.rvalid, now_in.rready);
 
+    if (trace && (now_out.hdr_ready !== last_out.hdr_ready || now_out.res_valid !== last_out.res_valid))
+      $display("trace %0d: hdr_ready %0d res_valid %0d hdr_valid %0d", n, now_out.hdr_ready, now_out.res_valid, now_in.hdr_valid);
+
     // outputs after edge n
     if (n >= 3 && pkt_out !== pkt_history[(n - 2) % 4])
       fail($sformatf("pkt_out after edge %0d is not pkt_in of edge %0d", n, n - 1));
@@ -1167,6 +1218,80 @@ module acl_top_tb;
     end
     ->sampled;
   endtask
+
+  // PORT ASSERTIONS
+  // Sampled at each clk edge before the registers behind the ports update. Bit i of a history is edge n-i. A reset
+  // history bit is set where rst_n counts as low, which is for at least four edges from the first low sample.
+  logic [7:0] reset_history = '0;
+  int reset_start = NEVER;
+  logic [7:0] axi_reset_history = '0;
+  bit read_waiting = 0;
+  bit write_waiting = 0;
+  logic [31:0] waiting_rdata;
+  logic [1:0] waiting_rresp;
+  logic [1:0] waiting_bresp;
+
+  always @(posedge clk) begin
+    bit axi_now;
+    bit clk_side_starts;
+    bit axi_side_starts;
+    bit readies_low;
+    bit axi_cleared;
+    bit aw_handshake;
+    bit w_handshake;
+    bit ar_handshake;
+    axi_now = axi_edge(cycle);
+    if (rst_n !== 1'b1 && !reset_history[0]) reset_start = cycle;
+    reset_history = {reset_history[6:0], rst_n !== 1'b1 || (reset_history[0] && cycle < reset_start + 4)};
+    axi_reset_history = {axi_reset_history[6:0], axi_now && axi_rst_n !== 1'b1};
+    clk_side_starts = reset_history[4] && !reset_history[5];
+    axi_side_starts = axi_reset_history[4] && !axi_reset_history[6];
+    readies_low = s_axi_awready === 1'b0 && s_axi_wready === 1'b0 && s_axi_arready === 1'b0;
+
+    if (cycle >= check_from) begin
+      // readies low before either internal reset acts
+      assert (!clk_side_starts || readies_low)
+        else fail("assertion: an AXI ready is high at the edge where the rst_n internal reset acts");
+      assert (!axi_side_starts || readies_low)
+        else fail("assertion: an AXI ready is high at the edge where the axi_rst_n internal reset acts");
+
+      // no header while the clk domain is in reset
+      assert (!(hdr_valid === 1'b1 && hdr_ready === 1'b1) || reset_history[5:2] == 0)
+        else fail("assertion: a header was taken while rst_n acts");
+    end
+
+    axi_cleared = axi_reset_history[6:2] != 0;
+    aw_handshake = s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1;
+    w_handshake = s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1;
+    ar_handshake = s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1;
+    if (axi_now && cycle >= check_from) begin
+      // no AXI transfer while either domain is in reset
+      assert (!(aw_handshake || w_handshake || ar_handshake) || !(reset_history[4] || axi_reset_history[4]))
+        else fail($sformatf("assertion: an AXI transfer (aw %0d, w %0d, ar %0d) was taken while %s acts", aw_handshake,
+                            w_handshake, ar_handshake, string'(reset_history[4] ? "rst_n" : "axi_rst_n")));
+
+      // responses wait for their ready, and only axi_rst_n clears them
+      if (read_waiting) begin
+        assert (s_axi_rvalid === 1'b1 || axi_cleared) else fail("assertion: rvalid fell before rready");
+        if (s_axi_rvalid === 1'b1)
+          assert (s_axi_rdata === waiting_rdata && s_axi_rresp === waiting_rresp)
+            else fail("assertion: rdata or rresp changed while rvalid waited for rready");
+      end
+      if (write_waiting) begin
+        assert (s_axi_bvalid === 1'b1 || axi_cleared) else fail("assertion: bvalid fell before bready");
+        if (s_axi_bvalid === 1'b1)
+          assert (s_axi_bresp === waiting_bresp) else fail("assertion: bresp changed while bvalid waited for bready");
+      end
+    end
+
+    if (axi_now) begin
+      read_waiting = s_axi_rvalid === 1'b1 && s_axi_rready !== 1'b1;
+      write_waiting = s_axi_bvalid === 1'b1 && s_axi_bready !== 1'b1;
+      waiting_rdata = s_axi_rdata;
+      waiting_rresp = s_axi_rresp;
+      waiting_bresp = s_axi_bresp;
+    end
+  end
 
   // HEADER DRIVER
   localparam int NO_TRAFFIC = 0;
@@ -1267,6 +1392,7 @@ module acl_top_tb;
   // AXI MASTER
   bit axi_abort = 0;
   int axi_delay_percent = 0;
+  bit hold_responses = 0;
 
   task automatic axi_sync();
     do @(sampled); while (!axi_edge(cycle + 1));
@@ -1332,7 +1458,7 @@ module acl_top_tb;
     guard = 0;
     forever begin
       bit handshake;
-      s_axi_bready = ready_wait == 0;
+      s_axi_bready = ready_wait == 0 && !hold_responses;
       axi_sync();
       handshake = s_axi_bvalid && s_axi_bready;
       response = s_axi_bresp;
@@ -1388,7 +1514,7 @@ module acl_top_tb;
     guard = 0;
     forever begin
       bit handshake;
-      s_axi_rready = ready_wait == 0;
+      s_axi_rready = ready_wait == 0 && !hold_responses;
       axi_sync();
       handshake = s_axi_rvalid && s_axi_rready;
       response = s_axi_rresp;
@@ -1528,6 +1654,20 @@ module acl_top_tb;
   localparam logic [15:0] BAD_OFFSET [10] = '{16'h0004, 16'h0008, 16'h000c, 16'h0018, 16'h001c,
                                               16'h0060, 16'h0080, 16'h0100, 16'h8000, 16'hfffc};
 
+  // RESET PINS
+  // The class sets the levels and this module process writes the pins. Verilator does not re-evaluate continuous
+  // assignments in the design after a class task writes a signal that they read, so a flattened netlist saw rst_n
+  // one edge late when the class wrote the pins itself.
+  logic rst_n_drive = 1'b0;
+  logic axi_rst_n_drive = 1'b0;
+  event resets_changed;
+
+  initial forever begin
+    @(resets_changed);
+    rst_n = rst_n_drive;
+    axi_rst_n = axi_rst_n_drive;
+  end
+
   // TESTS AND THEIR HELPERS
   // A class keeps each task as one C++ method, since Verilator copies module tasks into every caller.
   class Bench;
@@ -1617,28 +1757,84 @@ module acl_top_tb;
       end
     endtask
 
+    static task wait_response(bit write);
+      int guard = 0;
+      while ((write ? s_axi_bvalid : s_axi_rvalid) !== 1'b1) begin
+        @(sampled);
+        if (++guard > 400) begin
+          fail($sformatf("no %s response came", write ? "write" : "read"));
+          return;
+        end
+      end
+    endtask
+
+    // Count the results of the focus header that match row at key, as if it were written.
+    static task watch_row(int key, logic [255:0] row, logic [111:0] header);
+      logic [255:0] saved = table_now[key];
+      bit unknown;
+      table_now[key] = row;
+      watch_new = classify(header, unknown);
+      table_now[key] = saved;
+      watch_old = expect_now(header);
+      watch_key = header[111:8];
+      watch_old_count = 0;
+      watch_new_count = 0;
+      watch_enable = 1;
+    endtask
+
+    static task watch_end(string what);
+      watch_enable = 0;
+      $display("%s: %0d focus results with the new row", what, watch_new_count);
+      if (watch_new_count == 0) fail($sformatf("%s: no lookup of the focus header saw the new row", what));
+    endtask
+
+    // Inputs change only at the drive point after an edge, since the monitor samples them earlier in the cycle.
+    static task drive_point();
+      real phase = $realtime - real'(cycle) * period_ns;
+      if (phase > drive_delay + 0.001) begin
+        @(posedge clk);
+        #(drive_delay);
+      end else if (phase < drive_delay - 0.001) begin
+        #(drive_delay - phase);
+      end
+    endtask
+
+    static function void drive_rst_n(logic level);
+      rst_n_drive = level;
+      ->resets_changed;
+    endfunction
+
+    static function void drive_axi_rst_n(logic level);
+      axi_rst_n_drive = level;
+      ->resets_changed;
+    endfunction
+
     // Drive rst_n low so that it is first sampled at edge_number.
     static task reset_at(int edge_number, int low_cycles);
-      while (cycle < edge_number - 1) @(posedge clk);
-      #(drive_delay);
+      drive_point();
+      while (cycle < edge_number - 1) wait_cycles(1);
       if (cycle != edge_number - 1) fail("reset edge already passed");
-      rst_n = 0;
+      drive_rst_n(0);
+      if (trace) $display("trace %0d: rst_n driven low at %0t for %0d cycles", cycle, $realtime, low_cycles);
       wait_cycles(low_cycles);
-      rst_n = 1;
+      drive_rst_n(1);
+      if (trace) $display("trace %0d: rst_n driven high at %0t", cycle, $realtime);
     endtask
 
     static task clk_reset_pulse(int low_cycles);
-      rst_n = 0;
+      drive_point();
+      drive_rst_n(0);
       wait_cycles(low_cycles);
-      rst_n = 1;
+      drive_rst_n(1);
     endtask
 
     // The master stops at once and starts again only after the first axi_clk edge that samples the reset high.
     static task axi_reset_pulse(int low_cycles);
+      drive_point();
       axi_abort = 1;
-      axi_rst_n = 0;
+      drive_axi_rst_n(0);
       wait_cycles(2 * low_cycles);
-      axi_rst_n = 1;
+      drive_axi_rst_n(1);
       axi_next();
     endtask
 
@@ -1753,8 +1949,8 @@ module acl_top_tb;
       logic [31:0] info;
       load_case(name);
       wait_cycles(16);
-      rst_n = 1;
-      axi_rst_n = 1;
+      drive_rst_n(1);
+      drive_axi_rst_n(1);
       read_ok(INFO_ADDR, info);
       if (info[31:16] != 16'd512) fail($sformatf("INFO gives %0d rules", info[31:16]));
       if (info[15:0] != 16'd256 && info[15:0] != 16'd512) begin
@@ -2137,12 +2333,12 @@ module acl_top_tb;
     endtask
 
     // Commit under rst_n, first sampled low a given number of edges after the slot.
-    static task commit_cut(string what, int key, logic [255:0] row, int distance);
+    static task commit_cut(string what, int key, logic [255:0] row, int distance, int low_cycles = 8);
       set_entry(key);
       stage_row(key, row);
       background_write(COMMIT_ADDR, 0);
       wait_slot(COMMIT);
-      reset_at(slot_notice_edge + distance, 8);
+      reset_at(slot_notice_edge + distance, low_cycles);
       background_wait();
       $display("%s: slot at edge %0d, rst_n at edge %0d, %s", what, slot_notice_edge, reset_edge,
                table_now[key] == row ? "written" : "not written");
@@ -2232,9 +2428,125 @@ module acl_top_tb;
       commit_row(key, table_programmed[key]);
       read_back(key);
 
+      held_and_swept(first, header);
+      short_pulses(first, header);
+
       traffic = NO_TRAFFIC;
       drain();
       if (dirty.num() != 0 || alt_active) fail("reset_clk: the tables were not restored");
+    endtask
+
+    // axi_rst_n while a commit's token is in flight, then a STAGE write to the commit's target as soon as the readies
+    // allow. The commit must land whole, with the words staged before the reset.
+    static task commit_under_axi_reset(string what, int key, logic [255:0] row, int word, logic [111:0] header, int low_cycles);
+      watch_row(key, row, header);
+      set_entry(key);
+      stage_row(key, row);
+      background_write(COMMIT_ADDR, 0);
+      wait_slot(COMMIT);
+      axi_reset_pulse(low_cycles);
+      background_wait();
+
+      // ENTRY is 0 after the reset, so only target 0 needs no new ENTRY
+      if ((key >> 14) != 0) set_entry(key);
+      write_ok(STAGE_ADDR + 16'(4*word), ~row[32*word +: 32]);
+      $display("%s: slot at edge %0d, axi_rst_n at edge %0d, STAGE word %0d answered by edge %0d", what, slot_notice_edge,
+               axi_reset_edge, word, cycle);
+      if (table_now[key] != row) fail($sformatf("%s: the commit is missing from the table image", what));
+      wait_cycles(30);
+      watch_end(what);
+      read_back(key);
+    endtask
+
+    // axi_rst_n while a DATA read's token is in flight. The first read after it goes to ROOT word 1, where the cleared
+    // ENTRY points, and must not return the data of the read that was cut off.
+    static task read_under_axi_reset(string what, int key, int low_cycles);
+      logic [31:0] value;
+      int slot;
+      set_entry(key);
+      background_read(DATA_ADDR + 16'h4);
+      wait_slot(DATA);
+      slot = slot_notice_edge;
+      axi_reset_pulse(low_cycles);
+      background_wait();
+      read_ok(DATA_ADDR + 16'h4, value);
+      $display("%s: slot at edge %0d, axi_rst_n at edge %0d, next read gave %08h (cut-off row %08h, ROOT %08h)", what,
+               slot, axi_reset_edge, value, table_now[key][63:32], table_now[row_key(0, ROOT, 0, 0)][63:32]);
+    endtask
+
+    static task wait_taken(int previous);
+      int guard = 0;
+      while (last_take_edge == previous) begin
+        @(sampled);
+        if (++guard > 400) begin
+          fail("the access was never taken");
+          return;
+        end
+      end
+    endtask
+
+    // axi_rst_n at each distance from the edge that takes a COMMIT or a DATA read of a target 0 row. Right after the
+    // reset, a STAGE write to target 0, where the cleared ENTRY points, or a DATA read of ROOT follows.
+    static task axi_reset_sweep(string what, int key, logic [255:0] row, bit read, int low_cycles);
+      int word = 1;
+      int written = 0;
+      for (int distance = 2; distance <= 24; distance += 2) begin
+        logic [255:0] target_row = distance % 4 == 2 ? row : table_programmed[key];
+        logic [31:0] value;
+        int taken;
+        set_entry(key);
+        if (!read) stage_row(key, target_row);
+        taken = last_take_edge;
+        if (read) background_read(DATA_ADDR + 16'(4*word));
+        else background_write(COMMIT_ADDR, 0);
+        wait_taken(taken);
+        while (cycle < last_take_edge + distance - 1) @(sampled);
+        axi_reset_pulse(low_cycles);
+        background_wait();
+        if (read) begin
+          read_ok(DATA_ADDR + 16'(4*word), value);
+        end else begin
+          write_ok(STAGE_ADDR + 16'(4*word), ~target_row[32*word +: 32]);
+          if (table_now[key] == target_row) written++;
+          read_back(key);
+        end
+      end
+      if (!read) commit_row(key, table_programmed[key]);
+      if (read) $display("%s: axi_rst_n for %0d edges at 12 distances from the take", what, low_cycles);
+      else $display("%s: axi_rst_n for %0d edges at 12 distances from the take, %0d commits written", what, low_cycles, written);
+    endtask
+
+    // rst_n at each distance from the edge that takes a COMMIT or a DATA read
+    static task clk_reset_sweep(string what, int key, logic [255:0] row, bit read, int low_cycles, int step);
+      int written = 0;
+      int slverr = 0;
+      int count = 0;
+      for (int distance = 2; distance <= 21; distance += step) begin
+        logic [255:0] target_row = count % 2 == 0 ? row : table_programmed[key];
+        logic [1:0] response;
+        logic [31:0] value;
+        bit completed;
+        int taken;
+        set_entry(key);
+        if (!read) stage_row(key, target_row);
+        taken = last_take_edge;
+        if (read) background_read(DATA_ADDR + 16'h4);
+        else background_write(COMMIT_ADDR, 0);
+        wait_taken(taken);
+        reset_at(last_take_edge + distance, low_cycles);
+        wait_reply(background_ticket, response, value, completed);
+        if (!completed) fail($sformatf("%s: no response with rst_n %0d edges after the take", what, distance));
+        if (response == SLVERR) slverr++;
+        if (read) axi_read(DATA_ADDR + 16'h4, value, response, completed);
+        else begin
+          if (table_now[key] == target_row) written++;
+          read_back(key);
+        end
+        count++;
+      end
+      if (!read) commit_row(key, table_programmed[key]);
+      $display("%s: rst_n for %0d cycles at %0d distances from the take, %0d SLVERR, %0d commits written", what, low_cycles,
+               count, slverr, written);
     endtask
 
     static task test_reset_axi();
@@ -2298,11 +2610,176 @@ module acl_top_tb;
       read_ok(ENTRY_ADDR, value);
       read_ok(INFO_ADDR, value);
 
+      // axi_rst_n low at one axi_clk edge, the shortest, with a token in flight
+      key = row_key(0, VECTOR, first / 128, interval_of(header, 0));
+      row = table_programmed[key];
+      row[first % 128] = 1'b0;
+      commit_under_axi_reset("VECTOR commit, axi_rst_n for one edge", key, row, (first % 128) / 32, header, 1);
+      commit_row(key, table_programmed[key]);
+      read_under_axi_reset("VECTOR read, axi_rst_n for one edge", key, 1);
+      key = row_key(TOP, ACTION, 0, first);
+      commit_under_axi_reset("ACTION commit, axi_rst_n for one edge", key, {192'd0, random32(), random32()}, 0, header, 1);
+      commit_row(key, table_programmed[key]);
+      read_under_axi_reset("ACTION read, axi_rst_n for one edge", key, 1);
+
+      one_edge_axi_resets(first, header);
+
       traffic = NO_TRAFFIC;
       drain();
       if (dirty.num() != 0) fail("reset_axi: the tables were not restored");
     endtask
 
+    // rst_n while a response waits for its ready. The response must stay, unchanged, until it is taken.
+    static task held_response(string what, bit write, int key, int low_cycles, bit on_axi_edge);
+      logic [1:0] response;
+      logic [31:0] value;
+      bit completed;
+      int edge_number;
+      set_entry(key);
+      if (write) stage_row(key, table_now[key]);
+      hold_responses = 1;
+      if (write) background_write(COMMIT_ADDR, 0);
+      else background_read(DATA_ADDR + 16'h4);
+      wait_response(write);
+      edge_number = cycle + 3;
+      if (axi_edge(edge_number) != on_axi_edge) edge_number++;
+      reset_at(edge_number, low_cycles);
+      wait_cycles(30);
+      hold_responses = 0;
+      wait_reply(background_ticket, response, value, completed);
+      $display("%s: rst_n at edge %0d for %0d cycles, response %0d taken by edge %0d", what, reset_edge, low_cycles,
+               response, cycle);
+      if (!completed) fail($sformatf("%s: the response was lost", what));
+      else if (response != OKAY) fail($sformatf("%s: answered %0d after being held through rst_n", what, response));
+      else if (!write && value != table_now[key][63:32])
+        fail($sformatf("%s: returned %08h, the row holds %08h", what, value, table_now[key][63:32]));
+      read_ok(ENTRY_ADDR, value);
+    endtask
+
+    // rst_n with responses waiting for their ready, and with reads and commits at each distance from their take
+    static task held_and_swept(int first, logic [111:0] header);
+      int key = row_key(TOP, ACTION, 0, first);
+      logic [255:0] row;
+
+      // responses held through rst_n
+      held_response("read held, rst_n on an axi_clk edge", 0, key, 4, 1);
+      held_response("read held, rst_n between axi_clk edges", 0, key, 5, 0);
+      held_response("read held, one-cycle rst_n on an axi_clk edge", 0, key, 1, 1);
+      held_response("read held, one-cycle rst_n between axi_clk edges", 0, key, 1, 0);
+      held_response("read held, long rst_n", 0, key, 12, 0);
+      held_response("commit response held, rst_n", 1, key, 4, 0);
+      held_response("commit response held, one-cycle rst_n", 1, key, 1, 1);
+      held_response("LEAF read held, rst_n", 0, row_key(0, LEAF, 0, 0), 4, 1);
+
+      // DATA reads and commits, cut off or already answered
+      clk_reset_sweep("ACTION read sweep", key, '0, 1, 4, 2);
+      clk_reset_sweep("ACTION commit sweep", key, {192'd0, 64'h0f0f_1e1e_2d2d_3c3c}, 0, 4, 2);
+      clk_reset_sweep("ACTION read sweep", key, '0, 1, 1, 1);
+      key = row_key(0, VECTOR, first / 128, interval_of(header, 0));
+      row = table_programmed[key];
+      row[first % 128] = 1'b0;
+      clk_reset_sweep("VECTOR commit sweep", key, row, 0, 1, 1);
+    endtask
+
+    // A short rst_n pulse, first sampled at an edge of the given parity.
+    static task short_reset(bit on_axi_edge, int low_cycles);
+      int edge_number = cycle + 3;
+      if (axi_edge(edge_number) != on_axi_edge) edge_number++;
+      reset_at(edge_number, low_cycles);
+    endtask
+
+    // rst_n pulses shorter than four cycles in mid-traffic, with an access presented as the pulse falls and another in
+    // the first cycle after
+    static task short_pulses(int first, logic [111:0] header);
+      int key;
+      int dropped_before = dropped_total;
+      logic [255:0] row;
+      logic [31:0] value;
+      for (int i = 0; i < 10; i++) begin
+        key = row_key(TOP, ACTION, 0, first);
+        set_entry(key);
+        case (i % 5)
+          0: background_write(ENTRY_ADDR, key_entry(row_key(1, LEAF, 0, i)));
+          1: background_read(DATA_ADDR + 16'h4);
+          2: begin
+            stage_row(key, {192'd0, random32(), random32()});
+            background_write(COMMIT_ADDR, 0);
+          end
+          3: begin
+            set_entry(row_key(0, ROOT, 0, 0));
+            background_write(STAGE_ADDR + 16'h4, 32'h0bad_f00d);
+          end
+          default: wait_cycles(i);
+        endcase
+        short_reset(i % 2 == 0, i < 8 ? 1 : i - 6);
+        if (i % 3 == 1) background_read(DATA_ADDR);
+        else background_write(ENTRY_ADDR, key_entry(row_key(2, NODE, 0, i % 8)));
+        background_wait();
+        read_ok(ENTRY_ADDR, value);
+        read_back(key);
+        $display("rst_n for %0d cycles from edge %0d, %s axi_clk edge, access %0d", i < 8 ? 1 : i - 6, reset_edge,
+                 axi_edge(reset_edge) ? "on an" : "between", i % 5);
+      end
+      commit_row(key, table_programmed[key]);
+      wait_cycles(LATENCY + 4);
+      $display("short rst_n pulses: %0d headers dropped", dropped_total - dropped_before);
+      if (dropped_total == dropped_before) fail("short rst_n pulses dropped no header in flight");
+
+      // commits cut off by one cycle of rst_n
+      key = row_key(0, VECTOR, first / 128, interval_of(header, 0));
+      row = table_now[key];
+      row[first % 128] = 1'b0;
+      commit_cut("VECTOR, one-cycle rst_n at slot+2", key, row, 2, 1);
+      commit_cut("VECTOR, one-cycle rst_n at slot+3", key, row, 3, 1);
+      commit_cut("VECTOR, one-cycle rst_n at slot+4", key, row, 4, 1);
+      commit_row(key, table_programmed[key]);
+      key = row_key(TOP, ACTION, 0, first);
+      commit_cut("ACTION, one-cycle rst_n at slot+7", key, {192'd0, 64'h1234_4321_5678_8765}, 7, 1);
+      commit_cut("ACTION, one-cycle rst_n at slot+8", key, {192'd0, 64'h9abc_cba9_def0_0fed}, 8, 1);
+      commit_row(key, table_programmed[key]);
+    endtask
+
+    // axi_rst_n sampled low at one axi_clk edge only
+    static task one_edge_axi_resets(int first, logic [111:0] header);
+      int key = row_key(0, VECTOR, first / 128, interval_of(header, 0));
+      logic [255:0] row = table_programmed[key];
+      logic [31:0] value;
+
+      // at each distance from a commit or read
+      row[first % 128] = 1'b0;
+      row[32 +: 32] = ~row[32 +: 32];
+      axi_reset_sweep("VECTOR commit sweep", key, row, 0, 1);
+      axi_reset_sweep("VECTOR read sweep", key, row, 1, 1);
+
+      // a held response withdrawn
+      set_entry(row_key(0, LEAF, 0, 0));
+      hold_responses = 1;
+      background_read(DATA_ADDR + 16'h4);
+      wait_response(0);
+      axi_reset_pulse(1);
+      hold_responses = 0;
+      background_wait();
+      read_ok(DATA_ADDR + 16'h4, value);
+
+      // a commit waiting for its slot
+      row = table_programmed[key];
+      row[first % 128] = 1'b0;
+      set_entry(key);
+      stage_row(key, row);
+      background_write(COMMIT_ADDR, 0);
+      axi_reset_pulse(1);
+      background_wait();
+      $display("axi_rst_n for one edge before the slot: commit %s", table_now[key] == row ? "written" : "abandoned");
+      read_back(key);
+      commit_row(key, table_programmed[key]);
+
+      // while idle, and a write in the first cycle after
+      wait_cycles(5);
+      axi_reset_pulse(1);
+      background_wait();
+      write_ok(ENTRY_ADDR, key_entry(row_key(3, LEAF, 0, 1)));
+      read_ok(ENTRY_ADDR, value);
+    endtask
 
     // Rows that program.hex leaves unwritten are unreachable, so they take random contents as their programmed value.
     static task fill_row(int key);
