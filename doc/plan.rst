@@ -9,13 +9,14 @@ placements of one hardened partition, ``field_engine``, in the ASAP7 PDK. Its po
 registers and tables are given in the interface specification, which this plan does
 not repeat.
 
-The engine has been synthesized, placed and globally routed once (run E1), and the
-top synthesized and placed against the engine's views from that run (run T1). Their
-records are in ``runs/``. Each measured figure below names its run, and the bench and
-mutant results come from the sign-off runs at commit 773ad96. The top's timing rests on
-the engine's abstract, and all SRAM timing on the fakerams' typical-only view, so those
-figures are estimates. Other figures that are not read from the kit are estimates too,
-and are marked so. RTL freeze has not been declared.
+The engine has been taken to GDS (run E3) and the top placed and routed against the
+engine's views from that run (run T2). Their records are in ``runs/``. Each measured
+figure below names its run. The top's timing rests on the engine's abstract, and all
+SRAM timing on the fakerams' typical-only view, so those figures are estimates. Other
+figures that are not read from the kit are estimates too, and are marked so.
+
+RTL freeze is declared at commit 6e72124. From there on an RTL change needs a reason
+from a report, a review or a failing test, and the outline below is fixed.
 
 Classification
 --------------
@@ -426,6 +427,9 @@ from the engines are short and the AND sits at the centre.
 Sizes
 ~~~~~
 
+The outline is derived from the synthesized areas of the RTL frozen at commit 6e72124
+(runs E3 and T2), and is fixed from that commit on.
+
 .. list-table::
    :header-rows: 1
 
@@ -436,36 +440,35 @@ Sizes
      - 12,791.9 um2
      - 8 x 16.72 x 84.0 + 33.25 x 46.8
    * - Engine cells
-     - 1,774.4 um2 (run E1)
-     - The synthesized netlist of 11,487 cells. The staging copies since add about 512 flops
+     - 1,999.9 um2
+     - The synthesized netlist with scan flops, at the floorplan
    * - Engine core
-     - 223.02 x 125.82 um at 51.91% (run E1)
-     - The band sets the width, 8 x 16.72 + 33.25 + 4 x 10 + 16 = 223.01 um on the site grid. The height is (1,774.4 + 12,791.9) / 0.52 = 28,012 um2 over that width, rounded up to 466 rows
+     - 223.02 x 127.71 um at 51.93%
+     - The band sets the width, 8 x 16.72 + 33.25 + 4 x 10 + 16 = 223.01 um on the site grid. The height is (1,999.9 + 12,791.9) / 0.52 = 28,445.9 um2 over that width, rounded up to 473 rows of 0.27 um
    * - Engine outline
-     - 225.18 x 127.98 um (run E1)
+     - 225.18 x 129.87 um
      - The core and a 1.08 um margin on each side
    * - Top macros
      - 4,517 um2
      - 2 x 33.25 x 46.8 + 2 x 16.72 x 42.0
    * - Top cells
-     - 2,128 um2 synthesized, 3,046 um2 placed (run T1)
-     - 14,147 cells at synthesis and 18,972 after placement
+     - 2,130 um2 at the floorplan
+     - 14,180 cells at synthesis
    * - Channels
-     - 12 um between each engine and the column, 11.88 um between north and south engines (run T1)
-     - The die height is rounded down to whole rows
+     - 12 um between each engine and the column, 11.88 um between north and south engines
+     - 12 um at most. The die height is rounded down to whole rows
    * - Die
-     - 535.68 x 267.84 um, 2.000:1 (run T1)
-     - 2 x 127.98 + 11.88 high, and twice that wide
+     - 543.24 x 271.62 um, 2.000:1
+     - 2 x 129.87 + 11.88 high, and twice that wide
    * - Top column
-     - 61.32 um wide at 40.5% (run T1)
-     - 535.68 - 2 x (225.18 + 12). A 52% start would need 47.7 um
+     - 68.88 um wide at 35.5%
+     - 543.24 - 2 x (225.18 + 12). A 52% start would need 47.06 um
 
 Utilization is (standard cells + macros) / core, as OpenROAD counts it, measured at
-the floorplan on the synthesized netlist. The engine starts at 51.91%, just under 52%
+the floorplan on the synthesized netlist. The engine starts at 51.93%, just under 52%
 because its height is rounded up to whole rows. The column cannot start at 52%,
-because the die must stay 2:1 with the engines at its corners. It starts at 40.5%,
-and its spare room lies at its north and south ends. Until RTL freeze the outline
-follows the synthesized areas at each run. At freeze it is fixed and joins the limits.
+because the die must stay 2:1 with the engines at its corners. It starts at 35.5%,
+and its spare room lies at its north and south ends.
 
 Cell counts
 ~~~~~~~~~~~
@@ -724,7 +727,7 @@ Verification
   while the internal reset of its domain acts.
 
 The results below are from the sign-off runs of the landing that added rows R11 to
-R14 of the design review. The ten runs take about 33 s of simulation together.
+R14 of the design review. The ten runs take about 25 s of simulation together.
 
 .. list-table::
    :header-rows: 1
@@ -740,7 +743,7 @@ R14 of the design review. The ten runs take about 33 s of simulation together.
      - Keys 0, ``b-1``, ``b``, ``b+1`` and 0xFFFFFFFF at boundaries ``b`` of both address engines
      - Passes
    * - ``test=same_entry``
-     - A ``VECTOR`` row written, then one bit cleared, with lookups of that interval just before and after each slot
+     - A ``VECTOR`` row written, then one bit cleared, with lookups of that interval just before and after each slot. Each summary bit cleared in turn over a word that holds the header's first match
      - Passes
    * - ``test=reset_clk``
      - ``rst_n`` alone in mid-traffic and during a commit, with a header and an AXI write at the reset edge and in the first cycle after it ends. Pulses of 1 to 3 cycles in both phases of ``axi_clk``, ``DATA`` reads and commits cut at every distance from the take, and responses held with the ready low through the reset
@@ -761,12 +764,17 @@ R14 of the design review. The ten runs take about 33 s of simulation together.
      - Random rule sets, headers and updates, misses included
      - Passes with seeds 1 and 2
 
-The bench catches all 30 mutants drawn over all modules and all 20 drawn in control
-logic.
+At RTL freeze the bench caught 29 of the 30 mutants drawn over all modules (the last
+was proved equivalent) and 18 of the 20 drawn in control logic, and covered 100% of
+lines and branches. The two control survivors make a rule word's vector register load
+at every edge, or let a ``VECTOR`` commit's token also read the word. Neither changes
+a port in any cycle: the register then loads zero where it already holds zero, because
+a bank's output is zero after every edge without a read. A k-induction proof on a copy
+of that logic agreed, but it is not part of the repository, and ``signoff`` lists both
+as survivors.
 
 CI (``make ci``) runs the model self-test, the check of the generated cases and the
-lock, design, bench and mutant checks of ``signoff`` on each landing, with coverage
-from RTL freeze. Beside them it runs the engine's flow through placement with its
+lock, design, bench, coverage and mutant checks of ``signoff`` on each landing. Beside them it runs the engine's flow through placement with its
 target check, and the early check on each level, the top's on its synthesized
 netlist.
 

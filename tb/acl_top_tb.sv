@@ -37,7 +37,7 @@ module acl_top_tb;
   // SETTINGS
   real period_ns = 1.0;
   real drive_delay = 0.2;
-  real sample_delay = 0.6;
+  real sample_delay = 0.5;
   string test_name = "workload";
   string case_root = "tests/cases";
   int unsigned seed = 1;
@@ -332,8 +332,12 @@ module acl_top_tb;
   endfunction
 
   int unknown_key;
+  bit record_reach = 0;
+  bit wanted [int];
+  int searched [4];                     // intervals of the last classified header
 
   function automatic logic [255:0] read_row(int key, inout bit unknown);
+    if (record_reach) wanted[key] = 1;
     if (table_now.exists(key)) return table_now[key];
     unknown = 1;
     unknown_key = key;
@@ -378,6 +382,7 @@ module acl_top_tb;
       for (int j = 0; j < 7; j++) if (key > row[32*j +: 32]) c3++;
       mask &= row[224 + 4*c3 +: 4];
       interval[f] = 64*c1 + 8*c2 + c3;
+      searched[f] = interval[f];
     end
 
     // protocol
@@ -830,7 +835,9 @@ module acl_top_tb;
   inputs_t last_in;
   outputs_t last_out;
   logic [575:0] pkt_history [4];
-  int check_from = 5;
+  // Both internal resets first act at edge 5, so edge 6 is the first whose previous sample
+  // holds reset values. Before that a netlist that starts at all ones may change any output.
+  int check_from = 6;
 
 
   bit expect_valid [WINDOW];
@@ -1293,6 +1300,34 @@ module acl_top_tb;
     end
   end
 
+  // HEADER POOL
+  // The update and reset runs take their lookups from a small pool of headers and load only the entries that the pool
+  // reaches. Each pool header also gets the action of every rule whose four ranges hold it, so clearing rule or summary
+  // bits, or moving its protocol to another label, never leads it to an entry that was not written. The edge run,
+  // which commits nothing, loads exactly what its queue reaches.
+  localparam int POOL_SIZE = 32;
+  localparam int LOAD_ALL = 0;
+  localparam int LOAD_POOL = 1;
+  localparam int LOAD_PROBES = 2;       // pool and summary probes
+  localparam int LOAD_EDGES = 3;
+
+  typedef struct packed {
+    int field;
+    int interval;
+    int word;
+    logic [111:0] header;
+  } probe_t;
+
+  bit pooled = 0;
+  logic [111:0] pool [$];
+  probe_t probes [$];
+  logic [111:0] lead_header;            // a first match with another match behind it
+  int lead_rule = -1;
+  logic [111:0] pool_miss;
+  bit pool_miss_found = 0;
+  logic [255:0] case_image [int];       // the entries of program.hex
+  int case_order [$];
+
   // HEADER DRIVER
   localparam int NO_TRAFFIC = 0;
   localparam int RANDOM_TRAFFIC = 1;
@@ -1348,7 +1383,9 @@ module acl_top_tb;
   endfunction
 
   function automatic logic [111:0] random_header();
-    int style = below(100);
+    int style;
+    if (pooled) return {pool[below(pool.size())][111:8], 8'(random32())};
+    style = below(100);
     if (live_rule.size() > 0 && style < 75) return rule_header(live_rule[below(live_rule.size())]);
     if (live_rule.size() > 0 && style < 90) begin
       int rule = live_rule[below(live_rule.size())];
@@ -1713,12 +1750,13 @@ module acl_top_tb;
       write_ok(ENTRY_ADDR, key_entry(key));
     endtask
 
-    // Stage a row for the target of key, mostly skipping words that staging already holds.
-    static task stage_row(int key, logic [255:0] row);
+    // Stage a row for the target of key. Words that staging already holds are skipped, but a random tenth of them
+    // is written again while rewrite is set.
+    static task stage_row(int key, logic [255:0] row, bit rewrite = 1);
       int target = key >> 14;
       int table_id = (key >> 11) & 7;
       for (int k = 0; k < words_used(target, table_id); k++) begin
-        if (staging_known[target][k] && staging[target][32*k +: 32] == row[32*k +: 32] && !chance(10)) continue;
+        if (staging_known[target][k] && staging[target][32*k +: 32] == row[32*k +: 32] && !(rewrite && chance(10))) continue;
         write_ok(STAGE_ADDR + 16'(4*k), row[32*k +: 32]);
       end
     endtask
@@ -1945,7 +1983,7 @@ module acl_top_tb;
       end
     endtask
 
-    static task bring_up(string name);
+    static task bring_up(string name, int loading);
       logic [31:0] info;
       load_case(name);
       wait_cycles(16);
@@ -1962,8 +2000,124 @@ module acl_top_tb;
       for (int f = 0; f < 4; f++)
         if (boundary_count[f] > intervals - 1)
           fail($sformatf("case %s has %0d boundaries in field %0d for %0d intervals", name, boundary_count[f], f, intervals));
-      program_tables();
+      if (loading == LOAD_ALL) begin
+        program_tables();
+      end else begin
+        read_program();
+        choose_entries(loading);
+        program_chosen();
+      end
       check_tree();
+    endtask
+
+    // POOL LOADING
+    // The entries that program.hex writes, in the order of their commits
+    static task read_program();
+      logic [31:0] entry = 0;
+      logic [255:0] stage [5];
+      int line = 0;
+      for (int t = 0; t < 5; t++) stage[t] = '0;
+      case_image.delete();
+      case_order.delete();
+      while (line < PROGRAM_LINES && program_file[line] != 48'hffff_ffff_ffff) begin
+        logic [15:0] address = program_file[line][47:32];
+        logic [31:0] data = program_file[line][31:0];
+        if (program_file[line] == 48'hdead_beef_0000) begin
+          fail("program.hex ends without its FFFFFFFFFFFF line");
+          break;
+        end
+        if (address == ENTRY_ADDR) begin
+          entry = data & ENTRY_FIELDS;
+        end else if (!entry_valid(entry)) begin
+          fail($sformatf("program.hex line %0d writes 0x%04h with ENTRY %08h, which names no table", line + 1, address, entry));
+        end else if (address >= STAGE_ADDR && address < DATA_ADDR) begin
+          stage[entry[22:20]][32*address[4:2] +: 32] = data;
+        end else if (address == COMMIT_ADDR) begin
+          int key = entry_key(entry);
+          if (!case_image.exists(key)) case_order.push_back(key);
+          case_image[key] = stage[entry[22:20]] & row_mask(int'(entry[22:20]), int'(entry[18:16]));
+        end else begin
+          fail($sformatf("program.hex line %0d writes 0x%04h, which holds no table", line + 1, address));
+        end
+        line++;
+      end
+    endtask
+
+    // Mark the entries that a header reaches. Widened, these include all four words of its intervals and the actions of
+    // all rules whose ranges hold it, for its own protocol or for any.
+    static task reach(logic [111:0] header, bit widen, bit any_protocol);
+      bit unknown;
+      record_reach = 1;
+      void'(classify(header, unknown));
+      record_reach = 0;
+      if (unknown)
+        fail($sformatf("header %028h reaches entry %08h, which program.hex does not write", header, key_entry(unknown_key)));
+      if (!widen) return;
+      for (int f = 0; f < 4; f++) begin
+        for (int w = 0; w < 4; w++) begin
+          int key = row_key(f, VECTOR, w, searched[f]);
+          if (case_image.exists(key)) wanted[key] = 1;
+        end
+      end
+      for (int r = 0; r < RULES; r++) begin
+        int key = row_key(TOP, ACTION, 0, r);
+        bit match = any_protocol || rule_protocols[r][header[15:8]];
+        for (int f = 0; f < 4; f++) match &= header_key(header, f) >= rule_low[f][r] && header_key(header, f) <= rule_high[f][r];
+        if (match && case_image.exists(key)) wanted[key] = 1;
+      end
+    endtask
+
+    // Tree, protocol summary and vector and default entries are always loaded, the rest as the headers reach them.
+    static task choose_entries(int loading);
+      table_now = case_image;
+      wanted.delete();
+      foreach (case_image[key]) begin
+        int table_id = (key >> 11) & 7;
+        if ((key >> 14) < TOP ? table_id != VECTOR : table_id == PSUMMARY || table_id == PVECTOR || table_id == DEFAULT)
+          wanted[key] = 1;
+      end
+
+      // the edge queue as the test sends it
+      if (loading == LOAD_EDGES) begin
+        queue_edges(RULES);
+        foreach (header_queue[i]) reach(header_queue[i], 0, 0);
+        table_now.delete();
+        return;
+      end
+
+      // a pool around a layered header and a miss
+      lead_header = layered_header(lead_rule);
+      pool_miss = miss_header(pool_miss_found);
+      pool.delete();
+      for (int i = 0; i < POOL_SIZE; i++) pool.push_back(random_header());
+      pool.push_back(lead_header);
+      if (pool_miss_found) pool.push_back(pool_miss);
+      probes.delete();
+      if (loading == LOAD_PROBES) choose_probes();
+      foreach (pool[i]) reach(pool[i], 1, 1);
+      foreach (probes[i]) reach(probes[i].header, 1, 0);
+      table_now.delete();
+      pooled = 1;
+    endtask
+
+    // Entries in the order of program.hex, which keeps most of its shared staging words
+    static task program_chosen();
+      int rows = 0;
+      foreach (case_order[i]) begin
+        int key = case_order[i];
+        if (!wanted.exists(key)) continue;
+        set_entry(key);
+        stage_row(key, case_image[key], 0);
+        write_ok(COMMIT_ADDR, 0);
+        rows++;
+      end
+      wait_cycles(4);
+      table_programmed = table_now;
+      dirty.delete();
+      tables_ready = 1;
+      collect_keys();
+      $display("programmed: %0d of the %0d entries of program.hex, for %0d pool headers, %0d summary probes and %0d queued",
+               rows, case_order.size(), pool.size(), probes.size(), header_queue.size());
     endtask
 
     // HEADER CHOICE
@@ -2009,6 +2163,59 @@ module acl_top_tb;
       end
       found = 0;
       return '0;
+    endfunction
+
+    // A header whose interval in field is the given child of its leaf row and whose first match lies in word
+    static function logic [111:0] child_header(int field, int child, int word, output bit found);
+      int count = boundary_count[field];
+      found = 0;
+      for (int attempt = 0; attempt < 400; attempt++) begin
+        int rule = live_rule[below(live_rule.size())];
+        int low;
+        int high;
+        int first;
+        int interval;
+        logic [31:0] start;
+        logic [31:0] stop;
+        logic [111:0] header;
+        result_t result;
+        if (rule / 128 != word) continue;
+
+        // intervals of the rule's range at that child position
+        low = 0;
+        high = 0;
+        for (int i = 0; i < count; i++) begin
+          if (rule_low[field][rule] > boundary_file[511*field + i]) low++;
+          if (rule_high[field][rule] > boundary_file[511*field + i]) high++;
+        end
+        first = low + (child - low % 8 + 8) % 8;
+        if (first > high) continue;
+        interval = first + 8 * below((high - first) / 8 + 1);
+        start = interval == 0 ? 0 : boundary_file[511*field + interval - 1] + 1;
+        stop = interval == count ? field_max(field) : boundary_file[511*field + interval];
+        if (start < rule_low[field][rule]) start = rule_low[field][rule];
+        if (stop > rule_high[field][rule]) stop = rule_high[field][rule];
+
+        header = with_key(rule_header(rule), field, pick_between(start, stop));
+        result = brute_force(header);
+        if (result.hit && int'(result.rule) / 128 == word) begin
+          found = 1;
+          return header;
+        end
+      end
+      return '0;
+    endfunction
+
+    static function void choose_probes();
+      for (int f = 0; f < 4; f++) begin
+        for (int child = 0; child < 8; child++) begin
+          for (int word = 0; word < 4; word++) begin
+            bit found;
+            logic [111:0] header = child_header(f, child, word, found);
+            if (found) probes.push_back('{field: f, interval: interval_of(header, f), word: word, header: header});
+          end
+        end
+      end
     endfunction
 
     static function result_t expect_now(logic [111:0] header);
@@ -2091,10 +2298,10 @@ module acl_top_tb;
       end
     endtask
 
+    // The queue was built at bring-up, which loaded only the entries that it reaches.
     static task test_edges();
       int hits_before = hits_total;
       int results_before = results_total;
-      queue_edges(RULES);
       traffic = LISTED_TRAFFIC;
       valid_percent = 90;
       drain();
@@ -2255,14 +2462,53 @@ module acl_top_tb;
       if (watch_old_count == 0 || watch_new_count == 0) fail($sformatf("%s: the focus header did not see both tables", what));
     endtask
 
+    // Each summary bit of each child position, cleared on its own in the leaf row of a probe header whose first match
+    // lies in the hidden word. The probes of one leaf row share its staging, so only word 7 changes between them.
+    static task summary_sweep();
+      int checked = 0;
+      traffic = LISTED_TRAFFIC;
+      valid_percent = 100;
+      for (int f = 0; f < 4; f++) begin
+        for (int leaf = 0; leaf < intervals / 8; leaf++) begin
+          int key = row_key(f, LEAF, 0, leaf);
+          bit changed = 0;
+          foreach (probes[i]) begin
+            logic [255:0] row;
+            int index = 224 + 4*(probes[i].interval % 8) + probes[i].word;
+            if (probes[i].field != f || probes[i].interval / 8 != leaf) continue;
+            row = table_programmed[key];
+            if (!row[index]) begin
+              fail($sformatf("field %0d interval %0d has summary bit %0d clear under a first match in that word",
+                             f, probes[i].interval, probes[i].word));
+              continue;
+            end
+            if (!changed) set_entry(key);
+            row[index] = 1'b0;
+            stage_row(key, row, 0);
+            write_ok(COMMIT_ADDR, 0);
+            header_queue.push_back(probes[i].header);
+            changed = 1;
+            checked++;
+          end
+          if (changed) begin
+            stage_row(key, table_programmed[key], 0);
+            write_ok(COMMIT_ADDR, 0);
+          end
+        end
+      end
+      drain();
+      $display("summary sweep: %0d of the 128 summary bits of engine, child and word hidden under a first match", checked);
+      if (checked == 0) fail("summary sweep: no probe header");
+    endtask
+
     static task test_same_entry();
-      int first;
+      int first = lead_rule;
       int key;
       int label;
       bit found;
       logic [255:0] row;
       result_t result;
-      logic [111:0] header = layered_header(first);
+      logic [111:0] header = lead_header;
       if (first < 0) begin
         fail("same_entry: no rule matches in this case");
         return;
@@ -2293,6 +2539,7 @@ module acl_top_tb;
         switch_under_traffic($sformatf("LEAF summary clear in field %0d", f), key, row, header);
         switch_under_traffic($sformatf("LEAF summary restore in field %0d", f), key, table_programmed[key], header);
       end
+      summary_sweep();
       row = table_now[row_key(TOP, LABEL, 0, int'(header[15:8]))];
       key = row_key(TOP, PSUMMARY, 0, int'(row[3:0]));
       row = table_now[key];
@@ -2321,7 +2568,8 @@ module acl_top_tb;
       commit_row(key, table_programmed[key]);
 
       // default action
-      header = miss_header(found);
+      header = pool_miss;
+      found = pool_miss_found;
       if (found) begin
         key = row_key(TOP, DEFAULT, 0, 0);
         switch_under_traffic("DEFAULT change", key, {192'd0, random32(), random32()}, header);
@@ -2346,12 +2594,12 @@ module acl_top_tb;
     endtask
 
     static task test_reset_clk();
-      int first;
+      int first = lead_rule;
       int key;
       int label;
       logic [255:0] row;
       logic [31:0] value;
-      logic [111:0] header = layered_header(first);
+      logic [111:0] header = lead_header;
       set_focus(header);
       focus_percent = 30;
       traffic = RANDOM_TRAFFIC;
@@ -2550,11 +2798,11 @@ module acl_top_tb;
     endtask
 
     static task test_reset_axi();
-      int first;
+      int first = lead_rule;
       int key;
       logic [255:0] row;
       logic [31:0] value;
-      logic [111:0] header = layered_header(first);
+      logic [111:0] header = lead_header;
       set_focus(header);
       focus_percent = 30;
       traffic = RANDOM_TRAFFIC;
@@ -2994,13 +3242,16 @@ module acl_top_tb;
   // MAIN
   initial begin
     string case_name;
+    int loading = LOAD_ALL;
     if ($value$plusargs("period_ns=%f", period_ns)) begin end
     if ($value$plusargs("test=%s", test_name)) begin end
     if ($value$plusargs("seed=%d", seed)) begin end
     if ($value$plusargs("cases=%s", case_root)) begin end
     trace = $test$plusargs("trace");
+    // The monitor samples in the time step of the falling edge, which saves the simulator one evaluation of the
+    // design per cycle. Every output is a register, so none of them moves at that edge.
     drive_delay = 0.2 * period_ns;
-    sample_delay = 0.6 * period_ns;
+    sample_delay = 0.5 * period_ns;
     random_state ^= 64'(seed) * 64'h9e37_79b9_7f4a_7c15;
     for (int i = 0; i < 8; i++) void'(random32());
     case_name = test_name == "deep" || test_name == "ports" ? test_name : "basic";
@@ -3042,7 +3293,10 @@ module acl_top_tb;
     join_none
 
     #(drive_delay);
-    Bench::bring_up(case_name);
+    if (test_name == "reset_clk" || test_name == "reset_axi" || test_name == "table_reads") loading = LOAD_POOL;
+    if (test_name == "same_entry") loading = LOAD_PROBES;
+    if (test_name == "edges") loading = LOAD_EDGES;
+    Bench::bring_up(case_name, loading);
     case (test_name)
       "workload": Bench::test_workload();
       "edges": Bench::test_edges();
