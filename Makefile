@@ -3,7 +3,7 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR ?= /tmp
 
-.PHONY: all ci test model-test cases-check function lock early early-engine early-top
+.PHONY: all ci test model-test cases-check function lock early early-engine early-top signoff
 # The top reads the engine's views, so the engine goes first.
 all:
 	$(MAKE) field_engine-abstract
@@ -56,3 +56,19 @@ picture: acl_top-place
 	IMAGE_ODB=$(ACL_TOP_RESULTS)/3_place.odb IMAGE_PNG=build/picture/acl_top_full.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -threads 2 -exit flow/acl_top/picture.tcl
 	convert build/picture/acl_top_full.png -filter box -resize 900x -level 0%,35% doc/images/acl_top_placed.png
+
+# SIGN-OFF
+# Every level from its RTL to GDS, the command on each level, and the project's own checks.
+# Each step runs whatever the others give, so that one run shows every miss. SIGNOFF_ARGS
+# can add --record, whose figures then go in runs/signoff.csv.
+SIGNOFF_ARGS ?=
+signoff:
+	@start=$$(date +%s); status=0; \
+	$(MAKE) field_engine-views field_engine-final-clock-report || status=1; \
+	signoff run signoff/field_engine.toml $(SIGNOFF_ARGS) --out build/signoff/field_engine || status=1; \
+	$(MAKE) acl_top-final || status=1; \
+	signoff run signoff/acl_top.toml $(SIGNOFF_ARGS) --out build/signoff/acl_top || status=1; \
+	$(MAKE) own-checks || status=1; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s, status $$status"; \
+	exit $$status
+

@@ -14,6 +14,11 @@ model = ["sim/fakeram7_64x256.v"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
 
+# The top's action SRAM, which the engine's bench needs around it.
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/field_engine/field_engine.sdc"]

@@ -13,6 +13,10 @@ read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
 read_db $::env(VIEW_ODB)
 source $platform/setRC.tcl
 
+# The flow prices the tree's wires on M5, where it runs. With the platform's clock value the
+# views taken after the tree gave an insertion delay about 150 ps above the routed engine's.
+set_wire_rc -clock -layer M5
+
 # The constraints as the flow read them after the tree, scan_en left free so that the view
 # holds the shift paths as well as the functional ones.
 set ::clock_tree_built 1

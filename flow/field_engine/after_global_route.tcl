@@ -1,13 +1,17 @@
 # Global route stops with GRT-0116 on any overflow left after its congestion iterations,
 # so a database here routed clean.
 
-# DESIGN REPAIR ON THE ROUTER'S PARASITICS
+# REPAIR ON THE ROUTER'S PARASITICS
 # Where the router detoured around the strip's full M4 tracks, wires came out longer than the
-# placement estimate, and some drivers slewed over 240 ps. Slew and capacitance are repaired
-# here, which is quick. A full timing repair at this stage did not finish (config.mk).
+# placement estimate, and some drivers slewed over 240 ps. The read-data select and the
+# level-2 select fan out through chains of slew buffers across the strip, which the placement
+# estimate priced 230 ps too low. Slew, setup and then hold are repaired on the router's
+# parasitics, with the flow's margins.
 estimate_parasitics -global_routing
-repair_design_helper
 global_route -start_incremental
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
 source $::env(ENGINE_FLOW)/channel_guard.tcl
 clear_channels
 detailed_placement

@@ -18,7 +18,11 @@ set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 source $::env(ENGINE_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[info exists ::env(REPORT_SPEF)]} {
+    read_spef $::env(REPORT_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 report_worst_slack -max
 report_worst_slack -min
 

@@ -15,6 +15,7 @@ FIELD_ENGINE_STAMPS := $(FIELD_ENGINE_BUILD)/stamps
 FIELD_ENGINE_SYNTH_NETLIST := $(FIELD_ENGINE_RESULTS)/1_2_yosys.v
 FIELD_ENGINE_PLACED_ODB := $(FIELD_ENGINE_BUILD)/placed.odb
 FIELD_ENGINE_GRT_ODB := $(FIELD_ENGINE_BUILD)/grt.odb
+FIELD_ENGINE_ROUTED_ODB := $(FIELD_ENGINE_BUILD)/routed.odb
 FIELD_ENGINE_LEF := $(FIELD_ENGINE_BUILD)/views/field_engine.lef
 FIELD_ENGINE_LIBS := $(foreach corner,slow typical fast,$(FIELD_ENGINE_BUILD)/views/field_engine_$(corner).lib)
 FIELD_ENGINE_IMAGES := $(FIELD_ENGINE_BUILD)/images
@@ -49,9 +50,12 @@ FIELD_ENGINE_GRT_KEY := $(call field_engine_key, $(FIELD_ENGINE_CONFIG) \
     $(FIELD_ENGINE_COMMON)/padding.tcl,$(FIELD_ENGINE_CTS_KEY))
 FIELD_ENGINE_ROUTE_KEY := $(call field_engine_key, $(FIELD_ENGINE_FLOW)/route.mk \
     $(FIELD_ENGINE_FLOW)/after_detail_route.tcl $(FIELD_ENGINE_FLOW)/corner_slack.tcl,$(FIELD_ENGINE_GRT_KEY))
-FIELD_ENGINE_FINAL_KEY := $(call field_engine_key, $(FIELD_ENGINE_FLOW)/route.mk,$(FIELD_ENGINE_ROUTE_KEY))
+FIELD_ENGINE_ECO_KEY := $(call field_engine_key, $(addprefix $(FIELD_ENGINE_FLOW)/,route.mk eco.tcl \
+    before_global_route.tcl corner_slack.tcl) $(FIELD_ENGINE_COMMON)/padding.tcl,$(FIELD_ENGINE_ROUTE_KEY))
+FIELD_ENGINE_FINAL_KEY := $(call field_engine_key, $(FIELD_ENGINE_FLOW)/route.mk,$(FIELD_ENGINE_ECO_KEY))
 
-# $(1) stage, $(2) key, $(3) database that the stage leaves, $(4) ORFS steps
+# $(1) stage, $(2) key, $(3) database that the stage leaves, $(4) ORFS steps, $(5) a command
+# that prepares the stage's input, if any
 define field_engine_stage
 	@mkdir -p $(FIELD_ENGINE_STAMPS)
 	@if [ "$$(cat $(FIELD_ENGINE_STAMPS)/$(1) 2>/dev/null)" = "$(2)" ] && [ -f $(3) ]; then \
@@ -59,7 +63,7 @@ define field_engine_stage
 	else \
 	    rm -f $(FIELD_ENGINE_STAMPS)/$(1) && \
 	    start=$$(date +%s) && \
-	    $(FIELD_ENGINE_ORFS) $(4) && \
+	    $(if $(5),$(5) && )$(FIELD_ENGINE_ORFS) $(4) && \
 	    echo "$(2)" > $(FIELD_ENGINE_STAMPS)/$(1) && \
 	    echo "field_engine: $(1) took $$(( $$(date +%s) - start )) s"; \
 	fi
@@ -67,7 +71,7 @@ endef
 
 # FLOW STAGES
 .PHONY: field_engine-synth field_engine-floorplan field_engine-place field_engine-cts field_engine-grt \
-    field_engine-route field_engine-final
+    field_engine-route field_engine-eco field_engine-final
 
 field_engine-synth:
 	$(call field_engine_stage,synth,$(FIELD_ENGINE_SYNTH_KEY),$(FIELD_ENGINE_RESULTS)/1_synth.odb, \
@@ -92,11 +96,19 @@ field_engine-grt: field_engine-cts
 	cp $(FIELD_ENGINE_RESULTS)/5_1_grt.odb $(FIELD_ENGINE_GRT_ODB)
 
 field_engine-route: field_engine-grt
-	$(call field_engine_stage,route,$(FIELD_ENGINE_ROUTE_KEY),$(FIELD_ENGINE_RESULTS)/5_route.odb, \
-	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call field_engine_stage,route,$(FIELD_ENGINE_ROUTE_KEY),$(FIELD_ENGINE_RESULTS)/5_2_route.odb, \
+	    do-5_2_route)
+	cp $(FIELD_ENGINE_RESULTS)/5_2_route.odb $(FIELD_ENGINE_ROUTED_ODB)
+
+# Timing repair on the routed database with extracted parasitics, and the touched nets routed
+# again. It always starts from the routed database, then places the filler cells.
+field_engine-eco: field_engine-route
+	$(call field_engine_stage,eco,$(FIELD_ENGINE_ECO_KEY),$(FIELD_ENGINE_RESULTS)/5_route.odb, \
+	    run RUN_SCRIPT=$(FIELD_ENGINE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco do-5_3_fillcell do-5_route do-5_route.sdc, \
+	    cp $(FIELD_ENGINE_ROUTED_ODB) $(FIELD_ENGINE_RESULTS)/5_2_route.odb)
 
 # Fill, the final report with extraction, netlist and SPEF, then the GDS.
-field_engine-final: field_engine-route
+field_engine-final: field_engine-eco
 	$(call field_engine_stage,final,$(FIELD_ENGINE_FINAL_KEY),$(FIELD_ENGINE_RESULTS)/6_final.gds, \
 	    do-finish do-gds)
 
@@ -129,17 +141,25 @@ field_engine-images: field_engine-grt
 	    $(FIELD_ENGINE_DOC_IMAGES)/
 
 # CLOCK TREE REPORT
-# SRAM clock arrival against the register mean and SRAM clock-pin slew after the tree, at
-# each corner in a session of its own, with the skew and the count of hold buffers.
-.PHONY: field_engine-clock-report
-field_engine-clock-report: field_engine-cts
+# SRAM clock arrival against the register mean and SRAM clock-pin slew, at each corner in a
+# session of its own, with the skew and the count of hold buffers: after the tree on the
+# placement estimate, and on the final database with its extraction.
+define field_engine_clock_report
 	mkdir -p $(FIELD_ENGINE_BUILD)/reports
 	for corner in slow typical fast; do \
-	    (cd $(FIELD_ENGINE_BUILD) && REPORT_CORNER=$$corner REPORT_ODB=$(FIELD_ENGINE_RESULTS)/4_cts.odb \
+	    (cd $(FIELD_ENGINE_BUILD) && REPORT_CORNER=$$corner REPORT_ODB=$(1) $(if $(2),REPORT_SPEF=$(2)) \
 	        ENGINE_SDC=$(FIELD_ENGINE_ROOT)/constraints/field_engine/field_engine.sdc \
 	        openroad -no_init -no_splash -threads 8 -exit $(FIELD_ENGINE_FLOW)/clock_report.tcl \
-	        > $(FIELD_ENGINE_BUILD)/reports/clock_$$corner.txt 2>&1) || exit 1; \
+	        > $(FIELD_ENGINE_BUILD)/reports/clock_$(3)_$$corner.txt 2>&1) || exit 1; \
 	done
+endef
+
+.PHONY: field_engine-clock-report field_engine-final-clock-report
+field_engine-clock-report: field_engine-cts
+	$(call field_engine_clock_report,$(FIELD_ENGINE_RESULTS)/4_cts.odb,,cts)
+
+field_engine-final-clock-report: field_engine-final
+	$(call field_engine_clock_report,$(FIELD_ENGINE_RESULTS)/6_final.odb,$(FIELD_ENGINE_RESULTS)/6_final.spef,final)
 
 # VIEWS FOR THE TOP
 # One corner a session. $(1) database, $(2) extracted SPEF, or nothing for placement estimates.

@@ -1,0 +1,75 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+
+set ::clock_tree_built 1
+source $::env(ENGINE_SDC)
+set_propagated_clock [all_clocks]
+source $::env(ENGINE_FLOW)/corner_slack.tcl
+source $::env(FASTROUTE_TCL)
+source $::env(ENGINE_FLOW)/before_global_route.tcl
+
+# PARASITICS
+# The asap7 extraction rules have one set, which serves both corners.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_corner_slack 5_eco_before
+
+# PLACEMENT BEFORE REPAIR
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# REPAIR
+# Setup and hold at both corners on the extracted parasitics, with the flow's margins, then
+# the cells are legalized. Nets of new cells are estimated until they are routed.
+global_route -start_incremental
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+
+# NETS TO ROUTE AGAIN
+# Every signal net loses its wires and keeps its guides, and the router takes the whole
+# block afresh. With the wires of the touched nets alone destroyed (1,099 nets for 675
+# cells), the router broke connections on untouched nets and crashed (signal 11).
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+        incr changed
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: $changed cells new, resized or moved"
+
+# The hold buffers gather at the level-3 SRAM's write-data pins, where the incremental route
+# left a little overflow (GRT-0116). The detailed router takes it, and its own check below
+# fails the stage on any marker that is left.
+set congestion $::env(REPORTS_DIR)/congestion_eco.rpt
+file delete $congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+if {[file exists $congestion] && [file size $congestion]} {
+    puts "eco: global route left overflow, see $congestion"
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+if {![design_is_routed]} {
+    error "eco: nets left unrouted"
+}
+set markers $::env(REPORTS_DIR)/5_eco_drc.rpt
+if {[file exists $markers] && [file size $markers]} {
+    error "eco: the router left DRC markers, see $markers"
+}
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_corner_slack 5_eco_after
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
