@@ -101,6 +101,43 @@ converged from 8,865 markers to none in seven passes and 34.9 minutes.
      - 2,823 s
      - 2,802 s
 
-All these figures are on the flow's own extraction with the fakerams' typical-only
-views, so the SRAM paths are estimates. The sign-off run of the engine gives the final
-ones.
+These figures were read straight from the extractor in the session. Written as SPEF
+and read back, as sign-off reads it, the same extraction gives clock insertion 110 to
+210 ps higher at SS, and the ECO's database failed setup by 183.2 ps: the hold repair had
+put a 208 ps delay cell (HB4xp67) on the level-3 SRAM's address for hold misses that the
+SPEF does not show. On the SPEF the routed database before the ECO was within 10 ps::
+
+    slow setup  -4.9 ps (TNS -9.3)   hold +16.4 ps
+    fast setup +123.4 ps             hold  -8.4 ps (one endpoint)
+
+The ECO now times on the SPEF. Its second run, from the same routed database, resized 57
+cells (54 of them to a faster threshold voltage), repaired 21 hold endpoints and changed
+94 cells. Routing the whole block again took 8,685 markers to none, but moved the wires
+enough that setup ended below where it started:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, on the SPEF
+     - Routed
+     - After the second ECO
+   * - Setup WNS at SS, TNS
+     - -4.9 ps, -9.3 ps
+     - -10.7 ps, -19.9 ps
+   * - Setup WNS at FF
+     - +123.4 ps
+     - +139.3 ps
+   * - Hold WNS at SS, FF
+     - +16.4 ps, -8.4 ps
+     - +22.7 ps, +0.8 ps
+   * - Stage time
+     - 2,823 s (route)
+     - 2,549 s (ECO), 383 s (fill, final report, GDS)
+
+The misses left are on the level-2 path into the level-3 SRAM's address. A whole reroute
+after each ECO does not converge on a few picoseconds, so the next round should route
+only the nets that the repair touched, and clock the level-3 SRAM with a lead that shares
+its 50 ps hold time between the two paths. The flow's timing after detailed routing
+(``after_detail_route.tcl``) still reads the extractor directly and is optimistic by the
+amounts above. The fakerams' views are typical-only, so every SRAM path here is an
+estimate.

@@ -41,6 +41,17 @@ abstract and are estimates.
      - not run
      - core 223.02 x 127.71 um (2,000 um2 of cells at synthesis)
      - ``e2_engine_second_route.rst``
+   * - E3
+     - ``field_engine``
+     - 3fa8858 RTL, flow of d34de58 and the next commit
+     - GDS (ECO on the routed database)
+     - -208.4 at global route before its repair, -12.0 after it, -4.9 routed, +73.1 after the first ECO
+     - -3,063.5 at global route before its repair, 0 after the ECO
+     - -49.7 routed on the extractor's own parasitics, -8.4 on the SPEF, +5.1 after the first ECO
+     - 0
+     - 0 router markers
+     - core 223.02 x 127.71 um, die 225.18 x 129.87 um
+     - ``e3_engine_route.rst``
    * - T1
      - ``acl_top``
      - 3fa8858

@@ -9,8 +9,16 @@ source $::env(FASTROUTE_TCL)
 source $::env(ENGINE_FLOW)/before_global_route.tcl
 
 # PARASITICS
-# The asap7 extraction rules have one set, which serves both corners.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The asap7 extraction rules have one set, which serves both corners. The extraction is
+# written and read back as SPEF, as sign-off reads it. Timed straight from the extractor,
+# the engine's clock insertion read 110 to 210 ps lower and hold failed on 458 endpoints
+# that the SPEF passes, so the repair added hold cells that broke setup by 183 ps.
+proc read_extraction {name} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/$name.spef
+    read_spef $::env(RESULTS_DIR)/$name.spef
+}
+read_extraction 5_eco_before
 report_corner_slack 5_eco_before
 
 # PLACEMENT BEFORE REPAIR
@@ -70,6 +78,6 @@ if {[file exists $markers] && [file size $markers]} {
     error "eco: the router left DRC markers, see $markers"
 }
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_extraction 5_eco_after
 report_corner_slack 5_eco_after
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

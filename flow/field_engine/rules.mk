@@ -55,7 +55,7 @@ FIELD_ENGINE_ECO_KEY := $(call field_engine_key, $(addprefix $(FIELD_ENGINE_FLOW
 FIELD_ENGINE_FINAL_KEY := $(call field_engine_key, $(FIELD_ENGINE_FLOW)/route.mk,$(FIELD_ENGINE_ECO_KEY))
 
 # $(1) stage, $(2) key, $(3) database that the stage leaves, $(4) ORFS steps, $(5) a command
-# that prepares the stage's input, if any
+# that prepares the stage's input and $(6) one that saves its output, if any
 define field_engine_stage
 	@mkdir -p $(FIELD_ENGINE_STAMPS)
 	@if [ "$$(cat $(FIELD_ENGINE_STAMPS)/$(1) 2>/dev/null)" = "$(2)" ] && [ -f $(3) ]; then \
@@ -63,7 +63,7 @@ define field_engine_stage
 	else \
 	    rm -f $(FIELD_ENGINE_STAMPS)/$(1) && \
 	    start=$$(date +%s) && \
-	    $(if $(5),$(5) && )$(FIELD_ENGINE_ORFS) $(4) && \
+	    $(if $(5),$(5) && )$(FIELD_ENGINE_ORFS) $(4) && $(if $(6),$(6) && )\
 	    echo "$(2)" > $(FIELD_ENGINE_STAMPS)/$(1) && \
 	    echo "field_engine: $(1) took $$(( $$(date +%s) - start )) s"; \
 	fi
@@ -96,9 +96,8 @@ field_engine-grt: field_engine-cts
 	cp $(FIELD_ENGINE_RESULTS)/5_1_grt.odb $(FIELD_ENGINE_GRT_ODB)
 
 field_engine-route: field_engine-grt
-	$(call field_engine_stage,route,$(FIELD_ENGINE_ROUTE_KEY),$(FIELD_ENGINE_RESULTS)/5_2_route.odb, \
-	    do-5_2_route)
-	cp $(FIELD_ENGINE_RESULTS)/5_2_route.odb $(FIELD_ENGINE_ROUTED_ODB)
+	$(call field_engine_stage,route,$(FIELD_ENGINE_ROUTE_KEY),$(FIELD_ENGINE_ROUTED_ODB), \
+	    do-5_2_route,,cp $(FIELD_ENGINE_RESULTS)/5_2_route.odb $(FIELD_ENGINE_ROUTED_ODB))
 
 # Timing repair on the routed database with extracted parasitics, and the touched nets routed
 # again. It always starts from the routed database, then places the filler cells.
