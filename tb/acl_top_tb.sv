@@ -856,6 +856,16 @@ module acl_top_tb;
   int dropped_total = 0;
   int brute_checks = 0;
 
+  // SRAM reads of a header under test_mode
+  localparam int LEVEL3_READ = 1;
+  localparam int VECTOR_READ = 2;
+  localparam int ACTION_READ = 4;
+
+  int test_first_edge = NEVER;          // edges of the last window that sample test_mode high
+  int test_last_edge = NEVER;
+  int test_results = 0;
+  int test_masked_hits = 0;
+
   bit watch_enable = 0;
   logic [103:0] watch_key;
   result_t watch_old;
@@ -865,6 +875,34 @@ module acl_top_tb;
 
   function automatic bit same_result(result_t a, result_t b);
     return a.hit == b.hit && a.rule == b.rule && a.action == b.action;
+  endfunction
+
+  // SRAM reads of the header accepted at edge a that meet test_mode, at the edge that latches the address or the next
+  function automatic int test_reads(int a);
+    int reads = 0;
+    if (test_last_edge == NEVER || a + 12 < test_first_edge || a + 3 > test_last_edge) return 0;
+    for (int e = test_first_edge; e <= test_last_edge; e++) begin
+      if (e == a + 3 || e == a + 4) reads |= LEVEL3_READ;
+      if (e == a + 7 || e == a + 8) reads |= VECTOR_READ;
+      if (e == a + 11 || e == a + 12) reads |= ACTION_READ;
+    end
+    return reads;
+  endfunction
+
+  // test_mode disables every SRAM and forces its output to zero. A level-3 row read as zero has all summaries clear, so
+  // the mask and with it the vector are zero, as they are when the rule words read as zero. An action read as zero
+  // replaces the action of a hit.
+  function automatic result_t under_test_mode(result_t expected, int reads);
+    result_t result = expected;
+    if (reads & (LEVEL3_READ | VECTOR_READ)) begin
+      logic [255:0] row = table_now[row_key(TOP, DEFAULT, 0, 0)];
+      result.hit = 1'b0;
+      result.rule = 9'd0;
+      result.action = row[63:0];
+    end else if (result.hit) begin
+      result.action = 64'd0;
+    end
+    return result;
   endfunction
 
   function automatic string show(result_t r);
@@ -1044,8 +1082,15 @@ module acl_top_tb;
     if (wanted) begin
       result_t got = '{hit: out.res_hit, rule: out.res_rule, action: out.res_action, tag: out.res_tag};
       result_t expected = expect_result[index];
-      bit good = same_result(got, expected) && got.tag == expected.tag;
-      if (!good && expect_has_alt[index]) good = same_result(got, expect_alt[index]) && got.tag == expected.tag;
+      int reads = test_reads(a);
+      bit good;
+      if (reads != 0) begin
+        test_results++;
+        if ((reads & LEVEL3_READ) && expected.hit) test_masked_hits++;
+        expected = under_test_mode(expected, reads);
+      end
+      good = same_result(got, expected) && got.tag == expected.tag;
+      if (!good && expect_has_alt[index] && reads == 0) good = same_result(got, expect_alt[index]) && got.tag == expected.tag;
       results_total++;
       if (got.hit) hits_total++;
       if (!good) fail($sformatf("header %028h accepted at edge %0d gave %s, expected %s", expect_header[index], a, show(got), show(expected)));
@@ -1300,6 +1345,14 @@ module acl_top_tb;
     end
   end
 
+  // TEST MODE EDGES
+  always @(posedge clk) begin
+    if (test_mode === 1'b1) begin
+      if (test_last_edge != cycle - 1) test_first_edge = cycle;
+      test_last_edge = cycle;
+    end
+  end
+
   // HEADER POOL
   // The update and reset runs take their lookups from a small pool of headers and load only the entries that the pool
   // reaches. Each pool header also gets the action of every rule whose four ranges hold it, so clearing rule or summary
@@ -1326,6 +1379,7 @@ module acl_top_tb;
   logic [111:0] pool_miss;
   bit pool_miss_found = 0;
   logic [255:0] case_image [int];       // the entries of program.hex
+  logic [111:0] window_headers [$];     // queued headers kept for the test_mode window
   int case_order [$];
 
   // HEADER DRIVER
@@ -1691,18 +1745,20 @@ module acl_top_tb;
   localparam logic [15:0] BAD_OFFSET [10] = '{16'h0004, 16'h0008, 16'h000c, 16'h0018, 16'h001c,
                                               16'h0060, 16'h0080, 16'h0100, 16'h8000, 16'hfffc};
 
-  // RESET PINS
+  // RESET AND TEST PINS
   // The class sets the levels and this module process writes the pins. Verilator does not re-evaluate continuous
   // assignments in the design after a class task writes a signal that they read, so a flattened netlist saw rst_n
   // one edge late when the class wrote the pins itself.
   logic rst_n_drive = 1'b0;
   logic axi_rst_n_drive = 1'b0;
-  event resets_changed;
+  logic test_mode_drive = 1'b0;
+  event pins_changed;
 
   initial forever begin
-    @(resets_changed);
+    @(pins_changed);
     rst_n = rst_n_drive;
     axi_rst_n = axi_rst_n_drive;
+    test_mode = test_mode_drive;
   end
 
   // TESTS AND THEIR HELPERS
@@ -1839,12 +1895,17 @@ module acl_top_tb;
 
     static function void drive_rst_n(logic level);
       rst_n_drive = level;
-      ->resets_changed;
+      ->pins_changed;
     endfunction
 
     static function void drive_axi_rst_n(logic level);
       axi_rst_n_drive = level;
-      ->resets_changed;
+      ->pins_changed;
+    endfunction
+
+    static function void drive_test_mode(logic level);
+      test_mode_drive = level;
+      ->pins_changed;
     endfunction
 
     // Drive rst_n low so that it is first sampled at edge_number.
@@ -2008,6 +2069,7 @@ module acl_top_tb;
         program_chosen();
       end
       check_tree();
+      foreach (header_queue[i]) if (i < 64) window_headers.push_back(header_queue[i]);
     endtask
 
     // POOL LOADING
@@ -3161,6 +3223,50 @@ module acl_top_tb;
       if (dirty.num() != 0) fail("table_reads: the tables were not restored");
     endtask
 
+    // TEST MODE WINDOW
+    // test_mode for three cycles under back-to-back lookups of a header that hits, with no token in flight
+    static function bit hits_now(logic [111:0] header);
+      bit unknown;
+      result_t result = classify(header, unknown);
+      return !unknown && result.hit;
+    endfunction
+
+    static task test_mode_window();
+      logic [111:0] header;
+      bit found = 0;
+      int results_before = test_results;
+      int masked_before = test_masked_hits;
+      foreach (window_headers[i]) begin
+        if (!found && hits_now(window_headers[i])) begin
+          header = window_headers[i];
+          found = 1;
+        end
+      end
+      for (int attempt = 0; attempt < 200 && !found; attempt++) begin
+        header = random_header();
+        found = hits_now(header);
+      end
+      if (!found) begin
+        fail("test_mode window: no header hits through written entries only");
+        return;
+      end
+
+      set_focus(header);
+      focus_percent = 100;
+      valid_percent = 100;
+      traffic = RANDOM_TRAFFIC;
+      wait_cycles(16);
+      drive_test_mode(1);
+      wait_cycles(3);
+      drive_test_mode(0);
+      traffic = NO_TRAFFIC;
+      focus_percent = 0;
+      drain();
+      $display("test_mode window at edges %0d to %0d: %0d results with SRAM reads under test_mode, %0d hits masked",
+               test_first_edge, test_last_edge, test_results - results_before, test_masked_hits - masked_before);
+      if (test_masked_hits == masked_before) fail("test_mode window: no hit had its level-3 read under test_mode");
+    endtask
+
     static task test_random(int steps);
       logic [31:0] value;
       logic [1:0] response;
@@ -3308,6 +3414,7 @@ module acl_top_tb;
       "random": Bench::test_random(120);
       default: fail({"unknown test ", test_name});
     endcase
+    Bench::test_mode_window();
     Bench::wait_cycles(LATENCY + 8);
     foreach (ops[i]) if (!ops[i].dropped) fail($sformatf("access 0x%04h still outstanding at the end", ops[i].addr));
     $display("%0d headers, %0d results (%0d hits), %0d dropped by rst_n, %0d checked against rules.hex",
