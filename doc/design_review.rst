@@ -107,10 +107,10 @@ fault.
        270 nets leave it. The floorplan script checks the escape before placement.
      - The engine's global route with no overflow, and its congestion map kept in
        ``runs/``.
-     - Open. The global route of run E1 overflowed (19,170), mostly over the band.
-       Since then each rule word keeps its own staging copy and vector reads return
-       through the vector register, so 32 write-data nets cross the strip instead
-       of 128 and the 128 read-data nets are gone. The next engine run is pending.
+     - Closed in run E3: no overflow (M2 37.6%, M4 34.7% of their tracks), and
+       the congestion map is ``doc/images/field_engine_congestion.png``. Run E1
+       overflowed by 19,170 and run E2 by 153, before the staging copies, the reads
+       through the vector register and the clearing of the pair channels.
    * - R7
      - medium
      - With the macros unflipped in a north engine, the rule SRAMs' clock pins are
@@ -121,8 +121,13 @@ fault.
        face the strip.
      - The engine's clock tree report, with SRAM clock-pin slew, SRAM clock arrival
        against the register mean, and the hold-buffer count.
-     - Not yet run. The engine's clock tree in run E1 had 200 to 325 ps of skew, and
-       no SRAM report was taken.
+     - Run on the final database of run E3 with its SPEF, a corner a session
+       (``make field_engine-final-clock-report``). At TT the rule SRAMs' clock pins
+       slew 34.4 to 36.3 ps and the level-3 SRAM's 18.4 ps, against the 60 ps limit.
+       The rule SRAMs are clocked 39 to 65 ps ahead of the register mean (334.3 ps),
+       and the level-3 SRAM 27 ps ahead. The engine has 904 hold cells. The
+       registers' arrivals spread from 254.7 to 454.7 ps, which is still too wide
+       for the port registers (sign-off port skew 96.5 ps at SS, open).
    * - Note
      - not a fault
      - The level-2 stage (node select, seven compares, encode) is estimated at

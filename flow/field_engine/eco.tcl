@@ -29,9 +29,12 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Setup and hold at both corners on the extracted parasitics, with the flow's margins, then
-# the cells are legalized. Nets of new cells are estimated until they are routed.
+# Slew and capacitance, then setup and hold at both corners on the extracted parasitics,
+# with the flow's margins, then the cells are legalized. Nets of new cells are estimated
+# until they are routed. Without the slew repair, sign-off found 641 pins in the rule words
+# slewing up to 0.97 ns after the ECO.
 global_route -start_incremental
+repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement
@@ -78,6 +81,7 @@ if {[file exists $markers] && [file size $markers]} {
     error "eco: the router left DRC markers, see $markers"
 }
 
+# The database is written first, because extraction drops the router's patches.
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 read_extraction 5_eco_after
 report_corner_slack 5_eco_after
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -9,59 +9,73 @@ divided from the pipe clock. The block is a top level, `acl_top`, around four
 placements of one hardened partition, `field_engine` (one per address and port field),
 with 40 SRAM macros in all.
 
-![acl_top placed, run T1](doc/images/acl_top_placed.png)
+![field_engine after global route, run E3](doc/images/field_engine_layout.png)
 
-The placed top (run T1): four engine abstracts at the corners, the top's column with
-its four SRAMs, and the through-bus stages in the channel. Made by `make picture`.
+The engine after global route (run E3): the band of eight rule SRAMs in four facing
+pairs and the level-3 SRAM along the north edge, each pair's logic in its channel, and
+the logic strip below. Its congestion map is `doc/images/field_engine_congestion.png`.
+Both are made by `make field_engine-images`.
+
+The design is not signed off. The engine has been routed to GDS and signed off once in
+full, with the misses listed below. The top has not yet been routed against the routed
+engine.
 
 ## Targets and results
 
-Figures come from the runs named; runs are recorded in `runs/`. Top figures rest on
-the engine's abstract, and SRAM timing on the fakerams' typical-only view, so they are
-estimates.
+Figures come from the runs named; runs are recorded in `runs/`. SRAM timing rests on
+the fakerams' typical-only views, and top figures on the engine's abstract, so those
+are estimates. Function figures are from the sign-off runs at commit 39e899f, engine
+layout figures from run E3 and its sign-off run on the database of commit 68cbd37.
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
-| Throughput with updates at the worst rate | at least 875 lookups/us | 961.5 | bench `test=workload`, 773ad96 |
-| Latency, header to result | at most 17 cycles, exactly constant | 12, asserted in every bench run | bench, 773ad96 |
-| Through-bus | exactly 2 cycles | 2, checked every cycle | bench, 773ad96 |
-| Bench | all runs pass, under 40 s | 10 of 10, 36.6 s | signoff `bench`, 773ad96 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | signoff `mutants`, 773ad96 |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff `coverage`, 773ad96 |
-| Engine placed setup at SS (OCV, 30 ps uncertainty, scan) | WNS at least -50 ps | +0.9 ps (E1: -20.6 ps) | E2, 3fa8858 RTL |
-| Top placed setup at SS (estimate) | WNS at least -50 ps | +8.3 ps | T1, 3fa8858 |
-| Engine global route | no overflow | 153 (open; E1: 19,170) | E2 |
-| Engine utilization at the floorplan | 52% start | 51.93% | E2 |
-| Top channels | at most 12 um | 11.88 um | T1 |
-| Die | 2:1, long east-west | 535.68 x 267.84 um | T1 |
-| Scan chains | at most 500 flops (450 planned) | engine 8 x 381, top 10 x 433 | E1, T1 |
-| SLVT share | at most 32% of cells | engine 18.5%, chip 13.6% | E1, T1 (`make vt-mix`) |
-| Size | engine about 21,000, top 19,000, 103,000 placed | 13,794, 18,972, about 74,100 | E1, T1 (`runs/size.rst`) |
+| Throughput with updates at the worst rate | at least 875 lookups/us | 961.5 | bench `test=workload`, 39e899f |
+| Latency, header to result | at most 17 cycles, exactly constant | 12, asserted in every bench run | bench, 39e899f |
+| Through-bus | exactly 2 cycles | 2, checked every cycle | bench, 39e899f |
+| Bench | all runs pass, under 40 s | 10 of 10, about 31 s | signoff `bench`, 39e899f |
+| Mutants, top | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff `mutants`, 39e899f |
+| Mutants, engine | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | signoff `mutants`, 39e899f |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | signoff `coverage`, 39e899f |
+| Gate-level runs of the engine | all pass | 20 of 20 | engine sign-off, 68cbd37 |
+| Engine global route | no overflow | 0 | E3 |
+| Engine setup at SS, signed off | WNS at least 0 | -10.7 ps, 3 endpoints (open) | engine sign-off, 68cbd37 |
+| Engine hold at FF, signed off | WNS at least 0 | met | engine sign-off, 68cbd37 |
+| Engine router markers | none | 0 in the flow, about 17,600 in sign-off (open, patches lost) | E3, engine sign-off |
+| Engine port-register skew | within 50 ps of the mean | 96.5 ps at SS (open) | engine sign-off, 68cbd37 |
+| Engine utilization at the floorplan | 52% start | 51.93% | E3 |
+| Top channels | at most 12 um | 11.88 and 12.0 um | T2 floorplan |
+| Die | 2:1, long east-west | 543.24 x 271.62 um | T2 floorplan |
+| Scan chains | at most 500 flops (450 planned) | engine 8 x 444 to 445, top 10 x 433 | E3, T1 |
+| SLVT share | at most 32% of cells | engine 16.8% of 17,497 cells | E3 final database (`scripts/vt_mix.py`) |
+| Size | engine about 21,000, top 19,000, 103,000 placed | engine 12,145 cells at sign-off | E3 (`runs/size.rst`) |
 | Macros | 40 | 40 | synthesis |
-| Clocks, IR drop, DRC, LVS, power | per the locked limits | not run yet | |
+| Top timing, clocks, IR drop, DRC, LVS, power | per the locked limits | not run yet | |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the
-review table (`doc/design_review.rst`), the reference model and cases, the RTL of both
-levels, the self-checking bench with its mutant and coverage results, the constraints
-of both levels in both modes, and both levels placed at full size within the timing
-goal.
+review table (`doc/design_review.rst`, rows R1 to R14), the reference model and cases,
+the RTL of both levels (frozen at commit 6e72124), the self-checking bench with its
+mutant and coverage results (coverage and mutants run in CI), the constraints of both
+levels in both modes, the engine's global route without overflow (R6), and the engine
+taken to GDS with one whole sign-off run.
 
-Open:
+Open, each with its figure in `signoff/pending`:
 
-- The engine's global route does not close yet (R6): run E2 left 153 overflow,
-  against 19,170 in run E1, after the RTL changes (staging copies in each rule word,
-  vector reads through the vector register) and the floorplan and placement changes
-  recorded in `runs/`. Setup after the engine's clock tree is -72.2 ps at SS (E2).
-- Clock trees, routing, GDS and a whole sign-off run at either level have not been
-  done, so the design is not signed off. The engine's clock tree still has over
-  200 ps of skew, and its SRAM clock-pin slew has not been reported (R7).
-- The top was placed (T1) against the engine outline of run E1; the engine is 1.89 um
-  taller since its staging copies, so the die must be derived again.
-- The placed size is about 74,100 cells against the planned 103,000, with
-  `INTERVALS` at its largest value (512).
-- RTL freeze has not been declared.
+- Engine sign-off misses from run E3: setup -10.7 ps at SS on the read-data select,
+  port-register skew 96.5 ps, slew up to 0.97 ns on 641 pins, router markers from
+  patches that the ECO's extraction dropped, three wires missing from the GDS, the
+  spare cells' supply pins unconnected (which also stops the IR check), and one scan
+  output without a buffer. The ECO script in the current commit writes its database
+  before extraction and repairs slew first; its run had not finished at this commit.
+- The top has been re-floorplanned on the new engine outline and is being taken
+  through the clock tree and routing against the routed engine's views (run T2);
+  no top sign-off run, flat timing or top clock report has been made.
+- Five engine mutants act only at engine ports that the top reads at a fixed edge or
+  not at all (`cfg_rvalid` drives nothing at the top). The bench may not reach inside
+  the design, so they are listed, not caught.
+- The placed size is below the planned 103,000 cells, with `INTERVALS` at its largest
+  value (512).
 
 ## Build and test
 
@@ -79,14 +93,14 @@ Other targets:
 
 | Command | What it does |
 |---|---|
-| `make field_engine-place` | engine from RTL to detailed placement (`build/field_engine/`) |
+| `make field_engine-final` | engine from RTL to GDS, with the ECO on the routed database |
+| `make field_engine-views` | engine LEF and Liberty per corner from the final database |
 | `make field_engine-check` | floorplan and scan target check on the placed engine |
-| `make field_engine-abstract` | engine views (LEF, Liberty per corner) for the top |
+| `make field_engine-images` | layout picture and congestion map after global route |
 | `make acl_top-place` | top from RTL to detailed placement against the engine's views |
-| `make acl_top-netlist` | top synthesis alone |
-| `make all` | engine views, then the top's placement |
-| `make own-checks` | four-state run, Vt mix and scan shift simulation |
-| `make model-test` | reference model self-test |
+| `make signoff` | both levels to GDS, `signoff` on each, then the own checks (hours) |
+| `make own-checks` | four-state run, Vt mix, scan shift, flat timing, clock report, floorplan targets |
+| `make own-checks-cases` | each own check run on its bad inputs, where it must fail |
 
 `build/` holds every result and is never committed. Stages rerun only when the
 content of their inputs changes.
@@ -96,8 +110,8 @@ content of their inputs changes.
 - `signoff`, the sign-off command of this machine. Only its SIGNOFF PASS counts as
   signed off.
 - OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys
-  with `read_slang`, Verilator, Icarus Verilog, KLayout, ImageMagick (`convert`) and
-  Python 3.
+  with `read_slang`, OpenSTA, Verilator, Icarus Verilog, KLayout, ImageMagick
+  (`convert`) and Python 3.
 
 ## Layout of the repository
 
@@ -107,11 +121,11 @@ content of their inputs changes.
 | `sim/` | simulation models of the three fakeram macros |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | Python reference model and case generator |
-| `tests/cases/` | generated test cases (rule sets, table programs, boundaries) |
+| `tests/cases/` | generated test cases, and the own checks' bad inputs |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | ORFS configurations and Tcl hooks of each level, and common hooks |
-| `scripts/` | own checks: four-state run, Vt mix, scan shift simulation |
-| `signoff/` | sign-off configurations and the locked limits |
+| `scripts/` | own checks |
+| `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/` | design descriptions of both levels for `signoff` |
 | `doc/` | plan, interface, review table, integration notes |
 | `runs/` | run table and run records |
