@@ -45,11 +45,11 @@ abstract and are estimates.
      - ``field_engine``
      - 3fa8858 RTL, flow of d34de58 and the next commit
      - GDS (ECO on the routed database)
-     - -208.4 at global route before its repair, -12.0 after it, -4.9 routed, +73.1 after the first ECO
-     - -3,063.5 at global route before its repair, 0 after the ECO
-     - -49.7 routed on the extractor's own parasitics, -8.4 on the SPEF, +5.1 after the first ECO
+     - -208.4 at global route before its repair, -12.0 after it, -4.9 routed, -10.7 after the ECO (sign-off)
+     - -3,063.5 at global route before its repair, -19.9 after the ECO
+     - -8.4 routed, met after the ECO (sign-off)
      - 0
-     - 0 router markers
+     - 0 router markers in the flow; sign-off about 17,600 routing and 8,000 DRC markers from lost patches
      - core 223.02 x 127.71 um, die 225.18 x 129.87 um
      - ``e3_engine_route.rst``
    * - T1
