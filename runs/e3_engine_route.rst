@@ -141,3 +141,9 @@ its 50 ps hold time between the two paths. The flow's timing after detailed rout
 (``after_detail_route.tcl``) still reads the extractor directly and is optimistic by the
 amounts above. The fakerams' views are typical-only, so every SRAM path here is an
 estimate.
+
+After the sign-off run, a third ECO run added a slew repair ahead of the timing repair
+(45 buffers on 45 nets) and wrote the database ahead of the extraction. After the whole
+reroute, setup read -298.1 ps at SS (TNS -3,459.6 ps) and +52.1 ps at FF, hold +22.0 ps
+and +1.3 ps. The cause was not read in this session. The slew repair is out of the ECO
+again, the write order stays, and that version has not been run.

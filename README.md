@@ -67,7 +67,8 @@ Open, each with its figure in `signoff/pending`:
   patches that the ECO's extraction dropped, three wires missing from the GDS, the
   spare cells' supply pins unconnected (which also stops the IR check), and one scan
   output without a buffer. The ECO script in the current commit writes its database
-  before extraction and repairs slew first; its run had not finished at this commit.
+  before extraction, which should keep the router's patches. That version has not been
+  run; a run that also repaired slew first ended at -298 ps of setup (`runs/`).
 - The top has been re-floorplanned on the new engine outline and is being taken
   through the clock tree and routing against the routed engine's views (run T2);
   no top sign-off run, flat timing or top clock report has been made.
