@@ -65,3 +65,14 @@ abstract and are estimates.
      - ``t1_top_first_place.rst``
 
 ``size.rst`` records the cell counts and the choice of ``INTERVALS``.
+   * - T2
+     - ``acl_top``
+     - 6e72124 RTL, flow of the landing that added this row
+     - clock tree (global route running)
+     - -5.3 after the tree
+     - -5.3 after the tree
+     - +5.0 at FF after the tree
+     - not run
+     - not run
+     - die 543.24 x 271.62 um, 23,162 cells after the tree
+     - ``t2_top_clock_tree.rst``

@@ -13,14 +13,38 @@ foreach group [$block getGroups] {
   }
 }
 
+# BUS ROWS
+# Each through-bus register, with the port buffer and inverter in its chain, is moved into the
+# row of its pin, so that the bus crosses the engines straight on M6. Left where the placer put
+# them, up to 5 um from their pins, the wires jogged into the same few gcell rows over each
+# engine, which overflowed (871 gcells after five extra passes). Legalization moves them only
+# within the strip.
+source $::env(ACL_TOP_FLOW)/bus_paths.tcl
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set aligned 0
+foreach bterm [concat [bus_ports pkt_in] [bus_ports pkt_out]] {
+  set cells [expr {[$bterm getIoType] eq "OUTPUT" ? [cells_before $bterm] : [cells_after $bterm]}]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set row_y [expr {(([$pin yMin] + [$pin yMax]) / 2 / $row_height) * $row_height}]
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    $inst setLocation $x $row_y
+    incr aligned
+  }
+}
+puts "after_global_place: $aligned through-bus cells moved into the rows of their pins"
+
 # PORT NETS
-# Only the through-bus port nets stay held, so that the repair steps can buffer the others.
+# Only the through-bus port nets stay held, so that the repair steps can buffer the others and
+# the nets to heavy engine inputs.
 set released [lmap bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match {pkt_*} [$bterm getName]]} continue
   $net getName
 }]
-unset_dont_touch [get_nets $released]
+source $::env(ACL_TOP_FLOW)/engine_pins.tcl
+lappend released {*}[lmap iterm [heavy_engine_inputs] {[$iterm getNet] getName}]
+unset_dont_touch [get_nets [lsort -unique $released]]
 
 # SCAN CHAINS AND SPARES
 source $::env(COMMON_FLOW)/scan_stitch.tcl
@@ -48,6 +72,9 @@ for {set k 0} {$k < $::env(SCAN_CHAINS)} {incr k} {
     $buffer setPlacementStatus PLACED
   }
 }
+
+source $::env(ACL_TOP_FLOW)/scan_ports.tcl
+check_scan_ports global_place
 
 source $::env(COMMON_FLOW)/spares.tcl
 

@@ -13,6 +13,15 @@ set port_nets [lmap bterm [[ord::get_db_block] getBTerms] {
 }]
 set_dont_touch [get_nets $port_nets]
 
+# HEAVY ENGINE INPUTS
+# The placer's repair stopped (RSZ-2008, no buffering option) on a net that ends at an engine
+# input of 75 fF. Those nets are held until they get buffers of their own at the engine pins
+# (before_detail_place.tcl), and released after global placement.
+source $::env(ACL_TOP_FLOW)/engine_pins.tcl
+set heavy_nets [lsort -unique [lmap iterm [heavy_engine_inputs] {[$iterm getNet] getName}]]
+set_dont_touch [get_nets $heavy_nets]
+puts "before_global_place: [llength $heavy_nets] nets to heavy engine inputs held"
+
 # THROUGH-BUS
 # No row lies under the engines that the bus crosses, so a repeater on a bus port net could only
 # land in a channel far from its path. The port nets stay held through the flow, each port

@@ -34,6 +34,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach m,$(ACL_TOP_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(ACL_TOP_ENGINE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach m,$(ACL_TOP_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(ACL_TOP_ENGINE_FAST_LIB)
 
+# Signals on M2 to M7, the supply mesh on M8 and M9.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(ACL_TOP_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(ACL_TOP_FLOW)/pins.tcl
@@ -52,11 +56,16 @@ export PRE_GLOBAL_PLACE_TCL = $(ACL_TOP_FLOW)/before_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(ACL_TOP_FLOW)/after_global_place.tcl
 export PRE_RESIZE_TCL = $(COMMON_FLOW)/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(ACL_TOP_FLOW)/before_detail_place.tcl
+# Engine inputs heavier than this, in fF, get a buffer of their own at the pin.
+export ACL_TOP_ENGINE_PIN_LOAD = 4
+export ACL_TOP_ENGINE_PIN_BUFFER = BUFx12f_ASAP7_75t_R
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/placement_checks.tcl
 
 # Setup margin kept for the kit update, in every repair from placement on.
 export ACL_TOP_SETUP_MARGIN = 25
 export SETUP_SLACK_MARGIN = $(ACL_TOP_SETUP_MARGIN)
+# Hold read against the engine's view comes out a few ps better than in flat timing.
+export HOLD_SLACK_MARGIN = 5
 
 # SCAN
 export SCAN_CHAINS = 10
@@ -64,6 +73,14 @@ export SCAN_CHAIN_LIMIT = 450
 export SCAN_ENABLE = scan_en
 export SCAN_IN = scan_in
 export SCAN_OUT = scan_out
+# Flops on one clock net follow each other in the chains. In location order the shift hops
+# crossed branches of the tree, and 2,715 of the 3,187 hold buffers after the tree sat on SI pins.
+export SCAN_ORDER = clock
 
-# FINAL REPORT
-export PRE_FINAL_REPORT_TCL = $(ACL_TOP_FLOW)/layer_rc.tcl
+# LATER STAGES
+# Each stage after placement keeps its settings in a file of its own, so that a change there
+# leaves the earlier stages' databases standing.
+include $(ACL_TOP_FLOW)/cts.mk
+include $(ACL_TOP_FLOW)/grt.mk
+include $(ACL_TOP_FLOW)/route.mk
+include $(ACL_TOP_FLOW)/final.mk

@@ -48,7 +48,7 @@ proc tracks {layer low high} {
 # M6 tracks clear of the mesh via stacks, so that wires from the west and east pins run
 # straight across the engines.
 proc free_m6_tracks {low high} {
-  set bands [acl_top_mesh_bands 0.2]
+  set bands [acl_top_mesh_bands 0.1]
   return [lmap y [tracks M6 $low $high] {
     set blocked 0
     foreach band $bands {

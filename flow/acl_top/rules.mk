@@ -11,6 +11,7 @@ ACL_TOP_THREADS ?= 4
 ACL_TOP_ENGINE_LEF ?= $(FIELD_ENGINE_LEF)
 ACL_TOP_ENGINE_SLOW_LIB ?= $(filter %_slow.lib,$(FIELD_ENGINE_LIBS))
 ACL_TOP_ENGINE_FAST_LIB ?= $(filter %_fast.lib,$(FIELD_ENGINE_LIBS))
+ACL_TOP_ENGINE_GDS ?= $(FIELD_ENGINE_RESULTS)/6_final.gds
 
 # ORFS
 # The platform sets DONT_USE_CELLS after the design's configuration, so the list goes on the command line.
@@ -19,7 +20,7 @@ ACL_TOP_ORFS = cd $(ACL_TOP_BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOM
   DESIGN_CONFIG=$(ACL_TOP_ROOT)/flow/acl_top/config.mk WORK_HOME=$(ACL_TOP_BUILD) \
   NUM_CORES=$(ACL_TOP_THREADS) DONT_USE_CELLS="$(ACL_TOP_DONT_USE)" \
   ACL_TOP_ENGINE_LEF=$(ACL_TOP_ENGINE_LEF) ACL_TOP_ENGINE_SLOW_LIB=$(ACL_TOP_ENGINE_SLOW_LIB) \
-  ACL_TOP_ENGINE_FAST_LIB=$(ACL_TOP_ENGINE_FAST_LIB)
+  ACL_TOP_ENGINE_FAST_LIB=$(ACL_TOP_ENGINE_FAST_LIB) ACL_TOP_ENGINE_GDS=$(ACL_TOP_ENGINE_GDS)
 
 # STAGE INPUTS
 # A stamp holds the digest of a stage's inputs and changes only with their content, so that
@@ -31,9 +32,18 @@ ACL_TOP_FLOORPLAN_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, geometry.t
   pins.tcl post_floorplan.tcl bus_paths.tcl bus_regions.tcl macros.tcl pdn.tcl) \
   $(ACL_TOP_ROOT)/flow/common/scan_replace.tcl $(ACL_TOP_ENGINE_LEF) $(ACL_TOP_ENGINE_FAST_LIB)
 ACL_TOP_PLACE_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, before_global_place.tcl \
-  after_global_place.tcl before_detail_place.tcl) \
+  after_global_place.tcl before_detail_place.tcl engine_pins.tcl bus_paths.tcl geometry.tcl) \
   $(addprefix $(ACL_TOP_ROOT)/flow/common/, padding.tcl scan_stitch.tcl spares.tcl constraint_check.tcl \
-  placement_checks.tcl)
+  placement_checks.tcl) $(ACL_TOP_ROOT)/flow/acl_top/scan_ports.tcl
+ACL_TOP_CTS_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, cts.mk before_cts.tcl after_cts.tcl \
+  clock_tree.tcl reports.tcl) $(addprefix $(ACL_TOP_ROOT)/flow/common/, padding.tcl constraint_check.tcl) \
+  $(addprefix $(ACL_TOP_ROOT)/constraints/acl_top/, flow.sdc func.sdc) \
+  $(ACL_TOP_ENGINE_SLOW_LIB) $(ACL_TOP_ENGINE_FAST_LIB)
+ACL_TOP_GRT_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, grt.mk before_global_route.tcl \
+  after_global_route.tcl clock_tree.tcl reports.tcl) $(ACL_TOP_ROOT)/flow/common/padding.tcl
+ACL_TOP_ROUTE_INPUTS = $(ACL_TOP_ROOT)/flow/acl_top/route.mk
+ACL_TOP_FINAL_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, final.mk layer_rc.tcl final_timing.tcl \
+  clock_tree.tcl reports.tcl scan_ports.tcl) $(ACL_TOP_ENGINE_GDS)
 
 define acl_top_stamp
 $(ACL_TOP_STAMPS)/$(1).sha: acl_top-always
@@ -44,6 +54,10 @@ endef
 $(eval $(call acl_top_stamp,synth,$(ACL_TOP_SYNTH_INPUTS)))
 $(eval $(call acl_top_stamp,floorplan,$(ACL_TOP_FLOORPLAN_INPUTS)))
 $(eval $(call acl_top_stamp,place,$(ACL_TOP_PLACE_INPUTS)))
+$(eval $(call acl_top_stamp,cts,$(ACL_TOP_CTS_INPUTS)))
+$(eval $(call acl_top_stamp,grt,$(ACL_TOP_GRT_INPUTS)))
+$(eval $(call acl_top_stamp,route,$(ACL_TOP_ROUTE_INPUTS)))
+$(eval $(call acl_top_stamp,final,$(ACL_TOP_FINAL_INPUTS)))
 
 .PHONY: acl_top-always
 acl_top-always:
@@ -61,10 +75,34 @@ $(ACL_TOP_RESULTS)/3_place.odb: $(ACL_TOP_RESULTS)/2_floorplan.odb $(ACL_TOP_STA
 	rm -f $(ACL_TOP_RESULTS)/3_*
 	$(ACL_TOP_ORFS) place
 
-.PHONY: acl_top-synth acl_top-floorplan acl_top-place acl_top-clean
+# The stages after placement run the flow's own steps, so that it does not judge the earlier
+# databases again by their dates.
+$(ACL_TOP_RESULTS)/4_cts.odb: $(ACL_TOP_RESULTS)/3_place.odb $(ACL_TOP_STAMPS)/cts.sha
+	rm -f $(ACL_TOP_RESULTS)/4_*
+	$(ACL_TOP_ORFS) do-cts
+
+$(ACL_TOP_RESULTS)/5_1_grt.odb: $(ACL_TOP_RESULTS)/4_cts.odb $(ACL_TOP_STAMPS)/grt.sha
+	rm -f $(ACL_TOP_RESULTS)/5_* $(ACL_TOP_RESULTS)/route.guide
+	$(ACL_TOP_ORFS) do-5_1_grt
+
+$(ACL_TOP_RESULTS)/5_2_route.odb: $(ACL_TOP_RESULTS)/5_1_grt.odb $(ACL_TOP_STAMPS)/route.sha
+	rm -f $(ACL_TOP_RESULTS)/5_2_* $(ACL_TOP_RESULTS)/5_3_* $(ACL_TOP_RESULTS)/5_route.*
+	$(ACL_TOP_ORFS) do-5_2_route
+
+# Filler cells, the final report with extraction, netlist and SPEF, then the GDS.
+$(ACL_TOP_RESULTS)/6_final.gds: $(ACL_TOP_RESULTS)/5_2_route.odb $(ACL_TOP_STAMPS)/final.sha
+	rm -f $(ACL_TOP_RESULTS)/5_3_* $(ACL_TOP_RESULTS)/5_route.* $(ACL_TOP_RESULTS)/6_*
+	$(ACL_TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+.PHONY: acl_top-synth acl_top-floorplan acl_top-place acl_top-cts acl_top-grt acl_top-route \
+  acl_top-final acl_top-clean
 acl_top-synth: $(ACL_TOP_RESULTS)/1_synth.odb
 acl_top-floorplan: $(ACL_TOP_RESULTS)/2_floorplan.odb
 acl_top-place: $(ACL_TOP_RESULTS)/3_place.odb
+acl_top-cts: $(ACL_TOP_RESULTS)/4_cts.odb
+acl_top-grt: $(ACL_TOP_RESULTS)/5_1_grt.odb
+acl_top-route: $(ACL_TOP_RESULTS)/5_2_route.odb
+acl_top-final: $(ACL_TOP_RESULTS)/6_final.gds
 
 acl_top-clean:
 	rm -rf $(ACL_TOP_BUILD)/results $(ACL_TOP_BUILD)/logs $(ACL_TOP_BUILD)/objects \

@@ -1,0 +1,361 @@
+source $::env(ACL_TOP_FLOW)/clock_tree.tcl
+source $::env(ACL_TOP_FLOW)/reports.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set driver_master $::env(ACL_TOP_CLOCK_DRIVER)
+set tolerance $::env(ACL_TOP_CLOCK_TOLERANCE)
+set reach [expr {round($::env(ACL_TOP_CLOCK_REACH) * $dbu)}]
+
+# PROPAGATED CLOCKS
+# axi_clk is a generated clock of the clk port, and no path inside the block leads from that
+# port to the axi_clk pin, so the timer warns once clocks are propagated (STA-1062). The
+# source latency at a port is zero either way, so the warning is dropped.
+suppress_message STA 1062
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Connects each driver to its nearest tree net within reach, and returns the nets within
+# reach of each, nearest first, as {distance net pin}.
+proc connect_nearest {drivers nets reach} {
+  set candidates {}
+  dict for {name entry} $drivers {
+    set driver [lindex $entry 0]
+    lassign [$driver getLocation] x y
+    set near {}
+    foreach net $nets {
+      set nearest [nearest_pin $x $y $net $driver]
+      if {[llength $nearest] && [lindex $nearest 0] <= $reach} {
+        lappend near [list [lindex $nearest 0] $net [lindex $nearest 1]]
+      }
+    }
+    if {![llength $near]} {
+      error "after_cts: no clock tree net within reach of $name"
+    }
+    set near [lsort -integer -index 0 $near]
+    set input [$driver findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect [lindex $near 0 1]
+    dict set candidates $name $near
+  }
+  estimate_parasitics -placement
+  return $candidates
+}
+
+# Connects each driver to the candidate net that brings its probe pin nearest its target, in
+# ps at the slow corner, and returns the misses. The nets are ranked by the arrival that the
+# stage from the nearest net predicts, and the best four are then tried, all drivers at once,
+# since the wire to each net differs.
+proc choose_taps {drivers targets candidates} {
+  set tries {}
+  dict for {name entry} $drivers {
+    set probe [lindex $entry 1]
+    set near [dict get $candidates $name]
+    set stage [expr {[pin_arrival $probe slow] - [pin_arrival [sta_pin [lindex $near 0 2]] slow]}]
+    set ranked {}
+    foreach candidate $near {
+      set arrival [pin_arrival [sta_pin [lindex $candidate 2]] slow]
+      if {$arrival eq ""} continue
+      lappend ranked [list [expr {abs($arrival + $stage - [dict get $targets $name])}] [lindex $candidate 1]]
+    }
+    dict set tries $name [lrange [lsort -real -index 0 $ranked] 0 3]
+  }
+
+  set chosen {}
+  for {set k 0} {$k < 4} {incr k} {
+    dict for {name entry} $drivers {
+      set try [lindex [dict get $tries $name] $k]
+      if {![llength $try]} continue
+      set input [[lindex $entry 0] findITerm A]
+      $input disconnect
+      $input connect [lindex $try 1]
+    }
+    estimate_parasitics -placement
+    dict for {name entry} $drivers {
+      lassign $entry driver probe
+      set miss [expr {[pin_arrival $probe slow] - [dict get $targets $name]}]
+      if {![dict exists $chosen $name] || abs($miss) < abs([lindex [dict get $chosen $name] 0])} {
+        dict set chosen $name [list $miss [[$driver findITerm A] getNet]]
+      }
+    }
+  }
+  dict for {name entry} $drivers {
+    set input [[lindex $entry 0] findITerm A]
+    $input disconnect
+    $input connect [lindex [dict get $chosen $name] 1]
+  }
+  estimate_parasitics -placement
+  return [dict map {name pick} $chosen {lindex $pick 0}]
+}
+
+# MACRO CLOCK DRIVERS
+# Every engine and SRAM clock pin gets a buffer of its own at the pin.
+set engines {}
+set srams {}
+foreach iterm $::macro_clock_pins {
+  set inst [$iterm getInst]
+  set name [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]_clock
+  set driver [clock_driver $name $driver_master $iterm]
+  if {[[$inst getMaster] getName] eq "field_engine"} {
+    dict set engines $name [list $driver [sta_pin $iterm]]
+  } else {
+    dict set srams $name [list $driver [sta_pin $iterm] [[$inst getMaster] getName]]
+  }
+}
+if {[dict size $engines] != 4} {
+  error "after_cts: [dict size $engines] engine clock pins, expected four"
+}
+
+# ENGINE LINES
+# An engine's registers must see the clock when the top's registers do, so its pin leads the
+# top's register mean by the engine's own insertion delay, which is more than most of the
+# top's tree. Each engine pin is fed from the clk port over a line of its own: a branch buffer
+# at the port, then repeaters down the column's middle and across the channel, and the
+# engine's driver at the pin. Every line has as many repeaters as the longest needs, so that
+# the four stay together at both corners, which a line of long wires would not.
+set port_net [[$block findBTerm clk] getNet]
+set branch [delay_net $port_net $::env(ACL_TOP_CLOCK_BRANCH) clk_engines \
+  [lmap iterm [$port_net getITerms] {$iterm getInst}]]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set x0 [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set y0 [$port_box yMin]
+set span [expr {$::env(ACL_TOP_CLOCK_SPAN) * $dbu}]
+set longest 0
+dict for {name entry} $engines {
+  lassign [[[lindex $entry 0] findITerm A] getAvgXY] - x y
+  set longest [expr {max($longest, abs($x - $x0) + abs($y0 - $y))}]
+}
+set repeaters [expr {max(0, int(ceil($longest / $span)) - 1)}]
+dict for {name entry} $engines {
+  set input [[lindex $entry 0] findITerm A]
+  lassign [$input getAvgXY] - x y
+  set down [expr {abs($y0 - $y)}]
+  set length [expr {$down + abs($x - $x0)}]
+  set net [[$branch findITerm Y] getNet]
+  for {set k 1} {$k <= $repeaters} {incr k} {
+    set along [expr {$k * $length / ($repeaters + 1.0)}]
+    if {$along <= $down} {
+      set point [list $x0 [expr {$y0 + ($y < $y0 ? -1 : 1) * $along}]]
+    } else {
+      set point [list [expr {$x0 + ($x < $x0 ? -1 : 1) * ($along - $down)}] $y]
+    }
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $driver_master] ${name}_line_$k]
+    $repeater setLocation {*}[lmap value $point {expr {round($value)}}]
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_line_${k}_net]
+    $net setSigType CLOCK
+    [$repeater findITerm Y] connect $net
+  }
+  $input connect $net
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Lateness of an engine's registers on the top's register mean, at the slow corner.
+proc engine_lag {entry mean} {
+  set slew [get_property [lindex $entry 1] slew_max]
+  set insertion [view_clock_tree_delay $::env(ACL_TOP_ENGINE_SLOW_LIB) clk $slew]
+  return [expr {[pin_arrival [lindex $entry 1] slow] + $insertion - $mean}]
+}
+
+proc engine_lags {engines} {
+  set mean [mean_clock_arrival clk slow]
+  return [dict map {name entry} $engines {engine_lag $entry $mean}]
+}
+
+# TREE HELD BACK
+# Where the engines' registers still come later than the top's, the rest of the tree is held
+# back behind buffers at the port until the top's registers are the later ones. One buffer
+# gives the step, and the rest go in at once.
+proc hold_back {engines port_net branch master tolerance} {
+  set step ""
+  for {set round 0} {$round < 8} {incr round} {
+    set worst [tcl::mathfunc::max {*}[dict values [engine_lags $engines]]]
+    if {$worst <= $tolerance} break
+    set count [expr {$step eq "" ? 1 : max(1, int(ceil($worst / $step)))}]
+    if {$::held + $count > 48} {
+      error [format "after_cts: the engines' registers are still %.1f ps later than the top's" $worst]
+    }
+    for {set k 0} {$k < $count} {incr k} {
+      delay_net $port_net $master clk_hold_back_$::held [list $branch]
+      incr ::held
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set after [tcl::mathfunc::max {*}[dict values [engine_lags $engines]]]
+    set step [expr {max(1.0, ($worst - $after) / $count)}]
+  }
+}
+
+# ENGINE TRIMS
+# An engine that is early gets trim buffers in front of its driver, until it lies within half
+# a trim buffer's delay of the top's mean. One buffer gives the step, and the rest go in at
+# once.
+proc trim_engines {engines} {
+  set trims 0
+  set steps [dict map {name entry} $engines {expr 15.0}]
+  for {set round 0} {$round < 4} {incr round} {
+    set lags [engine_lags $engines]
+    set added {}
+    dict for {name entry} $engines {
+      set lag [dict get $lags $name]
+      set step [dict get $steps $name]
+      if {$lag >= -$step / 2.0} continue
+      set count [expr {$round == 0 ? 1 : max(1, int(round(-$lag / $step)))}]
+      set driver [lindex $entry 0]
+      for {set k 0} {$k < $count} {incr k} {
+        delay_pin [$driver findITerm A] $::env(ACL_TOP_CLOCK_TRIM) ${name}_trim_[incr ::engine_trims]
+        incr trims
+      }
+      dict set added $name [list $count $lag]
+    }
+    if {![dict size $added]} break
+    detailed_placement
+    estimate_parasitics -placement
+    set lags [engine_lags $engines]
+    dict for {name change} $added {
+      lassign $change count lag
+      dict set steps $name [expr {max(1.0, ([dict get $lags $name] - $lag) / $count)}]
+    }
+  }
+  dict for {name lag} [engine_lags $engines] {
+    puts [format "after_cts: %s registers %+.1f ps on the top's mean" $name $lag]
+  }
+  return $trims
+}
+
+# Legalizing the trims can leave an engine late again, so both are repeated until it is not.
+set ::held 0
+set ::engine_trims 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  hold_back $engines $port_net $branch $driver_master $tolerance
+  trim_engines $engines
+  if {[tcl::mathfunc::max {*}[dict values [engine_lags $engines]]] <= $tolerance} break
+}
+puts "after_cts: $repeaters repeaters on each engine line, $::held buffers hold the top back, $::engine_trims trim the engines"
+
+# SRAM TAPS
+# An SRAM leads the registers by a fixed amount for its kind, and is tapped on the tree net
+# within reach that brings it nearest that.
+proc sram_targets {srams} {
+  set mean [mean_clock_arrival clk slow]
+  set targets {}
+  dict for {name entry} $srams {
+    dict set targets $name [expr {$mean - [dict get $::env(ACL_TOP_SRAM_CLOCK_LEAD) [lindex $entry 2]]}]
+  }
+  return $targets
+}
+set candidates [connect_nearest $srams [tree_nets clk] $reach]
+choose_taps $srams [sram_targets $srams] $candidates
+
+# AXI_CLK AGAINST CLK
+# Paths between the two clocks have one clk period, so both trees must have the same mean
+# arrival at the slow corner. The earlier one gets buffers at its port, two to learn the step
+# and the rest at once, then trim buffers one at a time while they bring it nearer.
+proc clock_difference {} {
+  return [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow]}]
+}
+proc balance_stages {port master count first} {
+  set block [ord::get_db_block]
+  set added {}
+  for {set k 0} {$k < $count} {incr k} {
+    lappend added [delay_net [[$block findBTerm $port] getNet] $master ${port}_balance_[expr {$first + $k}] {}]
+  }
+  estimate_parasitics -placement
+  return $added
+}
+set balance 0
+set difference [clock_difference]
+if {abs($difference) > $tolerance} {
+  # The first buffer also takes the tree's load off the port's driver, so only the second
+  # gives the step.
+  set port [expr {$difference > 0 ? "axi_clk" : "clk"}]
+  balance_stages $port $driver_master 1 $balance
+  incr balance
+  set middle [clock_difference]
+  balance_stages $port $driver_master 1 $balance
+  incr balance
+  set after [clock_difference]
+  set step [expr {max(1.0, abs($middle - $after))}]
+  set count [expr {int(floor(abs($after) / $step + 0.5))}]
+  if {$count > 0 && $after * $difference > 0} {
+    balance_stages $port $driver_master $count $balance
+    incr balance $count
+    detailed_placement
+    estimate_parasitics -placement
+    set after [clock_difference]
+  }
+  set difference $after
+}
+while {abs($difference) > $tolerance && $balance < 64} {
+  set port [expr {$difference > 0 ? "axi_clk" : "clk"}]
+  set added [balance_stages $port $::env(ACL_TOP_CLOCK_TRIM) 1 $balance]
+  set after [clock_difference]
+  if {abs($after) >= abs($difference)} {
+    undo_delay [lindex $added 0]
+    estimate_parasitics -placement
+    break
+  }
+  incr balance
+  set difference $after
+}
+puts [format "after_cts: %d buffers balance axi_clk against clk, %+.1f ps apart" $balance $difference]
+
+# LEGALIZE
+detailed_placement
+estimate_parasitics -placement
+report_clock_tree_figures 4_clocks
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the mean clock arrival, which exists only now, so the constraints
+# are read again before timing is repaired.
+source $::env(ACL_TOP_ROOT)/constraints/acl_top/flow.sdc
+set_propagated_clock [all_clocks]
+source $::env(COMMON_FLOW)/constraint_check.tcl
+check_constraints cts
+
+# TIMING REPAIR
+# Setup and hold at both corners, with the flow's margins.
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+
+# CLOCK GATES
+# The tree builder puts the clock gates about 300 ps ahead of the registers behind them, so an
+# enable decoded from registers has well under a period. Where an enable still misses its check
+# after repair (the label table's 32 gates, by up to 88 ps), trim buffers in front of the gate's
+# clock pin move the gate and its registers later by the miss. The registers' own paths are
+# repaired again below.
+set skewed 0
+foreach pin [get_pins -hierarchical */ENA] {
+  set slack [get_property $pin slack_max]
+  if {$slack eq "INF" || $slack >= 0.0} continue
+  set gate [sta::sta_to_db_inst [$pin instance]]
+  set name [regsub -all {[^A-Za-z0-9_]} [$gate getName] _]
+  set count [expr {int(ceil(-$slack / $::env(ACL_TOP_GATE_TRIM_STEP)))}]
+  for {set k 0} {$k < $count} {incr k} {
+    delay_pin [$gate findITerm CLK] $::env(ACL_TOP_CLOCK_TRIM) ${name}_skew_$k
+    incr skewed
+  }
+}
+puts "after_cts: $skewed trim buffers skew clock gates whose enables missed"
+
+# Legalizing the repair can leave a few hold misses, so hold is repaired once more after it.
+if {$skewed} {
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing_helper
+  detailed_placement
+  estimate_parasitics -placement
+}
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_corner_slack 4_cts
+report_clock_tree_figures 4_clocks_repaired

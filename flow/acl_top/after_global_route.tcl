@@ -1,0 +1,28 @@
+source $::env(ACL_TOP_FLOW)/clock_tree.tcl
+source $::env(ACL_TOP_FLOW)/reports.tcl
+
+# Global route stops with GRT-0116 on any overflow left after its congestion iterations, so
+# a database here routed clean.
+
+# DESIGN REPAIR ON THE ROUTER'S PARASITICS
+# Wires that detour come out longer than the placement estimate, so slew and capacitance are
+# repaired once more, and the moved cells routed again.
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+set congestion $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+file delete $congestion
+global_route -end_incremental -congestion_report_file $congestion
+if {[file exists $congestion] && [file size $congestion]} {
+  error "after_global_route: overflow after the design repair, see $congestion"
+}
+check_placement -verbose
+estimate_parasitics -global_routing
+
+# TIMING AT GLOBAL ROUTE
+report_corner_slack 5_grt
+report_clock_tree_figures 5_clocks
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+  > $::env(REPORTS_DIR)/5_grt_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $::env(REPORTS_DIR)/5_grt_hold.rpt

@@ -1,0 +1,213 @@
+source /opt/signoff/sdc.tcl
+
+# ARRIVALS
+# Arrival of the rising edge of a clock at a pin, in ps at one corner, midway between the
+# early and the late path, which is how the port budgets count it.
+proc pin_arrival {pin corner {clock ""}} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      lassign [split [$path tag]] - path_corner - path_clock edge
+      if {$path_corner ne $corner || $edge ne "^"} continue
+      if {$clock ne "" && $path_clock ne $clock} continue
+      lappend times [$path arrival]
+    }
+    $paths finish
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0 * 1e12}]
+}
+
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# TREE NETS
+# Nets reached from a clock port through buffers only: the trunk above the clock gates and
+# the branches of the ungated registers.
+proc tree_nets {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set found {}
+  set frontier [list [$bterm getNet]]
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    if {[dict exists $found $net]} continue
+    dict set found $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set cell [lindex [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]] 0]
+      if {$cell eq "" || ![$cell is_buffer]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend frontier [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# The placed pin of a net nearest to a point, as {distance iterm}, or {} for none.
+proc nearest_pin {x y net {skip ""}} {
+  set best {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $skip} continue
+    lassign [$iterm getAvgXY] found px py
+    if {!$found} continue
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $iterm]
+    }
+  }
+  return $best
+}
+
+# ENGINE INSERTION DELAY
+# The body of the Liberty group that opens at or after an index, found by counting braces.
+proc liberty_group {text start} {
+  set open [string first "\{" $text $start]
+  set depth 0
+  for {set i $open} {$i < [string length $text]} {incr i} {
+    switch -- [string index $text $i] {
+      "\{" { incr depth }
+      "\}" {
+        incr depth -1
+        if {!$depth} {
+          return [string range $text [expr {$open + 1}] [expr {$i - 1}]]
+        }
+      }
+    }
+  }
+  error "liberty_group: unbalanced braces"
+}
+
+# A rising clock_tree_path arc of a pin in a view, in ps, at the given input slew where the
+# arc is a table. Kind is min or max.
+proc view_clock_tree_path {liberty pin kind slew} {
+  set input [open $liberty]
+  set text [read $input]
+  close $input
+  if {![regexp -indices "pin\\(\"?$pin\"?\\)" $text where]} {
+    error "view_clock_tree_path: no pin $pin in $liberty"
+  }
+  set body [liberty_group $text [lindex $where 0]]
+  foreach start [regexp -all -indices -inline {timing\(\)} $body] {
+    set group [liberty_group $body [lindex $start 0]]
+    if {![regexp "timing_type\\s*:\\s*${kind}_clock_tree_path" $group]} continue
+    if {![regexp -indices {cell_rise} $group rise]} continue
+    set table [liberty_group $group [lindex $rise 0]]
+    regexp {values\(\s*"([^"]*)"} $table -> values
+    set values [lmap value [split $values ,] {string trim $value}]
+    if {[llength $values] == 1} {
+      return [lindex $values 0]
+    }
+    regexp {index_1\(\s*"([^"]*)"} $table -> index
+    set index [lmap value [split $index ,] {string trim $value}]
+    for {set i 1} {$i < [llength $index] - 1 && $slew > [lindex $index $i]} {incr i} {}
+    set x0 [lindex $index [expr {$i - 1}]]
+    set x1 [lindex $index $i]
+    set y0 [lindex $values [expr {$i - 1}]]
+    set y1 [lindex $values $i]
+    return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+  }
+  error "view_clock_tree_path: $pin has no ${kind}_clock_tree_path arc in $liberty"
+}
+
+# The engine's insertion delay in ps. Its view gives the earliest and the latest delay from the
+# clock pin to a register. The engine's port budgets count from the mean of its registers,
+# which lies between them, and the midpoint stands for it.
+proc view_clock_tree_delay {liberty pin slew} {
+  return [expr {([view_clock_tree_path $liberty $pin min $slew] + [view_clock_tree_path $liberty $pin max $slew]) / 2.0}]
+}
+
+# CLOCK DRIVERS
+# A buffer of its own for one macro clock pin, placed at the pin, with its input left open.
+proc clock_driver {name master_name iterm} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "clock_driver: no master $master_name"
+  }
+  lassign [$iterm getAvgXY] - x y
+  set driver [odb::dbInst_create $block $master $name]
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$driver findITerm Y] connect $net
+  $iterm connect $net
+  return $driver
+}
+
+# Moves the loads of a clock net behind a new buffer, apart from the instances in keep. The
+# buffer starts at the net's driver, or next to its port's pin, and is legalized later.
+proc delay_net {net master_name name keep} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "delay_net: no master $master_name"
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  set delayed [odb::dbNet_create $block ${name}_net]
+  $delayed setSigType CLOCK
+  set x ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] - x y
+      continue
+    }
+    if {[$iterm getInst] in $keep} continue
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+  if {$x eq ""} {
+    set pin [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {[$pin yMin] - round(2.0 * [$block getDbUnitsPerMicron])}]
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $delayed
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Puts a buffer in front of one input pin, placed at the pin.
+proc delay_pin {iterm master_name name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "delay_pin: no master $master_name"
+  }
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block $master $name]
+  set delayed [odb::dbNet_create $block ${name}_net]
+  $delayed setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $delayed
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $delayed
+  lassign [$iterm getAvgXY] - x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Takes a buffer of delay_net out again.
+proc undo_delay {buffer} {
+  set root [[$buffer findITerm A] getNet]
+  set delayed [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  foreach iterm [$delayed getITerms] {
+    $iterm disconnect
+    $iterm connect $root
+  }
+  odb::dbNet_destroy $delayed
+}

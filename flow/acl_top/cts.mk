@@ -1,0 +1,28 @@
+# CLOCK TREE
+# The builder makes the register trees of clk and axi_clk. The macros' clock pins are held off
+# them (before_cts.tcl) and hung on the clk tree afterwards, where the two trees are also
+# balanced, the constraints read again and timing repaired at both corners (after_cts.tcl).
+# The tree has no non-default rule, because repair after the tree and incremental routing
+# can stop on the tree's rules (ODB-0445, GRT-0183).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(ACL_TOP_FLOW)/before_cts.tcl
+export POST_CTS_TCL = $(ACL_TOP_FLOW)/after_cts.tcl
+
+# Macro clock drivers, repeaters and root buffers, the branch at the port that feeds the engine
+# lines, the longest wire between two repeaters of a line and the farthest an SRAM taps the
+# tree, in um, and how close a balance must come, in ps.
+export ACL_TOP_CLOCK_DRIVER = BUFx12f_ASAP7_75t_R
+export ACL_TOP_CLOCK_BRANCH = BUFx24_ASAP7_75t_R
+export ACL_TOP_CLOCK_TRIM = BUFx2_ASAP7_75t_R
+export ACL_TOP_CLOCK_SPAN = 70
+export ACL_TOP_CLOCK_REACH = 150
+export ACL_TOP_CLOCK_TOLERANCE = 5
+# Delay of one trim buffer in front of a clock gate, in ps at the slow corner.
+export ACL_TOP_GATE_TRIM_STEP = 20
+
+# Clock lead of each SRAM on the clk register mean, in ps. The protocol-vector SRAMs lead by
+# their 50 ps hold time, so that the write data and addresses from the registers need few
+# hold buffers. The action SRAMs' address comes straight from the priority encoder's second
+# stage, so they lead by nothing.
+export ACL_TOP_SRAM_CLOCK_LEAD = fakeram7_64x256 50 fakeram_256x64 0
