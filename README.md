@@ -43,6 +43,7 @@ layout figures from run E3 and its sign-off run on the database of commit 68cbd3
 | Engine router markers | none | 0 in the flow, about 17,600 in sign-off (open, patches lost) | E3, engine sign-off |
 | Engine port-register skew | within 50 ps of the mean | 96.5 ps at SS (open) | engine sign-off, 68cbd37 |
 | Engine utilization at the floorplan | 52% start | 51.93% | E3 |
+| Top setup and hold after the clock tree (estimate) | WNS at least 0 | -5.3 ps at SS, +5.0 ps hold at FF | T2, 2167d60 |
 | Top channels | at most 12 um | 11.88 and 12.0 um | T2 floorplan |
 | Die | 2:1, long east-west | 543.24 x 271.62 um | T2 floorplan |
 | Scan chains | at most 500 flops (450 planned) | engine 8 x 444 to 445, top 10 x 433 | E3, T1 |
