@@ -4,9 +4,19 @@ load_design 5_2_route.odb 5_1_grt.sdc
 set ::clock_tree_built 1
 source $::env(ENGINE_SDC)
 set_propagated_clock [all_clocks]
+
+# CELLS AND LIMITS
+# This session is not one of the flow's steps, which set the dont-use list each: a repair here
+# without it buffered long wires with HB1xp67 delay cells (874 ps of slew on the vector
+# outputs, -298 ps of setup). The engine's constraints give no transition limit, and the
+# cells' own bind only their outputs, so repair left 641 input pins over sign-off's 320 ps at
+# the slow corner, on nets that fan out to 133 gates in the rule words. The limit is set here.
+set_dont_use $::env(DONT_USE_CELLS)
+set_max_transition 320 [current_design]
 source $::env(ENGINE_FLOW)/corner_slack.tcl
 source $::env(FASTROUTE_TCL)
 source $::env(ENGINE_FLOW)/before_global_route.tcl
+source $::env(ENGINE_FLOW)/eco_edits.tcl
 
 # PARASITICS
 # The asap7 extraction rules have one set, which serves both corners. The extraction is
@@ -28,16 +38,21 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# REPAIR
-# Setup and hold at both corners on the extracted parasitics, with the flow's margins, then
-# the cells are legalized. Nets of new cells are estimated until they are routed. A slew
-# repair here (45 buffers on 45 nets) left setup at -298 ps after the reroute, and was taken
-# out until that is understood.
+# EDITS AND REPAIR
+# The port registers are brought within 15 ps before and 40 ps after the registers' mean
+# clock arrival, and outputs without a buffer get one (eco_edits.tcl). Then slew and
+# capacitance, setup and hold at both corners on the extracted parasitics, with the flow's
+# margins, and the cells are legalized. Nets of new cells are estimated until they are routed.
+# The spares are made after the flow's global connection, so their supply pins are joined here.
 global_route -start_incremental
+eco_balance_port_clocks 15 40 BUFx2_ASAP7_75t_L
+eco_buffer_output_ports BUFx4_ASAP7_75t_L
+repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
+global_connect
 
 # NETS TO ROUTE AGAIN
 # Every signal net loses its wires and keeps its guides, and the router takes the whole

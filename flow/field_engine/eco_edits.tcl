@@ -1,0 +1,161 @@
+# ECO EDITS
+# Netlist edits that the ECO stage makes on the routed database before its timing repair.
+# Each procedure prints what it changed, and stops the stage where it cannot do its part.
+
+proc eco_mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Late clock arrival at a pin in ps over the loaded corners (the slow one), or "" if none.
+# The slack query brings the arrivals up to date after an edit or a change of case analysis.
+proc eco_clock_arrival {pin} {
+    sta::worst_slack -max
+    set vertex [lindex [$pin vertices] 0]
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    if {$path eq "NULL"} {
+        return ""
+    }
+    return [expr {[$path arrival] * 1e12}]
+}
+
+# Registers clocked by a clock tree, as instance name to CLK pin. Clock gates and the SRAMs
+# are left out.
+proc eco_registers {} {
+    set registers {}
+    foreach pin [all_registers -clock_pins] {
+        set inst [$pin instance]
+        if {[string match fakeram* [get_property $inst ref_name]]} continue
+        set gate 0
+        foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+            if {[sta::is_clock $output]} {
+                set gate 1
+            }
+        }
+        if {!$gate} {
+            dict set registers [get_full_name $inst] $pin
+        }
+    }
+    return $registers
+}
+
+# Registers at the far end of a path from a data input, or at the start of a path to an
+# output, in the functional mode (scan_en and test_mode held low).
+proc eco_port_registers {registers} {
+    set data_inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_full_name $port] ni {scan_en test_mode} && ![string match scan_in* [get_full_name $port]]} {
+            lappend data_inputs $port
+        }
+    }
+    set found {}
+    foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
+                     [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+        if {[get_property $pin is_port]} continue
+        set name [get_full_name [$pin instance]]
+        if {[dict exists $registers $name]} {
+            dict set found $name [dict get $registers $name]
+        }
+    }
+    return $found
+}
+
+# PORT REGISTER SKEW
+# Sign-off holds every port register within 50 ps of the port registers' mean arrival. The
+# tree builder balances gated and free branches coarsely: the free port registers (stage
+# tokens, intervals, configuration) came out up to 106 ps before the mean of all registers,
+# the vector registers of rule word 0 up to 67 ps after it (run E3, slow corner). Early
+# registers get a line of clock buffers at their clock pin until they are within `early` ps of
+# the mean of all registers; a late one moves to the input net of its leaf buffer, one level
+# up its branch, when it is more than `late` ps after it.
+proc eco_balance_port_clocks {early late buffer} {
+    set block [ord::get_db_block]
+    set registers [eco_registers]
+    # Only the test pins that the constraints leave free are held here, and only they are
+    # released again: the flow's constraints hold test_mode themselves.
+    set held {}
+    foreach name {scan_en test_mode} {
+        if {[sta::pin_case_logic_value [sta::get_port_pin [get_ports $name]]] eq "X"} {
+            lappend held $name
+        }
+    }
+    if {[llength $held]} {
+        set_case_analysis 0 [get_ports $held]
+    }
+    set ports [eco_port_registers $registers]
+    set times {}
+    dict for {name pin} $registers {
+        set time [eco_clock_arrival $pin]
+        if {$time ne ""} {
+            lappend times $time
+        }
+    }
+    set mean [eco_mean $times]
+    puts [format "eco: %d registers, mean arrival %.1f ps; %d port registers" \
+        [llength $times] $mean [dict size $ports]]
+    if {[dict size $ports] < 100} {
+        error "eco: only [dict size $ports] port registers found"
+    }
+    set added 0
+    set moved 0
+    set index 0
+    dict for {name pin} $ports {
+        set time [eco_clock_arrival $pin]
+        if {$time eq ""} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set count 0
+        while {$time < $mean - $early && $count < 8} {
+            lassign [$inst getLocation] x y
+            set dbu [$block getDbUnitsPerMicron]
+            insert_buffer -buffer_cell $buffer -load_pins [list $pin] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name eco_skew_${index} -net_name eco_skew_net_${index}
+            incr index
+            incr count
+            incr added
+            set time [eco_clock_arrival $pin]
+        }
+        if {$time > $mean + $late} {
+            set iterm [$inst findITerm CLK]
+            set net [$iterm getNet]
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                set parent [[[$driver getInst] findITerm A] getNet]
+                $iterm disconnect
+                $iterm connect $parent
+                incr moved
+                puts [format "eco: %s %.1f ps after the mean, moved to %s" $name \
+                    [expr {$time - $mean}] [$parent getName]]
+            }
+        }
+    }
+    if {[llength $held]} {
+        unset_case_analysis [get_ports $held]
+    }
+    puts "eco: $added clock buffers at early port registers, $moved late ones moved up a level"
+}
+
+# OUTPUT PORT BUFFERS
+# The chains are stitched after the flow buffers the ports, so a chain's last flop can drive
+# its scan_out port directly. Each output port whose driver is no buffer gets one beside the
+# port.
+proc eco_buffer_output_ports {buffer} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set added 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} continue
+        set net [$bterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "eco: output [$bterm getName] has no driver"
+        }
+        if {[string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        lassign [$bterm getFirstPinLocation] found x y
+        insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_port_$added
+        puts "eco: buffer at output [$bterm getName]"
+        incr added
+    }
+    puts "eco: $added output ports buffered"
+}
