@@ -40,7 +40,7 @@ early: early-engine early-top
 # The functional checks and the engine's flow run side by side.
 ci:
 	$(MAKE) model-test cases-check lock
-	$(MAKE) -j2 function ci-layout
+	$(MAKE) -j3 function ci-layout own-checks-cases
 
 .PHONY: ci-layout
 ci-layout:

@@ -25,12 +25,14 @@ CHECKS_THREADS ?= 2
 
 .PHONY: own-checks own-checks-cases fourstate fourstate-synth fourstate-final vt-mix scan-shift scan-shift-field_engine \
     scan-shift-acl_top flat-timing flat-timing-cases clock-report clock-report-cases floorplan-targets floorplan-targets-cases \
-    checks-timing-cases checks-floorplan-cases
+    checks-timing-cases checks-floorplan-cases scan-shift-cases checks-scan-cases fourstate-cases checks-fourstate-cases \
+    vt-mix-cases checks-vt-cases
 
 # ALL OWN CHECKS
 # Every check runs, whatever the others give, and the target fails when any of them fails.
 CHECKS_ALL := fourstate fourstate-final vt-mix scan-shift flat-timing clock-report floorplan-targets
-CHECKS_ALL_CASES := flat-timing-cases clock-report-cases floorplan-targets-cases
+CHECKS_ALL_CASES := flat-timing-cases clock-report-cases floorplan-targets-cases scan-shift-cases fourstate-cases \
+    vt-mix-cases
 
 define checks_run_all
 	@failed=; \
@@ -50,7 +52,8 @@ own-checks-cases:
 # CELL MODELS
 CHECKS_CELLS := $(CHECKS_BUILD)/cells/asap7_cells.v
 
-$(CHECKS_CELLS): $(CHECKS_SCRIPTS)/fourstate/cell_models.tcl $(CHECKS_SCRIPTS)/fourstate/ICGx2_ASAP7_75t_R.v
+$(CHECKS_CELLS): $(CHECKS_SCRIPTS)/fourstate/cell_models.tcl $(CHECKS_SCRIPTS)/fourstate/ICGx2_ASAP7_75t_R.v \
+    $(CHECKS_SCRIPTS)/fourstate/DFFASRHQNx1_ASAP7_75t_R.v
 	mkdir -p $(@D)
 	TMPDIR=/tmp CELL_MODELS=$@.part FLOW_HOME=$(FLOW_HOME) yosys -q -c $<
 	mv $@.part $@
@@ -165,3 +168,62 @@ floorplan-targets-cases: checks-floorplan-cases
 	$(call floorplan_case,top_column_gap,FAIL: channel northwest engine to column is,engine,top_column_gap)
 	$(call floorplan_case,top_outline,FAIL: die is,engine,top_outline)
 	$(call floorplan_case,missing_odb,FAIL: missing file,engine,top_missing)
+
+# CASES FROM SMALL NETLISTS
+# Scan shift, four-state and threshold mix read a netlist or an .odb, and some cases go in as
+# databases written from their netlists.
+SCAN_CASES := $(CHECKS_CASES_BUILD)/scan_shift
+FOURSTATE_CASES := $(CHECKS_CASES_BUILD)/fourstate
+VT_CASES := $(CHECKS_CASES_BUILD)/vt
+
+# $(1) netlist, $(2) top, $(3) database
+case_database = CASES_NETLIST=$(1) CASES_TOP=$(2) CASES_ODB=$(3) openroad -no_init -no_splash -threads $(CHECKS_THREADS) \
+    -exit $(CHECKS_CASES)/vt/write_database.tcl >$(3).log 2>&1 || { tail -5 $(3).log; exit 1; }
+
+checks-scan-cases:
+	rm -rf $(SCAN_CASES)
+	mkdir -p $(SCAN_CASES)/inputs
+	$(call case_database,$(CHECKS_CASES)/scan/field_engine.v,field_engine,$(SCAN_CASES)/inputs/field_engine.odb)
+
+checks-fourstate-cases:
+	python3 $(CHECKS_CASES)/fourstate/write_cases.py $(FOURSTATE_CASES)/inputs
+	$(call case_database,$(FOURSTATE_CASES)/inputs/clean.v,acl_top,$(FOURSTATE_CASES)/inputs/clean.odb)
+	$(call case_database,$(FOURSTATE_CASES)/inputs/ready_reset_open.v,acl_top,$(FOURSTATE_CASES)/inputs/ready_reset_open.odb)
+
+checks-vt-cases:
+	python3 $(CHECKS_CASES)/vt/write_cases.py $(VT_CASES)/inputs
+	$(call case_database,$(VT_CASES)/inputs/clean.v,acl_top,$(VT_CASES)/inputs/clean.odb)
+	$(call case_database,$(VT_CASES)/inputs/slvt_40.v,acl_top,$(VT_CASES)/inputs/slvt_40.odb)
+
+# $(1) case, $(2) the line expected, $(3) netlist, $(4) more options
+scan_shift_case = $(CHECKS_EXPECT_FAIL) $(1) '$(2)' $(CHECKS_SCRIPTS)/scan_shift/scan_shift.sh -o $(SCAN_CASES)/$(1) $(4) \
+    $(CHECKS_CASES)/scan/$(3)
+
+scan-shift-cases: checks-scan-cases $(CHECKS_CELLS)
+	$(CHECKS_SCRIPTS)/scan_shift/scan_shift.sh -o $(SCAN_CASES)/clean -l $(CHECKS_CASES)/scan/chains.txt \
+	    $(SCAN_CASES)/inputs/field_engine.odb
+	$(CHECKS_SCRIPTS)/scan_shift/scan_shift.sh -o $(SCAN_CASES)/clean_netlist $(CHECKS_CASES)/scan/field_engine.v
+	$(call scan_shift_case,tied_si,FAIL: chain 0: after row_0_reg the shift path reaches nothing,field_engine_tied_si.v)
+	$(call scan_shift_case,tied_se,SCAN_SHIFT FAIL: 1 of 2 chains,field_engine_tied_se.v)
+	$(call scan_shift_case,long_chain,FAIL: chain 0: 3 flops.* above the limit of 2,field_engine.v,-n 2)
+	$(call scan_shift_case,listing_order,FAIL: chain 1: differs from the listing,field_engine.v,-l $(CHECKS_CASES)/scan/chains_swapped.txt)
+
+# $(1) case, $(2) the line expected, $(3) netlist or database
+fourstate_case = $(CHECKS_EXPECT_FAIL) $(1) '$(2)' $(CHECKS_SCRIPTS)/fourstate/fourstate.sh -o $(FOURSTATE_CASES)/$(1) \
+    $(FOURSTATE_CASES)/inputs/$(3)
+
+fourstate-cases: checks-fourstate-cases $(CHECKS_CELLS)
+	$(CHECKS_SCRIPTS)/fourstate/fourstate.sh -o $(FOURSTATE_CASES)/clean $(FOURSTATE_CASES)/inputs/clean.odb
+	$(call fourstate_case,bvalid_no_reset,FAIL: s_axi_bvalid unknown in,bvalid_no_reset.v)
+	$(call fourstate_case,ready_reset_open,FAIL: s_axi_awready unknown in,ready_reset_open.odb)
+	$(call fourstate_case,ready_reset_tied,FAIL: readies not high,ready_reset_tied.v)
+	$(call fourstate_case,packet_bit_open,FAIL: pkt_out unknown in,packet_bit_open.v)
+
+# $(1) case, $(2) the line expected, $(3) netlist or database
+vt_mix_case = $(CHECKS_EXPECT_FAIL) $(1) '$(2)' python3 $(CHECKS_SCRIPTS)/vt_mix.py $(VT_CASES)/inputs/$(3)
+
+vt-mix-cases: checks-vt-cases
+	python3 $(CHECKS_SCRIPTS)/vt_mix.py $(VT_CASES)/inputs/clean.v
+	python3 $(CHECKS_SCRIPTS)/vt_mix.py $(VT_CASES)/inputs/clean.odb
+	$(call vt_mix_case,slvt_40,FAIL: SLVT is 40.0% of standard cells,slvt_40.v)
+	$(call vt_mix_case,slvt_40_odb,FAIL: SLVT is 40.0% of standard cells,slvt_40.odb)

@@ -82,15 +82,19 @@ module acl_top (axi_clk,
     .Y(key_valid));
  field_engine u_src_addr (.clk(clk_trunk),
     .key_valid(key_valid),
+    .scan_in(scan_in_0_hold),
     .summary_valid(summary_0));
  field_engine u_dst_addr (.clk(clk_trunk),
     .key_valid(key_valid),
+    .scan_in(scan_in_0_hold),
     .summary_valid(summary_1));
  field_engine u_src_port (.clk(clk_trunk),
     .key_valid(key_valid),
+    .scan_in(scan_in_0_hold),
     .summary_valid(summary_2));
  field_engine u_dst_port (.clk(clk_trunk),
     .key_valid(key_valid),
+    .scan_in(scan_in_0_hold),
     .summary_valid(summary_3));
  AND4x1_ASAP7_75t_R hit_and (.A(summary_0),
     .B(summary_1),

@@ -1,8 +1,10 @@
 module field_engine (clk,
     key_valid,
+    scan_in,
     summary_valid);
  input clk;
  input key_valid;
+ input [0:0] scan_in;
  output summary_valid;
 
  wire clk_leaf;
@@ -10,6 +12,7 @@ module field_engine (clk,
  wire key_n;
  wire key_q;
  wire stage_n;
+ wire scan_n;
 
  BUFx4_ASAP7_75t_R clkbuf_0 (.A(clk),
     .Y(clk_leaf));
@@ -25,4 +28,7 @@ module field_engine (clk,
  DFFHQNx2_ASAP7_75t_R summary_reg (.CLK(clock_off),
     .D(stage_n),
     .QN(summary_valid));
+ DFFHQNx2_ASAP7_75t_R scan_reg (.CLK(clk_leaf),
+    .D(scan_in[0]),
+    .QN(scan_n));
 endmodule

@@ -8,6 +8,7 @@ HERE = Path(__file__).resolve().parent
 ENGINES = ("u_src_addr", "u_dst_addr", "u_src_port", "u_dst_port")
 OUTPUT_PINS = {"Y", "QN", "L", "summary_valid"}
 CLOCK_PORTS = {"clk", "axi_clk"}
+BUS_PINS = {"scan_in": "scan_in[0]"}  # one-bit bus pins of the engine, connected by name
 
 
 def read_netlist(path):
@@ -20,6 +21,7 @@ def read_netlist(path):
     nets = {}
     for _, instance, body in re.findall(r"^\s*(\w+)\s+(\w+)\s*\((\s*\..*?)\);", text, re.M | re.S):
         for pin, net in re.findall(r"\.(\w+)\(([^)]+)\)", body):
+            pin = BUS_PINS.get(pin, pin)
             ends = nets.setdefault(net.strip(), {"driver": None, "loads": []})
             if pin in OUTPUT_PINS:
                 ends["driver"] = f"{instance}:{pin}"
