@@ -77,6 +77,8 @@ source $::env(ACL_TOP_FLOW)/scan_ports.tcl
 check_scan_ports global_place
 
 source $::env(COMMON_FLOW)/spares.tcl
+# The spares come after the flow's global connection, so their supply pins are joined here.
+global_connect
 
 # The spare clusters are spread for the engine's logic strip, which at the top lies over the
 # engines. Each cluster is moved as a whole onto the column, evenly down its height.

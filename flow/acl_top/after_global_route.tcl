@@ -4,18 +4,22 @@ source $::env(ACL_TOP_FLOW)/reports.tcl
 # Global route stops with GRT-0116 on any overflow left after its congestion iterations, so
 # a database here routed clean.
 
-# DESIGN REPAIR ON THE ROUTER'S PARASITICS
-# Wires that detour come out longer than the placement estimate, so slew and capacitance are
-# repaired once more, and the moved cells routed again.
+# REPAIR ON THE ROUTER'S PARASITICS
+# Wires that detour come out longer than the placement estimate, and the tree's wires slower.
+# Read on the router's parasitics without repair, the longest through-bus outputs missed setup
+# by 109 ps and the bus inputs hold by 31 ps at the fast corner. Slew and capacitance, then
+# setup and hold at both corners, are repaired once more, and the moved cells routed again.
 estimate_parasitics -global_routing
 repair_design_helper
+estimate_parasitics -global_routing
+repair_timing_helper
 global_route -start_incremental
 detailed_placement
-set congestion $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+set congestion $::env(REPORTS_DIR)/congestion_post_repair.rpt
 file delete $congestion
 global_route -end_incremental -congestion_report_file $congestion
 if {[file exists $congestion] && [file size $congestion]} {
-  error "after_global_route: overflow after the design repair, see $congestion"
+  error "after_global_route: overflow after the repair, see $congestion"
 }
 check_placement -verbose
 estimate_parasitics -global_routing

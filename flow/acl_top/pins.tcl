@@ -46,9 +46,11 @@ proc tracks {layer low high} {
 }
 
 # M6 tracks clear of the mesh via stacks, so that wires from the west and east pins run
-# straight across the engines.
+# straight across the engines. The margin is one global-route gcell (0.57 um): a gcell that
+# holds part of a stack has no M6 capacity left to the router, and wires from pins in such
+# gcells detoured into their neighbours, which overflowed.
 proc free_m6_tracks {low high} {
-  set bands [acl_top_mesh_bands 0.1]
+  set bands [acl_top_mesh_bands 0.6]
   return [lmap y [tracks M6 $low $high] {
     set blocked 0
     foreach band $bands {

@@ -3,6 +3,8 @@ ACL_TOP_BUILD := $(ACL_TOP_ROOT)/build/acl_top
 ACL_TOP_RESULTS := $(ACL_TOP_BUILD)/results/asap7/acl_top/base
 ACL_TOP_REPORTS := $(ACL_TOP_BUILD)/reports/asap7/acl_top/base
 ACL_TOP_STAMPS := $(ACL_TOP_BUILD)/stamps
+ACL_TOP_ROUTED := $(ACL_TOP_BUILD)/routed.odb
+ACL_TOP_ECO := $(ACL_TOP_BUILD)/eco.odb
 ACL_TOP_THREADS ?= 4
 
 # ENGINE ABSTRACT
@@ -42,6 +44,8 @@ ACL_TOP_CTS_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, cts.mk before_ct
 ACL_TOP_GRT_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, grt.mk before_global_route.tcl \
   after_global_route.tcl clock_tree.tcl reports.tcl) $(ACL_TOP_ROOT)/flow/common/padding.tcl
 ACL_TOP_ROUTE_INPUTS = $(ACL_TOP_ROOT)/flow/acl_top/route.mk
+ACL_TOP_ECO_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, eco.tcl reports.tcl) \
+  $(addprefix $(ACL_TOP_ROOT)/constraints/acl_top/, flow.sdc func.sdc)
 ACL_TOP_FINAL_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, final.mk layer_rc.tcl final_timing.tcl \
   clock_tree.tcl reports.tcl scan_ports.tcl) $(ACL_TOP_ENGINE_GDS)
 
@@ -57,6 +61,7 @@ $(eval $(call acl_top_stamp,place,$(ACL_TOP_PLACE_INPUTS)))
 $(eval $(call acl_top_stamp,cts,$(ACL_TOP_CTS_INPUTS)))
 $(eval $(call acl_top_stamp,grt,$(ACL_TOP_GRT_INPUTS)))
 $(eval $(call acl_top_stamp,route,$(ACL_TOP_ROUTE_INPUTS)))
+$(eval $(call acl_top_stamp,eco,$(ACL_TOP_ECO_INPUTS)))
 $(eval $(call acl_top_stamp,final,$(ACL_TOP_FINAL_INPUTS)))
 
 .PHONY: acl_top-always
@@ -85,23 +90,33 @@ $(ACL_TOP_RESULTS)/5_1_grt.odb: $(ACL_TOP_RESULTS)/4_cts.odb $(ACL_TOP_STAMPS)/g
 	rm -f $(ACL_TOP_RESULTS)/5_* $(ACL_TOP_RESULTS)/route.guide
 	$(ACL_TOP_ORFS) do-5_1_grt
 
-$(ACL_TOP_RESULTS)/5_2_route.odb: $(ACL_TOP_RESULTS)/5_1_grt.odb $(ACL_TOP_STAMPS)/route.sha
+$(ACL_TOP_ROUTED): $(ACL_TOP_RESULTS)/5_1_grt.odb $(ACL_TOP_STAMPS)/route.sha
 	rm -f $(ACL_TOP_RESULTS)/5_2_* $(ACL_TOP_RESULTS)/5_3_* $(ACL_TOP_RESULTS)/5_route.*
 	$(ACL_TOP_ORFS) do-5_2_route
+	cp $(ACL_TOP_RESULTS)/5_2_route.odb $@
+
+# Timing repair on the routed database with extracted parasitics, and the touched nets routed
+# again. It always starts from the routed database.
+$(ACL_TOP_ECO): $(ACL_TOP_ROUTED) $(ACL_TOP_STAMPS)/eco.sha
+	cp $(ACL_TOP_ROUTED) $(ACL_TOP_RESULTS)/5_2_route.odb
+	$(ACL_TOP_ORFS) run RUN_SCRIPT=$(ACL_TOP_ROOT)/flow/acl_top/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	cp $(ACL_TOP_RESULTS)/5_2_route.odb $@
 
 # Filler cells, the final report with extraction, netlist and SPEF, then the GDS.
-$(ACL_TOP_RESULTS)/6_final.gds: $(ACL_TOP_RESULTS)/5_2_route.odb $(ACL_TOP_STAMPS)/final.sha
+$(ACL_TOP_RESULTS)/6_final.gds: $(ACL_TOP_ECO) $(ACL_TOP_STAMPS)/final.sha
+	cp $(ACL_TOP_ECO) $(ACL_TOP_RESULTS)/5_2_route.odb
 	rm -f $(ACL_TOP_RESULTS)/5_3_* $(ACL_TOP_RESULTS)/5_route.* $(ACL_TOP_RESULTS)/6_*
 	$(ACL_TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 .PHONY: acl_top-synth acl_top-floorplan acl_top-place acl_top-cts acl_top-grt acl_top-route \
-  acl_top-final acl_top-clean
+  acl_top-eco acl_top-final acl_top-clean
 acl_top-synth: $(ACL_TOP_RESULTS)/1_synth.odb
 acl_top-floorplan: $(ACL_TOP_RESULTS)/2_floorplan.odb
 acl_top-place: $(ACL_TOP_RESULTS)/3_place.odb
 acl_top-cts: $(ACL_TOP_RESULTS)/4_cts.odb
 acl_top-grt: $(ACL_TOP_RESULTS)/5_1_grt.odb
-acl_top-route: $(ACL_TOP_RESULTS)/5_2_route.odb
+acl_top-route: $(ACL_TOP_ROUTED)
+acl_top-eco: $(ACL_TOP_ECO)
 acl_top-final: $(ACL_TOP_RESULTS)/6_final.gds
 
 acl_top-clean:
