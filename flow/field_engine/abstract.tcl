@@ -23,9 +23,9 @@ set ::clock_tree_built 1
 source $::env(ENGINE_SDC)
 set_propagated_clock [all_clocks]
 
-# write_timing_model counts the clock port's driving cell into every arc (about 25 ps), so
-# the clock port is driven ideally here. The other ports keep their drivers and loads.
-set_drive 0 [get_ports clk]
+# write_timing_model counts a port's driving cell into its arcs (about 25 ps on the clock),
+# so every input is driven ideally here and the top's own drivers time the pins.
+set_drive 0 [all_inputs]
 if {[info exists ::env(VIEW_SPEF)]} {
     read_spef $::env(VIEW_SPEF)
 } else {

@@ -40,14 +40,14 @@ foreach inst [$block getInsts] {
 
 # EDITS AND REPAIR
 # The port registers are brought within 15 ps before and 40 ps after the registers' mean
-# clock arrival, and outputs without a buffer get one (eco_edits.tcl). Then slew and
-# capacitance, setup and hold at both corners on the extracted parasitics, with the flow's
-# margins, and the cells are legalized. Nets of new cells are estimated until they are routed.
+# clock arrival, outputs without a buffer get one, and drivers of pins over the slew limit
+# are sized up (eco_edits.tcl). Then setup and hold at both corners on the extracted
+# parasitics, with the flow's margins, and the cells are legalized. Nets of new cells are estimated until they are routed.
 # The spares are made after the flow's global connection, so their supply pins are joined here.
 global_route -start_incremental
 eco_balance_port_clocks 15 40 BUFx2_ASAP7_75t_L
 eco_buffer_output_ports BUFx4_ASAP7_75t_L
-repair_design_helper
+eco_repair_slew 320 BUFx12f_ASAP7_75t_L
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement

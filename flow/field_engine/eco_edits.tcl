@@ -159,3 +159,71 @@ proc eco_buffer_output_ports {buffer} {
     }
     puts "eco: $added output ports buffered"
 }
+
+# SLEW BY DRIVER SIZE
+# repair_design here put repeaters on the long nets from the rule words to the vector
+# outputs, and their new nets carry no parasitics in this session: it chose BUFx2 for 59 fF,
+# and after the reroute setup failed by 300 ps. Each driver of a pin over the limit is sized
+# up instead, one size at a time within its family and Vt, so that the extracted nets keep
+# their parasitics. Inputs whose loads stay over the limit get a buffer at the port.
+proc eco_size_cell_up {inst} {
+    set cell [get_property $inst ref_name]
+    if {![regexp {^(.*)x(\d+)(f?)_ASAP7_75t_([A-Z]+)$} $cell -> family size strong vt]} {
+        return 0
+    }
+    set bigger {}
+    foreach lib_cell [get_lib_cells */${family}x*_ASAP7_75t_${vt}] {
+        set name [get_name $lib_cell]
+        if {[regexp "^${family}x(\\d+)(f?)_ASAP7_75t_${vt}\$" $name -> other other_strong] && $other > $size} {
+            lappend bigger [list $other $name]
+        }
+    }
+    if {![llength $bigger]} {
+        return 0
+    }
+    set name [lindex [lsort -integer -index 0 $bigger] 0 1]
+    replace_cell [get_full_name $inst] $name
+    return 1
+}
+
+proc eco_slew_violators {limit} {
+    set drivers {}
+    set ports {}
+    foreach pin [get_pins -hierarchical *] {
+        if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $limit} continue
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {$driver ne ""} {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        } else {
+            dict set ports [get_full_name $net] 1
+        }
+    }
+    return [list [dict keys $drivers] [dict keys $ports]]
+}
+
+proc eco_repair_slew {limit buffer} {
+    set resized 0
+    for {set round 0} {$round < 6} {incr round} {
+        lassign [eco_slew_violators $limit] drivers ports
+        set changed 0
+        foreach name $drivers {
+            incr changed [eco_size_cell_up [get_cells $name]]
+        }
+        incr resized $changed
+        if {!$changed} break
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach name $ports {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} continue
+        lassign [$bterm getFirstPinLocation] found x y
+        insert_buffer -buffer_cell $buffer -net [get_nets $name] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_input_[string map {[ _ ] _} $name]
+        puts "eco: buffer at input $name"
+    }
+    lassign [eco_slew_violators $limit] drivers ports
+    puts "eco: $resized drivers sized up for slew; [llength $drivers] drivers and [llength $ports] ports still over $limit ps"
+}
