@@ -3,15 +3,17 @@
 
 collect_netlists() {
     netlists=()
-    local input verilog
+    local input verilog index=0
     for input in "$@"; do
         [ -f "$input" ] || fail "no netlist $input"
         case $input in
             *.odb)
-                verilog=$out/$(basename "$input" .odb).v
+                # Both levels' final databases are called 6_final.odb, so each gets its own name.
+                index=$((index + 1))
+                verilog=$out/netlist_${index}_$(basename "$input" .odb).v
                 NETLIST_ODB=$input NETLIST_OUT=$verilog \
-                    openroad -no_init -exit -threads 2 "$root/scripts/fourstate/write_netlist.tcl" >"$out/write_netlist.log" 2>&1 \
-                    || fail "openroad could not write a netlist from $input (see $out/write_netlist.log)"
+                    openroad -no_init -exit -threads 2 "$root/scripts/fourstate/write_netlist.tcl" >"$out/write_netlist_$index.log" 2>&1 \
+                    || fail "openroad could not write a netlist from $input (see $out/write_netlist_$index.log)"
                 netlists+=("$verilog")
                 ;;
             *.v) netlists+=("$(cd "$(dirname "$input")" && pwd)/$(basename "$input")") ;;

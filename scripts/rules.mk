@@ -30,9 +30,9 @@ CHECKS_THREADS ?= 2
 
 # ALL OWN CHECKS
 # Every check runs, whatever the others give, and the target fails when any of them fails.
-CHECKS_ALL := fourstate fourstate-final vt-mix scan-shift flat-timing clock-report floorplan-targets
+CHECKS_ALL := fourstate fourstate-final vt-mix scan-shift flat-timing clock-report floorplan-targets false-path-proof
 CHECKS_ALL_CASES := flat-timing-cases clock-report-cases floorplan-targets-cases scan-shift-cases fourstate-cases \
-    vt-mix-cases
+    vt-mix-cases false-path-proof-cases
 
 define checks_run_all
 	@failed=; \
@@ -84,6 +84,13 @@ scan-shift-field_engine: $(CHECKS_CELLS)
 scan-shift-acl_top: $(CHECKS_CELLS)
 	$(CHECKS_SCRIPTS)/scan_shift/scan_shift.sh -o $(CHECKS_BUILD)/scan_shift/acl_top \
 	    -l $(CHECKS_TOP_CHAINS) $(CHECKS_TOP_FINAL) $(CHECKS_ENGINE_FINAL)
+
+# SCAN INPUT FALSE PATH
+# Scan is stitched in the layout, so only the final databases hold the paths from scan_in.
+.PHONY: false-path-proof
+false-path-proof: $(CHECKS_CELLS)
+	$(CHECKS_SCRIPTS)/false_path_proof/false_path_proof.sh -o $(CHECKS_BUILD)/false_path/final \
+	    -t $(CHECKS_TOP_FINAL) $(CHECKS_ENGINE_FINAL)
 
 # FLAT TIMING
 # Both levels from their sign-off folders, one sta session a corner.
@@ -227,3 +234,30 @@ vt-mix-cases: checks-vt-cases
 	python3 $(CHECKS_SCRIPTS)/vt_mix.py $(VT_CASES)/inputs/clean.odb
 	$(call vt_mix_case,slvt_40,FAIL: SLVT is 40.0% of standard cells,slvt_40.v)
 	$(call vt_mix_case,slvt_40_odb,FAIL: SLVT is 40.0% of standard cells,slvt_40.odb)
+
+# FALSE PATH CASES
+# The clean engine is checked twice, as a database under the clean top and as its netlist alone.
+FALSE_PATH_CASES := $(CHECKS_CASES_BUILD)/false_path
+FALSE_PATH_NETLISTS := $(CHECKS_CASES)/false_path
+
+.PHONY: checks-false-path-cases false-path-proof-cases
+checks-false-path-cases:
+	rm -rf $(FALSE_PATH_CASES)
+	mkdir -p $(FALSE_PATH_CASES)/inputs
+	$(call case_database,$(FALSE_PATH_NETLISTS)/field_engine.v,field_engine,$(FALSE_PATH_CASES)/inputs/field_engine.odb)
+
+# $(1) case, $(2) the line expected, $(3) engine netlist, $(4) top netlist
+false_path_case = $(CHECKS_EXPECT_FAIL) $(1) '$(2)' $(CHECKS_SCRIPTS)/false_path_proof/false_path_proof.sh \
+    -o $(FALSE_PATH_CASES)/$(1) -t $(FALSE_PATH_NETLISTS)/$(4) $(FALSE_PATH_NETLISTS)/$(3)
+
+false-path-proof-cases: checks-false-path-cases $(CHECKS_CELLS)
+	$(CHECKS_SCRIPTS)/false_path_proof/false_path_proof.sh -o $(FALSE_PATH_CASES)/clean \
+	    -t $(FALSE_PATH_NETLISTS)/acl_top.v $(FALSE_PATH_CASES)/inputs/field_engine.odb
+	$(CHECKS_SCRIPTS)/false_path_proof/false_path_proof.sh -o $(FALSE_PATH_CASES)/clean_engine \
+	    $(FALSE_PATH_NETLISTS)/field_engine.v
+	$(call false_path_case,scan_in_and,FAIL: scan_in\[1\] reaches pin A of AND2x2_ASAP7_75t_R row_3_and,field_engine_scan_in_and.v,acl_top.v)
+	$(call false_path_case,se_logic,FAIL: SE of row_2_reg .* from pin Y of OR2x2_ASAP7_75t_R se_or,field_engine_se_logic.v,acl_top.v)
+	$(call false_path_case,se_inverted,FAIL: SE of row_0_reg .* from pin Y of INVx1_ASAP7_75t_R se_inv_0,field_engine_se_inverted.v,acl_top.v)
+	$(call false_path_case,unstitched,FAIL: scan_in\[0\] reaches no load,field_engine_unstitched.v,acl_top.v)
+	$(call false_path_case,tied_scan_en,FAIL: scan_en of u_dst_port .* from pin L of TIELOx1_ASAP7_75t_R,field_engine.v,acl_top_tied_scan_en.v)
+	$(call false_path_case,missing_top,FAIL: missing file .*acl_top_missing.odb,field_engine.v,acl_top_missing.odb)
