@@ -28,10 +28,13 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# The spares come after the flow's global connection, and are joined here too.
+# New nets carry no parasitics in this session, so repeaters from repair_design would be
+# sized for no wire. Drivers of pins over the slew limit are sized up instead (as in the
+# engine's ECO). The spares come after the flow's global connection, and are joined here too.
+source $::env(ACL_TOP_ROOT)/flow/field_engine/eco_edits.tcl
 global_route -start_incremental
 global_connect
-repair_design_helper
+eco_repair_slew 320 BUFx12f_ASAP7_75t_R
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement
@@ -39,28 +42,25 @@ check_placement -verbose
 global_connect
 
 # NETS TO ROUTE AGAIN
-# Only the nets on cells that are new, resized or moved lose their wires.
+# Every signal net loses its wires and keeps its guides, and the router takes the whole top
+# afresh. With only the 1,169 nets on 613 changed cells destroyed, the router's first pass
+# reached 816,297 violations at 30% of the die (run T2, stopped).
 set changed 0
-set nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    incr changed
   }
 }
-dict for {name net} $nets {
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: $changed cells new, resized or moved, [dict size $nets] nets to route again"
+puts "eco: $changed cells new, resized or moved"
 
 set congestion $::env(REPORTS_DIR)/congestion_eco.rpt
 file delete $congestion
