@@ -7,12 +7,15 @@ source $::env(ACL_TOP_FLOW)/reports.tcl
 # REPAIR ON THE ROUTER'S PARASITICS
 # Wires that detour come out longer than the placement estimate, and the tree's wires slower.
 # Read on the router's parasitics without repair, the longest through-bus outputs missed setup
-# by 109 ps and the bus inputs hold by 31 ps at the fast corner. Slew and capacitance, then
-# setup and hold at both corners, are repaired once more, and the moved cells routed again.
+# by 109 ps. Slew and capacitance, then setup at both corners, are repaired once more, and
+# the moved cells routed again. Hold is not repaired here: the through-bus input registers
+# are clocked up to 70 ps after the register mean on this estimate, and more once extracted
+# (T2: +25 ps repaired at global route, -50 ps routed), so the repair spent 409 buffers on
+# 675 endpoints in 700 passes and had gained 3 ps. Their hold is left to the tree.
 estimate_parasitics -global_routing
 repair_design_helper
 estimate_parasitics -global_routing
-repair_timing_helper
+repair_timing_helper -setup
 global_route -start_incremental
 detailed_placement
 set congestion $::env(REPORTS_DIR)/congestion_post_repair.rpt
