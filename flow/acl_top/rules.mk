@@ -48,7 +48,7 @@ ACL_TOP_ECO_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, eco.tcl reports.
   $(ACL_TOP_ROOT)/flow/field_engine/eco_edits.tcl \
   $(addprefix $(ACL_TOP_ROOT)/constraints/acl_top/, flow.sdc func.sdc)
 ACL_TOP_FINAL_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, final.mk layer_rc.tcl final_timing.tcl \
-  clock_tree.tcl reports.tcl scan_ports.tcl) $(ACL_TOP_ENGINE_GDS)
+  clock_tree.tcl reports.tcl scan_ports.tcl) $(ACL_TOP_ENGINE_GDS) $(ACL_TOP_ROOT)/flow/common/spare_supplies.tcl
 
 define acl_top_stamp
 $(ACL_TOP_STAMPS)/$(1).sha: acl_top-always

@@ -52,7 +52,8 @@ FIELD_ENGINE_ROUTE_KEY := $(call field_engine_key, $(FIELD_ENGINE_FLOW)/route.mk
     $(FIELD_ENGINE_FLOW)/after_detail_route.tcl $(FIELD_ENGINE_FLOW)/corner_slack.tcl,$(FIELD_ENGINE_GRT_KEY))
 FIELD_ENGINE_ECO_KEY := $(call field_engine_key, $(addprefix $(FIELD_ENGINE_FLOW)/,route.mk eco.tcl eco_edits.tcl \
     before_global_route.tcl corner_slack.tcl) $(FIELD_ENGINE_COMMON)/padding.tcl,$(FIELD_ENGINE_ROUTE_KEY))
-FIELD_ENGINE_FINAL_KEY := $(call field_engine_key, $(FIELD_ENGINE_FLOW)/route.mk,$(FIELD_ENGINE_ECO_KEY))
+FIELD_ENGINE_FINAL_KEY := $(call field_engine_key, $(FIELD_ENGINE_FLOW)/route.mk \
+    $(FIELD_ENGINE_COMMON)/spare_supplies.tcl,$(FIELD_ENGINE_ECO_KEY))
 
 # $(1) stage, $(2) key, $(3) database that the stage leaves, $(4) ORFS steps, $(5) a command
 # that prepares the stage's input and $(6) one that saves its output, if any
@@ -106,10 +107,11 @@ field_engine-eco: field_engine-route
 	    run RUN_SCRIPT=$(FIELD_ENGINE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco do-5_3_fillcell do-5_route do-5_route.sdc, \
 	    cp $(FIELD_ENGINE_ROUTED_ODB) $(FIELD_ENGINE_RESULTS)/5_2_route.odb)
 
-# Fill, the final report with extraction, netlist and SPEF, then the GDS.
+# Fill, the final report with extraction, netlist and SPEF, then the GDS. The spares' supply
+# pins are joined first (flow/common/spare_supplies.tcl).
 field_engine-final: field_engine-eco
 	$(call field_engine_stage,final,$(FIELD_ENGINE_FINAL_KEY),$(FIELD_ENGINE_RESULTS)/6_final.gds, \
-	    do-finish do-gds)
+	    PRE_FINAL_REPORT_TCL=$(FIELD_ENGINE_COMMON)/spare_supplies.tcl do-finish do-gds)
 
 # TARGET CHECK
 # Holds the placed database and the flow's settings to the floorplan and scan targets.
