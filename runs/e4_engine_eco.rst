@@ -73,3 +73,34 @@ from it, and the committed ECO stage is the one that made it. Its reroute leaves
 from met, on the vector outputs and the read-data select that take the rule words' long
 nets. The next ECO should keep the routed wires of untouched nets, or run the global route
 stage's repair before any reroute; neither has been tried on this database.
+
+Sign-off on E4c
+---------------
+
+The final stage was run again once it joined the spare cells' supply pins (148 gate
+spares, 296 pins, left on no net by ``global_connect``, which passes over dont_touch
+cells). The whole sign-off run on that database, with ``--record``, gave::
+
+    SIGNOFF FAIL field_engine (not signed off): 24 passed; failed: ir; open: slack, electrical
+    FAIL  ir           drop/VDD: 0.89143 % (at most 0.8), 6.24 mV at delaybuf_16_clk (63.18, 63.45)
+    OPEN  slack        output_setup/func/SS: -0.38104 ns, g_word[1].u_rule_word/u_vector.value[31] to vector[159]
+    OPEN  electrical   slew/func/SS: 355 pins over; worst output202/A 1.484 ns (at most 0.32)
+
+Against E3's sign-off run, port skew (96.5 ps), the router and DRC markers, the GDS's
+missing wires, the unbuffered ``scan_out[7]`` and the spares' supply pins all pass now.
+The drop could not be computed on E3. Own checks on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift (``make scan-shift-field_engine``)
+     - pass, 8 chains, longest 445 flops, 645 cycles
+   * - Vt mix (``scripts/vt_mix.py``)
+     - pass, SLVT 16.1% of 17,953 cells
+   * - False-path proof, engine part
+     - pass, 8 scan inputs reach only SI pins of scan flops whose SE comes from ``scan_en``
+   * - SRAM clock report (``make field_engine-final-clock-report``, SS)
+     - register mean 441.0 ps; rule SRAMs 55.8 to 83.9 ps ahead of it, slew up to 49.6 ps;
+       945 hold cells

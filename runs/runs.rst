@@ -63,16 +63,27 @@ abstract and are estimates.
      - not run
      - die 535.68 x 267.84 um, 18,972 cells placed
      - ``t1_top_first_place.rst``
-
-``size.rst`` records the cell counts and the choice of ``INTERVALS``.
    * - T2
      - ``acl_top``
      - 6e72124 RTL, flow of the landing that added this row
-     - clock tree (global route running)
-     - -5.3 after the tree
-     - -5.3 after the tree
-     - +5.0 at FF after the tree
-     - not run
-     - not run
+     - detailed route (no fill or GDS)
+     - -5.3 after the tree, -16.3 routed
+     - -65.7 routed
+     - +5.0 at FF after the tree, -53.6 at FF routed
+     - 0
+     - 0 router markers
      - die 543.24 x 271.62 um, 23,162 cells after the tree
      - ``t2_top_clock_tree.rst``
+   * - E4
+     - ``field_engine``
+     - 3fa8858 RTL, flow of the landing that added this row
+     - GDS (ECO trials on E3's routed database)
+     - -381.0 at SS after the ECO (sign-off, E4c)
+     - not recorded
+     - -11.0 at FF (sign-off, E4c)
+     - not recorded
+     - 0 router markers; sign-off DRC and routing pass
+     - die 225.18 x 129.87 um, 17,953 cells
+     - ``e4_engine_eco.rst``
+
+``size.rst`` records the cell counts and the choice of ``INTERVALS``.

@@ -103,9 +103,12 @@ $(ACL_TOP_ECO): $(ACL_TOP_ROUTED) $(ACL_TOP_STAMPS)/eco.sha
 	$(ACL_TOP_ORFS) run RUN_SCRIPT=$(ACL_TOP_ROOT)/flow/acl_top/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	cp $(ACL_TOP_RESULTS)/5_2_route.odb $@
 
-# Filler cells, the final report with extraction, netlist and SPEF, then the GDS.
-$(ACL_TOP_RESULTS)/6_final.gds: $(ACL_TOP_ECO) $(ACL_TOP_STAMPS)/final.sha
-	cp $(ACL_TOP_ECO) $(ACL_TOP_RESULTS)/5_2_route.odb
+# Filler cells, the final report with extraction, netlist and SPEF, then the GDS. It starts
+# from the ECO's database, or from the routed one with ACL_TOP_SKIP_ECO=1.
+ACL_TOP_SKIP_ECO ?= 0
+ACL_TOP_FINAL_START := $(if $(filter 1,$(ACL_TOP_SKIP_ECO)),$(ACL_TOP_ROUTED),$(ACL_TOP_ECO))
+$(ACL_TOP_RESULTS)/6_final.gds: $(ACL_TOP_FINAL_START) $(ACL_TOP_STAMPS)/final.sha
+	cp $(ACL_TOP_FINAL_START) $(ACL_TOP_RESULTS)/5_2_route.odb
 	rm -f $(ACL_TOP_RESULTS)/5_3_* $(ACL_TOP_RESULTS)/5_route.* $(ACL_TOP_RESULTS)/6_*
 	$(ACL_TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
