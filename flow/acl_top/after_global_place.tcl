@@ -50,13 +50,16 @@ unset_dont_touch [get_nets [lsort -unique $released]]
 source $::env(COMMON_FLOW)/scan_stitch.tcl
 
 # The stitch joins the top's chains straight to their ports, after the ports were buffered, so
-# each of those ports gets its own buffer next to its pin.
+# each of those ports gets its own buffer next to its pin. The port keeps a net of its own
+# name: left on the chain's side, that name made the written netlist join the port to the
+# buffer's output (two drivers on scan_in, and the buffer's input undriven).
 set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 for {set k 0} {$k < $::env(SCAN_CHAINS)} {incr k} {
   foreach port [list $::env(SCAN_IN) $::env(SCAN_OUT)] {
     set bterm [$block findBTerm "$port\[$k\]"]
     set inner [$bterm getNet]
-    set outer [odb::dbNet_create $block "${port}_${k}_pin"]
+    $inner rename "${port}_${k}_chain"
+    set outer [odb::dbNet_create $block "$port\[$k\]"]
     set buffer [odb::dbInst_create $block $port_buffer "${port}_${k}_buffer"]
     $bterm disconnect
     $bterm connect $outer
