@@ -268,4 +268,6 @@ fault.
        The limits share the drop between the levels, 0.8% in the engine and 2.2% at
        the top.
      - The top's ``ir`` check, in a whole sign-off run of both levels.
-     - Not run yet. The top is not routed.
+     - Run on the top of run T3 with the engine of run E4c (67.3 mW each): the drop
+       is 2.57% on VDD and 2.66% on VSS, against 2.2%, so the fix holds and the grid
+       does not yet meet the limit. Listed in ``signoff/pending``.

@@ -85,5 +85,16 @@ abstract and are estimates.
      - 0 router markers; sign-off DRC and routing pass
      - die 225.18 x 129.87 um, 17,953 cells
      - ``e4_engine_eco.rst``
+   * - T3
+     - ``acl_top``
+     - 6e72124 RTL, flow of commit 0225915 before its scan-port fix
+     - GDS (final from the routed database, no ECO)
+     - -145.4 after the tree, -166.7 final, -265.6 signed off
+     - -580.3 final
+     - -115.1 at FF final, -111.6 signed off
+     - 0
+     - 0 router markers; sign-off routing passes
+     - die 543.24 x 271.62 um, 24,886 cells
+     - ``t3_top_to_gds.rst``
 
 ``size.rst`` records the cell counts and the choice of ``INTERVALS``.

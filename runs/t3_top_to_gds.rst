@@ -57,3 +57,51 @@ constraints (``scan_en`` free)::
      - -166.7
      - -85.0 / -115.1
      - about 660
+
+Sign-off
+--------
+
+The whole sign-off run of the top, with ``--record``, on T3's final database and E4c's
+engine (views and GDS)::
+
+    FAIL  structure    undriven: hold12903.A, hold13155.A, scan_in_0_buffer.A and 7 more;
+                       drivers: scan_in[0] to scan_in[9]
+    FAIL  electrical   slew/func/SS: 237 pins over; worst input324/A 0.5613 ns
+    FAIL  slack        setup/func/SS: -0.26558 ns, u_src_port/vector[159] to g_match[1].u_word.value[31]
+                       hold/func/FF: -0.11155 ns, pkt_in[40] to u_through_bus.stage_one[40]; 610 of 9733
+    FAIL  clocks       port_skew/func/SS/clk: 0.12581 ns, u_action_path.res_valid at 0.8306, mean 0.7048
+                       slew/func/TT: 268.98 ps, u_protocol_path.g_word[0].u_word.value[121]/CLK
+    FAIL  ir           drop/VDD: 2.5704 %, 18 mV at u_dst_addr; drop/VSS: 2.6611 %, 18.6 mV at u_src_port
+    FAIL  lvs          wells: 2788 n-wells reach no tap
+
+The structure failure is a flow fault found by this run. The place stage had moved each
+scan port to a new net and left the chain on the net that carries the port's name, so
+the written netlist joins the port to its own buffer's output. Gate-level runs and the
+equivalence check passed on the same run; both hold scan_en low. The place stage now renames the chain's net; T3 predates that. The
+constant AXI response bits and the unread address bits 1:0, also reported under
+structure, are now listed as allowed in ``signoff/acl_top.toml`` with their reason.
+
+Own checks on the same databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift through the top and the four engines
+     - pass, 42 chains, longest 445 flops, 645 cycles
+   * - Four-state run of the final netlists
+     - pass
+   * - Vt mix
+     - pass, SLVT 0.0% of 24,928 top cells
+   * - Floorplan targets
+     - pass
+   * - False-path proof
+     - pass, every engine's ``scan_en`` pin comes from the port through buffers only
+   * - Flat timing
+     - fails: setup at SS -259.6 ps across the boundary, -210.6 ps inside an engine, -39.5
+       ps at the top; hold at FF -125.5 ps at the top, -27.2 ps across, -6.3 ps inside an
+       engine; 2,496 drivers unannotated (the scan-port nets)
+   * - Clock report
+     - fails: ``u_action_path.res_valid`` 125.8 ps after the clk register mean (704.8 ps
+       at SS); engines' registers 6.6 to 34.7 ps ahead of it, ``axi_clk`` 35.4 ps ahead

@@ -143,7 +143,7 @@ CHECKS_EXTRA_PORT_SDC := "constraints/acl_top/func_test_off.sdc constraints/acl_
 flat-timing-cases: checks-timing-cases
 	$(CHECKS_SCRIPTS)/flat_timing/flat_timing.sh -t $(TIMING_CASES)/clean/acl_top -e $(TIMING_CASES)/clean/field_engine \
 	    -o $(CHECKS_BUILD)/flat_timing/clean -j $(CHECKS_THREADS)
-	$(call flat_timing_case,missing_spef,FAIL: missing file .*field_engine/parasitics/slow.spef,missing_spef)
+	$(call flat_timing_case,missing_spef,FAIL: missing file .*field_engine/parasitics/SS.spef,missing_spef)
 	$(call flat_timing_case,key_wire,FAIL: setup slack .* in class across,key_wire)
 	$(call flat_timing_case,engine_clock_detour,FAIL: hold slack .* in class across,engine_clock_detour)
 	$(call flat_timing_case,tied_clock,FAIL: [0-9]+ unconstrained endpoints,tied_clock)

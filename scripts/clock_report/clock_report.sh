@@ -34,7 +34,8 @@ cd "$root"
 # INPUTS
 corners="slow fast"
 for corner in $corners; do
-    require_files "$top_out/layout/final.v" "$top_out/parasitics/$corner.spef" "$views/field_engine_$corner.lib"
+    spef=$([ "$corner" = slow ] && echo SS || echo FF)
+    require_files "$top_out/layout/final.v" "$top_out/parasitics/$spef.spef" "$views/field_engine_$corner.lib"
 done
 require_files $sdc
 command -v sta >/dev/null || fail "no sta on the path"

@@ -56,7 +56,7 @@ read_verilog $::env(CLOCK_TOP_OUT)/layout/final.v
 link_design acl_top
 
 sta::redirect_string_begin
-read_spef $::env(CLOCK_TOP_OUT)/parasitics/$corner.spef
+read_spef $::env(CLOCK_TOP_OUT)/parasitics/[dict get {slow SS fast FF} $corner].spef
 set spef_messages [string trim [sta::redirect_string_end]]
 if {$spef_messages ne ""} {
     finding "read_spef: [lindex [split $spef_messages \n] 0]"

@@ -34,10 +34,12 @@ rm -f "$out"/*.log "$out"/*.paths
 cd "$root"
 
 # INPUTS
+# Sign-off names its parasitics after the kit's corners (SS, FF).
 corners="slow fast"
 for corner in $corners; do
+    spef=$([ "$corner" = slow ] && echo SS || echo FF)
     require_files "$top_out/layout/final.v" "$engine_out/layout/final.v" \
-        "$top_out/parasitics/$corner.spef" "$engine_out/parasitics/$corner.spef"
+        "$top_out/parasitics/$spef.spef" "$engine_out/parasitics/$spef.spef"
 done
 require_files $sdc
 command -v sta >/dev/null || fail "no sta on the path"

@@ -29,9 +29,10 @@ foreach engine $engines {
 # PARASITICS
 # Every SPEF line that names a net or pin missing from the netlist is counted as unread.
 sta::redirect_string_begin
-read_spef $::env(FLAT_TOP_OUT)/parasitics/$corner.spef
+set spef [dict get {slow SS fast FF} $corner]
+read_spef $::env(FLAT_TOP_OUT)/parasitics/$spef.spef
 foreach engine $engines {
-    read_spef -path $engine $::env(FLAT_ENGINE_OUT)/parasitics/$corner.spef
+    read_spef -path $engine $::env(FLAT_ENGINE_OUT)/parasitics/$spef.spef
 }
 set spef_messages [sta::redirect_string_end]
 set unread [regexp -all -line {\.spef line \d+, (net|pin) .* not found\.$} $spef_messages]

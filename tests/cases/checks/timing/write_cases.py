@@ -70,7 +70,7 @@ def write_level(folder, netlist, design, heavy=None, renamed=None, parasitics=Tr
     if parasitics:
         (folder / "parasitics").mkdir()
         text = spef_text(netlist, design, heavy or {}, renamed or {})
-        for corner in ("slow", "fast"):
+        for corner in ("SS", "FF"):
             (folder / "parasitics" / f"{corner}.spef").write_text(text)
 
 

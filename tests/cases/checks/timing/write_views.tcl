@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] .. .. .. .. scripts kit_libraries
 read_kit_libraries $::env(VIEW_CORNER)
 read_verilog $::env(VIEW_ENGINE)/layout/final.v
 link_design field_engine
-read_spef $::env(VIEW_ENGINE)/parasitics/$::env(VIEW_CORNER).spef
+read_spef $::env(VIEW_ENGINE)/parasitics/[dict get {slow SS fast FF} $::env(VIEW_CORNER)].spef
 
 create_clock -name clk -period 1000 [get_ports clk]
 set_propagated_clock [all_clocks]

@@ -16,63 +16,74 @@ pairs and the level-3 SRAM along the north edge, each pair's logic in its channe
 the logic strip below. Its congestion map is `doc/images/field_engine_congestion.png`.
 Both are made by `make field_engine-images`.
 
-The design is not signed off. The engine has been routed to GDS and signed off once in
-full, with the misses listed below. The top has not yet been routed against the routed
-engine.
+The design is not signed off. Both levels have been taken to GDS and through a whole
+`signoff` run once, with the misses listed below and in `signoff/pending`.
 
 ## Targets and results
 
 Figures come from the runs named; runs are recorded in `runs/`. SRAM timing rests on
-the fakerams' typical-only views, and top figures on the engine's abstract, so those
-are estimates. Function figures are from the sign-off runs at commit 39e899f, engine
-layout figures from run E3 and its sign-off run on the database of commit 68cbd37.
+the fakerams' typical-only views, so every slack through an SRAM is an estimate. Function
+figures are from the engine's sign-off run of run E4c (commit 42bd936, recorded in
+`runs/signoff.csv`), engine layout figures from the same run, top figures from run T3 and its sign-off run (commit 0225915, flow; the
+top database was built before that commit's scan-port fix, see `runs/t3_top_to_gds.rst`).
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
-| Throughput with updates at the worst rate | at least 875 lookups/us | 961.5 | bench `test=workload`, 39e899f |
-| Latency, header to result | at most 17 cycles, exactly constant | 12, asserted in every bench run | bench, 39e899f |
-| Through-bus | exactly 2 cycles | 2, checked every cycle | bench, 39e899f |
-| Bench | all runs pass, under 40 s | 10 of 10, about 31 s | signoff `bench`, 39e899f |
+| Throughput with updates at the worst rate | at least 875 lookups/us | 961.5 | engine sign-off, E4c |
+| Latency, header to result | at most 17 cycles, exactly constant | 12, asserted in every bench run | bench, E4c sign-off |
+| Through-bus | exactly 2 cycles | 2, checked every cycle | bench, E4c sign-off |
+| Bench | all runs pass, under 40 s | 13 of 13 items | engine sign-off, E4c |
 | Mutants, top | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff `mutants`, 39e899f |
-| Mutants, engine | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | signoff `mutants`, 39e899f |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | signoff `coverage`, 39e899f |
-| Gate-level runs of the engine | all pass | 20 of 20 | engine sign-off, 68cbd37 |
-| Engine global route | no overflow | 0 | E3 |
-| Engine setup at SS, signed off | WNS at least 0 | -10.7 ps, 3 endpoints (open) | engine sign-off, 68cbd37 |
-| Engine hold at FF, signed off | WNS at least 0 | met | engine sign-off, 68cbd37 |
-| Engine router markers | none | 0 in the flow, about 17,600 in sign-off (open, patches lost) | E3, engine sign-off |
-| Engine port-register skew | within 50 ps of the mean | 96.5 ps at SS (open) | engine sign-off, 68cbd37 |
+| Mutants, engine | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | engine sign-off, E4c |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | signoff `coverage`, 39e899f and E4c |
+| Gate-level runs of the engine | all pass | 20 of 20 | engine sign-off, E4c |
+| Engine setup, signed off | WNS at least 0 | -381 ps at SS on the vector outputs (open) | engine sign-off, E4c |
+| Engine hold, signed off | WNS at least 0 | -11.0 ps at FF on the key inputs (open) | engine sign-off, E4c |
+| Engine port-register skew | within 50 ps of the mean | passes (96.5 ps in E3) | engine sign-off, E4c |
+| Engine slew | 320 ps | 355 pins over at SS, worst 1.48 ns (open) | engine sign-off, E4c |
+| Engine IR drop | 0.8% | 0.89% on VDD (fails) | engine sign-off, E4c |
+| Engine DRC, LVS, routing, grid | clean | pass | engine sign-off, E4c |
+| Engine power | estimate | 67.3 mW | engine sign-off, E4c |
 | Engine utilization at the floorplan | 52% start | 51.93% | E3 |
-| Top setup and hold after the clock tree (estimate) | WNS at least 0 | -5.3 ps at SS, +5.0 ps hold at FF | T2, 2167d60 |
 | Top channels | at most 12 um | 11.88 and 12.0 um | T2 floorplan |
 | Die | 2:1, long east-west | 543.24 x 271.62 um | T2 floorplan |
-| Scan chains | at most 500 flops (450 planned) | engine 8 x 444 to 445, top 10 x 433 | E3, T1 |
-| SLVT share | at most 32% of cells | engine 16.8% of 17,497 cells | E3 final database (`scripts/vt_mix.py`) |
-| Size | engine about 21,000, top 19,000, 103,000 placed | engine 12,145 cells at sign-off | E3 (`runs/size.rst`) |
+| Scan chains | at most 500 flops (450 planned) | engine 8 x 444 to 445, top 10 x 433 | E4c, T1 |
+| Scan shift through every chain | passes | engine passes (645 cycles); top passes (42 chains, longest 445 flops) | own check, E4c, T3 |
+| SLVT share | at most 32% of cells | engine 16.1% of 17,953 cells; top 0.0% of 24,928 cells | `scripts/vt_mix.py`, E4c, T3 |
+| Size | engine about 21,000, top 19,000, 103,000 placed | engine 17,953 cells, top 24,886 standard cells | E4c, T3 |
 | Macros | 40 | 40 | synthesis |
-| Top timing, clocks, IR drop, DRC, LVS, power | per the locked limits | not run yet | |
-
+| Top setup, signed off | WNS at least 0 | -265.6 ps at SS, engine vector outputs into `g_match` (open) | top sign-off, T3 |
+| Top hold, signed off | WNS at least 0 | -111.6 ps at FF on 610 endpoints, through-bus inputs (open) | top sign-off, T3 |
+| Top port-register skew | within 50 ps of the mean | 125.8 ps at SS (open) | top sign-off, T3 |
+| Top clock slew | 60 ps at TT | 269 ps on 305 of 4,325 clock pins (open) | top sign-off, T3 |
+| Top IR drop, engines at their own power | 2.2% | 2.57% on VDD, 2.66% on VSS (open) | top sign-off, T3 |
+| Top gate-level runs, bench, coverage, mutants | all pass | 20 of 20, 14 of 14, pass, pass | top sign-off, T3 |
+| Flat timing across both levels | met | setup -259.6 ps across and -210.6 ps inside an engine at SS; hold -125.5 ps at the top at FF (fails) | own check, T3 |
+| Engine and port clocks at the top | within 50 ps of the clk mean | engines -34.7 to -6.6 ps, `axi_clk` -35.4 ps; port register `res_valid` +125.8 ps (fails) | own check, T3 |
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the
 review table (`doc/design_review.rst`, rows R1 to R14), the reference model and cases,
 the RTL of both levels (frozen at commit 6e72124), the self-checking bench with its
-mutant and coverage results (coverage and mutants run in CI), the constraints of both
-levels in both modes, the engine's global route without overflow (R6), and the engine
-taken to GDS with one whole sign-off run.
+mutant and coverage results, the constraints of both levels in both modes, the
+engine's global route without overflow (R6), both levels to GDS with a whole sign-off
+run each, and the own checks, each seen to fail on its bad inputs
+(`make own-checks-cases`, run in CI).
 
 Open, each with its figure in `signoff/pending`:
 
-- Engine sign-off misses from run E3: setup -10.7 ps at SS on the read-data select,
-  port-register skew 96.5 ps, slew up to 0.97 ns on 641 pins, router markers from
-  patches that the ECO's extraction dropped, three wires missing from the GDS, the
-  spare cells' supply pins unconnected (which also stops the IR check), and one scan
-  output without a buffer. The ECO script in the current commit writes its database
-  before extraction, which should keep the router's patches. That version has not been
-  run; a run that also repaired slew first ended at -298 ps of setup (`runs/`).
-- The top has been re-floorplanned on the new engine outline and is being taken
-  through the clock tree and routing against the routed engine's views (run T2);
-  no top sign-off run, flat timing or top clock report has been made.
+- Engine (run E4c): the ECO's reroute put the rule words' long nets to the vector outputs
+  on M2 and M3, so setup misses by up to 381 ps there and 355 pins exceed the slew
+  limit; hold misses by 11 ps on the key inputs; the static drop is 0.89% against 0.8%.
+  The ECO's trials and what the next one should try are in `runs/e4_engine_eco.rst`.
+- Top (run T3, sign-off on its final database): setup misses by 265.6 ps where the
+  engines' vector outputs reach `g_match`, hold by 111.6 ps on 610 endpoints, the through-bus
+  inputs (global route no longer repairs hold, and the top's ECO stage was not run),
+  port-register skew is 125.8 ps and clock slew 269 ps on the protocol-path words, the
+  static drop is 2.57% and 2.66% against 2.2%, 2,788 n-wells reach no tap, and the
+  written netlist joined each `scan_in` port to its own port buffer's output (structure
+  fails, and flat timing finds 2,496 drivers it cannot annotate). The last is fixed in
+  the place stage, which has not been rerun.
 - Five engine mutants act only at engine ports that the top reads at a fixed edge or
   not at all (`cfg_rvalid` drives nothing at the top). The bench may not reach inside
   the design, so they are listed, not caught.
@@ -100,9 +111,15 @@ Other targets:
 | `make field_engine-check` | floorplan and scan target check on the placed engine |
 | `make field_engine-images` | layout picture and congestion map after global route |
 | `make acl_top-place` | top from RTL to detailed placement against the engine's views |
-| `make signoff` | both levels to GDS, `signoff` on each, then the own checks (hours) |
-| `make own-checks` | four-state run, Vt mix, scan shift, flat timing, clock report, floorplan targets |
+| `make acl_top-route`, `acl_top-eco`, `acl_top-final` | top through detailed route, its ECO, and fill and GDS (`ACL_TOP_SKIP_ECO=1` starts the final stage from the routed database) |
+| `make signoff` | both levels to GDS, `signoff` on each, then the own checks |
+| `make own-checks` | four-state run, Vt mix, scan shift, false-path proof, flat timing, clock report, floorplan targets |
 | `make own-checks-cases` | each own check run on its bad inputs, where it must fail |
+
+`make signoff` has not been run from a clean checkout in one piece. Its stages, as run
+for E3, E4c and T3, add up to about 5.4 hours on this machine, with 8 threads a stage: engine 2.3 h
+(E3 and E4c), top 2.1 h (T3), the two sign-off runs 21 and about 25 minutes, and the own
+checks about 15 minutes.
 
 `build/` holds every result and is never committed. Stages rerun only when the
 content of their inputs changes.
