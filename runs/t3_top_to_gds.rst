@@ -73,6 +73,13 @@ engine (views and GDS)::
                        slew/func/TT: 268.98 ps, u_protocol_path.g_word[0].u_word.value[121]/CLK
     FAIL  ir           drop/VDD: 2.5704 %, 18 mV at u_dst_addr; drop/VSS: 2.6611 %, 18.6 mV at u_src_port
     FAIL  lvs          wells: 2788 n-wells reach no tap
+    FAIL  levels       field_engine: build/signoff/field_engine/report.json says FAIL
+    PASS  drc          3 of 3 items passed, 2890 s
+    SIGNOFF FAIL acl_top (not signed off): 22 passed; failed: structure, ir, lvs, slack,
+                 clocks, electrical, levels
+
+The run took 53 minutes, most of it in the DRC deck. Power at the workload is 313.1 mW
+(estimate, the fakerams' power is what their Liberty gives).
 
 The structure failure is a flow fault found by this run. The place stage had moved each
 scan port to a new net and left the chain on the net that carries the port's name, so

@@ -17,7 +17,8 @@ the logic strip below. Its congestion map is `doc/images/field_engine_congestion
 Both are made by `make field_engine-images`.
 
 The design is not signed off. Both levels have been taken to GDS and through a whole
-`signoff` run once, with the misses listed below and in `signoff/pending`.
+`signoff` run once (engine: 24 checks pass, ir fails, slack and electrical open; top: 22
+pass, seven fail), with the misses listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -43,7 +44,6 @@ top database was built before that commit's scan-port fix, see `runs/t3_top_to_g
 | Engine slew | 320 ps | 355 pins over at SS, worst 1.48 ns (open) | engine sign-off, E4c |
 | Engine IR drop | 0.8% | 0.89% on VDD (fails) | engine sign-off, E4c |
 | Engine DRC, LVS, routing, grid | clean | pass | engine sign-off, E4c |
-| Engine power | estimate | 67.3 mW | engine sign-off, E4c |
 | Engine utilization at the floorplan | 52% start | 51.93% | E3 |
 | Top channels | at most 12 um | 11.88 and 12.0 um | T2 floorplan |
 | Die | 2:1, long east-west | 543.24 x 271.62 um | T2 floorplan |
@@ -58,6 +58,8 @@ top database was built before that commit's scan-port fix, see `runs/t3_top_to_g
 | Top clock slew | 60 ps at TT | 269 ps on 305 of 4,325 clock pins (open) | top sign-off, T3 |
 | Top IR drop, engines at their own power | 2.2% | 2.57% on VDD, 2.66% on VSS (open) | top sign-off, T3 |
 | Top gate-level runs, bench, coverage, mutants | all pass | 20 of 20, 14 of 14, pass, pass | top sign-off, T3 |
+| Top DRC, routing, grid, equivalence | clean | pass | top sign-off, T3 |
+| Power at the workload (estimate) | report | engine 67.3 mW, top with engines 313.1 mW | sign-off runs, E4c and T3 |
 | Flat timing across both levels | met | setup -259.6 ps across and -210.6 ps inside an engine at SS; hold -125.5 ps at the top at FF (fails) | own check, T3 |
 | Engine and port clocks at the top | within 50 ps of the clk mean | engines -34.7 to -6.6 ps, `axi_clk` -35.4 ps; port register `res_valid` +125.8 ps (fails) | own check, T3 |
 ## What is closed and what is open
@@ -118,7 +120,7 @@ Other targets:
 
 `make signoff` has not been run from a clean checkout in one piece. Its stages, as run
 for E3, E4c and T3, add up to about 5.4 hours on this machine, with 8 threads a stage: engine 2.3 h
-(E3 and E4c), top 2.1 h (T3), the two sign-off runs 21 and about 25 minutes, and the own
+(E3 and E4c), top 2.1 h (T3), the two sign-off runs 21 and 53 minutes, and the own
 checks about 15 minutes.
 
 `build/` holds every result and is never committed. Stages rerun only when the
