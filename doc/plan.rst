@@ -774,9 +774,10 @@ of that logic agreed, but it is not part of the repository, and ``signoff`` list
 as survivors.
 
 CI (``make ci``) runs the model self-test, the check of the generated cases and the
-lock, design, bench, coverage and mutant checks of ``signoff`` on each landing. Beside them it runs the engine's flow through placement with its
-target check, and the early check on each level, the top's on its synthesized
-netlist.
+lock, design, bench, coverage and mutant checks of ``signoff`` on each landing. Beside
+them it runs the engine's flow through placement with its target check, the early check
+on each level (the top's on its synthesized netlist), and every own check on its bad
+inputs.
 
 Scripts of our own cover what ``signoff`` does not measure:
 
@@ -795,5 +796,11 @@ Scripts of our own cover what ``signoff`` does not measure:
      - 52% start, channels of at most 12 um, pin sides, macro orientation, routing layers, chains of at most 500 flops
    * - Vt mix
      - SLVT at most 32% of cells
+   * - False-path proof
+     - Every engine scan input reaches only SI pins of flops whose SE comes from ``scan_en``,
+       and each engine's ``scan_en`` pin comes from the port through buffers only
+   * - Clock report
+     - Port registers within 50 ps of their clock's register mean, engine registers and
+       ``axi_clk`` within 50 ps of the ``clk`` mean
    * - Banned cells and ECO changes
      - No banned instance, and at most 5% changed beyond the swaps at each level

@@ -60,5 +60,6 @@ set_output_delay {*}$pipe -min 0 [get_ports {scan_out[*]}]
 # setup arcs on those pins, because they are written with scan_en free, and a scan input
 # crosses up to 250 um of the top after its 500 ps budget while the engine keeps 600 ps of the
 # period outside its pin. Their setup at the pipe clock is left out in this mode. Hold is kept,
-# and the shift mode times the same paths at 100 MHz.
+# and the shift mode times the same paths at 100 MHz. make false-path-proof checks that wiring
+# on the final netlists.
 set_false_path -setup -through [get_pins {u_src_addr/scan_in[*] u_dst_addr/scan_in[*] u_src_port/scan_in[*] u_dst_port/scan_in[*]}]
