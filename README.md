@@ -34,9 +34,9 @@ top database was built before that commit's scan-port fix, see `runs/t3_top_to_g
 | Latency, header to result | at most 17 cycles, exactly constant | 12, asserted in every bench run | bench, E4c sign-off |
 | Through-bus | exactly 2 cycles | 2, checked every cycle | bench, E4c sign-off |
 | Bench | all runs pass, under 40 s | 13 of 13 items | engine sign-off, E4c |
-| Mutants, top | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff `mutants`, 39e899f |
+| Mutants, top | 85% of 30, 70% of 20 in control | 29 of 30 (one more proved equivalent), 18 of 20 | top sign-off, T3 |
 | Mutants, engine | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | engine sign-off, E4c |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | signoff `coverage`, 39e899f and E4c |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off runs, E4c and T3 |
 | Gate-level runs of the engine | all pass | 20 of 20 | engine sign-off, E4c |
 | Engine setup, signed off | WNS at least 0 | -381 ps at SS on the vector outputs (open) | engine sign-off, E4c |
 | Engine hold, signed off | WNS at least 0 | -11.0 ps at FF on the key inputs (open) | engine sign-off, E4c |
@@ -62,6 +62,7 @@ top database was built before that commit's scan-port fix, see `runs/t3_top_to_g
 | Power at the workload (estimate) | report | engine 67.3 mW, top with engines 313.1 mW | sign-off runs, E4c and T3 |
 | Flat timing across both levels | met | setup -259.6 ps across and -210.6 ps inside an engine at SS; hold -125.5 ps at the top at FF (fails) | own check, T3 |
 | Engine and port clocks at the top | within 50 ps of the clk mean | engines -34.7 to -6.6 ps, `axi_clk` -35.4 ps; port register `res_valid` +125.8 ps (fails) | own check, T3 |
+
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the
@@ -88,7 +89,10 @@ Open, each with its figure in `signoff/pending`:
   the place stage, which has not been rerun.
 - Five engine mutants act only at engine ports that the top reads at a fixed edge or
   not at all (`cfg_rvalid` drives nothing at the top). The bench may not reach inside
-  the design, so they are listed, not caught.
+  the design, so they are listed, not caught. The top's run of T3 drew one more control
+  survivor, 108 (`~cfg_write_q` stuck at 1 in a rule word's read of `u_dst_addr`), on
+  top of 10 and 103 (a rule word's vector register load); no test for it has been
+  written yet.
 - The placed size is below the planned 103,000 cells, with `INTERVALS` at its largest
   value (512).
 
