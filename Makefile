@@ -57,6 +57,14 @@ picture: acl_top-place
 	    openroad -no_init -no_splash -threads 2 -exit flow/acl_top/picture.tcl
 	convert build/picture/acl_top_full.png -filter box -resize 900x -level 0%,35% doc/images/acl_top_placed.png
 
+# The routed top from its final database, as signed off.
+.PHONY: picture-final
+picture-final:
+	mkdir -p build/picture
+	IMAGE_ODB=$(ACL_TOP_RESULTS)/6_final.odb IMAGE_PNG=build/picture/acl_top_final_full.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -threads 2 -exit flow/acl_top/picture.tcl
+	convert build/picture/acl_top_final_full.png -filter box -resize 900x -level 0%,35% doc/images/acl_top_final.png
+
 # SIGN-OFF
 # Every level from its RTL to GDS, the command on each level, and the project's own checks.
 # Each step runs whatever the others give, so that one run shows every miss. SIGNOFF_ARGS

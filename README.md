@@ -16,6 +16,12 @@ pairs and the level-3 SRAM along the north edge, each pair's logic in its channe
 the logic strip below. Its congestion map is `doc/images/field_engine_congestion.png`.
 Both are made by `make field_engine-images`.
 
+![acl_top final database, run T3](doc/images/acl_top_final.png)
+
+The top's final database (run T3, `make picture-final`): the four engines as their
+abstracts in the corners, the column of the top's logic and SRAMs between them, and the
+through-bus across the middle, between the north and south engines.
+
 The design is not signed off. Both levels have been taken to GDS and through a whole
 `signoff` run once (engine: 24 checks pass, ir fails, slack and electrical open; top: 22
 pass, seven fail), with the misses listed below and in `signoff/pending`.
