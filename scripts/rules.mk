@@ -32,7 +32,7 @@ CHECKS_THREADS ?= 2
 # Every check runs, whatever the others give, and the target fails when any of them fails.
 CHECKS_ALL := fourstate fourstate-final vt-mix scan-shift flat-timing clock-report floorplan-targets false-path-proof
 CHECKS_ALL_CASES := flat-timing-cases clock-report-cases floorplan-targets-cases scan-shift-cases fourstate-cases \
-    vt-mix-cases false-path-proof-cases
+    vt-mix-cases false-path-proof-cases kit-update-cases
 
 define checks_run_all
 	@failed=; \
@@ -261,3 +261,52 @@ false-path-proof-cases: checks-false-path-cases $(CHECKS_CELLS)
 	$(call false_path_case,unstitched,FAIL: scan_in\[0\] reaches no load,field_engine_unstitched.v,acl_top.v)
 	$(call false_path_case,tied_scan_en,FAIL: scan_en of u_dst_port .* from pin L of TIELOx1_ASAP7_75t_R,field_engine.v,acl_top_tied_scan_en.v)
 	$(call false_path_case,missing_top,FAIL: missing file .*acl_top_missing.odb,field_engine.v,acl_top_missing.odb)
+
+# KIT UPDATE
+# The banned list is derived from the installed kit. The ECO check takes both netlists of one
+# level on make's command line (KIT_BASE_NETLIST, KIT_ECO_NETLIST) and has no default for either.
+KIT_BUILD := $(CHECKS_ROOT)/build/kit_update
+KIT_BANNED := $(KIT_BUILD)/banned_cells.txt
+KIT_LIBERTY ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_SCRIPTS := $(CHECKS_SCRIPTS)/kit_update
+KIT_BASE_NETLIST ?=
+KIT_ECO_NETLIST ?=
+
+.PHONY: banned-cells kit-update-check kit-update-cases checks-kit-cases
+banned-cells:
+	python3 $(KIT_SCRIPTS)/banned_cells.py --kit $(KIT_LIBERTY) $(KIT_BANNED)
+
+$(KIT_BANNED): $(KIT_SCRIPTS)/banned_cells.py
+	python3 $(KIT_SCRIPTS)/banned_cells.py --kit $(KIT_LIBERTY) $@
+
+kit-update-check: $(KIT_BANNED)
+	python3 $(KIT_SCRIPTS)/eco_changes.py --banned $(KIT_BANNED) --base '$(KIT_BASE_NETLIST)' --eco '$(KIT_ECO_NETLIST)'
+
+# KIT UPDATE CASES
+KIT_CASES := $(CHECKS_CASES_BUILD)/kit
+
+checks-kit-cases:
+	python3 $(CHECKS_CASES)/kit/write_cases.py $(KIT_CASES)
+
+# $(1) case, $(2) the line expected, $(3) ECO netlist, $(4) banned list
+kit_eco_case = $(CHECKS_EXPECT_FAIL) $(1) '$(2)' python3 $(KIT_SCRIPTS)/eco_changes.py --banned $(4) \
+    --base $(KIT_CASES)/base.v --eco $(KIT_CASES)/$(3)
+
+# $(1) case, $(2) the line expected
+kit_liberty_case = $(CHECKS_EXPECT_FAIL) $(1) '$(2)' python3 $(KIT_SCRIPTS)/banned_cells.py --kit $(KIT_CASES)/kit_$(1) \
+    $(KIT_CASES)/banned_$(1).txt
+
+kit-update-cases: banned-cells checks-kit-cases
+	python3 $(KIT_SCRIPTS)/banned_cells.py --kit $(KIT_CASES)/kit_clean $(KIT_CASES)/banned_clean.txt
+	$(call kit_liberty_case,missing,FAIL: missing Liberty .*SEQ_SLVT_FF)
+	$(call kit_liberty_case,truncated,FAIL: cannot read .*AO_RVT_TT)
+	$(call kit_liberty_case,bad_function,FAIL: .*OA22x2_ASAP7_75t_L pin Y: cannot parse function)
+	$(call kit_liberty_case,corner_differs,FAIL: cell AO21x1_ASAP7_75t_R: the corners give different functions)
+	$(call kit_liberty_case,three_high_ao21,FAIL: kept families differ from the expected ones: .*missing \[.AO21.\])
+	python3 $(KIT_SCRIPTS)/eco_changes.py --banned $(KIT_BANNED) --base $(KIT_CASES)/base.v --eco $(KIT_CASES)/eco_clean.v
+	$(call kit_eco_case,banned_left,FAIL: 1 instance of banned cells.* SDFHx1_ASAP7_75t_R row_reg\[7\],eco_banned_left.v,$(KIT_BANNED))
+	$(call kit_eco_case,changes_6,FAIL: 6 of 100 standard cells changed beyond the swaps \(6.0%\),eco_changes_6.v,$(KIT_BANNED))
+	$(call kit_eco_case,unparsed_line,FAIL: .*eco_unparsed_line.v:[0-9]+: unparsed statement,eco_unparsed_line.v,$(KIT_BANNED))
+	$(call kit_eco_case,missing_list,FAIL: missing file .*no_banned_list.txt,eco_clean.v,$(KIT_CASES)/no_banned_list.txt)
+	$(CHECKS_EXPECT_FAIL) no_eco_netlist 'FAIL: missing file: no netlist given' \
+	    $(MAKE) --no-print-directory kit-update-check KIT_BASE_NETLIST=$(KIT_CASES)/base.v
