@@ -768,10 +768,18 @@ At RTL freeze the bench caught 29 of the 30 mutants drawn over all modules (the 
 was proved equivalent) and 18 of the 20 drawn in control logic, and covered 100% of
 lines and branches. The two control survivors make a rule word's vector register load
 at every edge, or let a ``VECTOR`` commit's token also read the word. Neither changes
-a port in any cycle: the register then loads zero where it already holds zero, because
-a bank's output is zero after every edge without a read. A k-induction proof on a copy
-of that logic agreed, but it is not part of the repository, and ``signoff`` lists both
-as survivors.
+a port in any cycle after reset. The register then loads zero where it already holds
+zero, because a bank's output is zero after every edge without a read, and a bank is
+never read on the edge that writes it. The sign-off run on the top of run T3 drew the
+second kind again in ``u_dst_addr`` (mutant 108, ``~cfg_write_q`` stuck at 1 in the
+read of word 0). A simulation of all ten bench runs with that mutant built in gave
+every output of the top, and the engine's ``vector``, ``cfg_rdata`` and ``summary``,
+equal to the design's in every cycle, over 285 edges where the mutant read and the
+design did not. That simulation was a scratch build and is not kept in the repository.
+``signoff`` lists all three as survivors.
+
+The bench never reads a ``VECTOR`` word back within eight edges of writing it. A
+read-after-write case at that distance is not exercised.
 
 CI (``make ci``) runs the model self-test, the check of the generated cases and the
 lock, design, bench, coverage and mutant checks of ``signoff`` on each landing. Beside
@@ -804,3 +812,4 @@ Scripts of our own cover what ``signoff`` does not measure:
        ``axi_clk`` within 50 ps of the ``clk`` mean
    * - Banned cells and ECO changes
      - No banned instance, and at most 5% changed beyond the swaps at each level
+       (``make kit-update-check``, which waits for the ECO's netlists)
