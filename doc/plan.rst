@@ -810,6 +810,9 @@ Scripts of our own cover what ``signoff`` does not measure:
    * - Clock report
      - Port registers within 50 ps of their clock's register mean, engine registers and
        ``axi_clk`` within 50 ps of the ``clk`` mean
+   * - N-well taps
+     - Every n-well island of each level's flattened GDS holds a tap (``make wells-check``),
+       in place of the top's ``lvs`` wells item
    * - Banned cells and ECO changes
      - No banned instance, and at most 5% changed beyond the swaps at each level
        (``make kit-update-check``, which waits for the ECO's netlists)

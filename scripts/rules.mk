@@ -30,9 +30,10 @@ CHECKS_THREADS ?= 2
 
 # ALL OWN CHECKS
 # Every check runs, whatever the others give, and the target fails when any of them fails.
-CHECKS_ALL := fourstate fourstate-final vt-mix scan-shift flat-timing clock-report floorplan-targets false-path-proof
+CHECKS_ALL := fourstate fourstate-final vt-mix scan-shift flat-timing clock-report floorplan-targets false-path-proof \
+    wells-check
 CHECKS_ALL_CASES := flat-timing-cases clock-report-cases floorplan-targets-cases scan-shift-cases fourstate-cases \
-    vt-mix-cases false-path-proof-cases kit-update-cases
+    vt-mix-cases false-path-proof-cases kit-update-cases wells-check-cases
 
 define checks_run_all
 	@failed=; \
@@ -310,3 +311,21 @@ kit-update-cases: banned-cells checks-kit-cases
 	$(call kit_eco_case,missing_list,FAIL: missing file .*no_banned_list.txt,eco_clean.v,$(KIT_CASES)/no_banned_list.txt)
 	$(CHECKS_EXPECT_FAIL) no_eco_netlist 'FAIL: missing file: no netlist given' \
 	    $(MAKE) --no-print-directory kit-update-check KIT_BASE_NETLIST=$(KIT_CASES)/base.v
+
+# N-WELL TAPS
+# Every n-well island of the flattened GDS holds a tap. This stands in for sign-off's lvs
+# wells item at the top, which fails on engine wells that pass at the engine's own run.
+WELLS_CHECK := python3 $(CHECKS_SCRIPTS)/wells/wells_check.py
+WELLS_CASES := $(CHECKS_CASES_BUILD)/wells
+
+.PHONY: wells-check wells-check-cases
+wells-check:
+	$(WELLS_CHECK) --top field_engine $(CHECKS_ENGINE_RESULTS)/6_final.gds
+	$(WELLS_CHECK) $(CHECKS_TOP_RESULTS)/6_final.gds
+
+wells-check-cases:
+	python3 $(CHECKS_CASES)/wells/write_cases.py $(WELLS_CASES)
+	$(WELLS_CHECK) $(WELLS_CASES)/clean.gds
+	$(CHECKS_EXPECT_FAIL) untapped 'wells FAIL: 1 n-wells reach no tap' $(WELLS_CHECK) $(WELLS_CASES)/untapped.gds
+	$(CHECKS_EXPECT_FAIL) no_well 'wells FAIL: layer 1/0 is not in' $(WELLS_CHECK) $(WELLS_CASES)/no_well.gds
+	$(CHECKS_EXPECT_FAIL) missing 'wells FAIL: missing file' $(WELLS_CHECK) $(WELLS_CASES)/missing.gds
