@@ -91,6 +91,231 @@ proc choose_taps {drivers targets candidates} {
   return [dict map {name pick} $chosen {lindex $pick 0}]
 }
 
+# REGISTER NET SPLITS
+# The tree builder ends each branch in one net to all its leaf buffers, and its repair of long
+# clock wires leaves register nets of over 100 um. Where a register's clock slew passes the
+# limit, the registers far from the net's driver are split off in groups of near ones, each
+# behind a buffer at its centre.
+set slew_limit $::env(ACL_TOP_CLOCK_SLEW)
+set group_span [expr {round($::env(ACL_TOP_CLOCK_GROUP) * $dbu)}]
+set splits 0
+foreach net [nets_below [[$block findBTerm clk] getNet]] {
+  set pins [register_pins $net]
+  set over 0
+  foreach iterm $pins {
+    if {[get_property [sta_pin $iterm] slew_max] > $slew_limit} {
+      set over 1
+      break
+    }
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {!$over || $driver eq ""} continue
+
+  lassign [$driver getAvgXY] - x0 y0
+  set loads {}
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] - x y
+    lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y $iterm]
+  }
+  set loads [lsort -integer -decreasing -index 0 $loads]
+  while {[llength $loads] && [lindex $loads 0 0] > $group_span} {
+    lassign [lindex $loads 0] - sx sy
+    set group {}
+    set rest {}
+    foreach load $loads {
+      lassign $load - x y iterm
+      if {abs($x - $sx) + abs($y - $sy) <= $group_span} {
+        lappend group $iterm
+      } else {
+        lappend rest $load
+      }
+    }
+    split_loads $net $group $driver_master [regsub -all {[^A-Za-z0-9_]} [$net getName] _]_split_[incr splits]
+    set loads $rest
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "after_cts: $splits buffers split register nets over $slew_limit ps"
+
+# UNIT BALANCE
+# Each clock gate and each buffer that drives registers is a unit, clocked at the mean of its
+# registers at the slow corner. The tree builder leaves them from 130 ps ahead of the register
+# mean to 130 ps behind it, because a branch's leaf buffers hang on one net of up to 90 um.
+# A late unit first loses its trim buffers, else it is tapped on the earlier trunk net of its
+# own tree that brings it nearest the mean. An early unit gets up to three trim buffers a
+# round, because a trim's delay differs far more between the corners than the tree's, and
+# the next round must see where it landed. Gates go first, since a gate carries its leaves
+# along.
+proc unit_arrival {inst} {
+  set sum 0.0
+  set count 0
+  foreach net [nets_below [clock_output $inst] 0] {
+    foreach iterm [register_pins $net] {
+      set arrival [pin_arrival [sta_pin $iterm] slow]
+      if {$arrival eq ""} continue
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# The trim buffers in front of a unit, nearest first.
+proc unit_trims {inst} {
+  set trims {}
+  set pin [clock_input $inst]
+  while {1} {
+    set net [$pin getNet]
+    set driver [net_driver $net]
+    if {$driver eq "" || [llength [$net getITerms]] != 2 || ![string match *_unit_trim_* [$driver getName]]} break
+    lappend trims $driver
+    set pin [$driver findITerm A]
+  }
+  return $trims
+}
+
+proc unit_head {inst} {
+  set trims [unit_trims $inst]
+  return [expr {[llength $trims] ? [[lindex $trims end] findITerm A] : [clock_input $inst]}]
+}
+
+# The trunk nets of the tree that a pin hangs on: the port's or a gate's, up to its leaves.
+proc trunk_nets {pin} {
+  set net [$pin getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  set trunk {}
+  foreach below [nets_below $net 0] {
+    set driver [net_driver $below]
+    if {$driver ne "" && [string match *_unit_trim_* [$driver getName]]} continue
+    if {[llength [clock_children $below]]} {
+      lappend trunk $below
+    }
+  }
+  return $trunk
+}
+
+proc clock_units {kind} {
+  set units {}
+  foreach net [nets_below [[[ord::get_db_block] findBTerm clk] getNet]] {
+    set driver [net_driver $net]
+    if {$driver eq "" || [string match *_unit_trim_* [$driver getName]]} continue
+    set gate [string match ICG* [[$driver getMaster] getName]]
+    if {$kind eq "gates" ? $gate : (!$gate && [llength [register_pins $net]])} {
+      lappend units $driver
+    }
+  }
+  return $units
+}
+
+proc balance_units {kind reach} {
+  set step $::env(ACL_TOP_GATE_TRIM_STEP)
+  set taps 0
+  set trims 0
+  for {set round 0} {$round < 4} {incr round} {
+    set target [mean_clock_arrival clk slow]
+    set late {}
+    set early {}
+    foreach unit [clock_units $kind] {
+      set arrival [unit_arrival $unit]
+      if {$arrival eq ""} continue
+      set miss [expr {$arrival - $target}]
+      if {$miss > $step / 2.0} {
+        lappend late [list $unit $miss $arrival]
+      } elseif {$miss < -$step / 2.0} {
+        lappend early [list $unit $miss]
+      }
+    }
+    if {![llength $late] && ![llength $early]} break
+
+    # No unit may be tapped below one that moves in the same round.
+    set below {}
+    foreach entry $late {
+      foreach net [nets_below [clock_output [lindex $entry 0]]] {
+        dict set below $net 1
+      }
+    }
+    set changed 0
+    foreach entry $late {
+      lassign $entry unit miss arrival
+      set unit_trims [unit_trims $unit]
+      if {[llength $unit_trims]} {
+        set count [expr {min([llength $unit_trims], max(1, int(round($miss / $step))))}]
+        foreach trim [lrange $unit_trims 0 [expr {$count - 1}]] {
+          undo_delay $trim
+          incr trims -1
+        }
+        incr changed
+        continue
+      }
+      set head [unit_head $unit]
+      set stage [expr {$arrival - [pin_arrival [sta_pin $head] slow]}]
+      lassign [$head getAvgXY] - x y
+      set best {}
+      foreach net [trunk_nets $head] {
+        if {[dict exists $below $net] || $net eq [$head getNet]} continue
+        set nearest [nearest_pin $x $y $net $unit]
+        if {![llength $nearest] || [lindex $nearest 0] > $reach} continue
+        set tap [pin_arrival [sta_pin [lindex $nearest 1]] slow]
+        if {$tap eq ""} continue
+        set predicted [expr {abs($tap + $stage - $target)}]
+        if {![llength $best] || $predicted < [lindex $best 0]} {
+          set best [list $predicted $net]
+        }
+      }
+      if {![llength $best] || [lindex $best 0] > $miss - $step / 2.0} continue
+      $head disconnect
+      $head connect [lindex $best 1]
+      incr taps
+      incr changed
+    }
+    foreach entry $early {
+      lassign $entry unit miss
+      set count [expr {min(3, max(1, int(round(-$miss / $step))))}]
+      set name [regsub -all {[^A-Za-z0-9_]} [$unit getName] _]
+      for {set k 0} {$k < $count} {incr k} {
+        delay_pin [clock_input $unit] $::env(ACL_TOP_CLOCK_TRIM) ${name}_unit_trim_[incr ::unit_trim_count]
+        incr trims
+      }
+      incr changed
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    if {!$changed} break
+  }
+  set worst 0.0
+  set target [mean_clock_arrival clk slow]
+  foreach unit [clock_units $kind] {
+    set arrival [unit_arrival $unit]
+    if {$arrival ne "" && abs($arrival - $target) > abs($worst)} {
+      set worst [expr {$arrival - $target}]
+    }
+  }
+  puts [format "after_cts: %s balanced with %d taps and %+d trim buffers, worst %+.1f ps on the mean" \
+    $kind $taps $trims $worst]
+}
+set ::unit_trim_count 0
+balance_units gates $reach
+balance_units leaves $reach
+
 # MACRO CLOCK DRIVERS
 # Every engine and SRAM clock pin gets a buffer of its own at the pin.
 set engines {}

@@ -211,3 +211,88 @@ proc undo_delay {buffer} {
   }
   odb::dbNet_destroy $delayed
 }
+
+# CLOCK UNITS
+# Clock pins of registers on a net, without the clock gates and macros.
+proc register_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc clock_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+# Loads of a net that pass the clock on: buffers, and clock gates if asked.
+proc clock_children {net {gates 1}} {
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {[string match BUF* $name] || ($gates && [string match ICG* $name] && [$iterm getMTerm] ne "NULL"
+        && [[$iterm getMTerm] getName] eq "CLK")} {
+      if {[clock_output $inst] ne "NULL"} {
+        lappend children $inst
+      }
+    }
+  }
+  return $children
+}
+
+# Nets below a net, itself included, through buffers and optionally clock gates.
+proc nets_below {net {gates 1}} {
+  set found [list $net]
+  for {set i 0} {$i < [llength $found]} {incr i} {
+    foreach child [clock_children [lindex $found $i] $gates] {
+      set output [clock_output $child]
+      if {$output ni $found} {
+        lappend found $output
+      }
+    }
+  }
+  return $found
+}
+
+# Moves some loads of a net behind a new buffer at their centre.
+proc split_loads {net iterms master_name name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "split_loads: no master $master_name"
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  set split [odb::dbNet_create $block ${name}_net]
+  $split setSigType CLOCK
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] - x y
+    incr sum_x $x
+    incr sum_y $y
+    $iterm disconnect
+    $iterm connect $split
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $split
+  $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}

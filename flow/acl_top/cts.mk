@@ -18,8 +18,14 @@ export ACL_TOP_CLOCK_TRIM = BUFx2_ASAP7_75t_R
 export ACL_TOP_CLOCK_SPAN = 70
 export ACL_TOP_CLOCK_REACH = 150
 export ACL_TOP_CLOCK_TOLERANCE = 5
-# Delay of one trim buffer in front of a clock gate, in ps at the slow corner.
+# Delay of one trim buffer in front of a clock gate or a leaf buffer, in ps at the slow corner.
 export ACL_TOP_GATE_TRIM_STEP = 20
+
+# Register clock slew above which a net's far registers are split off, in ps at the slow
+# corner, and the widest group behind one split buffer, in um. Sign-off allows 60 ps at the
+# typical corner, and routing adds to the estimate.
+export ACL_TOP_CLOCK_SLEW = 50
+export ACL_TOP_CLOCK_GROUP = 20
 
 # Clock lead of each SRAM on the clk register mean, in ps. The protocol-vector SRAMs lead by
 # their 50 ps hold time, so that the write data and addresses from the registers need few
