@@ -45,7 +45,7 @@ ACL_TOP_GRT_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, grt.mk before_gl
   after_global_route.tcl clock_tree.tcl reports.tcl) $(ACL_TOP_ROOT)/flow/common/padding.tcl
 ACL_TOP_ROUTE_INPUTS = $(ACL_TOP_ROOT)/flow/acl_top/route.mk
 ACL_TOP_ECO_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, eco.tcl reports.tcl) \
-  $(ACL_TOP_ROOT)/flow/field_engine/eco_edits.tcl \
+  $(ACL_TOP_ROOT)/flow/field_engine/eco_edits.tcl $(ACL_TOP_ROOT)/flow/common/eco_route.tcl \
   $(addprefix $(ACL_TOP_ROOT)/constraints/acl_top/, flow.sdc func.sdc)
 ACL_TOP_FINAL_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, final.mk layer_rc.tcl final_timing.tcl \
   clock_tree.tcl reports.tcl scan_ports.tcl) $(ACL_TOP_ENGINE_GDS) $(ACL_TOP_ROOT)/flow/common/spare_supplies.tcl

@@ -51,7 +51,8 @@ FIELD_ENGINE_GRT_KEY := $(call field_engine_key, $(FIELD_ENGINE_CONFIG) \
 FIELD_ENGINE_ROUTE_KEY := $(call field_engine_key, $(FIELD_ENGINE_FLOW)/route.mk \
     $(FIELD_ENGINE_FLOW)/after_detail_route.tcl $(FIELD_ENGINE_FLOW)/corner_slack.tcl,$(FIELD_ENGINE_GRT_KEY))
 FIELD_ENGINE_ECO_KEY := $(call field_engine_key, $(addprefix $(FIELD_ENGINE_FLOW)/,route.mk eco.tcl eco_edits.tcl \
-    before_global_route.tcl corner_slack.tcl) $(FIELD_ENGINE_COMMON)/padding.tcl,$(FIELD_ENGINE_ROUTE_KEY))
+    before_global_route.tcl corner_slack.tcl) $(addprefix $(FIELD_ENGINE_COMMON)/,padding.tcl eco_route.tcl), \
+    $(FIELD_ENGINE_ROUTE_KEY))
 FIELD_ENGINE_FINAL_KEY := $(call field_engine_key, $(FIELD_ENGINE_FLOW)/route.mk \
     $(FIELD_ENGINE_COMMON)/spare_supplies.tcl,$(FIELD_ENGINE_ECO_KEY))
 

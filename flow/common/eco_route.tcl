@@ -1,0 +1,157 @@
+# PARASITICS
+# The asap7 extraction rules have one set, which serves both corners. The extraction is
+# written and read back as SPEF, as sign-off reads it. Timed straight from the extractor,
+# the engine's clock insertion read 110 to 210 ps lower and hold failed on 458 endpoints
+# that the SPEF passes, so the repair added hold cells that broke setup by 183 ps.
+proc eco_read_extraction {name} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/$name.spef
+    read_spef $::env(RESULTS_DIR)/$name.spef
+}
+
+# CELLS AND GUIDES BEFORE THE EDITS
+# Each cell as {master x y}, and each net's guides with the pins that it joins, as {pins guides}.
+proc eco_cells {block} {
+    set cells {}
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $cells
+}
+
+proc eco_net_guides {block} {
+    set result {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        set guides {}
+        foreach guide [$net getGuides] {
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [[$guide getBox] ll] [[$guide getBox] ur] \
+                [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+        }
+        dict set result [$net getName] [list [lsort $pins] $guides]
+    }
+    return $result
+}
+
+# LEGALIZATION
+# Only new and resized cells are legalized. Cells moved by legalization put their nets on the
+# incremental global route, which took long nets from the engine's rule words to its vector
+# outputs off M4 onto M2 and M3 (run E4c: 479 um and 16.1 kohm where the first route had
+# 163 um and 3.5 kohm), and setup failed by 360 ps.
+proc eco_legalize {block before} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+            && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# GUIDES KEPT
+# A net that joins the same pins as before keeps its first guides, as long as they still
+# cover its pins. The incremental route takes resized drivers' nets afresh, and on the
+# engine put nets from the rule words to the vector outputs on M2 and M3 at up to twice
+# their length (first trial of run E5).
+proc eco_guides_cover {net guides} {
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set covered 0
+        foreach guide $guides {
+            lassign $guide - - low high
+            if {$x >= [lindex $low 0] && $x <= [lindex $high 0] && $y >= [lindex $low 1] && $y <= [lindex $high 1]} {
+                set covered 1
+                break
+            }
+        }
+        if {!$covered} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc eco_keep_guides {block guides_before} {
+    set kept 0
+    set rerouted 0
+    dict for {name now} [eco_net_guides $block] {
+        if {![dict exists $guides_before $name]} continue
+        lassign [dict get $guides_before $name] pins guides
+        if {[lsort [lindex $now 1]] eq [lsort $guides]} continue
+        set net [$block findNet $name]
+        if {[lindex $now 0] ne $pins || ![eco_guides_cover $net $guides]} {
+            incr rerouted
+            continue
+        }
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        foreach guide $guides {
+            lassign $guide layer via_layer low high congested term jumper
+            set new_guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect {*}$low {*}$high] $congested]
+            $new_guide setIsConnectedToTerm $term
+            $new_guide setIsJumper $jumper
+        }
+        incr kept
+    }
+    puts "eco: $kept nets keep their first guides, $rerouted changed nets take new ones"
+}
+
+# REROUTE
+# Every signal net loses its wires and keeps its guides, and the router takes the whole
+# block afresh. With the wires of the touched nets alone destroyed, the router broke
+# connections on untouched nets and crashed on the engine (1,099 nets for 675 cells), and
+# reached 816,297 violations at 30% of the top (1,169 nets on 613 cells, run T2).
+proc eco_reroute {block before guides_before} {
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+            incr changed
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: $changed cells new, resized or moved"
+
+    # New hold buffers can gather at an SRAM's pins, where the incremental route leaves a
+    # little overflow (GRT-0116). The detailed router takes it, and the check below fails the
+    # stage on any marker that is left.
+    set congestion $::env(REPORTS_DIR)/congestion_eco.rpt
+    file delete $congestion
+    global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+    if {[file exists $congestion] && [file size $congestion]} {
+        puts "eco: global route left overflow, see $congestion"
+    }
+    eco_keep_guides $block $guides_before
+
+    set markers $::env(REPORTS_DIR)/5_eco_drc.rpt
+    detailed_route -output_drc $markers -verbose 1
+    if {![design_is_routed]} {
+        error "eco: nets left unrouted"
+    }
+    if {[file exists $markers] && [file size $markers]} {
+        error "eco: the router left DRC markers, see $markers"
+    }
+}
