@@ -10,7 +10,14 @@ proc eco_read_extraction {name} {
 }
 
 # CELLS AND GUIDES BEFORE THE EDITS
-# Each cell as {master x y}, and each net's guides with the pins that it joins, as {pins guides}.
+# Each cell as {master x y}, and each net's guides with the pins that it joins and their
+# places, as {pins guides places}.
+proc eco_pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc eco_cells {block} {
     set cells {}
     foreach inst [$block getInsts] {
@@ -27,6 +34,10 @@ proc eco_net_guides {block} {
         foreach iterm [$net getITerms] {
             lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         }
+        set places {}
+        foreach iterm [$net getITerms] {
+            lappend places [eco_pin_centre $iterm]
+        }
         foreach bterm [$net getBTerms] {
             lappend pins [$bterm getName]
         }
@@ -35,7 +46,7 @@ proc eco_net_guides {block} {
             lappend guides [list [$guide getLayer] [$guide getViaLayer] [[$guide getBox] ll] [[$guide getBox] ur] \
                 [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
         }
-        dict set result [$net getName] [list [lsort $pins] $guides]
+        dict set result [$net getName] [list [lsort $pins] $guides $places]
     }
     return $result
 }
@@ -62,39 +73,70 @@ proc eco_legalize {block before} {
 }
 
 # GUIDES KEPT
-# A net that joins the same pins as before keeps its first guides, as long as they still
-# cover its pins. The incremental route takes resized drivers' nets afresh, and on the
-# engine put nets from the rule words to the vector outputs on M2 and M3 at up to twice
-# their length (first trial of run E5).
-proc eco_guides_cover {net guides} {
-    foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+# A net that joins the same pins as before keeps its first guides. The incremental route
+# takes resized drivers' nets afresh, and on the engine put nets from the rule words to the
+# vector outputs on M2 and M3 at up to twice their length (first trial of run E5). A pin that
+# legalization moved, by at most the reach, has the guides at its old place stretched to its
+# new one (E5: a channel buffer sized up and moved 1.9 um lost its M4 route to 126 um of M2).
+proc eco_inside {box x y} {
+    lassign $box - - low high
+    return [expr {$x >= [lindex $low 0] && $x <= [lindex $high 0] && $y >= [lindex $low 1] && $y <= [lindex $high 1]}]
+}
+
+proc eco_stretch_guides {guides old_places new_places reach} {
+    foreach place $new_places {
+        lassign $place pin x y
         set covered 0
         foreach guide $guides {
-            lassign $guide - - low high
-            if {$x >= [lindex $low 0] && $x <= [lindex $high 0] && $y >= [lindex $low 1] && $y <= [lindex $high 1]} {
+            if {[eco_inside $guide $x $y]} {
                 set covered 1
                 break
             }
         }
-        if {!$covered} {
-            return 0
+        if {$covered} continue
+        set old [lsearch -exact -inline -index 0 $old_places $pin]
+        if {![llength $old]} {
+            return {}
         }
+        lassign $old - old_x old_y
+        if {abs($x - $old_x) + abs($y - $old_y) > $reach} {
+            return {}
+        }
+        set stretched {}
+        set found 0
+        foreach guide $guides {
+            if {[eco_inside $guide $old_x $old_y]} {
+                lassign $guide layer via_layer low high congested term jumper
+                set low [list [expr {min([lindex $low 0], $x)}] [expr {min([lindex $low 1], $y)}]]
+                set high [list [expr {max([lindex $high 0], $x)}] [expr {max([lindex $high 1], $y)}]]
+                set guide [list $layer $via_layer $low $high $congested $term $jumper]
+                set found 1
+            }
+            lappend stretched $guide
+        }
+        if {!$found} {
+            return {}
+        }
+        set guides $stretched
     }
-    return 1
+    return $guides
 }
 
 proc eco_keep_guides {block guides_before} {
+    set reach [expr {5 * [$block getDbUnitsPerMicron]}]
     set kept 0
     set rerouted 0
     dict for {name now} [eco_net_guides $block] {
         if {![dict exists $guides_before $name]} continue
-        lassign [dict get $guides_before $name] pins guides
+        lassign [dict get $guides_before $name] pins guides places
         if {[lsort [lindex $now 1]] eq [lsort $guides]} continue
         set net [$block findNet $name]
-        if {[lindex $now 0] ne $pins || ![eco_guides_cover $net $guides]} {
+        if {[lindex $now 0] ne $pins} {
+            incr rerouted
+            continue
+        }
+        set guides [eco_stretch_guides $guides $places [lindex $now 2] $reach]
+        if {![llength $guides]} {
             incr rerouted
             continue
         }

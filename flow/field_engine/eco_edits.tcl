@@ -227,3 +227,50 @@ proc eco_repair_slew {limit buffer} {
     lassign [eco_slew_violators $limit] drivers ports
     puts "eco: $resized drivers sized up for slew; [llength $drivers] drivers and [llength $ports] ports still over $limit ps"
 }
+
+# FANOUT SPLIT
+# Drivers at their largest size that still leave their loads over the limit, such as the
+# inverters that drive 133 AND gates in a rule word, get their loads split into groups of
+# neighbours, each behind a buffer at the group's centre. The new nets are short, so their
+# missing parasitics matter little before they are routed.
+proc eco_split_loads {limit group buffer} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set added 0
+    lassign [eco_slew_violators $limit] drivers ports
+    foreach name $drivers {
+        set inst [sta::sta_to_db_inst [get_cells $name]]
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            set net [$output getNet]
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lassign [$iterm getAvgXY] found x y
+                    lappend loads [list $x $y $iterm]
+                }
+            }
+            if {[llength $loads] <= $group} continue
+            set loads [lsort -integer -index 0 $loads]
+            for {set first 0} {$first < [llength $loads]} {incr first $group} {
+                set members [lrange $loads $first [expr {$first + $group - 1}]]
+                set sum_x 0
+                set sum_y 0
+                set pins {}
+                foreach load $members {
+                    lassign $load x y iterm
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
+                    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                }
+                set count [llength $members]
+                insert_buffer -buffer_cell $buffer -load_pins $pins \
+                    -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]] \
+                    -buffer_name eco_split_$added
+                incr added
+            }
+        }
+    }
+    lassign [eco_slew_violators $limit] drivers ports
+    puts "eco: $added buffers split loads; [llength $drivers] drivers still over $limit ps"
+}
