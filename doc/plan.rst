@@ -754,6 +754,10 @@ R14 of the design review. The ten runs take about 25 s of simulation together.
    * - ``test=table_reads``
      - ``DATA`` reads of each table against what was written, the SLVERR cases and reads of write-only registers
      - Passes
+   * - ``test=vector_readback``
+     - Each engine's ``VECTOR`` words read back 22 to 30 edges after their commit, the nearest
+       that the bus allows, while lookups run on the interval being changed
+     - Passes
    * - ``test=deep``
      - All 511 boundaries in use in all four engines, the last intervals, both banks, all four words and rules 255 and 511
      - Passes
@@ -778,8 +782,12 @@ equal to the design's in every cycle, over 285 edges where the mutant read and t
 design did not. That simulation was a scratch build and is not kept in the repository.
 ``signoff`` lists all three as survivors.
 
-The bench never reads a ``VECTOR`` word back within eight edges of writing it. A
-read-after-write case at that distance is not exercised.
+A ``DATA`` read can reach a ``VECTOR`` row 22 edges after its commit at the earliest, since
+the bus takes nothing new until the commit's response. ``test=vector_readback`` reads at 22
+to 30 edges. A copy of the RTL whose ``VECTOR`` reads within 24 edges of a write return the
+previous read's data passed the other ten runs and failed this one. In ``test=table_reads``
+the AXI delay is set to 40% and then to 0% with nothing between, so the first setting has no
+effect.
 
 CI (``make ci``) runs the model self-test, the check of the generated cases and the
 lock, design, bench, coverage and mutant checks of ``signoff`` on each landing. Beside

@@ -3223,6 +3223,134 @@ module acl_top_tb;
       if (dirty.num() != 0) fail("table_reads: the tables were not restored");
     endtask
 
+    // VECTOR READ-BACK
+
+    // A lookup header whose field search ends in the given interval, if one turns up.
+    static function logic [111:0] header_in(int field, int interval, output bit found);
+      logic [111:0] header;
+      found = 0;
+      for (int attempt = 0; attempt < 64 && !found; attempt++) begin
+        header = random_header();
+        void'(expect_now(header));
+        found = searched[field] == interval;
+      end
+      return header;
+    endfunction
+
+    // Commit row at key and read its word first. A gap of -1 has the read taken at the edge of the COMMIT, 0 queues
+    // the read right behind it, and a larger gap posts the read that many cycles after the COMMIT response.
+    static task commit_and_read(int key, logic [255:0] row, int gap, int first, output int distance);
+      logic [15:0] address;
+      logic [1:0] response;
+      logic [1:0] commit_response;
+      logic [31:0] value;
+      logic [31:0] unused;
+      bit completed;
+      int commit_ticket;
+      int read_ticket;
+      int commit_slot;
+      int word;
+      address = DATA_ADDR + 16'(4*first);
+      set_entry(key);
+      stage_row(key, row);
+
+      // COMMIT, and the read where it goes with it
+      if (gap < 0) begin
+        read_ticket = post(WRITE_AND_READ, COMMIT_ADDR, 0, 4'hf, address);
+        commit_ticket = read_ticket;
+      end else begin
+        commit_ticket = post(WRITE, COMMIT_ADDR, 0, 4'hf, 0);
+        if (gap == 0) read_ticket = post(READ, address, 0, 0, 0);
+      end
+      wait_slot(COMMIT);
+      commit_slot = slot_notice_edge;
+
+      // delayed read
+      if (gap > 0) begin
+        wait_reply(commit_ticket, commit_response, unused, completed);
+        if (commit_response != OKAY) fail($sformatf("COMMIT of entry %08h answered %0d", key_entry(key), commit_response));
+        wait_cycles(gap);
+        read_ticket = post(READ, address, 0, 0, 0);
+      end
+
+      wait_slot(DATA);
+      distance = slot_notice_edge - commit_slot;
+      if (trace)
+        $display("trace %0d: entry %08h gap %0d, DATA slot %0d edges after the COMMIT slot", cycle, key_entry(key), gap, distance);
+      wait_reply(read_ticket, response, value, completed);
+      if (gap == 0) begin
+        wait_reply(commit_ticket, commit_response, unused, completed);
+        if (commit_response != OKAY) fail($sformatf("COMMIT of entry %08h answered %0d", key_entry(key), commit_response));
+      end
+      if (gap >= 0 && response != OKAY) fail($sformatf("DATA read of entry %08h answered %0d", key_entry(key), response));
+      if (value != row[32*first +: 32])
+        fail($sformatf("entry %08h word %0d read %0d edges after its commit slot (gap %0d) gave 0x%08h, written 0x%08h",
+                       key_entry(key), first, distance, gap, value, row[32*first +: 32]));
+
+      // the other words
+      for (int k = 1; k < 4; k++) begin
+        word = (first + k) % 4;
+        read_ok(DATA_ADDR + 16'(4*word), value);
+        if (value != row[32*word +: 32])
+          fail($sformatf("entry %08h word %0d gave 0x%08h after its commit, written 0x%08h", key_entry(key), word, value,
+                         row[32*word +: 32]));
+      end
+    endtask
+
+    // Rows of every engine, each word and several intervals, written with a new row and then the programmed one, and
+    // each read back at the edge of its COMMIT, right behind it, and 1 to 8 cycles after its response.
+    static task test_vector_readback();
+      int checked;
+      int focused;
+      int nearest;
+      int farthest;
+      int word;
+      int key;
+      int distance;
+      bit found;
+      logic [255:0] row;
+      checked = 0;
+      focused = 0;
+      nearest = 1000;
+      farthest = 0;
+      axi_delay_percent = 0;
+      traffic = RANDOM_TRAFFIC;
+      valid_percent = 100;
+      focus_percent = 50;
+
+      // Keep this wait in the task itself. Without a timing control of its own between them, Verilator 5.046 dropped
+      // the settings above as dead stores, since the task sets traffic and focus_percent again at its end.
+      wait_cycles(16);
+
+      for (int f = 0; f < 4; f++) begin
+        for (int gap = -1; gap <= 8; gap++) begin
+          word = (gap + 1 + f) % 4;
+          key = any_key(f, VECTOR);
+          if (table_now.exists((key & ~(3 << 9)) | (word << 9))) key = (key & ~(3 << 9)) | (word << 9);
+          set_focus(header_in(f, key & 511, found));
+          if (found) focused++;
+
+          // every word differs from the programmed row, so both commits change it
+          row = random256() & row_mask(f, VECTOR);
+          for (int k = 0; k < 4; k++) if (row[32*k +: 32] == table_programmed[key][32*k +: 32]) row[32*k +: 32] ^= 32'h1;
+
+          for (int pass = 0; pass < 2; pass++) begin
+            commit_and_read(key, pass == 0 ? row : table_programmed[key], gap, (gap + 1 + pass) & 3, distance);
+            if (distance < nearest) nearest = distance;
+            if (distance > farthest) farthest = distance;
+            checked++;
+          end
+        end
+      end
+      traffic = NO_TRAFFIC;
+      focus_percent = 0;
+      drain();
+      $display("vector_readback: %0d VECTOR commits read back, DATA slot %0d to %0d edges after the COMMIT slot",
+               checked, nearest, farthest);
+      $display("vector_readback: %0d of 40 rows had a focus header in their interval", focused);
+      if (dirty.num() != 0) fail("vector_readback: the tables were not restored");
+    endtask
+
     // TEST MODE WINDOW
     // test_mode for three cycles under back-to-back lookups of a header that hits, with no token in flight
     static function bit hits_now(logic [111:0] header);
@@ -3410,6 +3538,7 @@ module acl_top_tb;
       "reset_clk": Bench::test_reset_clk();
       "reset_axi": Bench::test_reset_axi();
       "table_reads": Bench::test_table_reads();
+      "vector_readback": Bench::test_vector_readback();
       "deep", "ports": Bench::test_case_traffic();
       "random": Bench::test_random(120);
       default: fail({"unknown test ", test_name});
