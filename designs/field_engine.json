@@ -14,7 +14,8 @@
     "data": ["tests/cases"],
     "instance": "dut.u_src_addr",
     "plusargs": ["+test=workload", "+test=edges", "+test=same_entry", "+test=reset_clk", "+test=reset_axi",
-                 "+test=table_reads", "+test=deep", "+test=ports", "+test=random +seed=1", "+test=random +seed=2"]
+                 "+test=table_reads", "+test=vector_readback", "+test=deep", "+test=ports", "+test=random +seed=1",
+                 "+test=random +seed=2"]
   },
   "spec": "doc/plan.rst",
   "model": "model/acl.py",
