@@ -44,7 +44,7 @@ check_placement -verbose
 global_connect
 
 # NETS TO ROUTE AGAIN
-eco_reroute $block $before $guides_before
+eco_reroute $block $before $guides_before 5
 
 # The database is written first, because extraction drops the router's patches.
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -76,8 +76,9 @@ proc eco_legalize {block before} {
 # A net that joins the same pins as before keeps its first guides. The incremental route
 # takes resized drivers' nets afresh, and on the engine put nets from the rule words to the
 # vector outputs on M2 and M3 at up to twice their length (first trial of run E5). A pin that
-# legalization moved, by at most the reach, has the guides at its old place stretched to its
-# new one (E5: a channel buffer sized up and moved 1.9 um lost its M4 route to 126 um of M2).
+# legalization moved, by at most the reach in um, has the guides at its old place stretched
+# to its new one (E5b: a channel buffer sized up and moved 1.9 um lost its M4 route to
+# 126 um of M2).
 proc eco_inside {box x y} {
     lassign $box - - low high
     return [expr {$x >= [lindex $low 0] && $x <= [lindex $high 0] && $y >= [lindex $low 1] && $y <= [lindex $high 1]}]
@@ -122,8 +123,8 @@ proc eco_stretch_guides {guides old_places new_places reach} {
     return $guides
 }
 
-proc eco_keep_guides {block guides_before} {
-    set reach [expr {5 * [$block getDbUnitsPerMicron]}]
+proc eco_keep_guides {block guides_before reach} {
+    set reach [expr {$reach * [$block getDbUnitsPerMicron]}]
     set kept 0
     set rerouted 0
     dict for {name now} [eco_net_guides $block] {
@@ -159,7 +160,7 @@ proc eco_keep_guides {block guides_before} {
 # block afresh. With the wires of the touched nets alone destroyed, the router broke
 # connections on untouched nets and crashed on the engine (1,099 nets for 675 cells), and
 # reached 816,297 violations at 30% of the top (1,169 nets on 613 cells, run T2).
-proc eco_reroute {block before guides_before} {
+proc eco_reroute {block before guides_before reach} {
     set changed 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -186,7 +187,7 @@ proc eco_reroute {block before guides_before} {
     if {[file exists $congestion] && [file size $congestion]} {
         puts "eco: global route left overflow, see $congestion"
     }
-    eco_keep_guides $block $guides_before
+    eco_keep_guides $block $guides_before $reach
 
     set markers $::env(REPORTS_DIR)/5_eco_drc.rpt
     detailed_route -output_drc $markers -verbose 1

@@ -44,7 +44,6 @@ global_route -start_incremental
 eco_balance_port_clocks 15 40 BUFx2_ASAP7_75t_L
 eco_buffer_output_ports BUFx4_ASAP7_75t_L
 eco_repair_slew 320 BUFx12f_ASAP7_75t_L
-eco_split_loads 320 24 BUFx12f_ASAP7_75t_L
 repair_timing_helper -setup
 repair_timing_helper -hold
 
@@ -53,25 +52,14 @@ check_placement -verbose
 global_connect
 
 # NETS TO ROUTE AGAIN
-eco_reroute $block $before $guides_before
+# Nets keep their first guides only where their pins stayed in place (run E5b). Trial E5c
+# also stretched guides to moved pins, split the rule words' fanouts and repaired a second
+# time after the reroute: setup read -49.4 ps after the first reroute, against -33.2 ps, and
+# the second repair crashed (signal 11).
+eco_reroute $block $before $guides_before 0
 
 # The database is written first, because extraction drops the router's patches.
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 eco_read_extraction 5_eco_after
 report_corner_slack 5_eco_after
 
-# SECOND ROUND
-# The reroute moves the changed nets, and left setup 33 ps and input hold 6 ps short at
-# sign-off (run E5). Setup and hold are repaired once more on the new extraction, and the
-# few changed nets routed again.
-set before [eco_cells $block]
-set guides_before [eco_net_guides $block]
-global_route -start_incremental
-repair_timing_helper -setup
-repair_timing_helper -hold
-eco_legalize $block $before
-check_placement -verbose
-eco_reroute $block $before $guides_before
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-eco_read_extraction 5_eco_second
-report_corner_slack 5_eco_second
