@@ -31,11 +31,13 @@ set guides_before [eco_net_guides $block]
 # REPAIR
 # New nets carry no parasitics in this session, so repeaters from repair_design would be
 # sized for no wire. Drivers of pins over the slew limit are sized up instead (as in the
-# engine's ECO). The spares come after the flow's global connection, and are joined here too.
+# engine's ECO). The through-bus inputs enter over the engines, where no row can take a
+# buffer at the port (RSZ-3003 on pkt_in[108]), so no input gets one here. The spares come
+# after the flow's global connection, and are joined here too.
 source $::env(ACL_TOP_ROOT)/flow/field_engine/eco_edits.tcl
 global_route -start_incremental
 global_connect
-eco_repair_slew 320 BUFx12f_ASAP7_75t_R
+eco_repair_slew 320 ""
 repair_timing_helper -setup
 repair_timing_helper -hold
 

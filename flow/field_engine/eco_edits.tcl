@@ -165,7 +165,8 @@ proc eco_buffer_output_ports {buffer} {
 # outputs, and their new nets carry no parasitics in this session: it chose BUFx2 for 59 fF,
 # and after the reroute setup failed by 300 ps. Each driver of a pin over the limit is sized
 # up instead, one size at a time within its family and Vt, so that the extracted nets keep
-# their parasitics. Inputs whose loads stay over the limit get a buffer at the port.
+# their parasitics. Inputs whose loads stay over the limit get a buffer at the port, unless
+# no buffer is given.
 proc eco_size_cell_up {inst} {
     set cell [get_property $inst ref_name]
     if {![regexp {^(.*)x(\d+)(f?)_ASAP7_75t_([A-Z]+)$} $cell -> family size strong vt]} {
@@ -215,6 +216,9 @@ proc eco_repair_slew {limit buffer} {
     }
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    if {$buffer eq ""} {
+        set ports {}
+    }
     foreach name $ports {
         set bterm [$block findBTerm $name]
         if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} continue
