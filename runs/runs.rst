@@ -96,5 +96,16 @@ abstract and are estimates.
      - 0 router markers; sign-off routing passes
      - die 543.24 x 271.62 um, 24,886 cells
      - ``t3_top_to_gds.rst``
+   * - E5
+     - ``field_engine``
+     - 3fa8858 RTL, ECO of commit 78804b7 (repeated by the committed stage)
+     - GDS (ECO trials on E3's routed database)
+     - -33.2 at SS (sign-off, E5b)
+     - -75.0 at SS (sign-off, E5b)
+     - -6.5 at FF (sign-off, E5b)
+     - not recorded
+     - 0 router markers; sign-off DRC, LVS and routing pass
+     - die 225.18 x 129.87 um, 18,001 placed cells
+     - ``e5_engine_eco.rst``
 
 ``size.rst`` records the cell counts and the choice of ``INTERVALS``.
