@@ -38,6 +38,11 @@ source $::env(ACL_TOP_ROOT)/flow/field_engine/eco_edits.tcl
 global_route -start_incremental
 global_connect
 eco_repair_slew 320 ""
+
+# With the extraction read, repair_timing rebuilt the nets of the resized drivers from the
+# global route and stopped with RSZ-0074 on one of them (run T4). Setup and hold are repaired
+# on placement parasitics, and the reroute's extraction below gives the result.
+estimate_parasitics -placement
 repair_timing_helper -setup
 repair_timing_helper -hold
 
