@@ -39,11 +39,10 @@ global_route -start_incremental
 global_connect
 eco_repair_slew 320 ""
 
-# With the extraction read, repair_timing rebuilt the nets of the resized drivers from the
-# global route and stopped with RSZ-0074 on one of them (run T4). Setup and hold are repaired
-# on placement parasitics, and the reroute's extraction below gives the result.
-estimate_parasitics -placement
-repair_timing_helper -setup
+# Rebuffering builds a net's tree from the global route, which stopped repair_timing with
+# RSZ-0074 on nets of resized drivers, on the extraction and on placement parasitics alike
+# (run T4). Setup is repaired by sizing and pin swaps only.
+repair_timing_helper -setup -sequence sizeup,swap,vt_swap
 repair_timing_helper -hold
 
 eco_legalize $block $before
