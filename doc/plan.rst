@@ -780,7 +780,7 @@ read of word 0). A simulation of all ten bench runs with that mutant built in ga
 every output of the top, and the engine's ``vector``, ``cfg_rdata`` and ``summary``,
 equal to the design's in every cycle, over 285 edges where the mutant read and the
 design did not. That simulation was a scratch build and is not kept in the repository.
-``signoff`` lists all three as survivors.
+``signoff`` listed all three as survivors on T3, and proved 108 equivalent on T4.
 
 A ``DATA`` read can reach a ``VECTOR`` row 22 edges after its commit at the earliest, since
 the bus takes nothing new until the commit's response. ``test=vector_readback`` reads at 22
