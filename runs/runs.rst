@@ -107,5 +107,16 @@ abstract and are estimates.
      - 0 router markers; sign-off DRC, LVS and routing pass
      - die 225.18 x 129.87 um, 18,001 placed cells
      - ``e5_engine_eco.rst``
+   * - T4
+     - ``acl_top``
+     - 6e72124 RTL, flow of commit 78804b7 to route, ECO of commit 6e391d7
+     - GDS, final from the routed database (T4a) and from the ECO (T4b)
+     - -173.8 after the tree and -190.1 routed (E4c's engine outputs), -47.3 signed off (T4a, E5b's views)
+     - -421.4 final (T4a, flow's report)
+     - -64.5 at FF signed off (T4a); -10.2 at FF in T4b's final report
+     - 0
+     - 0 router markers; sign-off DRC and routing pass (T4a)
+     - die 543.24 x 271.62 um, 22,766 placed cells (T4a), 24,407 standard cells (T4b)
+     - ``t4_top_clock_and_eco.rst``
 
 ``size.rst`` records the cell counts and the choice of ``INTERVALS``.

@@ -107,3 +107,30 @@ the engines' vector outputs into ``g_match`` (-265.6 ps then) pass, hold on the 
 inputs is 64.5 ps short at FF on 267 endpoints instead of 111.6 ps on 610, and port skew is
 111.9 ps instead of 125.8 ps. The three stale pending rows were removed after the run, and
 ``signoff run --only structure`` then passed. Mutant 108 was proved equivalent this time.
+
+T4b: final from the ECO
+-----------------------
+
+The final stage run again from the ECO's database, with ``make acl_top-final`` as
+committed. Its own report, on the flow's constraints and E4c's views::
+
+    5_eco_after: slow       -198.5     -281.1        1.1        0.0
+    5_eco_after: fast         42.1        0.0      -14.1     -128.7
+    6_final: standard cells 24407, 3741 um2
+    6_final: slow       -198.5     -376.8       20.1        0.0
+    6_final: fast         45.9        0.0      -10.2      -39.1
+
+``signoff run --only slack,clocks,electrical,structure`` on T4b's final database and GDS,
+with E5b's views, in a folder of its own (not recorded; DRC, LVS, IR and the rest were not
+run on T4b)::
+
+    PASS  structure    7 of 7 items passed
+    OPEN  slack        setup/func/SS: -0.026591 ns, hdr_data[10] to u_protocol_path.protocol_low[7]; 7 of 9700 endpoints
+                       output_setup/func/SS: -0.042047 ns, u_through_bus.data_out[298] to pkt_out[298]; 1 of 741
+                       hold/func/FF: -0.010193 ns, tag_delay[3] to u_protocol_path.protocol_low[11]/SI; 8 of 9732
+    OPEN  electrical   slew/func/SS: 126 pins over; worst input376/A 0.9358 ns
+
+The ECO's hold repair clears the through-bus inputs at every corner (T4a: -87.7 ps at SS on
+116 endpoints), and the slew misses fall from 450 pins to 126. The through-bus inputs that
+cross the engines keep their slew. A whole sign-off run of T4b, with DRC, is the next step;
+it did not fit in this pass.

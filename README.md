@@ -16,58 +16,61 @@ pairs and the level-3 SRAM along the north edge, each pair's logic in its channe
 the logic strip below. Its congestion map is `doc/images/field_engine_congestion.png`.
 Both are made by `make field_engine-images`.
 
-![acl_top final database, run T3](doc/images/acl_top_final.png)
+![acl_top final database, run T4a](doc/images/acl_top_final.png)
 
-The top's final database (run T3, `make picture-final`): the four engines as their
+The top's final database (run T4a, `make picture-final`): the four engines as their
 abstracts in the corners, the column of the top's logic and SRAMs between them, and the
 through-bus across the middle, between the north and south engines.
 
 The design is not signed off. Both levels have been taken to GDS and through a whole
-`signoff` run once (engine: 24 checks pass, ir fails, slack and electrical open; top: 22
-pass, seven fail), with the misses listed below and in `signoff/pending`.
+`signoff` run (engine E5b: 24 checks pass, ir, slack and electrical open; top T4a: see
+below), with the misses listed below and in `signoff/pending`.
 
 ## Targets and results
 
 Figures come from the runs named; runs are recorded in `runs/`. SRAM timing rests on
-the fakerams' typical-only views, so every slack through an SRAM is an estimate. Function
-figures are from the engine's sign-off run of run E4c (commit 42bd936, recorded in
-`runs/signoff.csv`), engine layout figures from the same run, top figures from run T3 and its sign-off run (commit 0225915, flow; the
-top database was built before that commit's scan-port fix, see `runs/t3_top_to_gds.rst`).
+the fakerams' typical-only views, so every slack through an SRAM is an estimate. Engine
+figures are from the whole sign-off run of run E5b, top figures from the whole sign-off run
+of run T4a (its final stage from the routed database), both recorded in `runs/signoff.csv`
+(E5b in commit 5bd2d39, T4a in commit 9ae22db). The top of T4a was built against the
+views of the engine's run E4c and signed off with E5b's (see
+`runs/t4_top_clock_and_eco.rst`).
 
-| Target | Goal | Measured | Run, commit |
+| Target | Goal | Measured | Run |
 |---|---|---|---|
-| Throughput with updates at the worst rate | at least 875 lookups/us | 961.5 | engine sign-off, E4c |
-| Latency, header to result | at most 17 cycles, exactly constant | 12, asserted in every bench run | bench, E4c sign-off |
-| Through-bus | exactly 2 cycles | 2, checked every cycle | bench, E4c sign-off |
-| Bench | all runs pass, under 40 s | 13 of 13 items | engine sign-off, E4c |
-| Mutants, top | 85% of 30, 70% of 20 in control | 29 of 30 (one more proved equivalent), 18 of 20 | top sign-off, T3 |
-| Mutants, engine | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | engine sign-off, E4c |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off runs, E4c and T3 |
-| Gate-level runs of the engine | all pass | 20 of 20 | engine sign-off, E4c |
-| Engine setup, signed off | WNS at least 0 | -381 ps at SS on the vector outputs (open) | engine sign-off, E4c |
-| Engine hold, signed off | WNS at least 0 | -11.0 ps at FF on the key inputs (open) | engine sign-off, E4c |
-| Engine port-register skew | within 50 ps of the mean | passes (96.5 ps in E3) | engine sign-off, E4c |
-| Engine slew | 320 ps | 355 pins over at SS, worst 1.48 ns (open) | engine sign-off, E4c |
-| Engine IR drop | 0.8% | 0.89% on VDD (fails) | engine sign-off, E4c |
-| Engine DRC, LVS, routing, grid | clean | pass | engine sign-off, E4c |
+| Throughput with updates at the worst rate | at least 875 lookups/us | 961.5 | sign-off runs, E5b and T4a |
+| Latency, header to result | at most 17 cycles, exactly constant | 12, asserted in every bench run | bench, T4a sign-off |
+| Through-bus | exactly 2 cycles | 2, checked every cycle | bench, T4a sign-off |
+| Bench | all runs pass, under 40 s | 11 of 11 runs at the top, 27.4 s of simulation | top sign-off, T4a |
+| Mutants, top | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 (one more of each proved equivalent) | top sign-off, T4a |
+| Mutants, engine | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | engine sign-off, E5b |
+| Coverage | 90% of lines and branches | 100% and 100% (407 lines, 166 branches) | sign-off runs, E5b and T4a |
+| Gate-level runs | all pass | engine 20 of 20, top 22 of 22 | sign-off runs, E5b and T4a |
+| Engine setup, signed off | WNS at least 0 | -33.2 ps at SS on 5 endpoints, -24.7 ps on one vector output (open) | engine sign-off, E5b |
+| Engine hold, signed off | WNS at least 0 | -6.5 ps at FF on 10 configuration inputs (open) | engine sign-off, E5b |
+| Engine port-register skew | within 50 ps of the mean | 38.8 ps (passes) | engine sign-off, E5b |
+| Engine slew | 320 ps | 314 pins over at SS, worst 0.62 ns (open) | engine sign-off, E5b |
+| Engine IR drop | 0.8% | 0.854% on VDD (open) | engine sign-off, E5b |
+| Engine DRC, LVS, routing, grid | clean | pass | engine sign-off, E5b |
 | Engine utilization at the floorplan | 52% start | 51.93% | E3 |
 | Top channels | at most 12 um | 11.88 and 12.0 um | T2 floorplan |
 | Die | 2:1, long east-west | 543.24 x 271.62 um | T2 floorplan |
-| Scan chains | at most 500 flops (450 planned) | engine 8 x 444 to 445, top 10 x 433 | E4c, T1 |
-| Scan shift through every chain | passes | engine passes (645 cycles); top passes (42 chains, longest 445 flops) | own check, E4c, T3 |
-| SLVT share | at most 32% of cells | engine 16.1% of 17,953 cells; top 0.0% of 24,928 cells | `scripts/vt_mix.py`, E4c, T3 |
-| Size | engine about 21,000, top 19,000, 103,000 placed | engine 17,953 cells, top 24,886 standard cells | E4c, T3 |
+| Scan chains | at most 500 flops (450 planned) | engine 8 x 444 to 445, top 10 x 432 to 433 | E4c, T4 |
+| Scan shift through every chain | passes | engine passes (8 chains, 645 cycles); top passes (42 chains, longest 445 flops) | own check, E5b, T4a |
+| SLVT share | at most 32% of cells | engine 16.1%, top 0.0% of standard cells | `scripts/vt_mix.py`, E5b, T4a |
+| Size | engine about 21,000, top 19,000, 103,000 placed | engine 18,001 placed cells, top 22,766, 62,010 at all levels (sign-off's count) | sign-off runs, E5b and T4a |
 | Macros | 40 | 40 | synthesis |
-| Top setup, signed off | WNS at least 0 | -265.6 ps at SS, engine vector outputs into `g_match` (open) | top sign-off, T3 |
-| Top hold, signed off | WNS at least 0 | -111.6 ps at FF on 610 endpoints, through-bus inputs (open) | top sign-off, T3 |
-| Top port-register skew | within 50 ps of the mean | 125.8 ps at SS (open) | top sign-off, T3 |
-| Top clock slew | 60 ps at TT | 269 ps on 305 of 4,325 clock pins (open) | top sign-off, T3 |
-| Top IR drop, engines at their own power | 2.2% | 2.57% on VDD, 2.66% on VSS (open) | top sign-off, T3 |
-| Top gate-level runs, bench, coverage, mutants | all pass | 20 of 20, 14 of 14, pass, pass | top sign-off, T3 |
-| Top DRC, routing, grid, equivalence | clean | pass | top sign-off, T3 |
-| Power at the workload (estimate) | report | engine 67.3 mW, top with engines 313.1 mW | sign-off runs, E4c and T3 |
-| Flat timing across both levels | met | setup -259.6 ps across and -210.6 ps inside an engine at SS; hold -125.5 ps at the top at FF (fails) | own check, T3 |
-| Engine and port clocks at the top | within 50 ps of the clk mean | engines -34.7 to -6.6 ps, `axi_clk` -35.4 ps; port register `res_valid` +125.8 ps (fails) | own check, T3 |
+| Top setup, signed off | WNS at least 0 | -47.3 ps at SS on 4 endpoints; -93.4 ps on 5 through-bus outputs (open) | top sign-off, T4a |
+| Top hold, signed off | WNS at least 0 | -87.7 ps at SS, -64.5 ps at FF, through-bus inputs (open) | top sign-off, T4a |
+| Top port-register skew | within 50 ps of the mean | 111.9 ps at SS on 115 of 1,388 (open) | top sign-off, T4a |
+| Top clock slew | 60 ps at TT | 52.2 ps (passes; 269 ps in T3) | top sign-off, T4a |
+| Top slew | 320 ps | 450 pins over at SS, worst 0.90 ns, through-bus inputs (open) | top sign-off, T4a |
+| Top IR drop, engines at their own power | 2.2% | 2.567% on VDD, 2.658% on VSS (open) | top sign-off, T4a |
+| Top DRC, routing, grid, equivalence, structure | clean | pass (structure fails only on two stale pending rows) | top sign-off, T4a |
+| Top LVS | clean | all but `wells` pass; `wells` is a `tool:` row, and `make wells-check` passes | top sign-off and own check, T4a |
+| Power at the workload (estimate) | report | engine 67.3 mW, top with engines 311.7 mW | sign-off runs, E5b and T4a |
+| Flat timing across both levels | met | setup -66.1 ps across, -122.5 ps at the top and -33.1 ps inside an engine at SS; hold -112.9 ps at the top at SS; 2,520 drivers unannotated (fails) | own check, T4a |
+| Engine and port clocks at the top | within 50 ps of the clk mean | engines -14.9 to -1.2 ps at SS, +16.3 to +37.5 ps at FF, `axi_clk` -20.2 ps; port register `protocol_low[12]` +111.9 ps (fails) | own check, T4a |
 
 ## What is closed and what is open
 
@@ -81,26 +84,36 @@ run each, and the own checks, each seen to fail on its bad inputs
 
 Open, each with its figure in `signoff/pending`:
 
-- Engine (run E4c): the ECO's reroute put the rule words' long nets to the vector outputs
-  on M2 and M3, so setup misses by up to 381 ps there and 355 pins exceed the slew
-  limit; hold misses by 11 ps on the key inputs; the static drop is 0.89% against 0.8%.
-  The ECO's trials and what the next one should try are in `runs/e4_engine_eco.rst`.
-- Top (run T3, sign-off on its final database): setup misses by 265.6 ps where the
-  engines' vector outputs reach `g_match`, hold by 111.6 ps on 610 endpoints, the through-bus
-  inputs (global route no longer repairs hold, and the top's ECO stage was not run),
-  port-register skew is 125.8 ps and clock slew 269 ps on the protocol-path words, the
-  static drop is 2.57% and 2.66% against 2.2%, 2,788 n-wells reach no tap, and the
-  written netlist joined each `scan_in` port to its own port buffer's output (structure
-  fails, and flat timing finds 2,496 drivers it cannot annotate). The last is fixed in
-  the place stage, which has not been rerun.
+- Engine (run E5b): setup misses by 33.2 ps on the read-data select and by 24.7 ps on one
+  vector output after the ECO's reroute, hold by 6.5 ps on ten configuration inputs, 314
+  pins exceed the slew limit (the rule words' inverters at their largest size, and long
+  channel-buffer nets to the vector outputs), and the static drop is 0.854% against 0.8%
+  (an M5 strap stands over an SRAM halo, where no rail reaches it). The ECO's trials are in
+  `runs/e5_engine_eco.rst`.
+- Top (run T4a, final from the routed database): hold misses by 87.7 ps at SS on the
+  through-bus inputs, setup by 47.3 ps inside the protocol path and by 93.4 ps on five
+  through-bus outputs, port-register skew is 111.9 ps, 450 pins exceed the slew limit on the
+  through-bus inputs that cross the engines on M6 with no row for a repeater, and the drop
+  is 2.567% and 2.658% against 2.2%. The committed flow runs the top's ECO stage, which
+  gave run T4b (946 hold buffers): a partial sign-off run on it (slack, clocks, electrical,
+  structure) found hold met at SS and TT and 10.2 ps short at FF on 8 scan paths, setup
+  26.6 ps short on 7 endpoints and 42.0 ps on one through-bus output, and 126 slew pins.
+  T4b has had no whole sign-off run (no DRC, LVS or IR). The recorded run failed structure and
+  clocks on three pending rows that no longer had a miss under them; they are removed, and
+  structure passes alone since.
+- The top's `lvs` wells item names 2,784 n-wells inside the engines without a tap, while
+  the engine's own run passes the same GDS and `make wells-check` finds every island of the
+  flattened top tapped. The row is `tool:`, and `make wells-check` stands in for the item.
 - Five engine mutants act only at engine ports that the top reads at a fixed edge or
   not at all (`cfg_rvalid` drives nothing at the top). The bench may not reach inside
-  the design, so they are listed, not caught. The top's run of T3 drew one more control
-  survivor, 108 (`~cfg_write_q` stuck at 1 in a rule word's read of `u_dst_addr`), on
-  top of 10 and 103 (a rule word's vector register load); no test for it has been
-  written yet.
+  the design, so they are listed, not caught. At the top, 10 and 103 (a rule word's
+  vector register load) survive; `signoff` proved 108 equivalent on T4a.
 - The placed size is below the planned 103,000 cells, with `INTERVALS` at its largest
   value (512).
+- `make signoff` has not been run from a clean checkout in one piece (see below).
+- The kit update's ECO has not been run. Its banned-cell list and change check exist
+  (`make banned-cells`, `make kit-update-check`); the base designs hold 4,328 (engine) and
+  4,965 (top) banned instances, as the installed kit allows.
 
 ## Build and test
 
@@ -125,13 +138,18 @@ Other targets:
 | `make acl_top-place` | top from RTL to detailed placement against the engine's views |
 | `make acl_top-route`, `acl_top-eco`, `acl_top-final` | top through detailed route, its ECO, and fill and GDS (`ACL_TOP_SKIP_ECO=1` starts the final stage from the routed database) |
 | `make signoff` | both levels to GDS, `signoff` on each, then the own checks |
-| `make own-checks` | four-state run, Vt mix, scan shift, false-path proof, flat timing, clock report, floorplan targets |
+| `make own-checks` | four-state run, Vt mix, scan shift, false-path proof, flat timing, clock report, floorplan targets, n-well taps |
 | `make own-checks-cases` | each own check run on its bad inputs, where it must fail |
+| `make wells-check` | every n-well island of each level's flattened GDS holds a tap |
+| `make banned-cells`, `make kit-update-check` | the kit update's banned cells from the installed kit, and an ECO netlist held to them and to the 5% change limit (`KIT_BASE_NETLIST`, `KIT_ECO_NETLIST`) |
 
-`make signoff` has not been run from a clean checkout in one piece. Its stages, as run
-for E3, E4c and T3, add up to about 5.4 hours on this machine, with 8 threads a stage: engine 2.3 h
-(E3 and E4c), top 2.1 h (T3), the two sign-off runs 21 and 53 minutes, and the own
-checks about 15 minutes.
+`make signoff` has not been run from a clean checkout in one piece. Its stages, as last
+run with 8 threads a stage, add up to about 5.5 hours on this machine: the engine 2.3 h
+(run E3 to route, 47 minutes of ECO in E5b, 8 minutes of final stage and views), the top
+2.2 h (T4: 3 minutes of synthesis and floorplan, 15 of placement, 14 of tree, 13 of global
+route, 72 of detailed route, 11 of final stage, and the ECO of T4b), the two sign-off runs
+24 and 69 minutes (the top's DRC took 69 of them beside other runs), and the own checks
+about 20 minutes.
 
 `build/` holds every result and is never committed. Stages rerun only when the
 content of their inputs changes.
