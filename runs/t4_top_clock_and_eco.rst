@@ -129,6 +129,7 @@ run on T4b)::
                        output_setup/func/SS: -0.042047 ns, u_through_bus.data_out[298] to pkt_out[298]; 1 of 741
                        hold/func/FF: -0.010193 ns, tag_delay[3] to u_protocol_path.protocol_low[11]/SI; 8 of 9732
     OPEN  electrical   slew/func/SS: 126 pins over; worst input376/A 0.9358 ns
+    OPEN  clocks       port_skew/func/SS/clk: 0.11687 ns, u_protocol_path.protocol_low[12]; 115 of 1388 port registers over
 
 The ECO's hold repair clears the through-bus inputs at every corner (T4a: -87.7 ps at SS on
 116 endpoints), and the slew misses fall from 450 pins to 126. The through-bus inputs that
