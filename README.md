@@ -97,7 +97,8 @@ Open, each with its figure in `signoff/pending`:
   is 2.567% and 2.658% against 2.2%. The committed flow runs the top's ECO stage, which
   gave run T4b (946 hold buffers): a partial sign-off run on it (slack, clocks, electrical,
   structure) found hold met at SS and TT and 10.2 ps short at FF on 8 scan paths, setup
-  26.6 ps short on 7 endpoints and 42.0 ps on one through-bus output, and 126 slew pins.
+  26.6 ps short on 7 endpoints and 42.0 ps on one through-bus output, 126 slew pins and
+  116.9 ps of port skew.
   T4b has had no whole sign-off run (no DRC, LVS or IR). The recorded run failed structure and
   clocks on three pending rows that no longer had a miss under them; they are removed, and
   structure passes alone since.
