@@ -74,3 +74,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_lookups_per_us"
 min = 875
+
+# Outline at RTL freeze: 543.24 x 271.62 um, a 2:1 rectangle around four engines at 52%
+# utilization with 12 um channels.
+[[goal]]
+figure = "die_area_um2"
+max = 147555.0

@@ -24,3 +24,9 @@ fakeram7_64x256 = 4.5
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+# Outline at RTL freeze: 225.18 x 129.87 um, the core at 52% utilization of the synthesized
+# cells and macros, rounded up to whole rows, with its margin.
+[[goal]]
+figure = "die_area_um2"
+max = 29244.2

@@ -55,6 +55,7 @@ views of the engine's run E4c and signed off with E5b's (see
 | Engine utilization at the floorplan | 52% start | 51.93% | E3 |
 | Top channels | at most 12 um | 11.88 and 12.0 um | T2 floorplan |
 | Die | 2:1, long east-west | 543.24 x 271.62 um | T2 floorplan |
+| Outline at RTL freeze | die area at most 147,555 um2 at the top and 29,244.2 um2 at the engine | 147,555.0 um2 and 29,244.2 um2 (543.24 x 271.62 um, 225.18 x 129.87 um) | T4a and E5b layouts |
 | Scan chains | at most 500 flops (450 planned) | engine 8 x 444 to 445, top 10 x 432 to 433 | E4c, T4 |
 | Scan shift through every chain | passes | engine passes (8 chains, 645 cycles); top passes (42 chains, longest 445 flops) | own check, E5b, T4a |
 | SLVT share | at most 32% of cells | engine 16.1%, top 0.0% of standard cells | `scripts/vt_mix.py`, E5b, T4a |
