@@ -144,12 +144,16 @@ CHECKS_EXTRA_PORT_SDC := "constraints/acl_top/func_test_off.sdc constraints/acl_
 flat-timing-cases: checks-timing-cases
 	$(CHECKS_SCRIPTS)/flat_timing/flat_timing.sh -t $(TIMING_CASES)/clean/acl_top -e $(TIMING_CASES)/clean/field_engine \
 	    -o $(CHECKS_BUILD)/flat_timing/clean -j $(CHECKS_THREADS)
+	$(CHECKS_SCRIPTS)/flat_timing/flat_timing.sh -t $(TIMING_CASES)/unwired/acl_top -e $(TIMING_CASES)/unwired/field_engine \
+	    -o $(CHECKS_BUILD)/flat_timing/unwired -j $(CHECKS_THREADS)
 	$(call flat_timing_case,missing_spef,FAIL: missing file .*field_engine/parasitics/SS.spef,missing_spef)
 	$(call flat_timing_case,key_wire,FAIL: setup slack .* in class across,key_wire)
 	$(call flat_timing_case,engine_clock_detour,FAIL: hold slack .* in class across,engine_clock_detour)
 	$(call flat_timing_case,tied_clock,FAIL: [0-9]+ unconstrained endpoints,tied_clock)
 	$(call flat_timing_case,renamed_nets,FAIL: [0-9]+ SPEF nets or pins not found,renamed_nets)
 	$(call flat_timing_case,extra_port,FAIL: [0-9]+ unparsed lines,clean,-s $(CHECKS_EXTRA_PORT_SDC))
+	$(call flat_timing_case,unannotated_driver,FAIL: unannotated drivers: 1 \(hit_and/Y\),unannotated_driver)
+	$(call flat_timing_case,boundary_load,FAIL: partly annotated drivers: 1 \(key_inv/Y\),boundary_load)
 
 # $(1) case, $(2) the line expected, $(3) inputs, $(4) engine views
 clock_report_case = $(CHECKS_EXPECT_FAIL) $(1) '$(2)' $(CHECKS_SCRIPTS)/clock_report/clock_report.sh \

@@ -27,7 +27,9 @@ foreach engine $engines {
 }
 
 # PARASITICS
-# Every SPEF line that names a net or pin missing from the netlist is counted as unread.
+# Every SPEF line that names a net or pin missing from the netlist is counted as unread. The top
+# is read first, because a boundary net of the top read after the engines replaces the engine's
+# half of that net where it should join it, which leaves the loads on that side unannotated.
 sta::redirect_string_begin
 set spef [dict get {slow SS fast FF} $corner]
 read_spef $::env(FLAT_TOP_OUT)/parasitics/$spef.spef
@@ -41,22 +43,95 @@ foreach line [split [string trim $spef_messages] \n] {
         finding "read_spef: $line"
     }
 }
-
-sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers\.} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers\.} $annotation -> partial]} {
-    finding "report_parasitic_annotation gave no counts"
-    set unannotated 0
-    set partial 0
-}
-puts "FLAT_TIMING $corner spef unread $unread unannotated [expr {$unannotated + $partial}]"
 if {$unread > $::env(FLAT_SPEF_LIMIT)} {
     finding "$unread SPEF nets or pins not found in the netlists, the bound is $::env(FLAT_SPEF_LIMIT)"
 }
-if {$unannotated + $partial > $::env(FLAT_SPEF_LIMIT)} {
-    finding "$unannotated unannotated and $partial partly annotated drivers, the bound is $::env(FLAT_SPEF_LIMIT)"
+
+# ANNOTATION
+# Returns the drivers that report_parasitic_annotation lists, by kind (unannotated, partially
+# unannotated), or an empty dict when its report cannot be read. A partly annotated driver is
+# followed by its unannotated loads, indented further.
+proc unannotated_drivers {} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set report [sta::redirect_string_end]
+    set drivers [dict create]
+    set counts [dict create]
+    foreach line [split [string trimright $report] \n] {
+        if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+            dict set drivers $kind {}
+            dict set counts $kind $count
+        } elseif {[info exists kind] && [regexp {^ (\S+)$} $line -> name]} {
+            dict lappend drivers $kind $name
+        } elseif {[info exists kind] && $kind ne "unannotated" && [regexp {^  \S+$} $line]} {
+            continue
+        } else {
+            finding "report_parasitic_annotation: unparsed line '$line'"
+            return {}
+        }
+    }
+    foreach kind {unannotated {partially unannotated}} {
+        if {![dict exists $counts $kind] || [llength [dict get $drivers $kind]] != [dict get $counts $kind]} {
+            finding "report_parasitic_annotation gave no list of $kind drivers"
+            return {}
+        }
+    }
+    return $drivers
+}
+
+proc has_load {net} {
+    set pins [$net connected_pin_iterator]
+    set loaded 0
+    while {[$pins has_next]} {
+        if {[[$pins next] is_load]} {
+            set loaded 1
+        }
+    }
+    $pins finish
+    return $loaded
+}
+
+proc first_names {names} {
+    return [join [lrange $names 0 4] {, }]
+}
+
+# Extraction writes no net for a driver without wire: an output left open (the tree's dummy
+# loads, spare cells) or a net that reaches no load (unused inputs, clock buffers left without
+# sinks). Such a driver gets a pi model of zero, so that every driver still unannotated has loads.
+set open 0
+set unloaded 0
+set drivers [unannotated_drivers]
+if {[dict size $drivers]} {
+    foreach name [dict get $drivers unannotated] {
+        if {[catch {sta::get_port_pin_error driver $name} pin]} {
+            continue
+        }
+        set net [$pin net]
+        if {$net eq "NULL" && [$pin is_top_level_port] && [$pin term] ne "NULL"} {
+            set net [[$pin term] net]
+        }
+        if {$net eq "NULL"} {
+            incr open
+        } elseif {![has_load $net]} {
+            incr unloaded
+        } else {
+            continue
+        }
+        sta::set_pi_model $name 0 0 0
+    }
+    set drivers [unannotated_drivers]
+}
+if {[dict size $drivers]} {
+    set unannotated [dict get $drivers unannotated]
+    set partial [dict get $drivers {partially unannotated}]
+    puts "FLAT_TIMING $corner spef unread $unread unannotated [llength $unannotated] partial [llength $partial]\
+        without wire [expr {$open + $unloaded}] (open $open, no load $unloaded)"
+    if {[llength $unannotated]} {
+        finding "unannotated drivers: [llength $unannotated] ([first_names $unannotated])"
+    }
+    if {[llength $partial]} {
+        finding "partly annotated drivers: [llength $partial] ([first_names $partial])"
+    }
 }
 
 # CONSTRAINTS

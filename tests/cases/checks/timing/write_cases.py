@@ -36,8 +36,9 @@ def read_netlist(path):
     return ports, nets
 
 
-# Each load gets its own resistor from the driver, and its capacitance at the load.
-def spef_text(netlist, design, heavy, renamed):
+# Each load gets its own resistor from the driver, and its capacitance at the load. A net without
+# a load has no wire and gets no D_NET, as in the extracted SPEF.
+def spef_text(netlist, design, heavy, renamed, dropped):
     ports, nets = read_netlist(netlist)
     lines = [
         '*SPEF "IEEE 1481-1998"', f'*DESIGN "{design}"', '*DATE "none"', '*VENDOR "none"',
@@ -47,6 +48,9 @@ def spef_text(netlist, design, heavy, renamed):
     ]
     lines += [f"{port} {direction}" for port, direction in ports.items()]
     for net, ends in nets.items():
+        ends["loads"] = [load for load in ends["loads"] if (net, load) not in dropped]
+        if not ends["loads"] or net in dropped:
+            continue
         driver = ends["driver"]
         # The top's inputs are long wires from the die edge.
         port_wire = design == "acl_top" and driver in ports and net not in CLOCK_PORTS
@@ -64,20 +68,40 @@ def spef_text(netlist, design, heavy, renamed):
 
 
 # A level's sign-off folder as the checks read it: layout/final.v and parasitics/CORNER.spef.
-def write_level(folder, netlist, design, heavy=None, renamed=None, parasitics=True):
+# Extra cells go in ahead of endmodule, and dropped nets or (net, load) pairs are left out of
+# the SPEF.
+def write_level(folder, netlist, design, heavy=None, renamed=None, parasitics=True, extra="", dropped=()):
     (folder / "layout").mkdir(parents=True)
-    shutil.copy(netlist, folder / "layout/final.v")
+    final = folder / "layout/final.v"
+    final.write_text(netlist.read_text().replace("endmodule", extra + "endmodule"))
     if parasitics:
         (folder / "parasitics").mkdir()
-        text = spef_text(netlist, design, heavy or {}, renamed or {})
+        text = spef_text(final, design, heavy or {}, renamed or {}, set(dropped))
         for corner in ("SS", "FF"):
             (folder / "parasitics" / f"{corner}.spef").write_text(text)
 
 
-def write_case(name, top=None, engine=None, engine_netlist=HERE / "field_engine.v", engine_spef=True):
+def write_case(name, top=None, engine=None, engine_netlist=HERE / "field_engine.v", engine_spef=True, extra="",
+               dropped=()):
     case = OUT / name
-    write_level(case / "acl_top", HERE / "acl_top.v", "acl_top", heavy=top)
-    write_level(case / "field_engine", engine_netlist, "field_engine", renamed=engine, parasitics=engine_spef)
+    write_level(case / "acl_top", HERE / "acl_top.v", "acl_top", heavy=top, extra=extra, dropped=dropped)
+    write_level(case / "field_engine", engine_netlist, "field_engine", renamed=engine, parasitics=engine_spef,
+                extra=extra)
+
+
+# Cells without wire on an output, as layout leaves them: a dummy load of the clock tree, spare
+# cells on a tie and a clock buffer whose sinks have gone.
+UNWIRED = """ wire spare_low;
+ wire clk_spare;
+ INVx2_ASAP7_75t_R clkload_0 (.A(clk_leaf));
+ TIELOx1_ASAP7_75t_R spare_tie (.L(spare_low));
+ DFFHQNx2_ASAP7_75t_R spare_reg (.CLK(spare_low),
+    .D(spare_low));
+ NAND2xp5_ASAP7_75t_R spare_nand (.A(spare_low),
+    .B(spare_low));
+ BUFx2_ASAP7_75t_R clkbuf_spare (.A(clk_leaf),
+    .Y(clk_spare));
+"""
 
 
 OUT = Path(sys.argv[1]).resolve()
@@ -101,3 +125,9 @@ write_case("tied_clock", engine_netlist=HERE / "field_engine_tied_clock.v")
 
 # Parasitics of an older engine netlist, whose nets had other names.
 write_case("renamed_nets", engine={"key_n": "key_value_n", "key_q": "key_value_q", "stage_n": "stage_q_n"})
+
+# Both levels with cells without wire, and the same top with one net left out of its SPEF and
+# one engine's load left out of the key's net.
+write_case("unwired", extra=UNWIRED)
+write_case("unannotated_driver", extra=UNWIRED, dropped={"hit"})
+write_case("boundary_load", extra=UNWIRED, dropped={("key_valid", "u_dst_port:key_valid")})

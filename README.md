@@ -70,7 +70,7 @@ views of the engine's run E4c and signed off with E5b's (see
 | Top DRC, routing, grid, equivalence, structure | clean | pass (structure fails only on two stale pending rows) | top sign-off, T4a |
 | Top LVS | clean | all but `wells` pass; `wells` is a `tool:` row, and `make wells-check` passes | top sign-off and own check, T4a |
 | Power at the workload (estimate) | report | engine 67.3 mW, top with engines 311.7 mW | sign-off runs, E5b and T4a |
-| Flat timing across both levels | met | setup -66.1 ps across, -122.5 ps at the top and -33.1 ps inside an engine at SS; hold -112.9 ps at the top at SS; 2,520 drivers unannotated (fails) | own check, T4a |
+| Flat timing across both levels | met | setup -66.1 ps across, -122.5 ps at the top and -33.1 ps inside an engine at SS; hold -112.9 ps at the top at SS; every driver annotated since the check's fix, slacks unchanged (fails on slack) | own check, T4a |
 | Engine and port clocks at the top | within 50 ps of the clk mean | engines -14.9 to -1.2 ps at SS, +16.3 to +37.5 ps at FF, `axi_clk` -20.2 ps; port register `protocol_low[12]` +111.9 ps (fails) | own check, T4a |
 
 ## What is closed and what is open
