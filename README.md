@@ -59,7 +59,7 @@ views of the engine's run E4c and signed off with E5b's (see
 | Scan chains | at most 500 flops (450 planned) | engine 8 x 444 to 445, top 10 x 432 to 433 | E4c, T4 |
 | Scan shift through every chain | passes | engine passes (8 chains, 645 cycles); top passes (42 chains, longest 445 flops) | own check, E5b, T4a |
 | SLVT share | at most 32% of cells | engine 16.1%, top 0.0% of standard cells | `scripts/vt_mix.py`, E5b, T4a |
-| Size | engine about 21,000, top 19,000, 103,000 placed | engine 18,001 placed cells, top 22,766, 62,010 at all levels (sign-off's count) | sign-off runs, E5b and T4a |
+| Size | engine about 21,000, top 19,000, 103,000 placed | engine 18,001 and top 22,766 placed standard cells, 94,770 in the block; sign-off's `all_levels_cells` counts synthesized logic cells of the top and each engine copy, 62,010 | sign-off runs, E5b and T4a |
 | Macros | 40 | 40 | synthesis |
 | Top setup, signed off | WNS at least 0 | -47.3 ps at SS on 4 endpoints; -93.4 ps on 5 through-bus outputs (open) | top sign-off, T4a |
 | Top hold, signed off | WNS at least 0 | -87.7 ps at SS, -64.5 ps at FF, through-bus inputs (open) | top sign-off, T4a |
