@@ -150,6 +150,42 @@ foreach clock [all_clocks] {
     }
 }
 
+# PORT REGISTER GROUPS
+# Arrival of the registers behind each port bus against their clock's mean, for the tree's
+# design. The window above judges them.
+set groups [dict create]
+foreach port $data_inputs {
+    set group [regsub {\[[0-9]+\]$} [get_full_name $port] {}]
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        if {![get_property $pin is_port]} {
+            dict lappend groups $group [get_full_name [$pin instance]]
+        }
+    }
+}
+foreach port [all_outputs] {
+    set group [regsub {\[[0-9]+\]$} [get_full_name $port] {}]
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+        if {![get_property $pin is_port]} {
+            dict lappend groups $group [get_full_name [$pin instance]]
+        }
+    }
+}
+foreach group [lsort [dict keys $groups]] {
+    set by_clock [dict create]
+    foreach register [lsort -unique [dict get $groups $group]] {
+        if {![dict exists $port_registers $register]} continue
+        lassign [dict get $port_registers $register] clock time
+        dict lappend by_clock $clock $time
+    }
+    dict for {clock times} $by_clock {
+        set mean [dict get $means $clock]
+        set times [lsort -real $times]
+        puts [format "CLOCK_REPORT %s group %s %s registers %d from %+.1f to %+.1f, mean %+.1f against the %s mean" \
+            $corner $group $clock [llength $times] [expr {[lindex $times 0] - $mean}] \
+            [expr {[lindex $times end] - $mean}] [expr {[mean $times] - $mean}] $clock]
+    }
+}
+
 # AXI CLOCK AGAINST THE PIPE CLOCK
 if {[dict exists $means clk] && [dict exists $means axi_clk]} {
     set offset [expr {[dict get $means axi_clk] - [dict get $means clk]}]
