@@ -16,6 +16,11 @@ on the current RTL by reading, by simulation of the engine alone and by runs of 
 top-level testbench. R8 and R9 are fixed, and R10 records what was checked without a
 fault.
 
+Rows R15 to R22 come from a review of the through-bus change (run T5), by a reviewer who
+had only the requirements and the changed plan. The reviewer recomputed the outline, the
+track and pin counts, the M6 resistance, the slew and delay table and the channel-end
+areas, which hold, with timing models of the kit's Liberty and extraction rules.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 7 28 24 18 18
@@ -271,3 +276,70 @@ fault.
      - Run on the top of run T3 with the engine of run E4c (67.3 mW each): the drop
        is 2.57% on VDD and 2.66% on VSS, against 2.2%, so the fix holds and the grid
        does not yet meet the limit. Listed in ``signoff/pending``.
+   * - R15
+     - high
+     - The plan repeated the wire between the through-bus stages only at the flow's
+       100 um limit, so a first-stage ``SDFHx1`` drove the first segment. At SS it
+       gives 302 ps of slew over 100 um at 0.18 fF per um and 416 ps at the 0.256
+       fF per um of neighbours at minimum spacing, while the placement estimate reads
+       under 320 ps, so repair would leave it.
+     - A ``BUFx6f_ASAP7_75t_R`` follows each first-stage register in the west end,
+       and the slew and delay table uses 0.25 and 0.28 fF per um.
+     - Top sign-off ``electrical`` slew on the routed top.
+     - Buffers in place from run T5. Not yet routed.
+   * - R16
+     - medium
+     - The flow's repeaters on the stage wires landed at fixed distances from the
+       loads, so about 350 of them fell inside the column at mid-height among the
+       AND and the priority encoder, and the bus took 576 of the 690 free M6 tracks
+       there, where the vector wires via down from M7. The first placement of run
+       T5 put 567 repair buffers in that band.
+     - Two crossing buffers per wire, in the 12 um channels beside the column,
+       spread over 180 um in bit order. The net between them is held.
+     - Placement and global route of run T5 (buffers by zone, congestion map).
+     - See run T5.
+   * - R17
+     - low
+     - An early second-stage register misses hold at ``pkt_out`` at FF by 1 to 3 ps
+       with its output buffer next to the pin.
+     - Hold repair at both corners covers the path between register and output
+       buffer. The port net itself is held.
+     - Top sign-off ``timing`` hold at FF.
+     - Open until T5 is signed off.
+   * - R18
+     - low
+     - Most ``pkt_in`` bits need one or two delay cells, not some, since a late port
+       register needs about 60 ps after the pin at FF.
+     - The plan says so, and the cells go between the port buffer and the register
+       in the west end, whose area allows them (58 to 63% with R15).
+     - Top sign-off ``timing`` hold at SS and FF.
+     - Open until T5 is signed off.
+   * - R19
+     - low
+     - The segment table took 60 ps of clock to output and left out the 50 ps of
+       port skew. ``SDFHx2`` gives 84 ps at SS, and ``res_*`` loses most of its room.
+     - The table uses 84 ps and the skew. ``res_*`` has 7 ps left in the estimate.
+     - Top sign-off ``timing`` setup on ``res_*``.
+     - Open until T5 is signed off.
+   * - R20
+     - low
+     - The pin wires reach 120 um, above the 100 um that the plan applied to every
+       net, and the plan did not say where repair would put buffers on them.
+     - The ``pkt_in`` and ``pkt_out`` port nets are held, so they keep one cell at
+       the channel end. The header and result port nets are repaired like others.
+     - Top sign-off ``electrical`` slew on the port nets.
+     - Open until T5 is signed off.
+   * - R21
+     - low
+     - The plan's fence had no tool command behind it in the installed OpenROAD.
+     - The plan names the odb regions and groups that the flow uses, and says when
+       they are dropped.
+     - Placement of run T5 (cells of the channel ends by region).
+     - Fixed in the plan.
+   * - R22
+     - low
+     - The 690 west pins fill every free M6 track within 45 um of the middle, which
+       holds only at the mesh's present phase. Another phase leaves 650 to 677.
+     - The pin script stops when the tracks run short, and the plan says so.
+     - Floorplan of run T5.
+     - Fixed in the plan.

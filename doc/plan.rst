@@ -360,6 +360,16 @@ which does not depend on the phase of ``axi_clk`` against ``clk``.
 - SRAM clock pins are joined to leaves of the register tree after clock tree
   synthesis, not to a separate macro tree, so that each SRAM is clocked with the
   registers that drive it.
+- Port registers are balanced to the ``clk`` register mean, within the 50 ps that
+  port skew allows. The through-bus registers at the two ends of the middle channel
+  are 200 to 270 um from the column, and the tree builder reached them over
+  unbuffered wires of up to 160 um, about 130 ps late at FF (run T5). Their leaf
+  buffers therefore hang on a driver at each end's centre, fed along the channel by
+  repeaters at most 70 um apart from the tree net near the column that brings them
+  nearest their target. The first-stage registers at the west end lead the mean by
+  35 ps, so that the ``pkt_in`` inputs need 35 ps less hold delay at both corners in
+  the crowded west end. The clock report gives every port register group's arrival
+  against the mean.
 - Clock gates sit behind a ``clock_gate`` wrapper around the kit's ``ICGx2`` cell,
   with ``scan_en`` on its test enable. We use x2 rather than x1 because the kit update
   bans ``ICGx1``, and a swap inside a built clock tree is an ECO we want to avoid.
@@ -473,6 +483,11 @@ and its spare room lies at its north and south ends.
 Cell counts
 ~~~~~~~~~~~
 
+The requirements plan about 21,000 cells for each engine and 19,000 for the top, 103,000
+placed cells in the block. We count standard cells after placement and repair, fillers and
+taps aside. Sign-off's figure ``all_levels_cells`` counts something else: the synthesized
+logic cells (buffers and ties aside) of the top and of each engine copy.
+
 .. list-table::
    :header-rows: 1
 
@@ -481,23 +496,24 @@ Cell counts
      - Placed
      - Planned
    * - ``field_engine``
-     - 11,487 cells, 3,046 flops, 78 clock gates (run E1)
-     - 13,794 (run E1)
+     - 13,014 cells, 12,145 of them logic (run E5b)
+     - 18,001 (run E5b)
      - about 21,000
    * - ``acl_top``
-     - 14,147 cells, 4,322 flops (run T1)
-     - 18,972 (run T1)
+     - 14,172 cells, 13,430 of them logic (run T4a)
+     - 22,766 (run T4a)
      - about 19,000
    * - Block, four engines and the top
-     -
-     - about 74,100
+     - 62,010 logic cells (``all_levels_cells``, runs E5b and T4a)
+     - 94,770
      - about 103,000
 
-The engine is smaller than planned because its tables are flops and SRAMs and its
-datapath is three levels of seven compares. We keep ``INTERVALS`` at 512, which gives
+The engine is 14% under its plan because its tables are flops and SRAMs and its datapath
+is three levels of seven compares. The top is 20% over. Its placed count holds
+about 1,350 port buffers, the clock tree, and the repair and hold cells added after
+synthesis. We keep ``INTERVALS`` at 512, which gives
 the planned 40 macros and the size nearest the plan (the size record in ``runs/``
-gives the trial at 256). The engine's counts predate the staging copies, which add
-about 512 flops to each engine.
+gives the trial at 256).
 
 Engines
 ~~~~~~~
@@ -541,17 +557,149 @@ Top
 
 - Header and ``pkt_in`` pins are on the west edge, result and ``pkt_out`` pins on the
   east edge, AXI pins at the column's south end, and clock, reset and test pins at its
-  north end.
-- Top pins over an engine use M6 on the west and east edges and M7 on the north and
-  south edges. Top signals cross the engines on M6 and M7, where the top has no
-  buffer site. A west or east pin is therefore about 237 um of wire from the column,
-  and the header, result and through-bus registers sit at the column's edges.
+  north end. AXI, clock, reset and test pins use M7.
 - The vector and summary wires cross the channels and converge vertically on M5 and
   M7 at the centre of the column, where the AND and the priority encoder sit at
   mid-height. The column's four macros sit away from mid-height.
-- The through-bus crosses east-west on M6. Its first register stage sits near the
-  column's west side and its second near the east side, both away from the priority
-  encoder.
+- The top has no row over an engine. Rows lie in the column, in the two 12 um channels
+  beside it and in the middle channel between the north and south engines, which runs
+  the whole width of the die at mid-height (36 rows, 9.72 um of them).
+
+Through-bus and edge ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The west and east pins are 237 um from the column, all of it over an engine. In run
+T4a each ``pkt_in`` bit ran that far on M6 from its pin to a first-stage register
+beside the column, driven only by the port's ``BUFx4_ASAP7_75t_R``, and some ran on M2
+or M4 through the middle channel. Sign-off counted 450 slew misses (worst 0.90 ns on
+an M2 route) and -93.4 ps on ``pkt_out``, and the via stacks onto the engines had been
+cut short to leave M6 for the bus. No repeater can stand on such a wire, so the port
+cells move to the wire's ends instead:
+
+- Every west and east pin is on M6, on the free tracks nearest the middle channel.
+  Header and result bits take the tracks at the channel and the through-bus bits
+  those above and below.
+- The two ends of the middle channel, 80 um each, are exclusive placement regions
+  (odb regions and groups) for the cells that take or drive the edge pins. The west
+  end holds the 576 first-stage registers, their port buffers and the port buffers of
+  ``hdr_*``. The east end holds the 576 second-stage registers with their inverters
+  and output buffers (``BUFx6f_ASAP7_75t_R``) and the port buffers of ``res_*``. The
+  regions are dropped after global placement, and hold and repair cells go in next to
+  the cells they serve.
+- Each wire between the stages gets a ``BUFx6f_ASAP7_75t_R`` at its first-stage
+  register and one in each 12 um channel beside the column. The channel buffers are
+  spread over 180 um of height in bit order, so the wires cross the column on M6 at
+  many heights, 3.2 to the um against 7.5 free tracks, and no repeater of theirs
+  lands among the AND and the priority encoder. The 81 um net between the two
+  channel buffers is held. Repair puts repeaters on the rest, along the middle
+  channel, at most 100 um apart (the flow's limit for every net). Where the
+  channel's tracks run out, the wires run on M6 over the engines beside it.
+- The header and result wires between the channel ends and the column are ordinary
+  nets and are repeated the same way. The ``pkt_in`` and ``pkt_out`` port nets are
+  held through the flow, so they keep exactly one cell, at the channel end.
+- The via stacks from the M8 straps down to M5 are as long as the strap is wide,
+  everywhere.
+
+Tracks. A full stack under each 1.6 um M8 strap, with one global-route cell (0.6 um)
+of margin on each side, leaves 2.6 um of M6 in each 5.4 um between straps, or 7.5
+tracks per um. The 690 west pins then fill the free tracks from 90.6 to 179.5 um and
+the 659 east pins those from 92.4 to 179.3 um, so no pin is more than 45.2 um from
+the middle of the die (135.81 um) and 39.3 um from the channel's edge. The pins take
+every free track there, so the pin script stops if the mesh's phase leaves fewer. A
+wire from a pin to its cell is at most 39.3 um of M7 and 80 um of M6 long, about
+120 um. Over the 80 um of a channel end, M7 has 1,250 tracks for the 690 wires that
+come down to it. The channel itself has about 350 horizontal tracks on M4 and M6 for
+the 690 wires west of the column, so about half run over the engines, up to 30 um
+from the channel, and a 100 um segment can route to about 160 um.
+
+Slew and delay. Sign-off's extraction gives a straight M6 bus wire of run T4a
+12.3 ohm per um. Its capacitance is 0.09 fF per um alone and 0.25 fF per um between
+neighbours at minimum spacing, as the pins have them, and 0.28 fF per um after the
+kit update. A distributed line of that kind, read at SS with the kit's Liberty
+(``make wire-model``), gives these slews and delays at its far end,
+in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver, fF per um
+     - 100 um
+     - 126 um
+     - 150 um
+     - 237 um
+   * - ``BUFx4_ASAP7_75t_R`` (the port's driver), 0.25
+     - 118 / 87
+     - 153 / 102
+     - 189 / 117
+     - 347 / 176
+   * - ``BUFx4_ASAP7_75t_R``, 0.28
+     - 131 / 93
+     - 171 / 110
+     - 211 / 126
+     - 388 / 192
+   * - ``BUFx6f_ASAP7_75t_R``, 0.25
+     - 86 / 60
+     - 116 / 72
+     - 146 / 83
+     - 290 / 134
+   * - ``BUFx6f_ASAP7_75t_R``, 0.28
+     - 96 / 64
+     - 129 / 77
+     - 163 / 90
+     - 324 / 147
+
+A routed segment of 160 um from a ``BUFx6f`` stays under about 180 ps of slew after
+the kit update, and a port wire of 120 um under 170 ps. Each segment then has this
+much of a 1 ns period at SS, with 30 ps of uncertainty and the 50 ps that port skew
+allows against the mean clock arrival (estimates before placement, without OCV):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget
+     - Wire
+     - Estimated path
+     - Room
+   * - ``pkt_in`` to a first-stage register
+     - 450 ps outside
+     - at most 120 um from the port's driver
+     - 450 + 102 + 25 (port buffer) + 40 (setup) + 50 = 667 ps
+     - 303 ps
+   * - first stage to second stage
+     - one period
+     - about 560 um in six segments
+     - 84 (clock to output) + 6 x 83 + 40 = 622 ps
+     - 348 ps
+   * - second stage to ``pkt_out``
+     - 450 ps outside
+     - at most 120 um from a ``BUFx6f``, and 10 fF
+     - 84 + 15 (inverter) + 80 + 450 + 50 = 679 ps
+     - 291 ps
+   * - ``hdr_*`` to the header registers
+     - 400 ps outside
+     - 120 um from the port's driver, then about 240 um in three segments
+     - 400 + 102 + 25 + 3 x 83 + 40 + 50 = 866 ps
+     - 104 ps
+   * - result registers to ``res_*``
+     - 500 ps outside
+     - about 240 um in three segments, then 120 um from a port buffer
+     - 84 + 3 x 83 + 80 + 500 + 50 = 963 ps
+     - 7 ps
+
+The result outputs are the tightest, so their register sits at the column's east
+side and the repair's repeaters are sized up where the path needs it.
+
+Hold at an input counts from the mean clock arrival at the port registers. A first-
+stage register clocked 50 ps late needs about 60 ps of data delay after its pin at
+FF, and the port's driver and buffer give 17 to 56 ps, so hold repair puts one or two
+delay cells on most ``pkt_in`` bits, between the port buffer and the register, inside
+the west end. An early second-stage register can likewise miss hold at ``pkt_out`` by
+a few ps at FF, and gets a delay cell in the east end.
+
+Clocking. The port registers now sit 200 to 270 um from the column, at mid-height.
+Their clock comes along the middle channel, and the clock script balances each end's
+leaf buffers to the ``clk`` register mean like every other unit (see Clocks).
 
 Power grid
 ----------
@@ -582,11 +730,16 @@ split between them.
 - The bumps of each rail are on a 50 um grid, with the two rails interleaved and the
   lattice centred on the die. The configuration gives each bump as a source on M9,
   spread over its 16 um pad. The die of run T1 takes 66 ``VDD`` and 50 ``VSS`` bumps.
-- The top reaches the engines' M5 straps through via stacks from M8 down through M6.
+- The top reaches the engines' M5 straps through via stacks from M8 down through M6,
+  as long as the M8 strap is wide.
 - For IR analysis the SRAMs draw the powers in the memory table, 36.5 mW per engine
   and 14 mW in the top. The block is estimated at about 0.35 W, so the top mesh on M8
   and M9 must be dense.
-- Neither level's IR drop has been analysed yet.
+- The top's IR run draws each engine's power, from the engine's own sign-off run, at
+  the engine's supply pins. Its voltage map has one node for each engine terminal and
+  none inside the engine, so the engine's own drop is not part of the top's figure and
+  comes on top of it. In run T4a the worst nodes were those engine terminals
+  (2.567% on ``VDD``, 2.658% on ``VSS``), against 1.1% in the column's own rows.
 
 Timing budgets
 --------------

@@ -105,6 +105,12 @@ clock-report:
 	$(CHECKS_SCRIPTS)/clock_report/clock_report.sh -t $(CHECKS_SIGNOFF_TOP) -v $(CHECKS_ENGINE_VIEWS) \
 	    -o $(CHECKS_BUILD)/clock_report/signoff -j $(CHECKS_THREADS)
 
+# WIRE MODEL
+# The slew and delay table of the plan's through-bus section.
+.PHONY: wire-model
+wire-model:
+	python3 $(CHECKS_SCRIPTS)/wire_model/wire_model.py --farads 0.25 0.28 --out $(CHECKS_BUILD)/wire_model
+
 # FLOORPLAN TARGETS
 # The final databases, or the placed ones through CHECKS_ENGINE_FLOORPLAN and CHECKS_TOP_FLOORPLAN.
 floorplan-targets:

@@ -226,6 +226,13 @@ proc clock_units {kind} {
   return $units
 }
 
+# Target of a unit at the slow corner: the register mean, less the lead of the channel end that
+# it clocks.
+proc unit_target {unit mean} {
+  set name [$unit getName]
+  return [expr {[dict exists $::unit_leads $name] ? $mean - [dict get $::unit_leads $name] : $mean}]
+}
+
 proc balance_units {kind reach} {
   set step $::env(ACL_TOP_GATE_TRIM_STEP)
   set taps 0
@@ -237,7 +244,7 @@ proc balance_units {kind reach} {
     foreach unit [clock_units $kind] {
       set arrival [unit_arrival $unit]
       if {$arrival eq ""} continue
-      set miss [expr {$arrival - $target}]
+      set miss [expr {$arrival - [unit_target $unit $target]}]
       if {$miss > $step / 2.0} {
         lappend late [list $unit $miss $arrival]
       } elseif {$miss < -$step / 2.0} {
@@ -276,7 +283,7 @@ proc balance_units {kind reach} {
         if {![llength $nearest] || [lindex $nearest 0] > $reach} continue
         set tap [pin_arrival [sta_pin [lindex $nearest 1]] slow]
         if {$tap eq ""} continue
-        set predicted [expr {abs($tap + $stage - $target)}]
+        set predicted [expr {abs($tap + $stage - [unit_target $unit $target])}]
         if {![llength $best] || $predicted < [lindex $best 0]} {
           set best [list $predicted $net]
         }
@@ -305,13 +312,101 @@ proc balance_units {kind reach} {
   set target [mean_clock_arrival clk slow]
   foreach unit [clock_units $kind] {
     set arrival [unit_arrival $unit]
-    if {$arrival ne "" && abs($arrival - $target) > abs($worst)} {
-      set worst [expr {$arrival - $target}]
+    if {$arrival ne "" && abs($arrival - [unit_target $unit $target]) > abs($worst)} {
+      set worst [expr {$arrival - [unit_target $unit $target]}]
     }
   }
   puts [format "after_cts: %s balanced with %d taps and %+d trim buffers, worst %+.1f ps on the mean" \
     $kind $taps $trims $worst]
 }
+# CHANNEL-END FEEDS
+# The through-bus registers at the two ends of the middle channel lie 200 to 270 um from the
+# column. The tree builder reached the west end over unbuffered wires of up to 160 um from a
+# branch point in the column's north half, and its registers came about 130 ps after the mean
+# at the fast corner. Each end's leaf buffers hang instead on a driver of their own at the end's
+# centre, fed along the channel over repeaters from the tree net near the column that brings them
+# nearest the mean. The first-stage registers at the west end lead the mean by
+# ACL_TOP_INPUT_END_LEAD, inside the port-skew window, so that the through-bus inputs need less
+# hold delay in the crowded end. The unit balance below then trims them like any other unit.
+source $::env(ACL_TOP_FLOW)/geometry.tcl
+lassign [acl_top_middle_channel] channel_y0 channel_y1
+lassign [acl_top_column] column_x0 - column_x1 -
+set die_width [acl_top_um [[$block getDieArea] dx]]
+set middle [expr {round(($channel_y0 + $channel_y1) / 2.0 * $dbu)}]
+set centre [expr {round(($column_x0 + $column_x1) / 2.0 * $dbu)}]
+set span [expr {$::env(ACL_TOP_CLOCK_SPAN) * $dbu}]
+set candidates [tree_nets clk]
+set feeds {}
+set targets {}
+set fed 0
+set ::unit_leads {}
+foreach {end lead x0 x1} [list west $::env(ACL_TOP_INPUT_END_LEAD) 0.0 $::acl_top_bus_end \
+    east 0.0 [expr {$die_width - $::acl_top_bus_end}] $die_width] {
+  set units {}
+  set probe ""
+  foreach unit [clock_units leaves] {
+    set pins {}
+    foreach net [nets_below [clock_output $unit] 0] {
+      lappend pins {*}[register_pins $net]
+    }
+    set inside 0
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] - x y
+      set x [expr {$x / double($dbu)}]
+      set y [expr {$y / double($dbu)}]
+      if {$x >= $x0 && $x <= $x1 && $y >= $channel_y0 && $y <= $channel_y1} {
+        incr inside
+      }
+    }
+    if {[llength $pins] && $inside * 2 > [llength $pins]} {
+      lappend units $unit
+      dict set ::unit_leads [$unit getName] $lead
+      if {$probe eq ""} {
+        set probe [sta_pin [lindex $pins 0]]
+      }
+    }
+  }
+  if {![llength $units]} {
+    error "after_cts: no leaf buffer clocks the $end end of the middle channel"
+  }
+
+  set end_x [expr {round(($x0 + $x1) / 2.0 * $dbu)}]
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ACL_TOP_CLOCK_BRANCH)] clk_${end}_end]
+  $driver setLocation $end_x $middle
+  $driver setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clk_${end}_end_net]
+  $net setSigType CLOCK
+  [$driver findITerm Y] connect $net
+  foreach unit $units {
+    set input [clock_input $unit]
+    $input disconnect
+    $input connect $net
+  }
+
+  set count [expr {int(ceil(abs($end_x - $centre) / $span))}]
+  set input [$driver findITerm A]
+  for {set k [expr {$count - 1}]} {$k >= 0} {incr k -1} {
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $driver_master] clk_${end}_feed_$k]
+    $repeater setLocation [expr {round($centre + ($end_x - $centre) * $k / double($count))}] $middle
+    $repeater setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clk_${end}_feed_${k}_net]
+    $net setSigType CLOCK
+    [$repeater findITerm Y] connect $net
+    $input connect $net
+    set input [$repeater findITerm A]
+  }
+  dict set feeds $end [list $repeater $probe]
+  dict set targets $end [expr {[mean_clock_arrival clk slow] - $lead}]
+  incr fed [llength $units]
+}
+detailed_placement
+estimate_parasitics -placement
+set misses [choose_taps $feeds $targets [connect_nearest $feeds $candidates $reach]]
+dict for {end miss} $misses {
+  puts [format "after_cts: %s end of the middle channel fed from the column, %+.1f ps on its target" $end $miss]
+}
+puts "after_cts: $fed leaf buffers moved onto the channel-end feeds"
+
 set ::unit_trim_count 0
 balance_units gates $reach
 balance_units leaves $reach
@@ -544,9 +639,20 @@ source $::env(COMMON_FLOW)/constraint_check.tcl
 check_constraints cts
 
 # TIMING REPAIR
-# Setup and hold at both corners, with the flow's margins.
+# Setup and hold at both corners, with the flow's margins. Hold is repaired with the kit's delay
+# cells, which the platform's dont-use list bars along with the other *xp* cells: with buffers
+# alone the through-bus inputs took over 6,000 of them and repair stopped (RSZ-0060). They are
+# barred again at once, so that no later repair puts one on a long wire as a buffer.
+proc repair_hold {} {
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  unset_dont_use $delay_cells
+  repair_timing_helper -hold
+  set_dont_use $delay_cells
+}
+
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+repair_hold
 detailed_placement
 estimate_parasitics -placement
 
@@ -574,11 +680,12 @@ puts "after_cts: $skewed trim buffers skew clock gates whose enables missed"
 if {$skewed} {
   detailed_placement
   estimate_parasitics -placement
-  repair_timing_helper
+  repair_timing_helper -setup
+  repair_hold
   detailed_placement
   estimate_parasitics -placement
 }
-repair_timing_helper -hold
+repair_hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,9 +1,9 @@
 source $::env(ACL_TOP_FLOW)/geometry.tcl
 
 # FENCES
-# The detailed placer crashes on fenced cells that have padding (in checkPadding), so the bus
-# fences are dropped once the global placement has put the bus in its strips. The cells stay
-# where they are, and legalization moves them only a few sites.
+# The detailed placer crashes on fenced cells that have padding (in checkPadding), so the
+# fences are dropped once the global placement has put the port cells in the channel ends. The
+# cells stay where they are, and legalization moves them only a few sites.
 set block [ord::get_db_block]
 foreach group [$block getGroups] {
   set region [$group getRegion]
@@ -13,26 +13,13 @@ foreach group [$block getGroups] {
   }
 }
 
-# BUS ROWS
-# Each through-bus register, with the port buffer and inverter in its chain, is moved into the
-# row of its pin, so that the bus crosses the engines straight on M6. Left where the placer put
-# them, up to 5 um from their pins, the wires jogged into the same few gcell rows over each
-# engine, which overflowed (871 gcells after five extra passes). Legalization moves them only
-# within the strip.
-source $::env(ACL_TOP_FLOW)/bus_paths.tcl
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set aligned 0
-foreach bterm [concat [bus_ports pkt_in] [bus_ports pkt_out]] {
-  set cells [expr {[$bterm getIoType] eq "OUTPUT" ? [cells_before $bterm] : [cells_after $bterm]}]
-  set pin [[lindex [$bterm getBPins] 0] getBBox]
-  set row_y [expr {(([$pin yMin] + [$pin yMax]) / 2 / $row_height) * $row_height}]
-  foreach inst $cells {
-    lassign [$inst getLocation] x y
-    $inst setLocation $x $row_y
-    incr aligned
+# The crossing buffers were held where the script put them during global placement, and
+# legalization may now move them within their channel.
+foreach inst [$block getInsts] {
+  if {[string match bus_cross_* [$inst getName]]} {
+    $inst setPlacementStatus PLACED
   }
 }
-puts "after_global_place: $aligned through-bus cells moved into the rows of their pins"
 
 # PORT NETS
 # Only the through-bus port nets stay held, so that the repair steps can buffer the others and

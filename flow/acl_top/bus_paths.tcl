@@ -63,3 +63,37 @@ proc bus_ports {name} {
   if {![llength $found]} { error "no port $name" }
   return $found
 }
+
+# The input pin, on the path from a first-stage register to the given second-stage register,
+# that the first-stage register's output net drives.
+proc first_stage_load {stage_two} {
+  set load [$stage_two findITerm D]
+  for {set hops 0} {$hops < 32} {incr hops} {
+    set driver NULL
+    foreach iterm [[$load getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} break
+    if {[[$driver getMaster] isSequential]} { return $load }
+    if {![passes_through $driver]} break
+    foreach iterm [$driver getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND} && [$iterm isInputSignal]} { set load $iterm }
+    }
+  }
+  error "no first-stage register drives [$stage_two getName]"
+}
+
+# Puts a new buffer in front of one load pin, at the given place in um, and returns it.
+proc buffer_load {load master name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  set driven [$load getNet]
+  $load disconnect
+  $load connect $net
+  [$buffer findITerm A] connect $driven
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [acl_top_dbu $x] [acl_top_dbu $y]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}

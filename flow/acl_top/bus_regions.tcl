@@ -11,15 +11,15 @@ proc fence {name box insts} {
   }
 }
 
-# BUS STRIPS
-# The through-bus registers are fenced into two strips in the channels beside the column, the
-# first stage on the west and the second on the east, so that the bus crosses the column on M6
-# and stays clear of the priority encoder in the middle.
+# CHANNEL ENDS
+# The through-bus registers are fenced into the two ends of the middle channel, the first stage
+# at the west edge and the second at the east edge, next to their pins. The wire between the
+# stages runs along the channel, where repair can give it repeaters.
 set first [lmap bterm [bus_ports pkt_in] {lindex [cells_after $bterm] end}]
 set second [lmap bterm [bus_ports pkt_out] {lindex [cells_before $bterm] end}]
 
-lassign [acl_top_column] column_x0 column_y0 column_x1 column_y1
-set strip 4.0
-fence bus_first [list [expr {$column_x0 - $strip - 1.0}] $column_y0 [expr {$column_x0 - 1.0}] $column_y1] $first
-fence bus_second [list [expr {$column_x1 + 1.0}] $column_y0 [expr {$column_x1 + $strip + 1.0}] $column_y1] $second
+set width [acl_top_um [[[ord::get_db_block] getDieArea] dx]]
+lassign [acl_top_middle_channel] channel_y0 channel_y1
+fence bus_west [list 0.0 $channel_y0 $::acl_top_bus_end $channel_y1] $first
+fence bus_east [list [expr {$width - $::acl_top_bus_end}] $channel_y0 $width $channel_y1] $second
 puts "through-bus: [llength $first] first-stage and [llength $second] second-stage registers fenced"

@@ -60,6 +60,13 @@ export PRE_DETAIL_PLACE_TCL = $(ACL_TOP_FLOW)/before_detail_place.tcl
 export ACL_TOP_ENGINE_PIN_LOAD = 4
 export ACL_TOP_ENGINE_PIN_BUFFER = BUFx12f_ASAP7_75t_R
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/placement_checks.tcl
+# Drives a through-bus output from the east end of the middle channel to its pin, at most
+# about 130 um of M6 and M7 and the 10 fF load.
+export ACL_TOP_BUS_OUTPUT_BUFFER = BUFx6f_ASAP7_75t_R
+# Drives each wire between the through-bus stages at its first-stage register and on both sides
+# of the column, and the half-height of the band, in um, over which the wires cross the column.
+export ACL_TOP_BUS_REPEATER = BUFx6f_ASAP7_75t_R
+export ACL_TOP_BUS_CROSSING = 90
 
 # Setup margin kept for the kit update, in every repair from placement on.
 export ACL_TOP_SETUP_MARGIN = 25

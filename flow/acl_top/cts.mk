@@ -32,3 +32,7 @@ export ACL_TOP_CLOCK_GROUP = 20
 # hold buffers. The action SRAMs' address comes straight from the priority encoder's second
 # stage, so they lead by nothing.
 export ACL_TOP_SRAM_CLOCK_LEAD = fakeram7_64x256 50 fakeram_256x64 0
+
+# Lead of the first-stage through-bus registers on the clk register mean, in ps at the slow
+# corner, inside the 50 ps port-skew window.
+export ACL_TOP_INPUT_END_LEAD = 35

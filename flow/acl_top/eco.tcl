@@ -31,9 +31,9 @@ set guides_before [eco_net_guides $block]
 # REPAIR
 # New nets carry no parasitics in this session, so repeaters from repair_design would be
 # sized for no wire. Drivers of pins over the slew limit are sized up instead (as in the
-# engine's ECO). The through-bus inputs enter over the engines, where no row can take a
-# buffer at the port (RSZ-3003 on pkt_in[108]), so no input gets one here. The spares come
-# after the flow's global connection, and are joined here too.
+# engine's ECO). No input port gets a buffer here: in run T4, whose through-bus crossed the
+# engines, that stopped repair (RSZ-3003 on pkt_in[108]). The spares come after the flow's
+# global connection, and are joined here too.
 source $::env(ACL_TOP_ROOT)/flow/field_engine/eco_edits.tcl
 global_route -start_incremental
 global_connect
@@ -43,7 +43,12 @@ eco_repair_slew 320 ""
 # RSZ-0074 on nets of resized drivers, on the extraction and on placement parasitics alike
 # (run T4). Setup is repaired by sizing and pin swaps only.
 repair_timing_helper -setup -sequence sizeup,swap,vt_swap
+
+# Hold takes the kit's delay cells, as after the tree, and they are barred again at once.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
 repair_timing_helper -hold
+set_dont_use $delay_cells
 
 eco_legalize $block $before
 check_placement -verbose

@@ -4,8 +4,8 @@ set ::acl_top_utilization 0.52
 set ::acl_top_mesh_pitch 10.8              ;# M8 and M9, one strap of each rail per pitch
 set ::acl_top_mesh_width 1.6
 set ::acl_top_mesh_offset 2.7              ;# centre of the first VDD strap, VSS half a pitch on
-set ::acl_top_stack_rows 8                 ;# cuts of each via from M5 up to M8, along the strap
 set ::acl_top_cut_pitch 0.078
+set ::acl_top_bus_end 80.0                 ;# length of each end of the middle channel that holds port cells
 
 proc acl_top_um {value} {
   return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
@@ -36,14 +36,21 @@ proc acl_top_column {} {
 }
 
 # Bands of height taken on M6 and M7 by the via stacks under the M8 straps, as {y0 y1} pairs.
-# A stack is acl_top_stack_rows cuts long, centred on its strap.
+# Each stack spans its strap's width.
 proc acl_top_mesh_bands {margin} {
   set height [acl_top_um [[[ord::get_db_block] getDieArea] dy]]
   set bands {}
   set step [expr {$::acl_top_mesh_pitch / 2.0}]
-  set half [expr {(($::acl_top_stack_rows - 1) * $::acl_top_cut_pitch + 0.1) / 2.0 + $margin}]
+  set half [expr {$::acl_top_mesh_width / 2.0 + $margin}]
   for {set y $::acl_top_mesh_offset} {$y < $height} {set y [expr {$y + $step}]} {
     lappend bands [list [expr {$y - $half}] [expr {$y + $half}]]
   }
   return $bands
+}
+
+# The middle channel between the north and south engines, as {y0 y1} in um.
+proc acl_top_middle_channel {} {
+  lassign [acl_top_engine_size] - engine_height
+  set height [acl_top_um [[[ord::get_db_block] getDieArea] dy]]
+  return [list $engine_height [expr {$height - $engine_height}]]
 }

@@ -90,23 +90,37 @@ proc spread {ports positions layer edge} {
 }
 
 # WEST AND EAST
-# Header and result sit on the north-south channel, the through-bus above and below it. Each
-# pkt_out bit is level with its pkt_in bit.
-set window 12.0
-spread [ports_of {hdr_data hdr_valid hdr_ready}] \
-  [free_m6_tracks [expr {$middle - $window}] [expr {$middle + $window}]] M6 west
-spread [ports_of {res_valid res_hit res_rule res_tag res_action}] \
-  [free_m6_tracks [expr {$middle - $window}] [expr {$middle + $window}]] M6 east
+# Every west and east pin sits on the free M6 track nearest the middle channel, whose ends hold
+# the cells that take or drive them, so that no wire from a pin crosses more of an engine than
+# its distance from the channel. Header and result bits take the tracks at the channel, the
+# through-bus bits those above and below.
+proc channel_tracks {count} {
+  set height [acl_top_um [[[ord::get_db_block] getDieArea] dy]]
+  set middle [expr {$height / 2.0}]
+  set ranked [lsort -real -index 0 [lmap y [free_m6_tracks 2.0 [expr {$height - 2.0}]] {
+    list [expr {abs($y - $middle)}] $y
+  }]]
+  set nearest [lmap entry $ranked {lindex $entry 1}]
+  if {[llength $nearest] < $count} {
+    error "$count pins need more than [llength $nearest] free M6 tracks"
+  }
+  return [lsort -real [lrange $nearest 0 [expr {$count - 1}]]]
+}
 
-set bus_in [bus_bits pkt_in]
-set bus_out [bus_bits pkt_out]
-set half [expr {[llength $bus_in] / 2}]
-set south_tracks [free_m6_tracks 2.0 [expr {$middle - $window - 1.0}]]
-set north_tracks [free_m6_tracks [expr {$middle + $window + 1.0}] [expr {$height - 2.0}]]
-spread [lrange $bus_in 0 [expr {$half - 1}]] \
-  [spread [lrange $bus_out 0 [expr {$half - 1}]] $south_tracks M6 east] M6 west
-spread [lrange $bus_in $half end] \
-  [spread [lrange $bus_out $half end] $north_tracks M6 east] M6 west
+proc edge_order {bus centre} {
+  set half [expr {[llength $bus] / 2}]
+  return [concat [lrange $bus 0 [expr {$half - 1}]] $centre [lrange $bus $half end]]
+}
+
+set west [edge_order [bus_bits pkt_in] [ports_of {hdr_data hdr_valid hdr_ready}]]
+set east [edge_order [bus_bits pkt_out] [ports_of {res_valid res_hit res_rule res_tag res_action}]]
+set west_tracks [channel_tracks [llength $west]]
+set east_tracks [channel_tracks [llength $east]]
+spread $west $west_tracks M6 west
+spread $east $east_tracks M6 east
+puts [format "pins: west %d from %.2f to %.2f um, east %d from %.2f to %.2f um" \
+  [llength $west] [lindex $west_tracks 0] [lindex $west_tracks end] \
+  [llength $east] [lindex $east_tracks 0] [lindex $east_tracks end]]
 
 # SOUTH
 spread [ports_of {s_axi_awvalid s_axi_awready s_axi_awaddr s_axi_wvalid s_axi_wready s_axi_wdata
