@@ -12,6 +12,10 @@ all:
 include flow/field_engine/rules.mk
 include flow/acl_top/rules.mk
 include scripts/rules.mk
+include scripts/kit.mk
+include flow/field_engine/kit.mk
+include flow/acl_top/kit.mk
+include scripts/handoff.mk
 
 # MODEL AND CASES
 model-test:
@@ -66,7 +70,8 @@ picture-final:
 	convert build/picture/acl_top_final_full.png -filter box -resize 900x -level 0%,35% doc/images/acl_top_final.png
 
 # SIGN-OFF
-# Every level from its RTL to GDS, the command on each level, and the project's own checks.
+# Every level from its RTL to GDS, the command on each level, the kit update's ECO on both
+# levels with its own configurations, and the project's own checks.
 # Each step runs whatever the others give, so that one run shows every miss. SIGNOFF_ARGS
 # can add --record, whose figures then go in runs/signoff.csv.
 SIGNOFF_ARGS ?=
@@ -76,6 +81,10 @@ signoff:
 	signoff run signoff/field_engine.toml $(SIGNOFF_ARGS) --out build/signoff/field_engine || status=1; \
 	$(MAKE) acl_top-final || status=1; \
 	signoff run signoff/acl_top.toml $(SIGNOFF_ARGS) --out build/signoff/acl_top || status=1; \
+	$(MAKE) field_engine-kit-views field_engine-kit-check || status=1; \
+	signoff run signoff/field_engine_eco.toml $(SIGNOFF_ARGS) --out build/signoff/field_engine_eco || status=1; \
+	$(MAKE) acl_top-kit-check || status=1; \
+	signoff run signoff/acl_top_eco.toml $(SIGNOFF_ARGS) --out build/signoff/acl_top_eco || status=1; \
 	$(MAKE) own-checks || status=1; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s, status $$status"; \
 	exit $$status

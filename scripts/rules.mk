@@ -33,7 +33,7 @@ CHECKS_THREADS ?= 2
 CHECKS_ALL := fourstate fourstate-final vt-mix scan-shift flat-timing clock-report floorplan-targets false-path-proof \
     wells-check
 CHECKS_ALL_CASES := flat-timing-cases clock-report-cases floorplan-targets-cases scan-shift-cases fourstate-cases \
-    vt-mix-cases false-path-proof-cases kit-update-cases wells-check-cases
+    vt-mix-cases false-path-proof-cases kit-update-cases wells-check-cases kit-eco-cases
 
 define checks_run_all
 	@failed=; \

@@ -1,0 +1,70 @@
+# KIT UPDATE ECO
+# The closed engine (field_engine-final) stays as it is. The ECO works in a flow variant of its
+# own (results/.../kit) on a copy of the base's routed and repaired database, with the kit
+# update's layer RC and extraction rules and the banned cells on the dont-use list. Included
+# after scripts/kit.mk.
+FIELD_ENGINE_KIT_RESULTS := $(FIELD_ENGINE_WORK)/results/asap7/field_engine/kit
+FIELD_ENGINE_KIT_REPORTS := $(FIELD_ENGINE_WORK)/reports/asap7/field_engine/kit
+FIELD_ENGINE_KIT_VIEWS := $(FIELD_ENGINE_BUILD)/kit_views
+FIELD_ENGINE_KIT_THREADS ?= 4
+
+# The base's stages are required here, unless FIELD_ENGINE_KIT_BASE names another target (or
+# none, for a base copied in from elsewhere).
+FIELD_ENGINE_KIT_BASE ?= field_engine-final
+
+FIELD_ENGINE_KIT_ORFS = cd $(FIELD_ENGINE_BUILD) && \
+    KIT_BANNED=$(KIT_BANNED) KIT_MAPPING=$(KIT_MAPPING) LAYER_PARASITICS_FILE=$(KIT_SET_RC) \
+    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(FIELD_ENGINE_FLOW)/config.mk WORK_HOME=$(FIELD_ENGINE_WORK) FLOW_VARIANT=kit \
+    NUM_CORES=$(FIELD_ENGINE_KIT_THREADS) 'DONT_USE_CELLS=$(KIT_DONT_USE)' \
+    LAYER_PARASITICS_FILE=$(KIT_SET_RC) RCX_RULES=$(KIT_RCX_RULES)
+
+FIELD_ENGINE_KIT_KEY = $(call field_engine_key, $(addprefix $(FIELD_ENGINE_FLOW)/,kit.mk kit_eco.tcl eco_edits.tcl \
+    before_global_route.tcl corner_slack.tcl route.mk) $(addprefix $(FIELD_ENGINE_COMMON)/,kit_eco.tcl eco_route.tcl \
+    spare_supplies.tcl) $(KIT_SCRIPTS)/kit_rc.py $(KIT_SCRIPTS)/kit_mapping.py $(KIT_SCRIPTS)/banned_cells.py \
+    $(FIELD_ENGINE_RESULTS)/5_route.odb,$(FIELD_ENGINE_FINAL_KEY))
+
+.PHONY: field_engine-kit-eco field_engine-kit-views
+# The base's routed database before fill, and its constraints, start the variant. The ECO
+# itself, filler, the final report on the new extraction, and the GDS follow in one stage.
+field_engine-kit-eco: $(FIELD_ENGINE_KIT_BASE) kit-prepare
+	@mkdir -p $(FIELD_ENGINE_STAMPS)
+	@if [ "$$(cat $(FIELD_ENGINE_STAMPS)/kit 2>/dev/null)" = "$(FIELD_ENGINE_KIT_KEY)" ] && \
+	    [ -f $(FIELD_ENGINE_KIT_RESULTS)/6_final.gds ]; then \
+	    echo "field_engine: kit is up to date ($(FIELD_ENGINE_KIT_KEY))"; \
+	else \
+	    rm -f $(FIELD_ENGINE_STAMPS)/kit && rm -rf $(FIELD_ENGINE_KIT_RESULTS) && \
+	    mkdir -p $(FIELD_ENGINE_KIT_RESULTS) && start=$$(date +%s) && \
+	    cp $(FIELD_ENGINE_RESULTS)/5_route.odb $(FIELD_ENGINE_KIT_RESULTS)/5_2_route.odb && \
+	    cp $(FIELD_ENGINE_RESULTS)/5_route.sdc $(FIELD_ENGINE_KIT_RESULTS)/5_1_grt.sdc && \
+	    $(FIELD_ENGINE_KIT_ORFS) run RUN_SCRIPT=$(FIELD_ENGINE_FLOW)/kit_eco.tcl RUN_LOG_NAME_STEM=5_2_kit_eco && \
+	    $(FIELD_ENGINE_KIT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc && \
+	    $(FIELD_ENGINE_KIT_ORFS) PRE_FINAL_REPORT_TCL=$(FIELD_ENGINE_COMMON)/spare_supplies.tcl do-finish do-gds && \
+	    echo "$(FIELD_ENGINE_KIT_KEY)" > $(FIELD_ENGINE_STAMPS)/kit && \
+	    echo "field_engine: kit took $$(( $$(date +%s) - start )) s"; \
+	fi
+
+# VIEWS FOR THE TOP'S ECO
+# One corner a session, from the ECO's final database and its extraction (abstract.tcl). They
+# are written again only when the ECO stage's key has changed.
+field_engine-kit-views: field_engine-kit-eco
+	@if [ "$$(cat $(FIELD_ENGINE_KIT_VIEWS)/key 2>/dev/null)" = "$(FIELD_ENGINE_KIT_KEY)" ]; then \
+	    echo "field_engine: kit views are up to date"; \
+	else \
+	    rm -rf $(FIELD_ENGINE_KIT_VIEWS) && mkdir -p $(FIELD_ENGINE_KIT_VIEWS) && \
+	    for corner in slow typical fast; do \
+	        (cd $(FIELD_ENGINE_BUILD) && VIEW_CORNER=$$corner VIEW_ODB=$(FIELD_ENGINE_KIT_RESULTS)/6_final.odb \
+	            VIEW_SPEF=$(FIELD_ENGINE_KIT_RESULTS)/6_final.spef VIEW_DIR=$(FIELD_ENGINE_KIT_VIEWS) \
+	            ENGINE_SDC=$(FIELD_ENGINE_ROOT)/constraints/field_engine/field_engine.sdc \
+	            openroad -no_init -no_splash -threads $(FIELD_ENGINE_KIT_THREADS) -exit $(FIELD_ENGINE_FLOW)/abstract.tcl \
+	            > $(FIELD_ENGINE_KIT_VIEWS)/$$corner.log 2>&1) || exit 1; \
+	    done && \
+	    echo "$(FIELD_ENGINE_KIT_KEY)" > $(FIELD_ENGINE_KIT_VIEWS)/key; \
+	fi
+
+# CHANGE CHECK
+# The base's and the ECO's final netlists against the banned list and the 5% limit.
+.PHONY: field_engine-kit-check
+field_engine-kit-check: field_engine-kit-eco
+	$(MAKE) --no-print-directory kit-update-check KIT_BASE_NETLIST=$(FIELD_ENGINE_RESULTS)/6_final.v \
+	    KIT_ECO_NETLIST=$(FIELD_ENGINE_KIT_RESULTS)/6_final.v

@@ -143,6 +143,11 @@ Other targets:
 | `make own-checks` | four-state run, Vt mix, scan shift, false-path proof, flat timing, clock report, floorplan targets, n-well taps |
 | `make own-checks-cases` | each own check run on its bad inputs, where it must fail |
 | `make wells-check` | every n-well island of each level's flattened GDS holds a tap |
+| `make kit-prepare` | the kit update's layer RC and extraction rules (10% more capacitance on M1 to M7) and the banned cells' replacements, into `build/kit_update` |
+| `make field_engine-kit-eco`, `field_engine-kit-views`, `field_engine-kit-check` | the kit update's ECO on the engine's final database, its views, and the change check |
+| `make acl_top-kit-eco`, `acl_top-kit-check` | the same for the top, on the ECO'd engine's views |
+| `make handoff` | GDS, routed database, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode of the base closure and of the ECO build, into `build/handoff` |
+| `make wire-model` | the slew and delay table of the plan's through-bus section, from a distributed M6 line at SS |
 | `make banned-cells`, `make kit-update-check` | the kit update's banned cells from the installed kit, and an ECO netlist held to them and to the 5% change limit (`KIT_BASE_NETLIST`, `KIT_ECO_NETLIST`) |
 
 `make signoff` has not been run from a clean checkout in one piece. Its stages, as last
