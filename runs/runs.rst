@@ -118,5 +118,27 @@ abstract and are estimates.
      - 0 router markers; sign-off DRC and routing pass (T4a)
      - die 543.24 x 271.62 um, 22,766 placed cells (T4a), 24,407 standard cells (T4b)
      - ``t4_top_clock_and_eco.rst``
+   * - T5
+     - ``acl_top``
+     - 6e72124 RTL, flow of commit 8ad289d
+     - global route (congestion iterations, no detailed route)
+     - +26.9 placed; -27.7 after the tree (one scan shift path, flow timing)
+     - -27.7 after the tree
+     - +6.8 at SS and +4.9 at FF after the tree (T5b)
+     - see the record
+     - not run
+     - die 543.24 x 271.62 um, 27,728 standard cells after the tree (T5b)
+     - ``t5_top_through_bus.rst``
+   * - K1
+     - ``field_engine``, kit update
+     - ECO scripts of commit 9c700b2 on E5b's final database
+     - GDS and views of the ECO build
+     - -44.2 at SS (sign-off)
+     - not recorded
+     - +1.4 at FF (sign-off)
+     - not recorded
+     - 0 router markers; sign-off DRC, LVS and routing pass
+     - 4,328 swaps and 900 of 18,001 cells changed beyond them (5.0%)
+     - ``k1_kit_eco_engine_trial.rst``
 
 ``size.rst`` records the cell counts and the choice of ``INTERVALS``.

@@ -1,0 +1,182 @@
+T5: top with the through-bus redesigned
+=======================================
+
+Run T5 takes the top from synthesis through global route with the through-bus and edge
+ports redesigned (plan, "Through-bus and edge ports"). It ran in worktrees of its own, with
+6 threads a stage beside the engine's run E6, and against the views of engine run E5b, whose
+final GDS it merges. Its flow is that of commit 8ad289d.
+
+Cause
+-----
+
+In run T4a each ``pkt_in`` bit ran about 237 um from its west pin to a first-stage register
+beside the column, driven only by the port's ``BUFx4_ASAP7_75t_R``. Sign-off read 450 slew
+misses. Of the bus port nets, 75 were among them: 67 routed straight on M6 and 8 routed on
+M2 or M4 through the middle channel, the worst of which (``pkt_in[292]``, 229.8 um of M2,
+7.5 kohm) gave 0.90 ns at ``input376/A``. A straight M6 bus wire extracts to 12.3 ohm and
+0.09 to 0.18 fF per um, so even the straight ones sat at 0.32 ns. The remaining 375 were
+inside the column and at the bus registers. ``pkt_out[298]`` routed 231 um on M4 and missed
+setup by 93.4 ps.
+
+::
+
+    input376/A      0.320000    0.901689   -0.581689 (VIOLATED)
+    pkt_in[292]: M2 229.8 um, M3 9.1, M4 2.9, M5 8.7, M6 0.1   (pin at 0.0, 150.656)
+    pkt_out[298]: M4 231.0 um, M5 14.6, M6 0.4                   (pin at 542.74, 152.32)
+
+Change
+------
+
+The west and east pins moved onto the free M6 tracks nearest the middle channel (west 690
+pins from 90.58 to 179.47 um, east 659 from 92.37 to 179.28 um). The first-stage registers
+and every west port buffer are fenced into the channel's west 80 um, the second stage with
+its inverters and output buffers and every east port buffer into its east 80 um. Each wire
+between the stages has a ``BUFx6f_ASAP7_75t_R`` at its first-stage register and one in each
+12 um channel beside the column, spread over 180 um in bit order, and the net between those
+two is held. The via stacks onto the engines are full. A reviewer who had only the
+requirements and the changed plan found one high and one medium fault (R15 and R16 in
+``doc/design_review.rst``), whose fixes are the drive buffer and the crossing buffers.
+
+Placement
+---------
+
+The first placement had the drive buffer but no crossing buffers. The flow's repair put
+567 buffers in the column within 45 um of mid-height, the band of the AND and the priority
+encoder, and the stage wires carried ``BUFx3`` repeaters every 100 um along the channel and
+across the column, as R16 predicted. With the crossing buffers the bus left no repeater in
+that band: the 652 repair buffers there serve the protocol path, the update controller and
+other nets of the column. Setup after placement was +26.9 ps with the 25 ps margin
+(``res_action[4]``), and the placer's routability estimate fell from 1.59 (T4) to 1.13.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (run T5, placed)
+     - Cells
+     - Area
+     - Pins
+   * - West end of the middle channel, 80 x 9.72 um
+     - 1,714
+     - 302.2 um2 (39%)
+     - 8,584
+   * - East end
+     - 1,962
+     - 338.4 um2 (44%)
+     - 9,555
+   * - Rest of the channel, west and east
+     - 2,275 and 1,939
+     - 18% and 16%
+     - 9,803 and 8,165
+
+Clock tree and hold
+-------------------
+
+The first tree stage stopped in hold repair (RSZ-0060, maximum buffer count) after 6,165
+buffers, on the ``pkt_in`` inputs at -144 to -126 ps. The top's register mean lies 638 ps
+after the port at SS, because the top's tree is held back to meet the engines' 428 ps of
+insertion, so OCV alone costs about 64 ps of input hold, and the short port wires now add
+little delay. The tree builder reached the west end over unbuffered wires of 164 and 147 um
+from a branch point at (226, 232) um, so the first-stage registers came about 128 ps after
+the mean's reference register at FF.
+
+Hold is now repaired with the kit's ``HB*xp67`` delay cells, freed only for that repair.
+That repaired SS and left -12.3 ps at FF with 1,338 delay cells in the west end, whose cells
+then took 59% of its area and 14,484 pins. Global route of that database ran 12 of its 30
+congestion iterations in 40 minutes and was stopped.
+
+The second tree stage (T5b) hangs each end's 25 leaf buffers on a driver of its own, fed
+from the column over repeaters, with the first stage 35 ps ahead of the mean. The west end
+came -8.0 ps off its target and the east end +6.8 ps. Hold then met at both corners with
+1,714 delay cells, 604 of them in the west end (50% of its area, 11,632 pins).
+
+::
+
+    after_cts: west end of the middle channel fed from the column, -8.0 ps on its target
+    after_cts: east end of the middle channel fed from the column, +6.8 ps on its target
+    4_cts: corner  setup_wns  setup_tns   hold_wns   hold_tns
+    4_cts: slow        -27.7      -27.7        6.8        0.0
+    4_cts: fast        136.0        0.0        4.9        0.0
+    4_clocks_repaired: slow: clk register mean 661.6 ps, axi_clk register mean 677.9 ps (+16.4)
+
+The one setup miss is a shift path into ``u_through_bus.stage_one[317]/SI``, timed at the
+functional period because the flow leaves ``scan_en`` free; sign-off times shift at 100 MHz.
+The feeds moved the tree's balance, though: the worst clock gate ended +71.7 ps and the
+worst leaf buffer +165.7 ps on the mean (T4: +25.6 and +65.6 ps), and ``axi_clk`` 16.4 ps
+after ``clk``. Which units these are was not read in this run.
+
+Global route
+------------
+
+Global route of T5b ran all 30 congestion iterations (2 h 27 min on 6 threads, beside the
+engine's run) and stopped with GRT-0116 on 158 overflowing gcell edges. The congestion
+reports that the router writes every five iterations show two causes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Overflowing gcells
+     - Overflow
+     - Of it within 10 um of the west and east edges
+   * - 5
+     - 3,641
+     - 5,003
+     - 361
+   * - 10
+     - 912
+     - 1,030
+     - 224
+   * - 15
+     - 225
+     - 249
+     - 127
+   * - 20
+     - 91
+     - 97
+     - 93
+   * - 30
+     - 123
+     - 130
+     - 128
+
+- Along the middle channel and on M6 within 50 um of it, horizontal demand first exceeded
+  the router's count. Every repeater that repair puts on the stage wires, the header wires
+  and the result wires sits in the channel, so each of their segments begins and ends
+  there. A probe of three iterations on the same database found 7,749 overflow, all
+  horizontal, in the channel and beside it. By iteration 20 no overflow was left there.
+  The total wire length, 1,304,227 um against T4's 1,032,682 um, suggests that the
+  iterations cleared it by detours.
+- What stayed is at the pins. The 690 west and 659 east pins take every free M6 track
+  within 45 um of the middle, and the router counts about half of M6's tracks in a gcell,
+  so the gcells at the die edge hold five wires for four tracks (``pkt_in[385]`` and its
+  neighbours at 2.85, 162.45 um).
+
+A region adjustment of M2 and M4 inside the channel was tried in a probe and made the
+count worse (9,167), and is not in the flow.
+
+Next steps, not yet run: pins on every other free track (the band grows to about 90 um
+either side, and a pin wire to at most 170 um, 230 ps at the kit update's 0.28 fF per um
+from the port's driver), and the stage wires' repeaters placed so that a segment has at
+most one end in the channel.
+
+Not run or not read: detailed route, the final stage and sign-off of T5; the units behind
+the clock balance's worst figures after the feeds; the flow's own timing at global route.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Threads
+   * - Synthesis, floorplan and placement (second placement)
+     - about 23 min
+     - 6
+   * - Tree with channel-end feeds (T5b)
+     - 25 min
+     - 4
+   * - Global route (T5b, stopped with GRT-0116)
+     - 147 min
+     - 6
