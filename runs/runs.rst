@@ -125,7 +125,7 @@ abstract and are estimates.
      - +26.9 placed; -27.7 after the tree (one scan shift path, flow timing)
      - -27.7 after the tree
      - +6.8 at SS and +4.9 at FF after the tree (T5b)
-     - see the record
+     - 158 after 30 iterations (GRT-0116), at the west and east pins
      - not run
      - die 543.24 x 271.62 um, 27,728 standard cells after the tree (T5b)
      - ``t5_top_through_bus.rst``
