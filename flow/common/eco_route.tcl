@@ -52,16 +52,22 @@ proc eco_net_guides {block} {
 }
 
 # LEGALIZATION
-# Only new and resized cells are legalized. Cells moved by legalization put their nets on the
+# Only new and resized cells are legalized. The Vt flavours of a cell differ only in their
+# implant layers, so a Vt swap counts as unchanged, here and in the reroute. Cells moved by legalization put their nets on the
 # incremental global route, which took long nets from the engine's rule words to its vector
 # outputs off M4 onto M2 and M3 (run E4c: 479 um and 16.1 kohm where the first route had
 # 163 um and 3.5 kohm), and setup failed by 360 ps.
+proc eco_footprint {master_name} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $master_name {} footprint
+    return $footprint
+}
+
 proc eco_legalize {block before} {
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-            && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            && [eco_footprint [lindex [dict get $before $name] 0]] eq [eco_footprint [[$inst getMaster] getName]]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -191,6 +197,99 @@ proc eco_reroute {block before guides_before reach} {
 
     set markers $::env(REPORTS_DIR)/5_eco_drc.rpt
     detailed_route -output_drc $markers -verbose 1
+    if {![design_is_routed]} {
+        error "eco: nets left unrouted"
+    }
+    if {[file exists $markers] && [file size $markers]} {
+        error "eco: the router left DRC markers, see $markers"
+    }
+}
+
+# INCREMENTAL REROUTE
+# Only nets whose pins changed lose their wires: new nets, nets that gained or lost a pin,
+# and nets on a cell that is new, resized or moved. Every other wire stays as routed, so the
+# paths that the repair met keep the parasitics that it saw. The routed database must come
+# from a session without extraction, which drops the router's patches from every wire: E3's
+# first ECO read such a database, and the router reported breaks on untouched nets
+# (checkConnectivity) and crashed.
+proc eco_changed_nets {block before guides_before} {
+    set moved {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            dict set moved $inst 1
+            continue
+        }
+        lassign [dict get $before $name] master x y
+        lassign [$inst getLocation] now_x now_y
+        if {[eco_footprint $master] ne [eco_footprint [[$inst getMaster] getName]] || $x != $now_x || $y != $now_y} {
+            dict set moved $inst 1
+        }
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        set changed [expr {![dict exists $guides_before $name]}]
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            if {[dict exists $moved [$iterm getInst]]} {
+                set changed 1
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        if {!$changed && [lsort $pins] ne [lindex [dict get $guides_before $name] 0]} {
+            set changed 1
+        }
+        if {$changed} {
+            lappend nets $net
+        }
+    }
+    puts "eco: [dict size $moved] cells new, resized or moved"
+    return $nets
+}
+
+proc eco_reroute_changed {block before guides_before reach} {
+    set nets [eco_changed_nets $block $before $guides_before]
+    set destroyed 0
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    set kept 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            incr kept
+        }
+    }
+    puts "eco: [llength $nets] nets to route again ($destroyed lose their wires), $kept keep theirs"
+
+    set congestion $::env(REPORTS_DIR)/congestion_eco.rpt
+    file delete $congestion
+    global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+    if {[file exists $congestion] && [file size $congestion]} {
+        puts "eco: global route left overflow, see $congestion"
+    }
+    eco_keep_guides $block $guides_before $reach
+
+    # The router can stop on a pin without access on a net that kept its wires (DRT-1231).
+    # The block is then routed again whole from its guides, as before this procedure.
+    set markers $::env(REPORTS_DIR)/5_eco_drc.rpt
+    if {[catch {detailed_route -output_drc $markers -verbose 1} message]} {
+        puts "eco: the incremental route stopped ($message), every signal wire is routed again"
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        detailed_route -output_drc $markers -verbose 1
+    }
     if {![design_is_routed]} {
         error "eco: nets left unrouted"
     }

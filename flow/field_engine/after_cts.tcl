@@ -4,6 +4,15 @@
 set ::clock_tree_built 1
 source $::env(ENGINE_SDC)
 set_propagated_clock [all_clocks]
+source $::env(ENGINE_FLOW)/electrical.tcl
+
+# INPUT HOLD MARGIN
+# Sign-off times one corner a session and takes the register nearest that corner's mean as
+# the ports' reference. With both corners loaded the reference is another register, and input
+# hold read up to 16 ps better here than at sign-off (run E4c), so ten configuration inputs
+# failed by 6.5 ps at FF after the ECO (run E5b). Input hold is repaired against 20 ps less
+# delay from here on, and the stage's constraints carry that into global route.
+set_input_delay {*}[at_mean_arrival clk] -min -20 [all_inputs -no_clocks]
 
 # CHANNEL GUARD
 # The tree builder put branch buffers over the macros, and legalization carried them into the

@@ -9,7 +9,8 @@
 # parasitics, with the flow's margins.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design_helper
+source $::env(ENGINE_FLOW)/electrical.tcl
+engine_repair_design
 repair_timing_helper -setup
 repair_timing_helper -hold
 source $::env(ENGINE_FLOW)/channel_guard.tcl

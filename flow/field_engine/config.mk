@@ -71,7 +71,18 @@ export SPARE_PERCENT = 1.0
 export SPARE_CLUSTERS = 4
 export PRE_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/after_global_place.tcl
-export PRE_RESIZE_TCL = $(COMMON_FLOW)/padding.tcl
+export PRE_RESIZE_TCL = $(ENGINE_FLOW)/before_resize.tcl
+# Sign-off's transition limit at SS. A BUFx4 at SS reaches it over 162 um of M3 with
+# neighbours on both tracks and 10 fF at the far end (M2 168, M4 206, M5 200 um, from the
+# extraction rules). Routed wires detour around the band, so repair_design cuts nets at
+# 100 um of placed length and aims 20% under the limit.
+export ENGINE_MAX_TRANSITION = 320
+export ENGINE_MAX_FANOUT = 32
+export ENGINE_MAX_WIRE_LENGTH = 100
+export ENGINE_SLEW_MARGIN = 20
+# The placement steps drop SETUP_SLACK_MARGIN from their environment, so the repair before
+# detailed placement reads the same margin under a name of its own.
+export PLACE_SETUP_SLACK_MARGIN = $(SETUP_SLACK_MARGIN)
 export PRE_DETAIL_PLACE_TCL = $(ENGINE_FLOW)/before_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/placement_checks.tcl
 

@@ -3,6 +3,74 @@
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
+# STRAPS OVER THE BAND
+# Each M5 strap must lie over the M4 supply pins of a macro or over the rows of a channel,
+# never over a halo or across a macro edge, and each channel needs straps of both nets.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set pin_margin [expr {round(0.1 * $dbu)}]
+set macros {}
+set spans {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macros [list [$box xMin] [$box xMax]]
+    lappend spans [list [expr {[$box xMin] + $pin_margin}] [expr {[$box xMax] - $pin_margin}]]
+}
+set macros [lsort -integer -index 0 $macros]
+set channel_rows {}
+for {set k 0} {$k < [llength $macros]} {incr k} {
+    set left [expr {[lindex $macros $k 1] + $halo}]
+    if {$k + 1 < [llength $macros]} {
+        set right [expr {[lindex $macros [expr {$k + 1}] 0] - $halo}]
+    } else {
+        set right [[$block getCoreArea] xMax]
+    }
+    if {$right > $left} {
+        lappend channel_rows [list $left $right]
+    }
+}
+set misplaced 0
+set fed {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+            set placed 0
+            foreach span $spans {
+                if {[$box xMin] >= [lindex $span 0] && [$box xMax] <= [lindex $span 1]} {
+                    set placed 1
+                }
+            }
+            foreach rows $channel_rows {
+                if {[$box xMin] >= [lindex $rows 0] && [$box xMax] <= [lindex $rows 1]} {
+                    set placed 1
+                    dict set fed $rows $net_name 1
+                }
+            }
+            if {!$placed} {
+                puts [format "straps: %s strap at x %.3f to %.3f um lies over a halo or a macro edge" \
+                    $net_name [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+                incr misplaced
+            }
+        }
+    }
+}
+foreach rows $channel_rows {
+    foreach net_name {VDD VSS} {
+        if {![dict exists $fed $rows $net_name]} {
+            puts [format "straps: no %s strap over the channel rows at x %.3f to %.3f um" $net_name \
+                [expr {double([lindex $rows 0]) / $dbu}] [expr {double([lindex $rows 1]) / $dbu}]]
+            incr misplaced
+        }
+    }
+}
+puts "straps: [llength $channel_rows] channels, $misplaced misplaced or missing straps"
+if {$misplaced} {
+    error "straps: $misplaced M5 straps misplaced or missing over the band"
+}
+
 # CHANNEL ESCAPE
 # The fakerams block M1 to M4, so every net that leaves a pin channel runs along it on M3 or
 # M5 until it reaches the logic strip. Each channel's free vertical tracks, after the M5

@@ -39,20 +39,21 @@ FIELD_ENGINE_FLOORPLAN_KEY := $(call field_engine_key, $(FIELD_ENGINE_CONFIG) \
     $(addprefix $(FIELD_ENGINE_FLOW)/,outline.tcl pins.tcl macros.tcl pdn.tcl floorplan_checks.tcl) \
     $(FIELD_ENGINE_COMMON)/scan_replace.tcl,$(FIELD_ENGINE_SYNTH_KEY))
 FIELD_ENGINE_PLACE_KEY := $(call field_engine_key, $(FIELD_ENGINE_CONFIG) \
-    $(addprefix $(FIELD_ENGINE_FLOW)/,after_global_place.tcl channel_buffers.tcl channel_guard.tcl before_detail_place.tcl) \
+    $(addprefix $(FIELD_ENGINE_FLOW)/,after_global_place.tcl channel_buffers.tcl channel_guard.tcl before_resize.tcl \
+    electrical.tcl before_detail_place.tcl) \
     $(addprefix $(FIELD_ENGINE_COMMON)/,padding.tcl regions.tcl scan_stitch.tcl spares.tcl constraint_check.tcl placement_checks.tcl), \
     $(FIELD_ENGINE_FLOORPLAN_KEY))
 FIELD_ENGINE_CTS_KEY := $(call field_engine_key, $(FIELD_ENGINE_CONFIG) \
-    $(addprefix $(FIELD_ENGINE_FLOW)/,before_cts.tcl after_cts.tcl channel_guard.tcl corner_slack.tcl) \
+    $(addprefix $(FIELD_ENGINE_FLOW)/,before_cts.tcl after_cts.tcl channel_guard.tcl corner_slack.tcl electrical.tcl) \
     $(FIELD_ENGINE_COMMON)/padding.tcl,$(FIELD_ENGINE_PLACE_KEY))
 FIELD_ENGINE_GRT_KEY := $(call field_engine_key, $(FIELD_ENGINE_CONFIG) \
-    $(addprefix $(FIELD_ENGINE_FLOW)/,before_global_route.tcl after_global_route.tcl channel_guard.tcl corner_slack.tcl) \
+    $(addprefix $(FIELD_ENGINE_FLOW)/,before_global_route.tcl after_global_route.tcl channel_guard.tcl corner_slack.tcl \
+    electrical.tcl) \
     $(FIELD_ENGINE_COMMON)/padding.tcl,$(FIELD_ENGINE_CTS_KEY))
-FIELD_ENGINE_ROUTE_KEY := $(call field_engine_key, $(FIELD_ENGINE_FLOW)/route.mk \
-    $(FIELD_ENGINE_FLOW)/after_detail_route.tcl $(FIELD_ENGINE_FLOW)/corner_slack.tcl,$(FIELD_ENGINE_GRT_KEY))
-FIELD_ENGINE_ECO_KEY := $(call field_engine_key, $(addprefix $(FIELD_ENGINE_FLOW)/,route.mk eco.tcl eco_edits.tcl \
-    before_global_route.tcl corner_slack.tcl) $(addprefix $(FIELD_ENGINE_COMMON)/,padding.tcl eco_route.tcl), \
-    $(FIELD_ENGINE_ROUTE_KEY))
+FIELD_ENGINE_ROUTE_KEY := $(call field_engine_key, $(FIELD_ENGINE_FLOW)/route.mk,$(FIELD_ENGINE_GRT_KEY))
+FIELD_ENGINE_ECO_KEY := $(call field_engine_key, $(addprefix $(FIELD_ENGINE_FLOW)/,route.mk eco_setup.tcl \
+    eco_extract.tcl eco.tcl eco_edits.tcl electrical.tcl before_global_route.tcl corner_slack.tcl) \
+    $(addprefix $(FIELD_ENGINE_COMMON)/,padding.tcl eco_route.tcl),$(FIELD_ENGINE_ROUTE_KEY))
 FIELD_ENGINE_FINAL_KEY := $(call field_engine_key, $(FIELD_ENGINE_FLOW)/route.mk \
     $(FIELD_ENGINE_COMMON)/spare_supplies.tcl,$(FIELD_ENGINE_ECO_KEY))
 
@@ -102,11 +103,13 @@ field_engine-route: field_engine-grt
 	    do-5_2_route,,cp $(FIELD_ENGINE_RESULTS)/5_2_route.odb $(FIELD_ENGINE_ROUTED_ODB))
 
 # Timing repair on the routed database with extracted parasitics, and the touched nets routed
-# again. It always starts from the routed database, then places the filler cells.
+# again. It always starts from the routed database, which is extracted in a session of its
+# own, then places the filler cells.
 field_engine-eco: field_engine-route
 	$(call field_engine_stage,eco,$(FIELD_ENGINE_ECO_KEY),$(FIELD_ENGINE_RESULTS)/5_route.odb, \
 	    run RUN_SCRIPT=$(FIELD_ENGINE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco do-5_3_fillcell do-5_route do-5_route.sdc, \
-	    cp $(FIELD_ENGINE_ROUTED_ODB) $(FIELD_ENGINE_RESULTS)/5_2_route.odb)
+	    cp $(FIELD_ENGINE_ROUTED_ODB) $(FIELD_ENGINE_RESULTS)/5_2_route.odb && \
+	    $(FIELD_ENGINE_ORFS) run RUN_SCRIPT=$(FIELD_ENGINE_FLOW)/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract)
 
 # Fill, the final report with extraction, netlist and SPEF, then the GDS. The spares' supply
 # pins are joined first (flow/common/spare_supplies.tcl).

@@ -1,0 +1,255 @@
+E6: engine rebuilt from the floorplan
+=====================================
+
+Run E6 takes the engine from synthesis to GDS with the RTL of run E3 and a flow changed for
+the misses of E5b's sign-off: the drop in rule word 1's channel, slew, input hold at FF and
+setup lost in the ECO's reroute. Slacks marked "flow" are from the stage's own report, with
+both corners in one session and input hold taken against 20 ps less delay. Sign-off figures
+are from ``signoff run`` on a copy of ``signoff/field_engine.toml`` with absolute paths into
+this run, without ``--record``.
+
+Causes and fixes
+----------------
+
+Drop
+~~~~
+
+E5b's M5 straps stood every 5.4 um from a fixed offset, so the pattern drifted against the
+band, whose pair pitch is 43.44 um. Eight straps fell over a halo or across a macro edge,
+among them the pair at x = 61.9 and 62.1 um beside rule word 1's channel, where E5b's drop
+peaked (5.98 mV at (63.18, 63.45)), so the channel's first rows were fed from the straps
+4.4 um away. The new floorplan check fails on E5b's database with these eight straps.
+
+``pdn.tcl`` now reads the band from the database. The pitch is the pair pitch over the
+nearest whole number of 5.4 um pitches (43.44 / 8 = 5.43 um), and the offset puts two VSS and
+VDD pairs in each pair channel, 1.13 um inside its rows on both sides. The other six straps of
+each pair pitch lie over the SRAMs' M4 supply pins, at least 2.5 um inside their edges, and
+the level-3 channel gets three. ``floorplan_checks.tcl`` stops the floorplan if any strap lies
+over a halo or across a macro edge, or if a channel lacks a strap of either net.
+
+Slew
+~~~~
+
+``repair_design`` now runs after global placement and again at global route with a fanout
+limit of 32, a wire limit of 100 um and a 20% slew margin, against sign-off's 320 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - r (ohm/um)
+     - c (fF/um)
+     - Length at 320 ps (um)
+   * - M2
+     - 29.7
+     - 0.196
+     - 168
+   * - M3
+     - 31.3
+     - 0.202
+     - 162
+   * - M4
+     - 18.0
+     - 0.224
+     - 206
+   * - M5
+     - 19.0
+     - 0.228
+     - 200
+
+The resistance is the extraction rules' (``rcx_patterns.rules``) for a minimum-width wire, and
+the capacitance their ground and coupling values with neighbours at minimum spacing on both
+sides. A BUFx4 (LVT) at SS drives the wire with 10 fF at its far end. Its output slew comes
+from the Liberty table at the wire's whole load, the wire's own from 2.2 times its Elmore
+delay, and the two add as a root sum of squares. On E5b's routed database the long two-pin
+nets ran 1.05 times their pins' span at the median and 1.36 times at the 90th percentile, and
+the channel buffers' nets to the vector outputs up to 1.44 times, so the M3 figure over 1.44
+gives 112 um, and the limit is 100 um of placed length.
+
+A first pass of this run (E6a) routed with 553 pins over the limit, worst 1.05 ns. All but 13
+were on ``test_mode`` and the zero forcing behind it: the flow holds ``test_mode`` at 0 by case
+analysis, so ``buffer_ports`` passed over the port and ``repair_design`` over the constant nets,
+and each rule word's inverter still drove 133 AND gates. The port now gets a buffer before the
+repair, and the case analysis is lifted while ``repair_design`` runs.
+
+Hold
+~~~~
+
+Sign-off times one corner a session and takes the register nearest that corner's mean as the
+ports' reference, while the flow's two-corner sessions take another. The ECO repaired input
+hold against 20 ps less delay, but only after routing, and E5b failed at FF by 6.5 ps on ten
+configuration inputs. The same input delay is now set after the tree, where hold is repaired
+at both corners with the 5 ps margin, and carried through global route in the stage's
+constraints.
+
+ECO
+~~~
+
+- The slew-repair ECO of run E3 ended at -298.1 ps because its session set no dont-use list,
+  so the repair used HB1xp67 delay cells as repeaters (874 ps at ``output381``), and because a
+  repair in a session that has read SPEF prices new nets as bare pins. Every ECO log since
+  shows ``EST-0027 no estimated parasitics. Using wire load models`` at the repair (E4b: BUFx2
+  chosen for 59 fF). The whole reroute then put long nets on M2 and M3 detours.
+- Extraction rewrites every wire in memory and drops the router's patches: on E5b's database
+  the wires held 1,550,469 items with 32,440 patches before ``extract_parasitics`` and 646,788
+  items with none after it. The route stage extracted in its last hook, ahead of the flow's
+  write, so every routed database since E3 had lost its patches. E3's first ECO kept the
+  untouched nets' wires from such a database, and the router reported breaks on them
+  (``checkConnectivity``) and crashed. We take the lost patches as the cause, since the
+  incremental route of this run, from a database written without extraction, converged. The
+  route stage no longer extracts, and the ECO reads a SPEF written by an extraction session
+  of its own.
+- E5c's second full repair crashed (signal 11) in a recursion of three unresolved addresses
+  of the stripped binary, after 20 ``RSZ-0075 makeBufferedNet failed`` warnings in that round
+  (76 in E5b's single round, which did not crash). The cause was not found. A Vt swap tried on
+  E5b's database crashed the same way at first, with a readable stack: ``swapMaster`` marks
+  the cell's nets for the global router, which had no route loaded (``addDirtyNet``). It ran
+  once ``global_route -start_incremental`` came first.
+- The ECO now routes again only nets whose pins changed: new nets, nets that gained or lost
+  a pin and nets on new, resized or moved cells. Vt swaps count as unchanged, since the
+  flavours differ only in their implant layers. If the router stops, the block is routed
+  again whole from its guides, as before. A last session, which swapped Vt alone on the new
+  extraction, took setup at SS on E5b's database from -33.2 ps to +6.1 ps with 125 swaps, but
+  it destroys the swapped cells' wires (Sign-off, below) and is out of the stage again.
+
+In E6a the incremental route took 650 nets (297 of them with wires destroyed, the rest new),
+kept the wires of 19,021 and converged from 2,734 markers to none in 15 minutes. Setup at SS
+still fell from +25.8 ps after the repair to -21.9 ps after the reroute, on the read-data
+select, whose resized drivers moved and took new routes; the Vt swap took it to +1.7 ps. In
+E6 the router stopped in pin access on a net that kept its wires::
+
+    [ERROR DRT-1231] Pin g_node\[6\].g_word\[3\].u_word.value\[4\]$_DFF_P_/D does not have access point
+
+and the stage fell back to routing the whole block again. Destroying the wires of the nets
+around such a pin and routing again, which keeps the rest, has not been tried.
+
+Corridor
+~~~~~~~~
+
+The corridor was a placement blockage below pair 3's bank 1, made after global placement in
+run E2 so that the nets between the strip and the east pins kept the tracks there. Run E3's
+flow removed it, and no run since has had one, so there is nothing to shrink. The west end of
+the strip is empty because every pin is on the east edge and the level-3 SRAM with its channel
+is at the east end: at a density of 0.35 the placer keeps the logic near them. In this run
+the strip west of x = 60 um holds 423 cells, word 0's channel mouth and a spare cluster, at
+0.7 to 4.6% of its area per 20 um, against 21 to 42% further east. The red on E3's map is the
+strip below pairs 1 to 3 and the level-3 channel, which carry every net to the pins. Global
+route has not overflowed since E3 (this run: M3 at 40.3%, no overflow), so the placement was
+left as it is.
+
+Figures
+-------
+
+Stage figures at SS and FF in ps, from the flow. Place and tree are on the placement
+estimate, global route on the router's parasitics, route and ECO on the extraction read back
+as SPEF. Hold includes the 20 ps input margin. The slew column counts pins over 320 ps, or
+what ``repair_design`` found over its 256 ps target before it repaired them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup SS / FF
+     - Hold SS / FF
+     - Slew
+     - Other
+   * - Place
+     - -234.9 before repair, +32.1 after
+     - not repaired (ideal clock)
+     - 618 found, 2,275 buffers in 804 nets
+     - 44 fanout and 619 wire-length violations found
+   * - Tree
+     - +25.5 / +164.8
+     - +23.2 / +5.1
+     -
+     - 1,016 hold buffers
+   * - Global route
+     - -5.1 / +172.5
+     - +23.1 / -0.2
+     - 34 found, 463 buffers in 431 nets
+     - no overflow, M3 40.3%
+   * - Route
+     - -13.1 (TNS -22.1) / +161.8
+     - +20.4 / -1.7
+     - 2 pins, worst 329.6
+     -
+   * - ECO, before the reroute
+     - +25.7 (repair's own figure)
+     - +5.1 (repair's own figure)
+     - 2 drivers sized up
+     - 302 clock buffers at early port registers, 54 hold buffers, 94 cells resized
+   * - ECO, after the reroute
+     - -1.2 (TNS -1.4) / +165.5
+     - +9.5 / -5.5
+     -
+     - whole block routed again (DRT-1231, below)
+   * - ECO, after the Vt swap (session since taken out)
+     - +23.8 / +166.1
+     - +9.5 / -5.5
+     - 0 pins
+     - 76 cells swapped to a faster Vt
+
+E6a, the first pass, routed with 553 slew pins over the limit (worst 1.05 ns) and setup of
+-22.0 ps at SS, and ended its ECO at +1.7 ps after the Vt swap, with 272 pins over the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+   * - Synthesis
+     - 86
+   * - Floorplan
+     - 125
+   * - Place
+     - 905
+   * - Tree
+     - 202
+   * - Global route
+     - 724
+   * - Route
+     - 2,700
+   * - ECO
+     - 4,006, of which 53 minutes the whole reroute
+   * - Final
+     - 311
+
+Sign-off
+--------
+
+The whole sign-off was started on E6's final database (``-j 7``, output in
+``/var/cache/killifish/e6_signoff``). At the time of this record it had reported::
+
+    FAIL  lvs         opens: 195 of 19837 nets open: _05707_ (_11816_/B on M1 at 142.047 15.832 um
+                      does not reach _14921_/A), ...
+    FAIL  parasitics  SS, TT, FF: 195 of 19832 loaded nets have no or partial parasitics
+    FAIL  slack       hold/func/FF: -6.3 ps, stage6_interval[3] to stage1_key[0]/SI; 1 of 8580 endpoints
+                      hold/func/TT: -1.6 ps on the same path; the same in shift mode
+    PASS  electrical  13 of 13 items
+    PASS  placement, size, design, structure, grid, crossings, equiv, corners
+
+Every setup item passed, and slew, which E5b failed on 314 pins, passed. The 195 open nets have
+no wire at all in the ECO's last database, and the ones read each join a cell that the Vt
+swap had changed. The route of ``eco.tcl`` had passed its own check (every net routed, no
+marker) before the swap session. Run again on E5b's database, the same swap left 329 nets
+without wires before the incremental global route was ended: with the incremental route
+open, a swap takes the wires of the cell's nets. The swap session is out of the ECO stage
+again, which now ends after ``eco.tcl`` (-1.2 ps at SS on E6). Clock slew at TT also failed
+on two pins (70.3 ps against 60, ``g_word[0]`` bank 1's ``read_done`` flop). Sign-off's drop
+on VDD is 3.53 mV (0.505%, E5b 0.854%) at ``clkbuf_2_3__f_clk`` (158.60, 42.39), in the strip
+just below pair 3, and no longer in rule word 1's channel. DRC, VSS's drop and the remaining
+groups had not reported when this record was written.
+
+Not run or not checked
+----------------------
+
+- E6's database is not usable as it stands: 195 nets are open (above). The ECO stage, now
+  without the swap session, must be run again, then the final stage, the views and sign-off.
+  That version of the stage has not been run.
+- The incremental reroute converged on E6a but stopped on E6 (DRT-1231), and E6's ECO routed
+  the whole block again. A retry that destroys only the wires around the failing pin is not
+  written.
+- The 25 ps setup margin is passed to every repair, including placement, where the flow's
+  environment drops it. After the reroute it is not met (-1.2 ps at SS in the flow).
+- VSS's drop and DRC had not reported.
+- The fakerams' views are typical-only, so all SRAM timing here is an estimate.
