@@ -542,6 +542,15 @@ Engines
   In engine coordinates, which match the north-west placement, bank 0 of each pair is
   R180 and bank 1 is MX, and the level-3 SRAM is R180 with its pins toward the 16 um
   channel at the east end.
+- Repair after placement and at global route cuts nets at 100 um and a fanout of 32,
+  20% under the 320 ps slew limit. A ``BUFx4_ASAP7_75t_R`` at SS, with neighbours at
+  minimum spacing on both tracks and 10 fF at the far end, reaches the limit over
+  168 um of M2, 162 of M3, 206 of M4 and 200 of M5 (resistance and capacitance from the
+  kit's extraction rules). Routed two-pin nets of run E5b ran up to 1.44 times their
+  pin span, and 162 / 1.44 gives 112 um.
+- The west end of the logic strip is nearly empty (0.7 to 4.6% of its area west of
+  x = 60 um) because every pin and the level-3 SRAM are at the east end. No blockage
+  covers it.
 - Logic fills the strip, about 42 um high, between the band and the horizontal
   channel. Nothing horizontal can cross a fakeram below M5, so the strip carries every
   east-west net of the engine.
@@ -730,6 +739,18 @@ split between them.
 - The bumps of each rail are on a 50 um grid, with the two rails interleaved and the
   lattice centred on the die. The configuration gives each bump as a source on M9,
   spread over its 16 um pad. The die of run T1 takes 66 ``VDD`` and 50 ``VSS`` bumps.
+- The engine's M5 straps follow the macro band, which the floorplan reads from the
+  database. Their pitch is the pair pitch of 43.44 um divided by the nearest whole
+  number of 5.4 um pitches, eight, which gives 5.43 um, so every rule SRAM pair sees
+  the same pattern. The offset centres two ``VSS`` and ``VDD`` strap pairs on each pair
+  channel, 1.13 um inside its rows on either side. The other six straps of each pair
+  pitch lie over the two SRAMs' M4 supply pins, at least 2.5 um inside their edges, and
+  the level-3 channel gets three pairs. Every strap runs the block's full height, so
+  each M8 strap of the top crosses straps of both rails every 5.43 um. The floorplan
+  check fails if a strap lies over a halo or across a macro edge, or if a channel lacks
+  a strap of either net. With a fixed 5.4 um pitch (run E5b) eight straps fell over
+  halos or macro edges, and the drop peaked at 0.854% in rule word 1's channel; E6's
+  pattern gave 0.505%.
 - The top reaches the engines' M5 straps through via stacks from M8 down through M6,
   as long as the M8 strap is wide.
 - For IR analysis the SRAMs draw the powers in the memory table, 36.5 mW per engine

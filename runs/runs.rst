@@ -140,5 +140,16 @@ abstract and are estimates.
      - 0 router markers; sign-off DRC, LVS and routing pass
      - 4,328 swaps and 900 of 18,001 cells changed beyond them (5.0%)
      - ``k1_kit_eco_engine_trial.rst``
+   * - E6
+     - ``field_engine``
+     - 3fa8858 RTL, flow of commit 81f4e55 apart from the ECO's last step
+     - GDS (ECO with a Vt swap since removed; 195 nets open)
+     - -13.1 routed (flow), -1.2 after the ECO's reroute (flow)
+     - -22.1 routed (flow)
+     - -1.7 at FF routed (flow), -6.3 at FF (partial sign-off)
+     - 0
+     - sign-off lvs and routing fail on the 195 open nets; DRC not read
+     - die 225.18 x 129.87 um
+     - ``e6_engine_rebuild.rst``
 
 ``size.rst`` records the cell counts and the choice of ``INTERVALS``.

@@ -34,7 +34,8 @@ figures are from the whole sign-off run of run E5b, top figures from the whole s
 of run T4a (its final stage from the routed database), both recorded in `runs/signoff.csv`
 (E5b in commit 5bd2d39, T4a in commit 9ae22db). The top of T4a was built against the
 views of the engine's run E4c and signed off with E5b's (see
-`runs/t4_top_clock_and_eco.rst`).
+`runs/t4_top_clock_and_eco.rst`). The flows committed since (runs E6 and T5) have not
+reached a sign-off run, so no figure below comes from them except where a row says so.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -49,8 +50,8 @@ views of the engine's run E4c and signed off with E5b's (see
 | Engine setup, signed off | WNS at least 0 | -33.2 ps at SS on 5 endpoints, -24.7 ps on one vector output (open) | engine sign-off, E5b |
 | Engine hold, signed off | WNS at least 0 | -6.5 ps at FF on 10 configuration inputs (open) | engine sign-off, E5b |
 | Engine port-register skew | within 50 ps of the mean | 38.8 ps (passes) | engine sign-off, E5b |
-| Engine slew | 320 ps | 314 pins over at SS, worst 0.62 ns (open) | engine sign-off, E5b |
-| Engine IR drop | 0.8% | 0.854% on VDD (open) | engine sign-off, E5b |
+| Engine slew | 320 ps | 314 pins over at SS, worst 0.62 ns (open); none over in E6's partial sign-off | engine sign-off, E5b; E6 partial |
+| Engine IR drop | 0.8% | 0.854% on VDD (open); 0.505% in E6's partial sign-off, whose database has 195 open nets | engine sign-off, E5b; E6 partial |
 | Engine DRC, LVS, routing, grid | clean | pass | engine sign-off, E5b |
 | Engine utilization at the floorplan | 52% start | 51.93% | E3 |
 | Top channels | at most 12 um | 11.88 and 12.0 um | T2 floorplan |
@@ -76,7 +77,8 @@ views of the engine's run E4c and signed off with E5b's (see
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the
-review table (`doc/design_review.rst`, rows R1 to R14), the reference model and cases,
+review table (`doc/design_review.rst`, rows R1 to R22, the last eight from the review of the
+through-bus change), the reference model and cases,
 the RTL of both levels (frozen at commit 6e72124), the self-checking bench with its
 mutant and coverage results, the constraints of both levels in both modes, the
 engine's global route without overflow (R6), both levels to GDS with a whole sign-off
@@ -85,27 +87,34 @@ run each, and the own checks, each seen to fail on its bad inputs
 
 Open, each with its figure in `signoff/pending`:
 
-- Engine (run E5b): setup misses by 33.2 ps on the read-data select and by 24.7 ps on one
-  vector output after the ECO's reroute, hold by 6.5 ps on ten configuration inputs, 314
-  pins exceed the slew limit (the rule words' inverters at their largest size, and long
-  channel-buffer nets to the vector outputs), and the static drop is 0.854% against 0.8%
-  (an M5 strap stands over an SRAM halo, where no rail reaches it). The ECO's trials are in
-  `runs/e5_engine_eco.rst`.
-- Top (run T4a, final from the routed database): hold misses by 87.7 ps at SS on the
-  through-bus inputs, setup by 47.3 ps inside the protocol path and by 93.4 ps on five
-  through-bus outputs, port-register skew is 111.9 ps, 450 pins exceed the slew limit on the
-  through-bus inputs that cross the engines on M6 with no row for a repeater, and the drop
-  is 2.567% and 2.658% against 2.2%. The committed flow runs the top's ECO stage, which
-  gave run T4b (946 hold buffers): a partial sign-off run on it (slack, clocks, electrical,
-  structure) found hold met at SS and TT and 10.2 ps short at FF on 8 scan paths, setup
-  26.6 ps short on 7 endpoints and 42.0 ps on one through-bus output, 126 slew pins and
-  116.9 ps of port skew.
-  T4b has had no whole sign-off run (no DRC, LVS or IR). The recorded run failed structure and
-  clocks on three pending rows that no longer had a miss under them; they are removed, and
-  structure passes alone since.
+- Engine, release E5b (the last whole sign-off): setup misses by 33.2 ps on the read-data
+  select and by 24.7 ps on one vector output after the ECO's reroute, hold by 6.5 ps on ten
+  configuration inputs, 314 pins exceed the slew limit, and the static drop is 0.854%
+  against 0.8%. The committed engine flow is that of run E6 (`runs/e6_engine_rebuild.rst`),
+  which derives the M5 straps from the macro band, repairs slew with a 100 um wire limit
+  after placement and at global route, and repairs input hold after the tree. A partial
+  sign-off of E6 read 0.505% of drop and no slew miss, but its database has 195 open nets,
+  left by a Vt-swap step at the end of its ECO that is now removed. The ECO stage as
+  committed has not run, and E6 is not a release.
+- Top, run T4a (final from the routed database, built by the flow of commit 78804b7):
+  hold misses by 87.7 ps at SS on the through-bus inputs, setup by 47.3 ps inside the
+  protocol path and by 93.4 ps on five through-bus outputs, port-register skew is 111.9
+  ps, 450 pins exceed the slew limit on the through-bus inputs, and the drop is 2.567%
+  and 2.658% against 2.2% (drawn at the engines' pins, so the engine's own drop comes on
+  top). T4b, from the ECO stage, had only a partial sign-off.
+- The through-bus is redesigned (plan, "Through-bus and edge ports", reviewed as rows R15
+  to R22), and the committed top flow is that of run T5 (`runs/t5_top_through_bus.rst`).
+  T5 met setup and hold after the tree, with the channel ends clocked within 8 ps of their
+  targets, but global route stopped after 30 iterations with 158 overflow at the west and
+  east pins, which take every free M6 track near the middle. T5 has not been routed, so
+  `make acl_top-grt` and everything after it fail on this commit until the pins are spread.
 - The top's `lvs` wells item names 2,784 n-wells inside the engines without a tap, while
   the engine's own run passes the same GDS and `make wells-check` finds every island of the
-  flattened top tapped. The row is `tool:`, and `make wells-check` stands in for the item.
+  flattened top tapped. The row is `tool:`, tried again on T4a with signoff 1.6d, and
+  `make wells-check` stands in for the item.
+- Flat timing now annotates every driver (the 2,520 left before had no wire) and fails on
+  slack: on T4a, setup -122.5 ps at the top (`pkt_out`) and hold -112.9 ps at SS on the
+  through-bus inputs.
 - Five engine mutants act only at engine ports that the top reads at a fixed edge or
   not at all (`cfg_rvalid` drives nothing at the top). The bench may not reach inside
   the design, so they are listed, not caught. At the top, 10 and 103 (a rule word's
@@ -113,9 +122,11 @@ Open, each with its figure in `signoff/pending`:
 - The placed size is below the planned 103,000 cells, with `INTERVALS` at its largest
   value (512).
 - `make signoff` has not been run from a clean checkout in one piece (see below).
-- The kit update's ECO has not been run. Its banned-cell list and change check exist
-  (`make banned-cells`, `make kit-update-check`); the base designs hold 4,328 (engine) and
-  4,965 (top) banned instances, as the installed kit allows.
+- The kit update's ECO ran once, on E5b's engine (run K1, `runs/k1_kit_eco_engine_trial.rst`):
+  no banned instance is left and 5.0% of cells changed beyond the swaps, but sign-off of the
+  ECO build is open on setup (-44.2 ps), slew (384 pins) and drop (0.896%). Its setup repair
+  cannot rebuffer (RSZ-0074, traced to global routes that miss a load on some nets), and it
+  does not keep the 25 ps margin. The top's ECO has not run on an ECO'd engine.
 
 ## Build and test
 
@@ -156,7 +167,8 @@ run with 8 threads a stage, add up to about 5.5 hours on this machine: the engin
 2.2 h (T4: 3 minutes of synthesis and floorplan, 15 of placement, 14 of tree, 13 of global
 route, 72 of detailed route, 11 of final stage, and the ECO of T4b), the two sign-off runs
 24 and 69 minutes (the top's DRC took 69 of them beside other runs), and the own checks
-about 20 minutes.
+about 20 minutes The kit update's ECO adds about 2 hours for the engine on 4 threads
+(run K1) and 28 minutes for its sign-off; the top's has not run to the end.
 
 `build/` holds every result and is never committed. Stages rerun only when the
 content of their inputs changes.
