@@ -167,7 +167,7 @@ run with 8 threads a stage, add up to about 5.5 hours on this machine: the engin
 2.2 h (T4: 3 minutes of synthesis and floorplan, 15 of placement, 14 of tree, 13 of global
 route, 72 of detailed route, 11 of final stage, and the ECO of T4b), the two sign-off runs
 24 and 69 minutes (the top's DRC took 69 of them beside other runs), and the own checks
-about 20 minutes The kit update's ECO adds about 2 hours for the engine on 4 threads
+about 20 minutes. The kit update's ECO adds about 2 hours for the engine on 4 threads
 (run K1) and 28 minutes for its sign-off; the top's has not run to the end.
 
 `build/` holds every result and is never committed. Stages rerun only when the
