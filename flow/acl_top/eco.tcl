@@ -20,7 +20,8 @@ set_input_delay {*}[at_mean_arrival axi_clk] -min -20 [get_ports -filter "direct
 source $::env(ACL_TOP_ROOT)/flow/common/eco_route.tcl
 
 # PARASITICS
-eco_read_extraction 5_eco_before
+# From the extraction session before this one (eco_extract.tcl).
+read_spef $::env(RESULTS_DIR)/5_eco_before.spef
 report_corner_slack 5_eco_before
 
 # PLACEMENT AND GUIDES BEFORE REPAIR
@@ -55,7 +56,10 @@ check_placement -verbose
 global_connect
 
 # NETS TO ROUTE AGAIN
-eco_reroute $block $before $guides_before 5
+# Only nets whose pins changed, as on the engine. Run T2 destroyed only the touched nets'
+# wires too, and the router reached 816,297 violations, on a database whose wires had lost
+# their patches to an extraction in the same session.
+eco_reroute_changed $block $before $guides_before 5
 
 # The database is written first, because extraction drops the router's patches.
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -44,7 +44,7 @@ ACL_TOP_CTS_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, cts.mk before_ct
 ACL_TOP_GRT_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, grt.mk before_global_route.tcl \
   after_global_route.tcl clock_tree.tcl reports.tcl) $(ACL_TOP_ROOT)/flow/common/padding.tcl
 ACL_TOP_ROUTE_INPUTS = $(ACL_TOP_ROOT)/flow/acl_top/route.mk
-ACL_TOP_ECO_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, eco.tcl reports.tcl) \
+ACL_TOP_ECO_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, eco_extract.tcl eco.tcl reports.tcl) \
   $(ACL_TOP_ROOT)/flow/field_engine/eco_edits.tcl $(ACL_TOP_ROOT)/flow/common/eco_route.tcl \
   $(addprefix $(ACL_TOP_ROOT)/constraints/acl_top/, flow.sdc func.sdc)
 ACL_TOP_FINAL_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, final.mk layer_rc.tcl final_timing.tcl \
@@ -96,10 +96,12 @@ $(ACL_TOP_ROUTED): $(ACL_TOP_RESULTS)/5_1_grt.odb $(ACL_TOP_STAMPS)/route.sha
 	$(ACL_TOP_ORFS) do-5_2_route
 	cp $(ACL_TOP_RESULTS)/5_2_route.odb $@
 
-# Timing repair on the routed database with extracted parasitics, and the touched nets routed
-# again. It always starts from the routed database.
+# Timing repair on the routed database with extracted parasitics, and the nets whose pins
+# changed routed again. It always starts from the routed database, which is extracted in a
+# session of its own.
 $(ACL_TOP_ECO): $(ACL_TOP_ROUTED) $(ACL_TOP_STAMPS)/eco.sha
 	cp $(ACL_TOP_ROUTED) $(ACL_TOP_RESULTS)/5_2_route.odb
+	$(ACL_TOP_ORFS) run RUN_SCRIPT=$(ACL_TOP_ROOT)/flow/acl_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract
 	$(ACL_TOP_ORFS) run RUN_SCRIPT=$(ACL_TOP_ROOT)/flow/acl_top/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	cp $(ACL_TOP_RESULTS)/5_2_route.odb $@
 

@@ -161,50 +161,6 @@ proc eco_keep_guides {block guides_before reach} {
     puts "eco: $kept nets keep their first guides, $rerouted changed nets take new ones"
 }
 
-# REROUTE
-# Every signal net loses its wires and keeps its guides, and the router takes the whole
-# block afresh. With the wires of the touched nets alone destroyed, the router broke
-# connections on untouched nets and crashed on the engine (1,099 nets for 675 cells), and
-# reached 816,297 violations at 30% of the top (1,169 nets on 613 cells, run T2).
-proc eco_reroute {block before guides_before reach} {
-    set changed 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-        if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-            incr changed
-        }
-    }
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "eco: $changed cells new, resized or moved"
-
-    # New hold buffers can gather at an SRAM's pins, where the incremental route leaves a
-    # little overflow (GRT-0116). The detailed router takes it, and the check below fails the
-    # stage on any marker that is left.
-    set congestion $::env(REPORTS_DIR)/congestion_eco.rpt
-    file delete $congestion
-    global_route -end_incremental -allow_congestion -congestion_report_file $congestion
-    if {[file exists $congestion] && [file size $congestion]} {
-        puts "eco: global route left overflow, see $congestion"
-    }
-    eco_keep_guides $block $guides_before $reach
-
-    set markers $::env(REPORTS_DIR)/5_eco_drc.rpt
-    detailed_route -output_drc $markers -verbose 1
-    if {![design_is_routed]} {
-        error "eco: nets left unrouted"
-    }
-    if {[file exists $markers] && [file size $markers]} {
-        error "eco: the router left DRC markers, see $markers"
-    }
-}
-
 # INCREMENTAL REROUTE
 # Only nets whose pins changed lose their wires: new nets, nets that gained or lost a pin,
 # and nets on a cell that is new, resized or moved. Every other wire stays as routed, so the
@@ -252,6 +208,54 @@ proc eco_changed_nets {block before guides_before} {
     return $nets
 }
 
+# The router can stop on a pin without access on a net that kept its wires (DRT-1231). The
+# nets on that pin's cell and on the cells within 2 um of it then lose their wires too, and
+# the router runs again, up to five times. In run E6 the first stop sent the whole block to
+# a new route, after which fast hold read -5.5 ps, so that is left as the last resort.
+proc eco_detailed_route {block markers} {
+    for {set round 1} {$round <= 5} {incr round} {
+        set output ""
+        if {![catch {tee -variable output [list detailed_route -output_drc $markers -verbose 1]} message]} {
+            return
+        }
+        if {![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $output -> name]} {
+            error "eco: detailed route stopped ($message)"
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ ""} $name]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco: detailed route stopped on a pin of $name, which is not in the block"
+        }
+        set box [$inst getBBox]
+        set reach [expr {2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+        set x0 [expr {[$box xMin] - $reach}]
+        set y0 [expr {[$box yMin] - $reach}]
+        set x1 [expr {[$box xMax] + $reach}]
+        set y1 [expr {[$box yMax] + $reach}]
+        set destroyed 0
+        foreach other [$block getInsts] {
+            set other_box [$other getBBox]
+            if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+                odb::dbWire_destroy [$net getWire]
+                incr destroyed
+            }
+        }
+        puts "eco: detailed route stopped on a pin of $name (DRT-1231), $destroyed nets around it lose their wires"
+    }
+    puts "eco: detailed route stopped on pins without access five times, every signal wire is routed again"
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route -output_drc $markers -verbose 1
+}
+
 proc eco_reroute_changed {block before guides_before reach} {
     set nets [eco_changed_nets $block $before $guides_before]
     set destroyed 0
@@ -278,18 +282,8 @@ proc eco_reroute_changed {block before guides_before reach} {
     }
     eco_keep_guides $block $guides_before $reach
 
-    # The router can stop on a pin without access on a net that kept its wires (DRT-1231).
-    # The block is then routed again whole from its guides, as before this procedure.
     set markers $::env(REPORTS_DIR)/5_eco_drc.rpt
-    if {[catch {detailed_route -output_drc $markers -verbose 1} message]} {
-        puts "eco: the incremental route stopped ($message), every signal wire is routed again"
-        foreach net [$block getNets] {
-            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        detailed_route -output_drc $markers -verbose 1
-    }
+    eco_detailed_route $block $markers
     if {![design_is_routed]} {
         error "eco: nets left unrouted"
     }

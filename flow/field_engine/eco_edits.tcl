@@ -232,3 +232,29 @@ proc eco_repair_slew {limit buffer} {
     puts "eco: $resized drivers sized up for slew; [llength $drivers] drivers and [llength $ports] ports still over $limit ps"
 }
 
+
+# CLOCK PIN SLEW
+# Register clock pins over the limit at the slow corner get their driver sized up. Sign-off
+# holds clock slew to 60 ps at TT, which is about 70 ps at SS on this tree. In run E6 the
+# long-wire buffers on the rule words' read_done clock left 70.3 ps at TT (82.5 ps at SS),
+# and the next register stood at 52.7 ps at SS.
+proc eco_repair_clock_slew {limit} {
+    set resized 0
+    for {set round 0} {$round < 4} {incr round} {
+        set drivers {}
+        foreach pin [all_registers -clock_pins] {
+            if {[get_property $pin slew_max] <= $limit} continue
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            if {$driver ne ""} {
+                dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+            }
+        }
+        set changed 0
+        foreach name [dict keys $drivers] {
+            incr changed [eco_size_cell_up [get_cells $name]]
+        }
+        incr resized $changed
+        if {!$changed} break
+    }
+    puts "eco: $resized clock drivers sized up for register clock pins over $limit ps"
+}

@@ -103,11 +103,13 @@ field_engine-route: field_engine-grt
 	    do-5_2_route,,cp $(FIELD_ENGINE_RESULTS)/5_2_route.odb $(FIELD_ENGINE_ROUTED_ODB))
 
 # Timing repair on the routed database with extracted parasitics, and the touched nets routed
-# again. It always starts from the routed database, which is extracted in a session of its
-# own, then places the filler cells.
+# again, in two rounds. It always starts from the routed database, which is extracted in a
+# session of its own, then places the filler cells.
 field_engine-eco: field_engine-route
 	$(call field_engine_stage,eco,$(FIELD_ENGINE_ECO_KEY),$(FIELD_ENGINE_RESULTS)/5_route.odb, \
-	    run RUN_SCRIPT=$(FIELD_ENGINE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco do-5_3_fillcell do-5_route do-5_route.sdc, \
+	    run RUN_SCRIPT=$(FIELD_ENGINE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco && \
+	    (export ECO_ROUND=2 && $(FIELD_ENGINE_ORFS) run RUN_SCRIPT=$(FIELD_ENGINE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_round_2) && \
+	    $(FIELD_ENGINE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc, \
 	    cp $(FIELD_ENGINE_ROUTED_ODB) $(FIELD_ENGINE_RESULTS)/5_2_route.odb && \
 	    $(FIELD_ENGINE_ORFS) run RUN_SCRIPT=$(FIELD_ENGINE_FLOW)/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract)
 

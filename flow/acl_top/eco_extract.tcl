@@ -1,0 +1,17 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+source $::env(ACL_TOP_FLOW)/reports.tcl
+
+set ::clock_tree_built 1
+source $::env(ACL_TOP_ROOT)/constraints/acl_top/flow.sdc
+set_propagated_clock [all_clocks]
+source $::env(ACL_TOP_ROOT)/flow/common/eco_route.tcl
+
+# ROUTED TIMING
+# Extraction drops the router's patches from every wire in memory, so it runs in a session
+# that writes no database, and the ECO reads its SPEF and keeps the routed wires.
+eco_read_extraction 5_eco_before
+report_corner_slack 5_route
+report_checks -path_delay max -group_path_count 10 -format end > $::env(REPORTS_DIR)/5_route_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format end > $::env(REPORTS_DIR)/5_route_hold.rpt
+report_check_types -max_slew -violators > $::env(REPORTS_DIR)/5_route_slew.rpt
