@@ -866,6 +866,20 @@ In the installed kit the rule leaves only the two-input families ``AO21``, ``AO2
 families are banned, which are all remaining AO, AOI, OA and OAI families and the
 compound ``A2O1A1I``, ``A2O1A1O1I`` and ``O2A1O1I``.
 
+The banned list (``make banned-cells``) holds 66 cells in each of the three Vts, ``_L``,
+``_R`` and ``_SL``, 198 in all. They are the eight sequential cells above and these 58
+combinational cells: ``A2O1A1Ixp33``, ``A2O1A1O1Ixp25``, ``AO211x2``, ``AO221x1``,
+``AO221x2``, ``AO222x2``, ``AO31x2``, ``AO322x2``, ``AO32x1``, ``AO32x2``, ``AO331x1``,
+``AO331x2``, ``AO332x1``, ``AO332x2``, ``AO333x1``, ``AO333x2``, ``AO33x2``,
+``AOI211x1``, ``AOI211xp5``, ``AOI221x1``, ``AOI221xp5``, ``AOI222xp33``,
+``AOI311xp33``, ``AOI31xp33``, ``AOI31xp67``, ``AOI321xp33``, ``AOI322xp5``,
+``AOI32xp33``, ``AOI331xp33``, ``AOI332xp33``, ``AOI333xp33``, ``AOI33xp33``,
+``O2A1O1Ixp33``, ``O2A1O1Ixp5``, ``OA211x2``, ``OA221x2``, ``OA222x2``, ``OA31x2``,
+``OA331x1``, ``OA331x2``, ``OA332x1``, ``OA332x2``, ``OA333x1``, ``OA333x2``,
+``OA33x2``, ``OAI211xp5``, ``OAI221xp5``, ``OAI222xp33``, ``OAI311xp33``, ``OAI31xp33``,
+``OAI31xp67``, ``OAI321xp33``, ``OAI322xp33``, ``OAI32xp33``, ``OAI331xp33``,
+``OAI332xp33``, ``OAI333xp33``, ``OAI33xp33``.
+
 A script derives both changes from the installed kit into a build folder. The base
 design uses the kit as installed, and the ECO is designed in from the start:
 
