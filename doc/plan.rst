@@ -588,7 +588,7 @@ cells move to the wire's ends instead:
 - Every west and east pin is on M6, on the free tracks nearest the middle channel.
   Header and result bits take the tracks at the channel and the through-bus bits
   those above and below.
-- The two ends of the middle channel, 80 um each, are exclusive placement regions
+- The two ends of the middle channel, 100 um each, are exclusive placement regions
   (odb regions and groups) for the cells that take or drive the edge pins. The west
   end holds the 576 first-stage registers, their port buffers and the port buffers of
   ``hdr_*``. The east end holds the 576 second-stage registers with their inverters
@@ -611,15 +611,19 @@ cells move to the wire's ends instead:
 
 Tracks. A full stack under each 1.6 um M8 strap, with one global-route cell (0.6 um)
 of margin on each side, leaves 2.6 um of M6 in each 5.4 um between straps, or 7.5
-tracks per um. The 690 west pins then fill the free tracks from 90.6 to 179.5 um and
-the 659 east pins those from 92.4 to 179.3 um, so no pin is more than 45.2 um from
-the middle of the die (135.81 um) and 39.3 um from the channel's edge. The pins take
-every free track there, so the pin script stops if the mesh's phase leaves fewer. A
-wire from a pin to its cell is at most 39.3 um of M7 and 80 um of M6 long, about
-120 um. Over the 80 um of a channel end, M7 has 1,250 tracks for the 690 wires that
-come down to it. The channel itself has about 350 horizontal tracks on M4 and M6 for
-the 690 wires west of the column, so about half run over the engines, up to 30 um
-from the channel, and a 100 um segment can route to about 160 um.
+tracks per um. The pins take every other one of these free tracks, because on every
+free track (run T5) the gcells at the die's edge held five wires where the router
+counts four tracks, and global route ended with 158 overflow there. The 690 west pins
+then lie from 44.1 to 227.5 um and the 659 east pins from 48.8 to 222.6 um, so no pin
+is more than 91.7 um from the middle of the die (135.81 um) and 86.8 um from the
+channel's edge. The pin script stops if the mesh's phase leaves too few tracks. A wire
+from a pin to its cell is at most 87 um of M7 and 100 um of M6 long, about 190 um. Over
+the 100 um of a channel end, M7 has 1,560 tracks for the 690 wires that come down to
+it. With ends of 80 um (run T5c), global route still left one gcell over in the west end
+after 30 iterations, where the port buffers, the first-stage registers and their hold
+cells stand. The channel itself has about 350 horizontal tracks on M4 and M6 for the 690 wires
+west of the column, so about half run over the engines, up to 30 um from the channel,
+and a 100 um segment can route to about 160 um.
 
 Slew and delay. Sign-off's extraction gives a straight M6 bus wire of run T4a
 12.3 ohm per um. Its capacitance is 0.09 fF per um alone and 0.25 fF per um between
@@ -633,32 +637,32 @@ in ps:
 
    * - Driver, fF per um
      - 100 um
-     - 126 um
      - 150 um
+     - 190 um
      - 237 um
    * - ``BUFx4_ASAP7_75t_R`` (the port's driver), 0.25
      - 118 / 87
-     - 153 / 102
      - 189 / 117
+     - 256 / 142
      - 347 / 176
    * - ``BUFx4_ASAP7_75t_R``, 0.28
      - 131 / 93
-     - 171 / 110
      - 211 / 126
+     - 286 / 155
      - 388 / 192
    * - ``BUFx6f_ASAP7_75t_R``, 0.25
      - 86 / 60
-     - 116 / 72
      - 146 / 83
+     - 205 / 105
      - 290 / 134
    * - ``BUFx6f_ASAP7_75t_R``, 0.28
      - 96 / 64
-     - 129 / 77
      - 163 / 90
+     - 229 / 114
      - 324 / 147
 
 A routed segment of 160 um from a ``BUFx6f`` stays under about 180 ps of slew after
-the kit update, and a port wire of 120 um under 170 ps. Each segment then has this
+the kit update, and a port wire of 190 um under 290 ps. Each segment then has this
 much of a 1 ns period at SS, with 30 ps of uncertainty and the 50 ps that port skew
 allows against the mean clock arrival (estimates before placement, without OCV):
 
@@ -672,9 +676,9 @@ allows against the mean clock arrival (estimates before placement, without OCV):
      - Room
    * - ``pkt_in`` to a first-stage register
      - 450 ps outside
-     - at most 120 um from the port's driver
-     - 450 + 102 + 25 (port buffer) + 40 (setup) + 50 = 667 ps
-     - 303 ps
+     - at most 190 um from the port's driver
+     - 450 + 155 + 25 (port buffer) + 40 (setup) + 50 = 720 ps
+     - 250 ps
    * - first stage to second stage
      - one period
      - about 560 um in six segments
@@ -682,14 +686,14 @@ allows against the mean clock arrival (estimates before placement, without OCV):
      - 348 ps
    * - second stage to ``pkt_out``
      - 450 ps outside
-     - at most 120 um from a ``BUFx6f``, and 10 fF
-     - 84 + 15 (inverter) + 80 + 450 + 50 = 679 ps
-     - 291 ps
+     - at most 190 um from a ``BUFx6f``, and 10 fF
+     - 84 + 15 (inverter) + 114 + 450 + 50 = 713 ps
+     - 257 ps
    * - ``hdr_*`` to the header registers
      - 400 ps outside
-     - 120 um from the port's driver, then about 240 um in three segments
-     - 400 + 102 + 25 + 3 x 83 + 40 + 50 = 866 ps
-     - 104 ps
+     - 100 um from the port's driver, then about 240 um in three segments
+     - 400 + 93 + 25 + 3 x 83 + 40 + 50 = 857 ps
+     - 113 ps
    * - result registers to ``res_*``
      - 500 ps outside
      - about 240 um in three segments, then 120 um from a port buffer

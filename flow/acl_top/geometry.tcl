@@ -5,7 +5,7 @@ set ::acl_top_mesh_pitch 10.8              ;# M8 and M9, one strap of each rail 
 set ::acl_top_mesh_width 1.6
 set ::acl_top_mesh_offset 2.7              ;# centre of the first VDD strap, VSS half a pitch on
 set ::acl_top_cut_pitch 0.078
-set ::acl_top_bus_end 80.0                 ;# length of each end of the middle channel that holds port cells
+set ::acl_top_bus_end 100.0                ;# length of each end of the middle channel that holds port cells
 
 proc acl_top_um {value} {
   return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]

@@ -90,19 +90,26 @@ proc spread {ports positions layer edge} {
 }
 
 # WEST AND EAST
-# Every west and east pin sits on the free M6 track nearest the middle channel, whose ends hold
-# the cells that take or drive them, so that no wire from a pin crosses more of an engine than
-# its distance from the channel. Header and result bits take the tracks at the channel, the
-# through-bus bits those above and below.
+# Every west and east pin sits on a free M6 track near the middle channel, whose ends hold the
+# cells that take or drive them, so that no wire from a pin crosses more of an engine than its
+# distance from the channel. Header and result bits take the tracks at the channel, the
+# through-bus bits those above and below. The pins take every other free track: on every
+# free track (run T5) the gcells at the die's edge held five wires for the router's four
+# tracks and global route ended with 158 overflow there.
 proc channel_tracks {count} {
   set height [acl_top_um [[[ord::get_db_block] getDieArea] dy]]
   set middle [expr {$height / 2.0}]
-  set ranked [lsort -real -index 0 [lmap y [free_m6_tracks 2.0 [expr {$height - 2.0}]] {
+  set free [free_m6_tracks 2.0 [expr {$height - 2.0}]]
+  set every_other {}
+  for {set i 0} {$i < [llength $free]} {incr i 2} {
+    lappend every_other [lindex $free $i]
+  }
+  set ranked [lsort -real -index 0 [lmap y $every_other {
     list [expr {abs($y - $middle)}] $y
   }]]
   set nearest [lmap entry $ranked {lindex $entry 1}]
   if {[llength $nearest] < $count} {
-    error "$count pins need more than [llength $nearest] free M6 tracks"
+    error "$count pins need more than [llength $nearest] of every other free M6 track"
   }
   return [lsort -real [lrange $nearest 0 [expr {$count - 1}]]]
 }

@@ -5,7 +5,7 @@ import subprocess
 import sys
 
 DRIVERS = ["BUFx4_ASAP7_75t_R", "BUFx6f_ASAP7_75t_R", "BUFx12f_ASAP7_75t_R"]
-LENGTHS = [50, 80, 100, 126, 150, 200, 237, 280]
+LENGTHS = [50, 80, 100, 126, 150, 170, 190, 200, 237, 280]
 SEGMENTS = 20
 PLATFORM = pathlib.Path("/opt/orfs/flow/platforms/asap7")
 
