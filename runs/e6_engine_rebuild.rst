@@ -253,3 +253,127 @@ Not run or not checked
   environment drops it. After the reroute it is not met (-1.2 ps at SS in the flow).
 - VSS's drop and DRC had not reported.
 - The fakerams' views are typical-only, so all SRAM timing here is an estimate.
+
+E6b: the ECO stage without the swap
+-----------------------------------
+
+The ECO stage of commit 81f4e55 ran again on E6's routed database, then the final stage,
+the views and a whole sign-off (``/var/cache/killifish/e6c_signoff``, ``-j 8``). The
+incremental detailed route stopped at once on a pin without access point, on a flop that no
+edit had touched, and the stage routed every signal wire again::
+
+    [ERROR DRT-1231] Pin g_node\[6\].g_word\[3\].u_word.value\[4\]$_DFF_P_/D does not have access point
+    eco: the incremental route stopped (DRT-1231), every signal wire is routed again
+    5_eco_after: slow   -1.2   -1.4   9.5   0.0
+    5_eco_after: fast  165.5    0.0  -5.5 -12.2
+
+Sign-off gave FAIL with 23 checks passing, DRC, LVS, routing and the grid among them::
+
+    fail setup/func/SS: -0.001227 ns, stage2_node_select[5]$_DFF_P_/QN to u_leaf_sram.u_macro/addr_in[0]; 2 of 8580 endpoints
+    fail hold/func/FF: -0.00635 ns, stage6_interval[3]$_DFF_P_/QN to stage1_key[0]$_DFF_P_/SI; 1 of 8580 endpoints
+    fail slew/func/TT: 70.263 ps (at most 60), g_word[0].u_rule_word/g_bank1.u_bank1.read_done$_DFF_P_/CLK; 2 of 3559 pins over
+
+The drop was 3.53 mV on VDD (0.50%) and 2.72 mV on VSS (0.39%), and no data pin was over
+the slew limit, so the pending rows for drop, slew and output setup no longer had a miss
+under them. The hold miss is a shift path into a port register whose clock the ECO had
+delayed by two ``BUFx2`` cells to bring it near the mean. The two clock pins share a net
+driven by a ``BUFx3_ASAP7_75t_SL`` long-wire buffer at the end of a chain on the rule
+words' ``read_done`` clock. At SS they read 82.5 ps, and the next register 52.7 ps.
+
+E6c: two ECO rounds
+-------------------
+
+Three changes went into the ECO stage:
+
+- The router's stop on a pin without access (DRT-1231) is caught with its message. The
+  nets on that pin's cell and on cells within 2 um of it lose their wires, and the router
+  runs again, up to five times, before the whole block is routed again.
+- A second round runs in a session of its own on the first round's database and
+  extraction, with the same repairs and no edits, and reroutes the nets whose pins changed.
+- Drivers of register clock pins over 60 ps at SS are sized up, in both rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (run E6c, flow's timing)
+     - Setup WNS at SS (ps)
+     - Hold WNS at FF (ps)
+     - Cells changed
+   * - Routed database
+     - -13.1
+     - -1.7
+     -
+   * - Round 1, repair's own figure
+     - +25.7
+     - +5.1
+     - 393 (302 clock buffers, 55 hold buffers, 94 resized, 4 clock drivers sized up)
+   * - Round 1, after the reroute (568 nets, 104 more after one DRT-1231)
+     - -9.2
+     - -6.4
+     -
+   * - Round 2, repair's own figure
+     - +26.0
+     - +5.0
+     - 78 (69 hold buffers, 22 resized, 3 clock drivers sized up)
+   * - Round 2, after the reroute (174 nets)
+     - +8.0
+     - +4.6
+     -
+
+Each reroute costs 17 to 35 ps of setup, because new nets carry no parasitics while the
+repair runs (EST-0027) and their routes are priced only afterwards. The 25 ps margin is
+therefore not kept after the reroute. The stage took 2,640 s (E6b: 3,495 s) and the final
+stage 281 s.
+
+Sign-off of E6c (``signoff run signoff/field_engine.toml -j 6 --record``, output in
+``/var/cache/killifish/e6d_signoff``) gave the engine's first pass::
+
+    SIGNOFF PASS field_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    figures: ... cell_area_um2=3187.6 wire_length_um=3.6414e+05 power_mw=67.341 period_ns=1
+             setup_slack_ns=0.007998 hold_slack_ns=0.004601 timed_endpoints=17737
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - E5b
+     - E6b
+     - E6c
+   * - Setup WNS at SS
+     - -33.2 ps
+     - -1.2 ps
+     - +8.0 ps
+   * - Hold WNS
+     - -6.5 ps at FF
+     - -6.4 ps at FF
+     - +4.6 ps at FF
+   * - Data pins over 320 ps at SS
+     - 314
+     - 0
+     - 0
+   * - Clock pins over 60 ps at TT
+     - 0
+     - 2 (70.3 ps)
+     - 0
+   * - Static drop, VDD and VSS
+     - 0.854%, below 0.8%
+     - 0.50%, 0.39%
+     - 0.50%, 0.39%
+   * - Cell area
+     - 3,113.8 um2
+     - 3,182.1 um2
+     - 3,187.6 um2
+
+The engine's own checks on E6c's final database: the Vt mix passes (SLVT 14.0% of
+18,989 standard cells), and scan shift passes (8 chains, longest 445 flops, 645 cycles).
+E6c is the engine release that the top's next build (T5d) reads. The pending rows for the
+engine's drop, slew, setup, output setup and hold are removed, since nothing fails under
+them. The mutants were caught at 27 of 30 and 18 of 20, as in E5b.
+
+E6c's ECO ran with the stage of commit f6b62d2 except that, after five stops on pins
+without access, its router retry raised an error where the commit routes the whole block
+again. The router stopped once, so that branch was not reached.
+
+Not checked on E6c: the flat timing and the top's clock report, which need a routed top on
+E6c's views; the four-state run on the final netlists. The ECO's 25 ps setup margin is not
+kept after either reroute (+8.0 ps at sign-off).

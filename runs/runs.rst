@@ -151,5 +151,38 @@ abstract and are estimates.
      - sign-off lvs and routing fail on the 195 open nets; DRC not read
      - die 225.18 x 129.87 um
      - ``e6_engine_rebuild.rst``
+   * - E6b
+     - ``field_engine``
+     - E6's routed database, ECO stage of commit 81f4e55
+     - GDS, views, whole sign-off (FAIL on setup, hold and clock slew)
+     - -1.2 at SS (sign-off)
+     - -1.4 (sign-off)
+     - -6.4 at FF (sign-off)
+     - 0
+     - sign-off DRC, LVS and routing pass
+     - 3,182.1 um2 of cells
+     - ``e6_engine_rebuild.rst``
+   * - E6c
+     - ``field_engine``
+     - E6's routed database, ECO stage of commit f6b62d2 (two rounds)
+     - GDS, views, whole sign-off: SIGNOFF PASS, engine release of record
+     - +8.0 at SS (sign-off)
+     - 0
+     - +4.6 at FF (sign-off)
+     - 0
+     - sign-off DRC, LVS and routing pass
+     - 3,187.6 um2 of cells, drop 0.50% on VDD
+     - ``e6_engine_rebuild.rst``
+   * - T5c
+     - ``acl_top``
+     - flow of commit 4684155 with 80 um channel ends, E5b's views
+     - global route (stopped, GRT-0116)
+     - +25.6 placed (with margin), -27.2 after the tree (scan shift path)
+     - -27.2 after the tree
+     - +17.0 at SS, +5.1 at FF after the tree
+     - 6 after 30 iterations
+     - not run
+     - 25,981 standard cells after the tree
+     - ``t5_top_through_bus.rst``
 
 ``size.rst`` records the cell counts and the choice of ``INTERVALS``.

@@ -180,3 +180,56 @@ Stages
    * - Global route (T5b, stopped with GRT-0116)
      - 147 min
      - 6
+
+T5c: pins on every other free track
+-----------------------------------
+
+T5c ran T5's flow from the floorplan with the west and east pins on every other free M6
+track (west 690 pins from 44.11 to 227.47 um, east 659 from 48.78 to 222.61 um), against
+E5b's views, with 6 threads. Placement met setup with the 25 ps margin (+25.6 ps, worst
+``u_through_bus.data_out[75]``), and the tree left -27.2 ps at SS on the one scan shift path
+and hold met at both corners (+17.0 ps at SS, +5.1 ps at FF).
+
+Global route ran all 30 iterations in 1 h 51 min and stopped with GRT-0116 on 6 overflow,
+of which the final report lists one gcell, in the west end of the middle channel at
+(25.08, 139.08) um, capacity 22 and usage 23. The overflow at the die's edge fell by about
+half at every step, and the channel's, which T5's pins did not cause, by little:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - T5b overflow (edge, 10 um)
+     - T5c overflow (edge, 10 um)
+     - T5c overflow in the channel
+   * - 5
+     - 5,003 (339)
+     - 4,533 (202)
+     - 2,344
+   * - 10
+     - 1,030 (221)
+     - 970 (108)
+     - 732
+   * - 15
+     - 249 (127)
+     - 131 (38)
+     - 87
+   * - 20
+     - 97 (93)
+     - 50 (26)
+     - 23
+   * - 25
+     - not read
+     - 6 (1)
+     - 4
+   * - 30
+     - 130 (128)
+     - 2 (1)
+     - 1
+
+The total wire length was 1,367,982 um. The global-route database was not usable, since
+the stage writes none after GRT-0116, and the repair after global route did not run.
+
+The channel ends hold the port buffers, the first-stage registers and their hold cells,
+which take half of the west end's area after the tree. Run T5d widens both ends from 80 to
+100 um and reads E6c's views, the engine's signed-off release.

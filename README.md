@@ -22,20 +22,22 @@ The top's final database (run T4a, `make picture-final`): the four engines as th
 abstracts in the corners, the column of the top's logic and SRAMs between them, and the
 through-bus across the middle, between the north and south engines.
 
-The design is not signed off. Both levels have been taken to GDS and through a whole
-`signoff` run (engine E5b: 24 checks pass, ir, slack and electrical open; top T4a: see
-below), with the misses listed below and in `signoff/pending`.
+The design is not signed off. The engine, `field_engine`, passes: run E6c gave SIGNOFF
+PASS with 27 checks passing. The top, `acl_top`, is not signed off: its last whole
+sign-off run is T4a's, with the misses listed below and in `signoff/pending`, and its
+redesigned through-bus has not yet been routed.
 
 ## Targets and results
 
 Figures come from the runs named; runs are recorded in `runs/`. SRAM timing rests on
 the fakerams' typical-only views, so every slack through an SRAM is an estimate. Engine
-figures are from the whole sign-off run of run E5b, top figures from the whole sign-off run
-of run T4a (its final stage from the routed database), both recorded in `runs/signoff.csv`
-(E5b in commit 5bd2d39, T4a in commit 9ae22db). The top of T4a was built against the
-views of the engine's run E4c and signed off with E5b's (see
-`runs/t4_top_clock_and_eco.rst`). The flows committed since (runs E6 and T5) have not
-reached a sign-off run, so no figure below comes from them except where a row says so.
+figures are from the whole sign-off run of run E6c, recorded in `runs/signoff.csv` by the
+commit that adds this paragraph. Its flow is that of commit f6b62d2 (E6's routed database
+from the flow of commit 81f4e55, with the ECO stage of f6b62d2). Top figures are from the
+whole sign-off run of run T4a (its final stage from the routed database), recorded in
+commit 9ae22db, built against the views of the engine's run E4c and signed off with E5b's
+(see `runs/t4_top_clock_and_eco.rst`). The top's flow committed since (runs T5 to T5d) has
+not reached a sign-off run.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -44,22 +46,22 @@ reached a sign-off run, so no figure below comes from them except where a row sa
 | Through-bus | exactly 2 cycles | 2, checked every cycle | bench, T4a sign-off |
 | Bench | all runs pass, under 40 s | 11 of 11 runs at the top, 27.4 s of simulation | top sign-off, T4a |
 | Mutants, top | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 (one more of each proved equivalent) | top sign-off, T4a |
-| Mutants, engine | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | engine sign-off, E5b |
+| Mutants, engine | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | engine sign-off, E6c |
 | Coverage | 90% of lines and branches | 100% and 100% (407 lines, 166 branches) | sign-off runs, E5b and T4a |
-| Gate-level runs | all pass | engine 20 of 20, top 22 of 22 | sign-off runs, E5b and T4a |
-| Engine setup, signed off | WNS at least 0 | -33.2 ps at SS on 5 endpoints, -24.7 ps on one vector output (open) | engine sign-off, E5b |
-| Engine hold, signed off | WNS at least 0 | -6.5 ps at FF on 10 configuration inputs (open) | engine sign-off, E5b |
-| Engine port-register skew | within 50 ps of the mean | 38.8 ps (passes) | engine sign-off, E5b |
-| Engine slew | 320 ps | 314 pins over at SS, worst 0.62 ns (open); none over in E6's partial sign-off | engine sign-off, E5b; E6 partial |
-| Engine IR drop | 0.8% | 0.854% on VDD (open); 0.505% in E6's partial sign-off, whose database has 195 open nets | engine sign-off, E5b; E6 partial |
-| Engine DRC, LVS, routing, grid | clean | pass | engine sign-off, E5b |
+| Gate-level runs | all pass | sign-off's gatesim items: engine 22 of 22, top 22 of 22 | sign-off runs, E6c and T4a |
+| Engine setup, signed off | WNS at least 0 | +8.0 ps at SS (passes; the 25 ps margin for the kit update is not kept) | engine sign-off, E6c |
+| Engine hold, signed off | WNS at least 0 | +4.6 ps at FF (passes) | engine sign-off, E6c |
+| Engine clocks (port-register skew, clock slew at TT) | within 50 ps of the mean, 60 ps | pass | engine sign-off, E6c |
+| Engine slew | 320 ps | no pin over (passes; 314 in E5b) | engine sign-off, E6c |
+| Engine IR drop | 0.8% | 0.50% on VDD, 0.39% on VSS (passes; 0.854% in E5b) | engine sign-off, E6c |
+| Engine DRC, LVS, routing, grid | clean | pass | engine sign-off, E6c |
 | Engine utilization at the floorplan | 52% start | 51.93% | E3 |
 | Top channels | at most 12 um | 11.88 and 12.0 um | T2 floorplan |
 | Die | 2:1, long east-west | 543.24 x 271.62 um | T2 floorplan |
 | Outline at RTL freeze | die area at most 147,555 um2 at the top and 29,244.2 um2 at the engine | 147,555.0 um2 and 29,244.2 um2 (543.24 x 271.62 um, 225.18 x 129.87 um) | T4a and E5b layouts |
 | Scan chains | at most 500 flops (450 planned) | engine 8 x 444 to 445, top 10 x 432 to 433 | E4c, T4 |
-| Scan shift through every chain | passes | engine passes (8 chains, 645 cycles); top passes (42 chains, longest 445 flops) | own check, E5b, T4a |
-| SLVT share | at most 32% of cells | engine 16.1%, top 0.0% of standard cells | `scripts/vt_mix.py`, E5b, T4a |
+| Scan shift through every chain | passes | engine passes (8 chains, 645 cycles); top passes (42 chains, longest 445 flops) | own check, E6c, T4a |
+| SLVT share | at most 32% of cells | engine 14.0%, top 0.0% of standard cells | `scripts/vt_mix.py`, E6c, T4a |
 | Size | engine about 21,000, top 19,000, 103,000 placed | engine 18,001 and top 22,766 placed standard cells, 94,770 in the block; sign-off's `all_levels_cells` counts synthesized logic cells of the top and each engine copy, 62,010 | sign-off runs, E5b and T4a |
 | Macros | 40 | 40 | synthesis |
 | Top setup, signed off | WNS at least 0 | -47.3 ps at SS on 4 endpoints; -93.4 ps on 5 through-bus outputs (open) | top sign-off, T4a |
@@ -70,7 +72,7 @@ reached a sign-off run, so no figure below comes from them except where a row sa
 | Top IR drop, engines at their own power | 2.2% | 2.567% on VDD, 2.658% on VSS (open) | top sign-off, T4a |
 | Top DRC, routing, grid, equivalence, structure | clean | pass (structure fails only on two stale pending rows) | top sign-off, T4a |
 | Top LVS | clean | all but `wells` pass; `wells` is a `tool:` row, and `make wells-check` passes | top sign-off and own check, T4a |
-| Power at the workload (estimate) | report | engine 67.3 mW, top with engines 311.7 mW | sign-off runs, E5b and T4a |
+| Power at the workload (estimate) | report | engine 67.3 mW, top with engines 311.7 mW | sign-off runs, E6c and T4a |
 | Flat timing across both levels | met | setup -66.1 ps across, -122.5 ps at the top and -33.1 ps inside an engine at SS; hold -112.9 ps at the top at SS; every driver annotated since the check's fix, slacks unchanged (fails on slack) | own check, T4a |
 | Engine and port clocks at the top | within 50 ps of the clk mean | engines -14.9 to -1.2 ps at SS, +16.3 to +37.5 ps at FF, `axi_clk` -20.2 ps; port register `protocol_low[12]` +111.9 ps (fails) | own check, T4a |
 
@@ -87,15 +89,9 @@ run each, and the own checks, each seen to fail on its bad inputs
 
 Open, each with its figure in `signoff/pending`:
 
-- Engine, release E5b (the last whole sign-off): setup misses by 33.2 ps on the read-data
-  select and by 24.7 ps on one vector output after the ECO's reroute, hold by 6.5 ps on ten
-  configuration inputs, 314 pins exceed the slew limit, and the static drop is 0.854%
-  against 0.8%. The committed engine flow is that of run E6 (`runs/e6_engine_rebuild.rst`),
-  which derives the M5 straps from the macro band, repairs slew with a 100 um wire limit
-  after placement and at global route, and repairs input hold after the tree. A partial
-  sign-off of E6 read 0.505% of drop and no slew miss, but its database has 195 open nets,
-  left by a Vt-swap step at the end of its ECO that is now removed. The ECO stage as
-  committed has not run, and E6 is not a release.
+- Engine: E6c is signed off (`runs/e6_engine_rebuild.rst`), but the 25 ps setup margin
+  for the kit update is not kept after the ECO's reroutes (+8.0 ps), and the top has not
+  yet been signed off on E6c's views (run T5d reads them).
 - Top, run T4a (final from the routed database, built by the flow of commit 78804b7):
   hold misses by 87.7 ps at SS on the through-bus inputs, setup by 47.3 ps inside the
   protocol path and by 93.4 ps on five through-bus outputs, port-register skew is 111.9
@@ -103,11 +99,12 @@ Open, each with its figure in `signoff/pending`:
   and 2.658% against 2.2% (drawn at the engines' pins, so the engine's own drop comes on
   top). T4b, from the ECO stage, had only a partial sign-off.
 - The through-bus is redesigned (plan, "Through-bus and edge ports", reviewed as rows R15
-  to R22), and the committed top flow is that of run T5 (`runs/t5_top_through_bus.rst`).
-  T5 met setup and hold after the tree, with the channel ends clocked within 8 ps of their
-  targets, but global route stopped after 30 iterations with 158 overflow at the west and
-  east pins, which take every free M6 track near the middle. T5 has not been routed, so
-  `make acl_top-grt` and everything after it fail on this commit until the pins are spread.
+  to R22; `runs/t5_top_through_bus.rst`). T5 and T5c met setup and hold after the tree,
+  but global route stopped after 30 iterations: T5 with 158 overflow at the west and east
+  pins, and T5c, with the pins on every other free track, with 6 overflow in one gcell of
+  the west end of the middle channel. The committed top flow widens the channel ends to
+  100 um (run T5d, against E6c's views), which has not reached global route at this
+  commit. No redesigned top has been routed, so the top's figures above are still T4a's.
 - The top's `lvs` wells item names 2,784 n-wells inside the engines without a tap, while
   the engine's own run passes the same GDS and `make wells-check` finds every island of the
   flattened top tapped. The row is `tool:`, tried again on T4a with signoff 1.6d, and
