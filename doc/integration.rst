@@ -1,142 +1,97 @@
 Killifish-ACL integration
 =========================
 
-Killifish-ACL (``acl_top``) classifies the headers of one 400G pipe, and the chip
-places four of these blocks, one per pipe. Each block is a hard macro, 535.68 x
-267.84 um at its last placement (run T1). It contains four placements of the hardened
-``field_engine`` and 40 SRAM macros, routes its signals on M1 to M7 and carries its
-power mesh on M8 and M9, fed from flip-chip bumps over its own area. Its ports,
-registers, tables and reset behaviour are given in the interface specification.
+Killifish-ACL (``acl_top``) classifies the IPv4 five-tuple headers of one 400G pipe
+against 512 rules at 1.0 GHz in the ASAP7 PDK, and carries the pipe's 576-bit packet bus
+past them with two cycles of delay. It is one hard block of 543.24 x 271.62 um that holds
+four placements of the hardened partition ``field_engine`` and 40 SRAM macros, and its
+ports, registers, tables and reset behaviour are given in the interface specification.
 
-Clocks
-------
+Every figure below names the run that made it. The engine's release of record is run E6c,
+which passed sign-off. The top is not signed off. Its last whole sign-off run is T4a,
+which was built on the views of engine run E4c, signed off with those of run E5b, and
+carries the through-bus and edge pins as they were before the redesign. The redesigned
+through-bus (runs T5 and T5c) has been placed and given a clock tree, but global route
+stopped on overflow and it has not been routed. No routed database, GDS, LEF or Liberty of the block exists yet for the pin
+plan described here. Every figure that involves an SRAM is an estimate, because the
+fakerams have typical-only views (0.7 V, 25 C), and so is every power figure.
 
-The block needs two clocks from the same source:
+The block routes its signals on layers up to M7 and carries its power mesh on M8 and M9
+over the whole die, fed from flip-chip bumps over its own area. No chip wire can cross it.
+The outline was fixed at RTL freeze (commit 6e72124) and is a locked limit of 147,555 um2.
 
-- ``clk`` at 1.0 GHz.
-- ``axi_clk`` at 500 MHz, ``clk`` divided by two, with its rising edges aligned to
-  rising edges of ``clk``.
+Ports and budgets
+-----------------
 
-There is no synchronizer between the two domains. The block's constraints define
-``axi_clk`` as a generated clock of the ``clk`` port, so they take the rising edges at
-the two pins as coincident and time every path between the domains in one ``clk``
-period. Skew between the two pins is therefore not covered by the block's timing, and
-the chip's clock tree must deliver both with the same insertion delay.
-
-In scan shift both pins carry the same 100 MHz shift clock, so the chip's test clock
-selection must switch ``axi_clk`` to that clock as well, not to a divided copy.
-
-Both clock pins are on M7 at the middle of the north edge, above the top's column. The
-top's clock tree has not been built yet, so the insertion delay from the pins to the
-port registers is not known. It will come with the block's Liberty.
-
-Resets
-------
-
-``rst_n`` and ``axi_rst_n`` are synchronous and active low, and the block does not
-synchronize them. Each is timed as an input of its own domain, ``rst_n`` on ``clk``
-and ``axi_rst_n`` on ``axi_clk``, so the chip must drive each from a register on that
-clock. Both clocks must run while either reset is low.
-
-- At power-up we hold both resets low for 16 ``clk`` cycles and release them at the
-  same edge, which is what the testbench does. The order of release is free, and the
-  readies show when each side accepts transfers.
-- No table is reset. Every entry that a lookup can reach must be loaded over AXI
-  before the first header is sent.
-- Either reset can be used alone at run time. ``axi_rst_n`` alone recovers the AXI
-  slave without stopping lookups. ``rst_n`` alone drops the headers still in the
-  pipeline without a result, which the pipe must allow for.
-
-The resets section of the interface specification gives the exact edges.
-
-AXI master
-----------
-
-The tables are loaded and read by one AXI4-Lite master on ``axi_clk``, through the
-``ENTRY``, ``STAGE``, ``COMMIT`` and ``DATA`` registers. The slave handles one
-transaction at a time and answers a ``COMMIT`` or a ``DATA`` read only after its token
-has left the pipeline, so the master must not assume a fixed response time.
-``s_axi_wstrb`` must be 0xF.
-
-Each commit or table read borrows one header slot, at most one in eight cycles, so
-lookups never fall below 875 M per second while tables are updated. The workload run of
-the testbench, with commits and SRAM reads back to back, measured 961.5 lookups per
-microsecond (commit 773ad96).
-
-Through-bus
------------
-
-The pipe's 576-bit packet bus enters on the west edge (``pkt_in``) and leaves on the
-east edge (``pkt_out``) exactly two ``clk`` cycles later, so the parser sits to the
-west of the block and the traffic manager to the east. The bus has no valid and no
-reset, and it passes data in every cycle. Its two register stages sit near the west
-and east sides of the column, so on each side the route runs about 237 um on M6 over
-an engine, where the top has no buffer site.
-
-Pins and port budgets
----------------------
-
-Each budget below is the chip's share of the period, outside the pin, counted from the
-mean clock arrival at the block's port registers. These are the locked limits of the
-specification. Minimum delays are 0. The block assumes a ``BUFx4_ASAP7_75t_R`` driving
-each input and 10 fF on each output.
+Each budget is the chip's share of the period outside the pin, counted from the mean clock
+arrival at the block's port registers. The constraints take the port register nearest that
+mean as the reference (``at_mean_arrival`` in the installed ``signoff`` package's
+``sdc.tcl``). Minimum delays are 0. The block assumes a ``BUFx4_ASAP7_75t_R`` driving
+every input and 10 fF on every output, and the chip must drive each input at least as
+strongly as that buffer. These are the specification's locked limits
+(``signoff/acl_top.limits.toml``, ``constraints/acl_top/func.sdc`` and ``shift.sdc``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 40 12 11 11
+   :widths: 28 38 12 11 11
 
    * - Ports
-     - Edge and layer
+     - Edge, layer and place
      - Clock
      - Input (ps)
      - Output (ps)
-   * - ``hdr_valid``, ``hdr_data``, ``hdr_ready``
-     - West, M6, within 12 um of mid-height
+   * - ``hdr_valid``, ``hdr_data``
+     - West, M6, on the tracks nearest mid-height
      - ``clk``
      - 400
+     -
+   * - ``hdr_ready``
+     - West, M6, just above ``hdr_valid``
+     - ``clk``
+     -
      - 400
    * - ``pkt_in``
-     - West, M6, bits 0 to 287 below the header pins and 288 to 575 above, rising northward
+     - West, M6, bits 287:0 below the header pins and 575:288 above, rising northward
      - ``clk``
      - 450
      -
    * - ``pkt_out``
-     - East, M6, each bit level with its ``pkt_in`` bit
+     - East, M6, bits 287:0 below the result pins and 575:288 above, rising northward
      - ``clk``
      -
      - 450
-   * - ``res_*``
-     - East, M6, within 12 um of mid-height
+   * - ``res_valid``, ``res_hit``, ``res_rule``, ``res_tag``, ``res_action``
+     - East, M6, on the tracks nearest mid-height, in this order northward
      - ``clk``
      -
      - 500
    * - ``s_axi_*``
-     - South, M7, across the column
+     - South, M7, spread over the column between 239.2 and 304.1 um
      - ``axi_clk``
      - 900
      - 900
    * - ``clk``, ``axi_clk``
-     - North, M7, middle of the column
+     - North, M7, within 0.5 um of the column's centre at 271.62 um
      -
      -
      -
-   * - ``rst_n``
-     - North, M7, west of the clocks
-     - ``clk``
-     - 400
-     -
-   * - ``scan_en``, ``scan_in``
+   * - ``scan_in``, ``scan_en``
      - North, M7, west of the clocks
      - ``clk``
      - 500
      -
+   * - ``rst_n``
+     - North, M7, west of the clocks, next to them
+     - ``clk``
+     - 400
+     -
    * - ``axi_rst_n``
-     - North, M7, east of the clocks
+     - North, M7, east of the clocks, next to them
      - ``axi_clk``
      - 900
      -
    * - ``test_mode``, ``scan_out``
-     - North, M7, east of the clocks
+     - North, M7, east of ``axi_rst_n``
      - ``clk``
      - 500
      - 500
@@ -146,16 +101,150 @@ each input and 10 fF on each output.
      - 2,000
      - 2,000
 
+West and east pins take every other M6 track that the via stacks of the mesh leave free,
+and of those the ones nearest the middle of the die's height (135.81 um). In run T5c the
+690 west pins spread from 44.11 to 227.47 um and the 659 east pins from 48.78 to 222.61
+um. The committed pin script (``flow/acl_top/pins.tcl``) places them by the same rule and
+stops when the mesh leaves too few tracks. Because the east edge has 83 result pins in its
+middle against 114 header pins on the west, ``pkt_out`` bit ``i`` does not lie level with
+``pkt_in`` bit ``i``. The north and south pins are spread evenly over M7 tracks inside the
+column, which runs from 237.18 to 306.06 um, with a 2 um margin at each side. West and
+east pins are 0.5 x 0.032 um, north and south pins 0.032 x 0.5 um, all on the die
+boundary. Run T4a has the older pin plan, and its layout does not show these positions.
+
+The budgets hold only while every port register lies within 50 ps of its clock's mean.
+Run T4a missed that (111.9 ps at SS on 115 of 1,388 port registers, with
+``u_protocol_path.protocol_low[12]`` latest). The redesigned top has not been measured
+after routing.
+
+Clocks
+------
+
+``clk`` runs at 1.0 GHz. ``axi_clk`` runs at 500 MHz and must come from the same source,
+divided by two, with each of its rising edges on a rising edge of ``clk``. Which ``clk``
+edges it rises on does not matter to the block. There is no synchronizer between the two
+domains. The constraints define ``axi_clk`` as a generated clock of the ``clk`` port, so
+the block's timing takes the rising edges at the two pins as coincident and gives every
+path between the domains one ``clk`` period. Skew between the two pins is not in the
+block's timing, and the constraints give no allowance for it. The chip's clock tree must
+deliver both pins with the same insertion delay and count what skew remains in its own
+budget.
+
+Both clock pins are on M7 at the middle of the north edge, above the column where the
+block's tree starts. Inside, the tree balances the ``axi_clk`` registers and the engines'
+registers to the mean of the top's ``clk`` registers, within 50 ps (our clock report).
+In run T4a ``axi_clk`` landed 20.2 ps ahead of ``clk`` at SS, and the engines' registers
+-14.9 to -1.2 ps off the mean at SS and +16.3 to +37.5 ps at FF. After the redesigned
+top's tree (run T5b, flow report) ``axi_clk`` was 16.4 ps behind.
+
+The top's tree is held back so that the engines' clock pins lead its registers by the
+engines' own insertion delay, 429.1 to 432.8 ps at SS in the engine views read by runs T2
+to T4. The insertion delay from the pins to the mean of the top's ``clk`` registers was
+640.7 ps at SS after the tree of run T4 and 661.6 ps after that of run T5b (flow reports),
+and 704.8 ps on the routed and extracted top of run T3. On a routed redesigned top with
+E6c's engine it is not yet known. It will come with the block's Liberty (``make
+handoff``).
+
+In scan shift both clock pins carry the same 100 MHz clock, and the chains need no lockup
+latches. The chip's test clock selection must switch ``axi_clk`` to that clock as well,
+not to a divided copy.
+
+Resets
+------
+
+``rst_n`` and ``axi_rst_n`` are synchronous and active low, and each is registered in its
+own domain before it acts. They are timed as ordinary inputs with no exception, ``rst_n``
+on ``clk`` (400 ps) and ``axi_rst_n`` on ``axi_clk`` (900 ps), and the chip must drive
+each from a register on that clock. Both clocks must run while either reset is low,
+because ``rst_n`` also reaches the AXI slave through a register on ``axi_clk``. No table,
+staging register or through-bus register is reset.
+
+At power-up we assert both. The first ``rst_n`` after power-up must be sampled low at four
+``clk`` edges or more, since the register that stretches it starts unknown. After that one
+low sample is enough, and a pulse shorter than four cycles acts as one of exactly four.
+``axi_rst_n`` needs one ``axi_clk`` edge low. Every table entry that a lookup can reach
+must then be written over AXI before the first header is sent.
+
+``rst_n`` alone stops lookups and leaves the AXI slave up:
+
+- ``hdr_ready`` falls at the edge after ``rst_n`` is first sampled low. Headers accepted
+  from eight edges before that first low sample up to the edge after it are dropped
+  without a result, and the pipe must allow for them. ``res_valid`` is low from four edges
+  after the first low sample, and ``hdr_ready`` rises four edges after release.
+- A ``STAGE``, ``COMMIT`` or ``DATA`` access that has not been answered gets SLVERR. Every
+  other response is held until the master takes it, and ``ENTRY`` is kept. A commit cut off
+  by the reset is written whole or not at all. The AXI readies return at the first
+  ``axi_clk`` edge at least five ``clk`` edges after release with no response waiting.
+- The through-bus keeps passing data.
+
+``axi_rst_n`` alone recovers the AXI slave without stopping lookups:
+
+- The transaction in progress is dropped without a response. ``bvalid``, ``rvalid`` and
+  ``ENTRY`` are cleared, and a commit or read still waiting for its slot is abandoned. A
+  token already in flight finishes and its read data is discarded. A slot that was already
+  granted still holds ``hdr_ready`` low for its one cycle.
+- The readies rise at the first ``axi_clk`` edge at least six ``clk`` edges after release
+  and 14 after the last token's slot. The master must write ``ENTRY`` again first.
+
+The interface specification gives every edge.
+
+AXI master
+----------
+
+The tables are loaded and read by one AXI4-Lite master on ``axi_clk``, through the
+``ENTRY``, ``STAGE``, ``COMMIT`` and ``DATA`` registers. The master must keep to these
+rules:
+
+- One transaction at a time. The slave takes the write address and data in either order
+  and drops the other readies until its response has been taken.
+- ``s_axi_wstrb`` must be 0xF. Any other value gives SLVERR with no effect. Address bits
+  1:0 are ignored, and responses are OKAY or SLVERR only.
+- A ``COMMIT`` response or ``DATA`` read data comes only after its token has left the
+  pipeline, at least 12 ``clk`` cycles after its slot. The master must not assume a
+  fixed response time.
+- ``STAGE`` writes need no slot. Each ``COMMIT`` and ``DATA`` read borrows one header slot,
+  and slots are at least eight cycles apart, so lookups never fall below 875 M per second
+  while tables are updated. The bench's workload run, with commits and SRAM reads back to
+  back, gives 961.5 lookups per microsecond (sign-off runs of T4a and E6c).
+- A response waits, unchanged, until it is taken. Only ``axi_rst_n`` withdraws it.
+
+Through-bus
+-----------
+
+The pipe's 576-bit packet bus enters on the west edge (``pkt_in``) and leaves on the east
+edge (``pkt_out``) exactly two ``clk`` cycles later. The parser lies to the west of the
+block and the bus's consumer to the east. The bus has no valid and no reset, and it passes
+data in every cycle, through either reset.
+
+In the redesigned top each ``pkt_in`` port net has exactly one cell, a port buffer in the
+west 100 um end of the middle channel between the north and south engines, with the
+first-stage registers beside it. The second-stage registers and their
+``BUFx6f_ASAP7_75t_R`` output drivers stand in the east end, again one cell on each
+``pkt_out`` port net. A wire from a pin to its cell runs over the engines, where the top
+has no rows, for at most about 100 um of M6 and 87 um of M7. Over 190 um the wire model
+(``make wire-model``, a distributed M6 line at SS) gives the ``BUFx4_ASAP7_75t_R`` that the
+budget assumes 256 ps of slew and 142 ps of delay at 0.25 fF per um, and 286 and 155 ps at
+the kit update's 0.28 fF per um (estimates without OCV).
+
+In run T4a, with the older bus, each ``pkt_in`` bit ran about 237 um from its pin to a
+register beside the column with only the port's driver. Sign-off read -93.4 ps of setup on
+``pkt_out[298]``, hold misses of 87.7 ps at SS and 64.5 ps at FF on ``pkt_in``, and 450
+pins over the slew limit (worst 0.90 ns). After the redesign's tree, run T5c met hold at
+both corners (+17.0 ps at SS, +5.1 ps at FF, flow report), and its one setup miss was a
+scan shift path timed at the functional period. Its global route stopped with 6 overflow
+in one gcell of the west end. Run T5d widens both ends from 80 to 100 um and reads E6c's
+views, and it has not reached global route. The bus's routed timing is not yet known.
+
 Scan and test
 -------------
 
-The block is full scan, with 42 chains on ``scan_in`` and ``scan_out``. Ten are the
-top's, and each engine's eight run straight from the top's ports into the engine. In
-shift mode ``scan_en`` and ``test_mode`` are high. ``test_mode`` stays high through the
-whole scan test and holds every SRAM disabled, so the SRAMs are outside the scan test.
-There is no memory BIST, and the SRAMs can be checked over AXI with ``STAGE``,
-``COMMIT`` and ``DATA``. In functional operation ``scan_en`` and ``test_mode`` must be
-held low.
+The block is full scan, with 42 chains on ``scan_in`` and ``scan_out``. In shift mode
+``scan_en`` and ``test_mode`` are high and both clock pins run the 100 MHz shift clock.
+``scan_en`` also drives the test enable of every clock gate. ``test_mode`` stays high
+through the whole scan test and holds every SRAM disabled with its outputs at zero, so the
+SRAMs are outside the scan test. There is no memory BIST. The SRAMs can be checked over
+AXI with ``STAGE``, ``COMMIT`` and ``DATA``. In functional operation ``scan_en`` and
+``test_mode`` must be held low.
 
 .. list-table::
    :header-rows: 1
@@ -167,153 +256,309 @@ held low.
    * - Top
      - 10
      - 9:0
-     - 432 to 433 (run T1)
-   * - Source address engine
+     - 432 to 433 (run T4)
+   * - ``u_src_addr``
      - 8
      - 17:10
-     - 380 to 381 (run E1), about 445 with the staging copies
-   * - Destination address engine
+     - 444 to 445 (run E4c, longest 445 in E6c's shift check)
+   * - ``u_dst_addr``
      - 8
      - 25:18
      - as above
-   * - Source port engine
+   * - ``u_src_port``
      - 8
      - 33:26
      - as above
-   * - Destination port engine
+   * - ``u_dst_port``
      - 8
      - 41:34
      - as above
 
-Chains are stitched by location after placement, so their order changes with each
-run. Each level's flow writes its chain list (``scan_chains.txt``) beside its
-database, and test patterns must be built from the lists of the delivered run.
+Shift through every chain passes in our scan shift simulation, on the engine of run E6c (8
+chains, 645 cycles) and on the top of run T4a (42 chains, longest 445 flops).
+
+Chains are stitched by location after global placement, so their order changes with every
+run. Each level's flow writes its chain list (``scan_chains.txt``) in its results folder,
+and test patterns must be built from the lists of the delivered run. ``make handoff`` does
+not copy these lists.
+
+Sign-off constrains two modes, functional (``scan_en`` and ``test_mode`` held low) and
+shift (both held high), and times a transition of either pin in neither. The flow gives
+them ten ``clk`` periods, one shift cycle, to settle before the next capture. A capture
+cycle with ``test_mode`` high is not a constrained mode.
 
 Power
 -----
 
 The block has one supply domain, ``VDD`` and ``VSS``, with no power switch. The bumps
-feed the top's mesh of M8 and M9 straps (1.6 um wide, 10.8 um pitch), which reaches
-the engines' M5 straps and the SRAMs' supply pins through via stacks.
+feed the top's mesh of M8 and M9 straps (1.6 um wide, 10.8 um pitch, one strap of each
+rail a pitch), which reaches the engines' M5 straps and the SRAMs' supply pins through via
+stacks.
 
-- Each rail has a bump every 50 um in both directions, and the other rail's bumps sit
-  at the centres of its squares. Pads are 16 um, and the lattice is centred on the die.
-  The die of run T1 takes 66 ``VDD`` and 50 ``VSS`` bumps.
-- Static IR drop is limited to 3% per rail from the bumps, 2.2% in the top and 0.8% in
-  each engine. Drop in the package and the bumps is outside the block's budget.
-- The block is estimated at about 0.35 W. For IR analysis the SRAMs draw 160 mW of it,
-  36.5 mW in each engine and 14 mW in the top.
+Each rail has a bump every 50 um in both directions, and the other rail's bumps sit at the
+centres of its squares. Pads are 16 um, and the lattice is centred on the die. The centres
+below follow from ``flow/acl_top/bumps.tcl`` on the present die, and the sources of the
+top's sign-off configuration match them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bumps
+     - Centres, x (um)
+     - Centres, y (um)
+   * - ``VDD``
+     - 66
+     - 9.12 to 509.12, every 50
+     - 10.81 to 260.81, every 50
+   * - ``VSS``
+     - 55
+     - 34.12 to 534.12, every 50
+     - 35.81 to 235.81, every 50
+
+Static IR drop is limited to 3% per rail from the bumps, shared as 2.2% in the top and
+0.8% in each engine. Package and bump drop are not in these figures. The top's IR run
+draws each engine's power, from the engine's own sign-off run, at the engine's supply
+pins, and has no node inside an engine, so the engine's drop comes on top of the top's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - Drop, ``VDD`` and ``VSS``
+     - Run
+   * - Engine
+     - 0.8%
+     - 0.50% and 0.39% (passes)
+     - E6c sign-off
+   * - Top, engines at their own power
+     - 2.2%
+     - 2.567% at ``u_dst_addr`` and 2.658% at ``u_src_port`` (open)
+     - T4a sign-off, E5b's engine power
+   * - Block
+     - 3.0%
+     - not measured as a whole
+     -
+
+The worst nodes of run T4a were the engine terminals, against 1.1% in the column's own
+rows. Adding E6c's engine figures to T4a's top figures gives 3.07% on ``VDD`` and 3.05% on
+``VSS``, over the 3% budget, although the two worst points need not coincide.
+
+Power at the workload is an estimate, with the bench's workload activity and the fakerams'
+power as their Liberty gives it. An engine draws 67.3 mW (run E6c, and the same in E5b).
+The whole block draws 311.7 mW (run T4a, with E5b's engines), which leaves about 42 mW by
+difference for the top's own cells and SRAMs. For the IR run the SRAMs are given the
+specification's figures, 36.5 mW in each engine and 14 mW in the top.
 
 Engines
 -------
 
-The four engines are one hardened partition, placed at the corners of the die in four
-orientations so that every engine's pins face the column and vector bit ``i`` of a
-north engine meets bit ``i`` of the south engine near the channel between them.
+The four engines are one hardened partition with one abstract and one GDS. They sit at
+the corners of the die in four orientations, so that every engine's pins face the column
+and vector bit ``i`` of a north engine meets bit ``i`` of the south engine near the middle
+channel.
 
 .. list-table::
    :header-rows: 1
 
    * - Instance
      - Field
+     - ``ENTRY`` target
      - Corner
      - Orientation
    * - ``u_src_addr``
      - Source address
+     - 0
      - North-west
      - R0
    * - ``u_dst_addr``
      - Destination address
+     - 1
      - North-east
      - MY
    * - ``u_src_port``
      - Source port
+     - 2
      - South-west
      - MX
    * - ``u_dst_port``
      - Destination port
+     - 3
      - South-east
      - R180
 
-The top reads the engine through its abstract, a LEF and a Liberty timing model at the
-slow, typical and fast corners. The abstract of run E1 is 225.18 x 127.98 um, with its
-658 signal pins on M4 along the inner edge and its M5 straps as supply pins. The
-engine uses M1 to M5, and the top crosses it on M6 and M7. The Liberty is written
-from the engine's clock-tree database with placement parasitics, so its clock latency
-and arcs will move once the engine is routed. The block's layout holds the engine as a
-cell of its own, so a GDS of the block must carry both.
+The engine's outline is 225.18 x 129.87 um. Its 658 signal pins are on M4 along the inner
+edge, its supply pins are its M5 straps, and it uses M1 to M5. The top crosses it on M6
+and above. It runs on ``clk`` alone, and every engine port is a register on both sides of
+the boundary. In the functional mode the top keeps 600 ps of the period ahead of an engine
+input and 450 ps behind an output. The top reads the engine through its LEF and a Liberty
+model at the slow, typical and fast corners, written from the final database with its
+extraction. The block's layout holds the engine as a cell of its own, merged from the
+engine's GDS in the top's final stage.
 
-Estimates
----------
+Run E6c signed off with +8.0 ps of setup at SS, +4.6 ps of hold at FF, no pin over the
+slew limit, clock slew within 60 ps at TT, and DRC, LVS and routing clean. Our Vt mix
+check gives 14.0% SLVT cells on it. It does not keep the 25 ps setup margin meant for the
+kit update. The top has not yet been timed against E6c's views after routing.
 
-These figures will change before the block is delivered:
+Top sign-off figures
+--------------------
 
-- The die outline. The engine has grown by about 512 flops since run E1, and the
-  outline follows the synthesized areas until RTL freeze, which has not been declared.
-  At freeze the outline is fixed and joins the limits.
-- All timing of the top, which rests on the engine's abstract from run E1. Placed in
-  run T1, the top has a setup WNS of +8.3 ps at SS.
-- All SRAM timing, because the fakerams have a typical view only (0.7 V, 25 C). Their
-  instances get 10% derate in place of 5%.
-- The power, and the bump count, which follows the die.
-- The clock insertion delay from the pins to the port registers.
+The last whole sign-off of the top is run T4a's. The redesign has figures only from the
+flow's own reports up to the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 36 30
+
+   * - Item
+     - Limit
+     - Run T4a, sign-off
+     - Run T5c, flow report
+   * - Setup at SS
+     - WNS at least 0
+     - -47.3 ps on 4 endpoints in the protocol path, -93.4 ps on 5 ``pkt_out`` outputs
+     - +25.6 ps placed, -27.2 ps after the tree on one scan shift path
+   * - Hold
+     - WNS at least 0
+     - -87.7 ps at SS and -64.5 ps at FF on ``pkt_in``
+     - +17.0 ps at SS and +5.1 ps at FF after the tree
+   * - Port-register skew
+     - 50 ps
+     - 111.9 ps at SS
+     - not measured
+   * - Clock slew at TT
+     - 60 ps
+     - 52.2 ps
+     - not measured
+   * - Data slew at SS
+     - 320 ps
+     - 450 pins over, worst 0.90 ns
+     - not measured
+   * - IR drop
+     - 2.2%
+     - 2.567% and 2.658%
+     - not measured
+   * - DRC, routing, grid, equivalence, structure
+     - clean
+     - pass, structure once two stale pending rows were removed
+     - not run
+   * - LVS
+     - clean
+     - all but ``wells``, a tool row, for which ``make wells-check`` passes
+     - not run
+   * - Global route overflow
+     - 0
+     - 0
+     - 6 after 30 iterations (stopped)
+
+Our flat timing across both levels fails on run T4a. At SS it reads -66.1 ps of setup
+across the boundary, -122.5 ps at the top (``pkt_out``) and -33.1 ps inside an engine, and
+-112.9 ps of hold at the top on the through-bus inputs.
 
 Building the views
 ------------------
 
-Every target runs from the root of the checkout and writes under ``build/``. The top's
-stages read the engine's views, so ``make field_engine-abstract`` must run first, and
-a stage stops when a view is missing.
+Every target runs from the root of the checkout and writes under ``build/``. A stage runs
+again only when the content of its inputs changes. The top's stages read the engine's views
+in ``build/field_engine/views`` and stop when one is missing, so the engine goes first. The
+top, its kit ECO and the hand-off take their thread count from ``ACL_TOP_THREADS``,
+``ACL_TOP_KIT_THREADS``, ``FIELD_ENGINE_KIT_THREADS`` and ``HANDOFF_THREADS`` (4 by
+default), and the engine's own stages use 8.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 68
+   :widths: 34 66
 
    * - Target
      - Result
-   * - ``make field_engine-synth``
-     - Engine netlist, ``1_2_yosys.v`` in the engine's results folder
-   * - ``make field_engine-place``
-     - Engine floorplan and placement, copied to ``build/field_engine/placed.odb``
-   * - ``make field_engine-cts``
-     - Engine clock tree
-   * - ``make field_engine-grt``
-     - Engine global route, copied to ``build/field_engine/grt.odb``
+   * - ``make field_engine-final``
+     - Engine from RTL to GDS, with two ECO rounds on the routed database, in
+       ``build/field_engine/work/results/asap7/field_engine/base``
+   * - ``make field_engine-views``
+     - Engine LEF and Liberty (slow, typical, fast) from the final database and its
+       extraction, in ``build/field_engine/views``
    * - ``make field_engine-abstract``
-     - Engine LEF and Liberty (slow, typical, fast) in ``build/field_engine/views``
-   * - ``make field_engine-check``
-     - Floorplan and scan targets on the placed engine
-   * - ``make field_engine-report``
-     - Placed timing of the engine at SS
-   * - ``make acl_top-netlist``
-     - Top netlist alone, which needs no engine view
-   * - ``make acl_top-place``
-     - Top synthesis, floorplan and placement
-   * - ``make acl_top-place-report``
-     - Placed timing of the top at SS, and its cell counts
+     - The same views from the tree database, for early top runs (estimates)
+   * - ``make acl_top-place``, ``acl_top-cts``, ``acl_top-grt``, ``acl_top-route``
+     - Top stages through detailed route, in ``build/acl_top/results/asap7/acl_top/base``
+   * - ``make acl_top-eco``, ``acl_top-final``
+     - The top's ECO on the routed database, then fill, netlist, SPEF and GDS with the
+       engine's GDS merged (``ACL_TOP_SKIP_ECO=1`` starts from the routed database)
    * - ``make acl_top-bumps``
-     - Bump feed points for the power sources of the top's sign-off configuration
-   * - ``make all``
-     - Both levels through placement, once the engine's views exist
-   * - ``make ci``
-     - Model self-test, case check, the functional checks of ``signoff``, the engine's target check and the early checks of both levels
+     - Bump feed points for the ``[power]`` sources of ``signoff/acl_top.toml``, in
+       ``build/acl_top/power_sources.toml``
+   * - ``make kit-prepare``
+     - The kit update's layer RC and extraction rules (10% more capacitance on M1 to M7)
+       and the banned cells' replacements, in ``build/kit_update``
+   * - ``make field_engine-kit-eco``, ``field_engine-kit-views``, ``field_engine-kit-check``
+     - The kit update's ECO on the engine's final database, its views in
+       ``build/field_engine/kit_views``, and the check for banned cells and the 5% change
+       limit
+   * - ``make acl_top-kit-eco``, ``acl_top-kit-check``
+     - The same for the top, on the ECO'd engine's views and GDS
+   * - ``make handoff``
+     - Both levels, base and kit builds, into ``build/handoff/LEVEL/BUILD``
+   * - ``make signoff``
+     - Every level to GDS, ``signoff`` on the base and kit builds of both levels, then our
+       own checks
+   * - ``make own-checks``, ``make wells-check``
+     - Our own checks, and the n-well tap check that stands in for the top's ``lvs`` wells
+       item
 
-The constraints are ``constraints/acl_top/func.sdc`` with ``func_test_off.sdc``, which
-holds the test pins low, for the functional mode, and ``constraints/acl_top/shift.sdc``
-for scan shift. They source a Tcl file of the installed ``signoff`` package for the
-mean clock arrival at the port registers, so the chip's timing setup needs that
-package as well.
+The kit ECO moves no macro, pin or outline. The block's pins are therefore the same in the
+base and kit builds, and one engine ECO serves all four placements. Its sign-off
+configurations (``signoff/field_engine_eco.toml``, ``signoff/acl_top_eco.toml``) hold each
+level to its base layout's pins and outline and to the 5% change limit.
 
-Not yet delivered
------------------
+``make handoff`` writes, for each level and build, the GDS, final database, netlist, SPEF
+per corner, SDC for the functional and shift modes, and LEF and Liberty per corner. ASAP7
+has one set of extraction rules, and the three SPEF files of a build are copies of one
+extraction. The engine's LEF and Liberty are its own views. The top's are written from its
+final database with the functional constraints, clocks propagated, ideal input drive and
+the final SPEF, and the top's folder also holds the engine views that it was timed with.
+By default the target first makes ``field_engine-views``, ``field_engine-kit-views``,
+``acl_top-final`` and ``acl_top-kit-eco``, and ``HANDOFF_BUILD=0`` takes the builds as
+they stand.
 
-- Routing. The engine's global route in run E1 overflowed (19,170), and the next engine
-  run is pending. The top has no clock tree, hold repair or routing yet.
-- GDS, SPEF and the routed databases of both levels.
-- The engine's final abstract. The present one is from run E1, before the staging
-  copies.
-- The block's own LEF and Liberty, and make targets for the hand-off views. ``make
-  signoff``, which is to rebuild every level to GDS and run sign-off, is not written
-  yet.
-- Sign-off. Neither level has been signed off, the IR drop of neither level has been
-  analysed, and the ECO for the kit update has not started.
+``make signoff`` goes on past a failing step so that one run shows every miss, and
+``SIGNOFF_ARGS=--record`` puts the figures in ``runs/signoff.csv``. Its stages, as last run
+separately, add up to about 5.5 hours, and the kit ECO adds about 2 hours for the engine
+on 4 threads (run K1).
+
+The SDC files source the installed ``signoff`` package's ``sdc.tcl`` for the reference
+register, so the chip's timing setup needs that package. ``make handoff`` writes each
+mode's SDC from a session that has read these files on the final database, and no such
+file has been written yet.
+
+Open items
+----------
+
+- The top is not signed off. Run T4a's misses are listed above and in
+  ``signoff/pending``. No top has been signed off on E6c's views.
+- The redesigned through-bus has not been routed. T5 stopped at global route with 158
+  overflow at the west and east pins, T5c with 6 in the west end of the middle channel,
+  and T5d has not reached global route.
+- The block's LEF, Liberty, GDS, SPEF and netlist for the present pin plan do not exist.
+  ``make handoff`` has not been run, and ``make signoff`` has not been run from a clean
+  checkout in one piece.
+- The block's insertion delay on a routed redesigned top is not yet known, nor is the
+  port-register skew there.
+- The kit update's ECO ran once, on E5b's engine (run K1). No banned cell was left and
+  5.0% of cells changed beyond the swaps, but its sign-off is open on setup (-44.2 ps),
+  slew (384 pins) and drop (0.896%), and its setup repair cannot rebuffer (RSZ-0074). It
+  has not run on E6c. The top's ECO was stopped in the router's second pass of its only
+  trial, on T4b.
+- The top's drop is over its 2.2% share (run T4a), and no run measures the block's drop as
+  a whole.
+- The top's ``lvs`` wells item reports 2,784 n-wells without a tap inside the engines,
+  while the engine's own run passes the same GDS and ``make wells-check`` finds every island
+  of the flattened top tapped. The row is a tool row.
+- Flat timing and the clock report fail on run T4a, and neither has run on E6c's views. The
+  four-state run has not been repeated on E6c's final netlists.
+- All SRAM timing and all power are estimates until the SRAMs have slow and fast views.
+- Five engine mutants act only at engine ports that the top reads at a fixed edge or not at
+  all, and two top mutants (10 and 103) survive. They are listed, not caught.
+- The placed size is 98,722 standard cells (E6c's engine four times and T4a's top)
+  against the planned 103,000, with ``INTERVALS`` at its largest value (512).

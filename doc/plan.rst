@@ -9,8 +9,9 @@ placements of one hardened partition, ``field_engine``, in the ASAP7 PDK. Its po
 registers and tables are given in the interface specification, which this plan does
 not repeat.
 
-The engine has been taken to GDS (run E3) and the top placed and routed against the
-engine's views from that run (run T2). Their records are in ``runs/``. Each measured
+The engine is signed off (run E6c). The top has been taken to GDS and a whole sign-off
+run with its first through-bus (run T4a), and its redesigned through-bus has been placed
+and given a clock tree (runs T5 and T5c). The records are in ``runs/``. Each measured
 figure below names its run. The top's timing rests on the engine's abstract, and all
 SRAM timing on the fakerams' typical-only view, so those figures are estimates. Other
 figures that are not read from the kit are estimates too, and are marked so.
@@ -496,8 +497,8 @@ logic cells (buffers and ties aside) of the top and of each engine copy.
      - Placed
      - Planned
    * - ``field_engine``
-     - 13,014 cells, 12,145 of them logic (run E5b)
-     - 18,001 (run E5b)
+     - 13,014 cells, 12,145 of them logic (runs E5b and E6c)
+     - 18,989 (run E6c)
      - about 21,000
    * - ``acl_top``
      - 14,172 cells, 13,430 of them logic (run T4a)
@@ -505,10 +506,10 @@ logic cells (buffers and ties aside) of the top and of each engine copy.
      - about 19,000
    * - Block, four engines and the top
      - 62,010 logic cells (``all_levels_cells``, runs E5b and T4a)
-     - 94,770
+     - 98,722 (E6c's engine four times and T4a's top)
      - about 103,000
 
-The engine is 14% under its plan because its tables are flops and SRAMs and its datapath
+The engine is 10% under its plan because its tables are flops and SRAMs and its datapath
 is three levels of seven compares. The top is 20% over. Its placed count holds
 about 1,350 port buffers, the clock tree, and the repair and hold cells added after
 synthesis. We keep ``INTERVALS`` at 512, which gives
@@ -742,7 +743,7 @@ split between them.
 
 - The bumps of each rail are on a 50 um grid, with the two rails interleaved and the
   lattice centred on the die. The configuration gives each bump as a source on M9,
-  spread over its 16 um pad. The die of run T1 takes 66 ``VDD`` and 50 ``VSS`` bumps.
+  spread over its 16 um pad. The die fixed at RTL freeze takes 66 ``VDD`` and 55 ``VSS`` bumps (``signoff/acl_top.toml``).
 - The engine's M5 straps follow the macro band, which the floorplan reads from the
   database. Their pitch is the pair pitch of 43.44 um divided by the nearest whole
   number of 5.4 um pitches, eight, which gives 5.43 um, so every rule SRAM pair sees
@@ -797,14 +798,14 @@ SS. Placed in run E1, it arrives at 829 ps against a required time of 920 ps, wh
 leaves 91 ps. The level-3 stage begins with about 240 ps of SRAM clock to output,
 derate included (estimate).
 
-Placed timing so far, at SS:
+Timing at SS so far:
 
-- Engine, run E1. After placement the WNS is -20.6 ps and the TNS -23.1 ps. The clock
-  tree had 200 to 325 ps of skew, because the tree builder put the clock gates on
-  branches of their own. After setup repair on that tree the WNS is -68.6 ps, and
-  hold (-220 ps) was not repaired.
-- Top, run T1. The WNS is +8.3 ps and the TNS 0, against the engine's abstract from
-  run E1 (estimate). The top has no clock tree yet.
+- Engine, run E6c. Signed off with +8.0 ps of setup at SS and +4.6 ps of hold at FF,
+  short of the 25 ps setup margin that the kit update is to keep.
+- Top, run T5c, with the redesigned through-bus and E5b's views. After placement the
+  WNS is +25.6 ps, above the 25 ps margin, and after the tree -27.2 ps on one scan shift path
+  that the flow times at the functional period (estimate). The top's last sign-off, run
+  T4a, is in the runs table.
 
 The port budgets of the top are locked. All are taken against the mean clock arrival
 at the port registers, with minimum delays of 0, a ``BUFx4_ASAP7_75t_R`` driver on

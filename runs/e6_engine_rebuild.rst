@@ -356,7 +356,7 @@ Sign-off of E6c (``signoff run signoff/field_engine.toml -j 6 --record``, output
      - 2 (70.3 ps)
      - 0
    * - Static drop, VDD and VSS
-     - 0.854%, below 0.8%
+     - 0.854% on VDD, VSS under 0.8%
      - 0.50%, 0.39%
      - 0.50%, 0.39%
    * - Cell area

@@ -129,14 +129,14 @@ field_engine-check: field_engine-place
 	    openroad -no_init -no_splash -threads 8 -exit $(FIELD_ENGINE_COMMON)/target_check.tcl
 
 # PICTURES
-# The layout after global route, and the congestion map, routed afresh in the picture's own
-# session with the flow's layers and adjustments. Only a GUI session fills the router's heat
-# map, hence -gui for the map. Both are small enough to keep in doc/images.
+# The final layout, and the congestion map of the tree's database routed afresh in the
+# picture's own session with the flow's layers and adjustments. Only a GUI session fills the
+# router's heat map, hence -gui for the map. Both are small enough to keep in doc/images.
 FIELD_ENGINE_DOC_IMAGES := $(FIELD_ENGINE_ROOT)/doc/images
 .PHONY: field_engine-images
-field_engine-images: field_engine-grt
+field_engine-images: field_engine-final
 	mkdir -p $(FIELD_ENGINE_IMAGES) $(FIELD_ENGINE_DOC_IMAGES)
-	cd $(FIELD_ENGINE_BUILD) && IMAGE_ODB=$(FIELD_ENGINE_GRT_ODB) IMAGE_KIND=layout IMAGE_WIDTH=900 \
+	cd $(FIELD_ENGINE_BUILD) && IMAGE_ODB=$(FIELD_ENGINE_RESULTS)/6_final.odb IMAGE_KIND=layout IMAGE_WIDTH=900 \
 	    IMAGE_PNG=$(FIELD_ENGINE_IMAGES)/field_engine_layout.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -threads 8 -exit $(FIELD_ENGINE_COMMON)/layout_image.tcl
 	cd $(FIELD_ENGINE_BUILD) && IMAGE_ODB=$(FIELD_ENGINE_RESULTS)/4_cts.odb IMAGE_KIND=congestion \

@@ -9,12 +9,13 @@ divided from the pipe clock. The block is a top level, `acl_top`, around four
 placements of one hardened partition, `field_engine` (one per address and port field),
 with 40 SRAM macros in all.
 
-![field_engine after global route, run E3](doc/images/field_engine_layout.png)
+![field_engine final layout, run E6c](doc/images/field_engine_layout.png)
 
-The engine after global route (run E3): the band of eight rule SRAMs in four facing
-pairs and the level-3 SRAM along the north edge, each pair's logic in its channel, and
-the logic strip below. Its congestion map is `doc/images/field_engine_congestion.png`.
-Both are made by `make field_engine-images`.
+The engine's final layout (run E6c, signed off): the band of eight rule SRAMs in four
+facing pairs and the level-3 SRAM along the north edge, each pair's logic in its channel,
+and the logic strip below. Its congestion map, `doc/images/field_engine_congestion.png`,
+is E6's tree database routed again in the picture's own session. Both are made by
+`make field_engine-images`.
 
 ![acl_top final database, run T4a](doc/images/acl_top_final.png)
 
@@ -62,7 +63,7 @@ not reached a sign-off run.
 | Scan chains | at most 500 flops (450 planned) | engine 8 x 444 to 445, top 10 x 432 to 433 | E4c, T4 |
 | Scan shift through every chain | passes | engine passes (8 chains, 645 cycles); top passes (42 chains, longest 445 flops) | own check, E6c, T4a |
 | SLVT share | at most 32% of cells | engine 14.0%, top 0.0% of standard cells | `scripts/vt_mix.py`, E6c, T4a |
-| Size | engine about 21,000, top 19,000, 103,000 placed | engine 18,001 and top 22,766 placed standard cells, 94,770 in the block; sign-off's `all_levels_cells` counts synthesized logic cells of the top and each engine copy, 62,010 | sign-off runs, E5b and T4a |
+| Size | engine about 21,000, top 19,000, 103,000 placed | engine 18,989 and top 22,766 placed standard cells, 98,722 in the block; sign-off's `all_levels_cells` counts synthesized logic cells of the top and each engine copy, 62,010 | E6c's final database, T4a sign-off |
 | Macros | 40 | 40 | synthesis |
 | Top setup, signed off | WNS at least 0 | -47.3 ps at SS on 4 endpoints; -93.4 ps on 5 through-bus outputs (open) | top sign-off, T4a |
 | Top hold, signed off | WNS at least 0 | -87.7 ps at SS, -64.5 ps at FF, through-bus inputs (open) | top sign-off, T4a |
@@ -144,7 +145,7 @@ Other targets:
 | `make field_engine-final` | engine from RTL to GDS, with the ECO on the routed database |
 | `make field_engine-views` | engine LEF and Liberty per corner from the final database |
 | `make field_engine-check` | floorplan and scan target check on the placed engine |
-| `make field_engine-images` | layout picture and congestion map after global route |
+| `make field_engine-images` | final layout picture, and the congestion map of the tree database routed again |
 | `make acl_top-place` | top from RTL to detailed placement against the engine's views |
 | `make acl_top-route`, `acl_top-eco`, `acl_top-final` | top through detailed route, its ECO, and fill and GDS (`ACL_TOP_SKIP_ECO=1` starts the final stage from the routed database) |
 | `make signoff` | both levels to GDS, `signoff` on each, then the own checks |
