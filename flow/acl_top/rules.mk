@@ -44,7 +44,7 @@ ACL_TOP_CTS_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, cts.mk before_ct
 ACL_TOP_GRT_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, grt.mk before_global_route.tcl \
   after_global_route.tcl clock_tree.tcl reports.tcl) $(ACL_TOP_ROOT)/flow/common/padding.tcl
 ACL_TOP_ROUTE_INPUTS = $(ACL_TOP_ROOT)/flow/acl_top/route.mk
-ACL_TOP_ECO_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, eco_extract.tcl eco.tcl reports.tcl) \
+ACL_TOP_ECO_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, eco_setup.tcl eco_extract.tcl eco.tcl reports.tcl) \
   $(ACL_TOP_ROOT)/flow/field_engine/eco_edits.tcl $(ACL_TOP_ROOT)/flow/common/eco_route.tcl \
   $(addprefix $(ACL_TOP_ROOT)/constraints/acl_top/, flow.sdc func.sdc)
 ACL_TOP_FINAL_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, final.mk layer_rc.tcl final_timing.tcl \
