@@ -122,3 +122,37 @@ What went wrong on the way
 The top's ECO script ran once as a trial on T4b's database against E5b's views: under the
 new RC the base read -92.7 ps of setup and -14.5 ps of hold, and +6.5 and +3.2 ps after
 repair, with 843 of 24,449 cells changed (3.45%). It was stopped in the router's second pass.
+
+Rebuffering probes
+------------------
+
+A series of probes on copies of K1's input (E5b's base) traced RSZ-0074 further.
+``repair_timing`` sets its parasitics source to the detailed route whenever the design
+reads as routed, and rebuffering then builds each net's tree from the global router's
+routes, which are loaded from the guides, whatever ``estimate_parasitics`` was told. A net
+whose route misses a load's gcell stops the repair (RSZ-0074) or is skipped (RSZ-0075).
+With every signal wire and guide removed, ``design_is_routed`` reads 0, the repair builds
+Steiner trees, and no RSZ-0074 occurred.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe (on E5b's base, 2 threads)
+     - Result
+   * - K1's order, no cells held
+     - RSZ-0074 on ``net8768`` (route to 1 of 5 pins) at -18.2 ps
+   * - Wires and guides removed, placement estimates on the kit's RC, cells held
+     - no RSZ-0074; rebuffering cannot disconnect loads of held cells (ODB-0370)
+   * - The same with the repair to the 25 ps margin, hold left out
+     - +24.8 ps at 788 counted changes (4.38%)
+   * - The whole stage so ordered, then a global route of the whole block and the detailed route
+     - repair +25.0 ps at 900 changes; after the reroute -73.6 ps at SS (TNS -625.9) and -27.3 ps
+       of hold at FF, against K1's -44.2 and -4.3 ps
+
+The full probe took 11,261 s. The global route of the whole block gave about 2,500 more nets
+new guides than K1's incremental route, and the guides of a net whose pin moved are not
+restored, so some long nets went from M4 and M5 to M2 and M3 (``net8746``: M4 13 and M5 3
+guide boxes before, M4 2 after; its buffer's delay rose from 56.5 to 100.9 ps), as in runs
+E4c and E6a. The probes' scripts are not in the flow, since their routed result is worse
+than K1's. Not tried: a reach of a few um for the engine's kept guides, or restoring every
+first guide before an incremental route.

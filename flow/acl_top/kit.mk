@@ -19,7 +19,7 @@ ACL_TOP_KIT_ORFS = cd $(ACL_TOP_BUILD) && \
   ACL_TOP_ENGINE_LEF=$(ACL_TOP_KIT_ENGINE_LEF) ACL_TOP_ENGINE_SLOW_LIB=$(ACL_TOP_KIT_ENGINE_SLOW_LIB) \
   ACL_TOP_ENGINE_FAST_LIB=$(ACL_TOP_KIT_ENGINE_FAST_LIB) ACL_TOP_ENGINE_GDS=$(ACL_TOP_KIT_ENGINE_GDS)
 
-ACL_TOP_KIT_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, kit.mk kit_eco.tcl reports.tcl final.mk layer_rc.tcl \
+ACL_TOP_KIT_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, kit.mk eco_setup.tcl kit_eco.tcl reports.tcl final.mk layer_rc.tcl \
   final_timing.tcl) $(addprefix $(ACL_TOP_ROOT)/flow/common/, kit_eco.tcl eco_route.tcl spare_supplies.tcl) \
   $(ACL_TOP_ROOT)/flow/field_engine/eco_edits.tcl $(addprefix $(ACL_TOP_ROOT)/constraints/acl_top/, flow.sdc func.sdc) \
   $(addprefix $(KIT_SCRIPTS)/, kit_rc.py kit_mapping.py banned_cells.py) \

@@ -160,12 +160,14 @@ Other targets:
 | `make banned-cells`, `make kit-update-check` | the kit update's banned cells from the installed kit, and an ECO netlist held to them and to the 5% change limit (`KIT_BASE_NETLIST`, `KIT_ECO_NETLIST`) |
 
 `make signoff` has not been run from a clean checkout in one piece. Its stages, as last
-run with 8 threads a stage, add up to about 5.5 hours on this machine: the engine 2.3 h
-(run E3 to route, 47 minutes of ECO in E5b, 8 minutes of final stage and views), the top
-2.2 h (T4: 3 minutes of synthesis and floorplan, 15 of placement, 14 of tree, 13 of global
-route, 72 of detailed route, 11 of final stage, and the ECO of T4b), the two sign-off runs
-24 and 69 minutes (the top's DRC took 69 of them beside other runs), and the own checks
-about 20 minutes. The kit update's ECO adds about 2 hours for the engine on 4 threads
+run with 8 threads a stage, add up to about 5.5 hours on this machine: the engine 2.2 h
+(run E6: 2 minutes of synthesis, 15 of placement, 3 of tree, 12 of global route, 45 of
+detailed route; E6c: 44 minutes of ECO in two rounds, 5 of final stage, 3 of views), the
+top 2.2 h (T4: 3 minutes of synthesis and floorplan, 15 of placement, 14 of tree, 13 of
+global route, 72 of detailed route, 11 of final stage, and the ECO of T4b), the two
+sign-off runs 23 minutes (E6c, 6 jobs) and 69 minutes (T4a, whose DRC took most of it
+beside other runs), and the own checks about 20 minutes. The redesigned top's global route
+took 111 minutes in T5c and stopped on overflow, so its share is not yet known. The kit update's ECO adds about 2 hours for the engine on 4 threads
 (run K1) and 28 minutes for its sign-off; the top's has not run to the end.
 
 `build/` holds every result and is never committed. Stages rerun only when the
