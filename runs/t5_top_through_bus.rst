@@ -233,3 +233,44 @@ the stage writes none after GRT-0116, and the repair after global route did not 
 The channel ends hold the port buffers, the first-stage registers and their hold cells,
 which take half of the west end's area after the tree. Run T5d widens both ends from 80 to
 100 um and reads E6c's views, the engine's signed-off release.
+
+T5d: channel ends of 100 um, on E6c's views
+-------------------------------------------
+
+T5d ran the committed top flow from synthesis against E6c's views and GDS, the engine's
+signed-off release, with 6 threads a stage. The pins landed as in T5c. Placement met setup
+with the margin (+25.2 ps, worst ``scan_out[27]``), and the placer's routability estimate
+was 1.24 (T5c 1.28). After the tree the flow read -44.0 ps at SS (TNS -153.4 ps), on
+scan shift paths into ``u_through_bus.stage_one`` that the flow times at the functional
+period, and hold +5.6 ps at SS and +5.1 ps at FF. The clock register mean was 649.1 ps at
+SS and ``axi_clk`` 8.7 ps behind it. The leaf balance ended with its worst leaf +161.0 ps
+on the mean and the worst gate +42.7 ps, as after T5b's feeds, and which units these are
+was not read.
+
+Global route converged in 17 of its 30 iterations, in about 50 minutes, with no overflow
+and 1,225,073 um of wire (T5c: 1,367,982 um after 30 iterations):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - T5c overflow (edge, 10 um)
+     - T5d overflow (edge, 10 um)
+   * - 5
+     - 4,533 (202)
+     - 4,150 (179)
+   * - 10
+     - 970 (108)
+     - 816 (80)
+   * - 15
+     - 131 (38)
+     - 83 (22)
+   * - 17
+     - not read
+     - 0
+
+A probe on T5c's tree database with global-route adjustments of 0.15 on M2 and M4, in place
+of 0.25, read 2,987 overflow at the fifth iteration and 535 at the tenth (T5c 4,533 and
+970). It is not in the flow, since the detailed router would then take more wires in the
+channel. A second copy of T5d's tree database with that setting (T5e) was stopped after
+its fifth iteration (2,416 against T5d's 4,150) once T5d had converged.
