@@ -233,7 +233,8 @@ pins over the slew limit (worst 0.90 ns). After the redesign's tree, run T5c met
 both corners (+17.0 ps at SS, +5.1 ps at FF, flow report), and its one setup miss was a
 scan shift path timed at the functional period. Its global route stopped with 6 overflow
 in one gcell of the west end. Run T5d widens both ends from 80 to 100 um and reads E6c's
-views, and it has not reached global route. The bus's routed timing is not yet known.
+views, and its global route converged without overflow. The bus's routed timing is not yet
+known.
 
 Scan and test
 -------------
@@ -538,8 +539,8 @@ Open items
 - The top is not signed off. Run T4a's misses are listed above and in
   ``signoff/pending``. No top has been signed off on E6c's views.
 - The redesigned through-bus has not been routed. T5 stopped at global route with 158
-  overflow at the west and east pins, T5c with 6 in the west end of the middle channel,
-  and T5d has not reached global route.
+  overflow at the west and east pins and T5c with 6 in the west end of the middle
+  channel. T5d's global route converged without overflow, and T5d has not been routed.
 - The block's LEF, Liberty, GDS, SPEF and netlist for the present pin plan do not exist.
   ``make handoff`` has not been run, and ``make signoff`` has not been run from a clean
   checkout in one piece.

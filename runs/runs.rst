@@ -184,5 +184,16 @@ abstract and are estimates.
      - not run
      - 25,981 standard cells after the tree
      - ``t5_top_through_bus.rst``
+   * - T5d
+     - ``acl_top``
+     - flow of commit 77e8cd6, E6c's views
+     - global route (converged); its repair after global route not finished at this record
+     - +25.2 placed (with margin), -44.0 after the tree (scan shift paths)
+     - -153.4 after the tree
+     - +5.6 at SS, +5.1 at FF after the tree
+     - 0 after 17 iterations
+     - not run
+     - 26,132 standard cells after the tree
+     - ``t5_top_through_bus.rst``
 
 ``size.rst`` records the cell counts and the choice of ``INTERVALS``.

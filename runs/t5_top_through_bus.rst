@@ -274,3 +274,19 @@ of 0.25, read 2,987 overflow at the fifth iteration and 535 at the tenth (T5c 4,
 970). It is not in the flow, since the detailed router would then take more wires in the
 channel. A second copy of T5d's tree database with that setting (T5e) was stopped after
 its fifth iteration (2,416 against T5d's 4,150) once T5d had converged.
+
+The repair after global route (``after_global_route.tcl``) then ran for over 20 minutes
+with 8,856 of 29,856 nets left, having added 216 buffers on 95 nets. A backtrace of the
+session showed where the time goes: each repeater that ``repair_design`` makes asks for
+its wire's parasitics, which reroutes the dirty nets and recounts the overflow of the
+whole three-dimensional grid::
+
+    #1 grt::FastRouteCore::getOverflow3D()
+    #2 grt::FastRouteCore::run()
+    #4 grt::GlobalRouter::updateDirtyRoutes(bool)
+    #5 est::EstimateParasitics::ensureWireParasitic(sta::Pin const*, sta::Net const*)
+    #6 rsz::Resizer::resizeToTargetSlew(sta::Pin const*)
+    #7 rsz::RepairDesign::makeRepeater(...)
+
+The top's grid is about four times the engine's, and this step took a few minutes in T4,
+whose repair found less to do. The flow was not changed for it in this run.

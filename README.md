@@ -103,9 +103,11 @@ Open, each with its figure in `signoff/pending`:
   to R22; `runs/t5_top_through_bus.rst`). T5 and T5c met setup and hold after the tree,
   but global route stopped after 30 iterations: T5 with 158 overflow at the west and east
   pins, and T5c, with the pins on every other free track, with 6 overflow in one gcell of
-  the west end of the middle channel. The committed top flow widens the channel ends to
-  100 um (run T5d, against E6c's views), which has not reached global route at this
-  commit. No redesigned top has been routed, so the top's figures above are still T4a's.
+  the west end of the middle channel. With the channel ends widened to 100 um and E6c's
+  views (run T5d, the committed top flow), global route converged in 17 iterations without
+  overflow. The repair after global route then ran slowly, because each repeater reroutes
+  the dirty nets and recounts the whole grid's overflow, and had not ended at this commit.
+  T5d has not been routed, so the top's figures above are still T4a's.
 - The top's `lvs` wells item names 2,784 n-wells inside the engines without a tap, while
   the engine's own run passes the same GDS and `make wells-check` finds every island of the
   flattened top tapped. The row is `tool:`, tried again on T4a with signoff 1.6d, and
