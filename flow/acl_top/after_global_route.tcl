@@ -12,7 +12,10 @@ source $::env(ACL_TOP_FLOW)/reports.tcl
 # are clocked up to 70 ps after the register mean on this estimate, and more once extracted
 # (T2: +25 ps repaired at global route, -50 ps routed), so the repair spent 409 buffers on
 # 675 endpoints in 700 passes and had gained 3 ps. Their hold is left to the tree.
-estimate_parasitics -global_routing
+# Slew and capacitance are repaired on the placement estimate. On the router's parasitics
+# each repeater reroutes the dirty nets and counts the whole grid's overflow again, and
+# T5d's repair had 8,856 of 29,856 nets left after 20 minutes.
+estimate_parasitics -placement
 repair_design_helper
 estimate_parasitics -global_routing
 repair_timing_helper -setup
