@@ -365,7 +365,10 @@ Sign-off of E6c (``signoff run signoff/field_engine.toml -j 6 --record``, output
      - 3,187.6 um2
 
 The engine's own checks on E6c's final database: the Vt mix passes (SLVT 14.0% of
-18,989 standard cells), and scan shift passes (8 chains, longest 445 flops, 645 cycles).
+18,989 standard cells), scan shift passes (8 chains, longest 445 flops, 645 cycles), the
+four-state run of the final netlist passes (8 outputs checked from their reset edge to
+edge 64), every one of the GDS's 869 n-well islands holds a tap (``make wells-check``,
+engine part), and the floorplan targets pass with T5d's placed top beside it.
 E6c is the engine release that the top's next build (T5d) reads. The pending rows for the
 engine's drop, slew, setup, output setup and hold are removed, since nothing fails under
 them. The mutants were caught at 27 of 30 and 18 of 20, as in E5b.
@@ -375,5 +378,5 @@ without access, its router retry raised an error where the commit routes the who
 again. The router stopped once, so that branch was not reached.
 
 Not checked on E6c: the flat timing and the top's clock report, which need a routed top on
-E6c's views; the four-state run on the final netlists. The ECO's 25 ps setup margin is not
-kept after either reroute (+8.0 ps at sign-off).
+E6c's views. The ECO's 25 ps setup margin is not kept after either reroute (+8.0 ps at
+sign-off).

@@ -63,6 +63,7 @@ not reached a sign-off run.
 | Scan chains | at most 500 flops (450 planned) | engine 8 x 444 to 445, top 10 x 432 to 433 | E4c, T4 |
 | Scan shift through every chain | passes | engine passes (8 chains, 645 cycles); top passes (42 chains, longest 445 flops) | own check, E6c, T4a |
 | SLVT share | at most 32% of cells | engine 14.0%, top 0.0% of standard cells | `scripts/vt_mix.py`, E6c, T4a |
+| Engine own checks on the final database | pass | four-state run, n-well taps (869 islands, each tapped) and floorplan targets (with T5d's placed top) pass | own checks, E6c |
 | Size | engine about 21,000, top 19,000, 103,000 placed | engine 18,989 and top 22,766 placed standard cells, 98,722 in the block; sign-off's `all_levels_cells` counts synthesized logic cells of the top and each engine copy, 62,010 | E6c's final database, T4a sign-off |
 | Macros | 40 | 40 | synthesis |
 | Top setup, signed off | WNS at least 0 | -47.3 ps at SS on 4 endpoints; -93.4 ps on 5 through-bus outputs (open) | top sign-off, T4a |
