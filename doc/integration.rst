@@ -548,9 +548,10 @@ Open items
   port-register skew there.
 - The kit update's ECO ran once, on E5b's engine (run K1). No banned cell was left and
   5.0% of cells changed beyond the swaps, but its sign-off is open on setup (-44.2 ps),
-  slew (384 pins) and drop (0.896%), and its setup repair cannot rebuffer (RSZ-0074). It
-  has not run on E6c. The top's ECO was stopped in the router's second pass of its only
-  trial, on T4b.
+  slew (384 pins) and drop (0.896%), and its setup repair cannot rebuffer (RSZ-0074). On
+  E6c (run K2) its detailed route was stopped with one violation left, so no ECO build of
+  the signed-off engine exists. The top's ECO was stopped in the router's second pass of its
+  only trial, on T4b.
 - The top's drop is over its 2.2% share (run T4a), and no run measures the block's drop as
   a whole.
 - The top's ``lvs`` wells item reports 2,784 n-wells without a tap inside the engines,

@@ -195,5 +195,16 @@ abstract and are estimates.
      - not run
      - 26,132 standard cells after the tree
      - ``t5_top_through_bus.rst``
+   * - K2
+     - ``field_engine``, kit update
+     - kit ECO stage of commit f6b62d2 on E6c's routed database
+     - detailed route (stopped at the 41st iteration with one violation)
+     - +0.1 at SS before the reroute (flow)
+     - 0 before the reroute (flow)
+     - +5.5 at FF before the reroute (flow)
+     - not recorded
+     - 1 router violation left
+     - 4,258 banned instances, 5,061 cells changed in all (change check not run)
+     - ``k2_kit_eco_engine_e6c.rst``
 
 ``size.rst`` records the cell counts and the choice of ``INTERVALS``.

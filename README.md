@@ -123,11 +123,15 @@ Open, each with its figure in `signoff/pending`:
 - The placed size is below the planned 103,000 cells, with `INTERVALS` at its largest
   value (512).
 - `make signoff` has not been run from a clean checkout in one piece (see below).
-- The kit update's ECO ran once, on E5b's engine (run K1, `runs/k1_kit_eco_engine_trial.rst`):
-  no banned instance is left and 5.0% of cells changed beyond the swaps, but sign-off of the
-  ECO build is open on setup (-44.2 ps), slew (384 pins) and drop (0.896%). Its setup repair
-  cannot rebuffer (RSZ-0074, traced to global routes that miss a load on some nets), and it
-  does not keep the 25 ps margin. The top's ECO has not run on an ECO'd engine.
+- The kit update's ECO ran to the end once, on E5b's engine (run K1,
+  `runs/k1_kit_eco_engine_trial.rst`): no banned instance is left and 5.0% of cells changed
+  beyond the swaps, but sign-off of the ECO build is open on setup (-44.2 ps), slew (384
+  pins) and drop (0.896%). Its setup repair cannot rebuffer: on a routed design the repair
+  builds each net's tree from the global routes, and some of them miss a load (RSZ-0074).
+  It does not keep the 25 ps margin. On E6c (run K2, `runs/k2_kit_eco_engine_e6c.rst`) the
+  ECO repaired to +0.1 ps before its reroute, and the detailed route was stopped at its 41st
+  iteration with one violation left, so the ECO build of the signed-off engine has no GDS
+  or sign-off yet. The top's ECO has not run on an ECO'd engine.
 
 ## Build and test
 
