@@ -233,8 +233,9 @@ pins over the slew limit (worst 0.90 ns). After the redesign's tree, run T5c met
 both corners (+17.0 ps at SS, +5.1 ps at FF, flow report), and its one setup miss was a
 scan shift path timed at the functional period. Its global route stopped with 6 overflow
 in one gcell of the west end. Run T5d widens both ends from 80 to 100 um and reads E6c's
-views, and its global route converged without overflow. The bus's routed timing is not yet
-known.
+views, and its global route converged without overflow, but at global route the flow read
+-187.1 ps of setup on the stage paths, whose drive buffers the flow had removed (now held).
+The bus's routed timing is not yet known.
 
 Scan and test
 -------------

@@ -187,10 +187,10 @@ abstract and are estimates.
    * - T5d
      - ``acl_top``
      - flow of commit 77e8cd6, E6c's views
-     - global route (converged); its repair after global route not finished at this record
-     - +25.2 placed (with margin), -44.0 after the tree (scan shift paths)
-     - -153.4 after the tree
-     - +5.6 at SS, +5.1 at FF after the tree
+     - global route (converged, 98 minutes with its repair)
+     - +25.2 placed (with margin), -44.0 after the tree (scan shift paths), -187.1 at global route
+     - -153.4 after the tree, -6,117.1 at global route
+     - +5.6 at SS and +5.1 at FF after the tree, -23.9 and -70.9 at global route
      - 0 after 17 iterations
      - not run
      - 26,132 standard cells after the tree

@@ -289,4 +289,33 @@ whole three-dimensional grid::
     #7 rsz::RepairDesign::makeRepeater(...)
 
 The top's grid is about four times the engine's, and this step took a few minutes in T4,
-whose repair found less to do. The flow was not changed for it in this run.
+whose repair found less to do. It ended after 2,223 s with 866 buffers on 303 nets that
+the router's parasitics had put over the slew limit, and setup repair after it took 467 s.
+The stage took 98 minutes in all. At its end the flow read::
+
+    5_grt: slow   -187.1  -6117.1   -23.9   -261.5
+    5_grt: fast     78.0      0.0   -70.9  -2251.0
+    5_clocks: slow: clk register mean 714.3 ps, axi_clk register mean 645.3 ps (-68.9)
+
+Reading the worst paths showed three causes:
+
+- The 576 drive buffers at the first-stage registers were gone. The flow's
+  ``remove_buffers``, which runs right after the hook that makes them, takes every buffer
+  on a net that is not held, so since T5 each ``SDFHx1`` first-stage register has driven
+  its wire alone: ``stage_one[535]/QN`` gave 434 ps of slew into 27.7 fF and 262 ps of
+  delay, and the stage path missed by 187.1 ps through four ``BUFx3`` repeaters. The
+  drive buffers are now held (``before_global_place.tcl``). This fault was in T5's change
+  and went unseen at placement and after the tree.
+- The clock spread widened on the router's parasitics. The ports' reference register
+  stood at 897.9 ps against a register mean of 714.3 ps, so ``hdr_data[40]`` to
+  ``u_header.value[32]`` missed by 159.7 ps and ``hdr_valid`` to the header's clock gate
+  by 156.1 ps, and ``axi_clk`` ended 68.9 ps ahead of ``clk``. Which clock nets detoured
+  was not read.
+- Hold at FF missed by up to 70.9 ps, on short paths such as ``tag_delay[84]`` to
+  ``tag_delay[87]`` and from the AXI slave into the update controller, where the capture
+  clock moved later.
+
+Detailed route of T5d was started and stopped at once, since it could not end in this
+session. Trial T5e runs the stage again from T5d's tree database with slew repaired on the
+placement estimate; it had not reached its repair at this record. Neither run has the
+held drive buffers.

@@ -61,7 +61,9 @@ puts "channel ends: $fenced port buffers and inverters fenced"
 # beside the column, spread over the crossing band in bit order, so that the column carries
 # the bus on M6 at many heights and the repair after placement puts none of its repeaters
 # among the AND and priority encoder at mid-height. The crossing net is held, since a
-# repeater on it could only land in the column.
+# repeater on it could only land in the column. The drive buffer is held too: the flow's
+# remove_buffers, which runs after this hook, took all 576 of them in runs T5 to T5d, and
+# each SDFHx1 first-stage register then drove its wire alone (434 ps of slew at global route).
 source $::env(ACL_TOP_FLOW)/geometry.tcl
 lassign [acl_top_column] column_x0 - column_x1 column_height
 set middle [expr {$column_height / 2.0}]
@@ -79,6 +81,7 @@ foreach bterm $bits {
   set east [buffer_load $load $repeater bus_cross_east_$index [expr {$column_x1 + 6.0 + $offset}] $y]
   set west [buffer_load [$east findITerm A] $repeater bus_cross_west_$index [expr {$column_x0 - 6.0 + $offset}] $y]
   set drive [buffer_load [$west findITerm A] $repeater bus_drive_$index [expr {$::acl_top_bus_end / 2.0}] $middle]
+  $drive setDoNotTouch 1
   [$block findGroup bus_west] addInst $drive
   $east setPlacementStatus FIRM
   $west setPlacementStatus FIRM

@@ -106,9 +106,13 @@ Open, each with its figure in `signoff/pending`:
   pins, and T5c, with the pins on every other free track, with 6 overflow in one gcell of
   the west end of the middle channel. With the channel ends widened to 100 um and E6c's
   views (run T5d, the committed top flow), global route converged in 17 iterations without
-  overflow. The repair after global route then ran slowly, because each repeater reroutes
-  the dirty nets and recounts the whole grid's overflow, and had not ended at this commit.
-  T5d has not been routed, so the top's figures above are still T4a's.
+  overflow. The repair after it took 98 minutes, because each repeater rerouted the dirty
+  nets and recounted the whole grid's overflow, and ended at -187.1 ps of setup at SS and
+  -70.9 ps of hold at FF: the through-bus drive buffers had been removed by the flow's
+  `remove_buffers` since T5 (now held), and the clock spread widened on the router's
+  parasitics. T5d has not been routed, so the top's figures above are still T4a's, and the
+  committed top flow (held drive buffers, slew repaired on the placement estimate after
+  global route) has not run past its tree.
 - The top's `lvs` wells item names 2,784 n-wells inside the engines without a tap, while
   the engine's own run passes the same GDS and `make wells-check` finds every island of the
   flattened top tapped. The row is `tool:`, tried again on T4a with signoff 1.6d, and
