@@ -31,3 +31,20 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "before_cts: [llength $::macro_clock_pins] macro clock pins held off the tree"
+
+# LEGALIZATION REACH
+# The tree builder put a branch buffer of clk's register tree at the die's south edge over the
+# south-east engine (T5g), and the flow's legalization right after it, which looks 500 sites
+# and 100 rows around a cell, found no free site and stopped (DPL-0036). Every legalization of
+# this session may look 110 um across and 140 um up and down, which reaches the column or the
+# middle channel from anywhere over an engine. The leaf balance after the tree
+# (after_cts.tcl) sees the buffer where it lands.
+if {[info commands ::acl_top_legalize] eq ""} {
+  rename ::detailed_placement ::acl_top_legalize
+  proc ::detailed_placement {args} {
+    if {"-max_displacement" ni $args} {
+      set args [concat [list -max_displacement {110 140}] $args]
+    }
+    ::acl_top_legalize {*}$args
+  }
+}
