@@ -3,6 +3,9 @@ source $::env(ACL_TOP_FLOW)/reports.tcl
 
 # Global route stops with GRT-0116 on any overflow left after its congestion iterations, so
 # a database here routed clean.
+# It is written before the repair, so that its paths and clock nets can be read again in a
+# session of their own without routing again.
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_unrepaired.odb
 
 # REPAIR ON THE ROUTER'S PARASITICS
 # Wires that detour come out longer than the placement estimate, and the tree's wires slower.
@@ -14,10 +17,27 @@ source $::env(ACL_TOP_FLOW)/reports.tcl
 # 675 endpoints in 700 passes and had gained 3 ps. Their hold is left to the tree.
 # Slew and capacitance are repaired on the placement estimate. On the router's parasitics
 # each repeater reroutes the dirty nets and counts the whole grid's overflow again, and
-# T5d's repair had 8,856 of 29,856 nets left after 20 minutes.
+# T5d's repair had 8,856 of 29,856 nets left after 20 minutes. The repair runs inside an
+# incremental route, which routes its new nets when it ends: a repeater's net made outside
+# it is unknown to the router, and the setup repair after it then crashed in the router's
+# pin access update (T5f, signal 11 in GlobalRouter::addDirtyNet).
+global_route -start_incremental
 estimate_parasitics -placement
 repair_design_helper
+detailed_placement
+global_route -end_incremental
 estimate_parasitics -global_routing
+
+# CONSTRAINTS ON THE ROUTER'S PARASITICS
+# The port budgets count from the register nearest the clock mean, which the constraints chose
+# on the placement estimate after the tree. On the router's parasitics that register can stand
+# far from the mean (T5d: 897.9 ps against 714.3), and sign-off chooses again on the final
+# layout, so the constraints are read again here before setup is repaired.
+set ::clock_tree_built 1
+source $::env(ACL_TOP_ROOT)/constraints/acl_top/flow.sdc
+set_propagated_clock [all_clocks]
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  > $::env(REPORTS_DIR)/5_grt_setup_before_repair.rpt
 repair_timing_helper -setup
 global_route -start_incremental
 detailed_placement
@@ -33,6 +53,7 @@ estimate_parasitics -global_routing
 # TIMING AT GLOBAL ROUTE
 report_corner_slack 5_grt
 report_clock_tree_figures 5_clocks
+report_clock_outliers 5_clock_outliers 15
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
   > $::env(REPORTS_DIR)/5_grt_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $::env(REPORTS_DIR)/5_grt_hold.rpt

@@ -60,3 +60,94 @@ proc report_clock_tree_figures {stage} {
   }
   close $report
 }
+
+# CLOCK OUTLIERS
+# The registers whose clock arrives furthest from the clk mean at the slow corner, each with
+# the clock path back to the port: every net's driver, fanout, placed span (half perimeter of
+# its pins) and routed length per layer from the global router's guides, and each hop's wire
+# and cell delay. The routed length over the span shows a detour, and the layers a slow wire.
+proc clock_net_guides {net} {
+  set lengths {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set length [ord::dbu_to_microns [expr {max([$box dx], [$box dy])}]]
+    set layer [[$guide getLayer] getName]
+    if {![dict exists $lengths $layer]} {
+      dict set lengths $layer 0.0
+    }
+    dict set lengths $layer [expr {[dict get $lengths $layer] + $length}]
+  }
+  return [join [lmap {layer length} $lengths {format "%s %.0f" $layer $length}] ", "]
+}
+
+proc clock_net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} continue
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {!$found} continue
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} { return 0.0 }
+  return [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc report_clock_outliers {stage count} {
+  set mean [mean_clock_arrival clk slow]
+  set ranked {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    if {![dict exists $corners slow]} continue
+    set offset [expr {[dict get $corners slow] * 1e12 - $mean}]
+    lappend ranked [list $offset $pin]
+  }
+  set ranked [lsort -real -index 0 $ranked]
+  set picked [concat [lrange $ranked 0 [expr {$count - 1}]] [lrange $ranked end-[expr {$count - 1}] end]]
+  set report [open $::env(REPORTS_DIR)/${stage}.txt w]
+  puts $report [format "clk register mean %.1f ps at slow; %d registers, the %d earliest and latest" \
+    $mean [llength $ranked] $count]
+  foreach entry $picked {
+    lassign $entry offset pin
+    puts $report [format "\n%s %+.1f ps" [get_full_name $pin] $offset]
+    set iterm [sta::sta_to_db_pin $pin]
+    while {$iterm ne "NULL" && $iterm ne ""} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} break
+      set load_arrival [pin_arrival [sta_pin $iterm] slow clk]
+      set driver [$net getFirstOutput]
+      set span [clock_net_span $net]
+      set guides [clock_net_guides $net]
+      set fanout [expr {[llength [$net getITerms]] - 1}]
+      if {$driver eq "NULL"} {
+        puts $report [format "  %-48s port, fanout %3d, span %6.1f um, routed {%s}, at load %.1f ps" \
+          [$net getName] $fanout $span $guides $load_arrival]
+        break
+      }
+      set driver_arrival [pin_arrival [sta_pin $driver] slow clk]
+      set inst [$driver getInst]
+      set input "NULL"
+      foreach other [$inst getITerms] {
+        if {[$other isInputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "CLOCK"} {
+          set input $other
+          break
+        }
+      }
+      set cell_delay ""
+      if {$input ne "NULL"} {
+        set cell_delay [format "%.1f" [expr {$driver_arrival - [pin_arrival [sta_pin $input] slow clk]}]]
+      }
+      puts $report [format "  %-48s %s %s, fanout %3d, span %6.1f um, routed {%s}, wire %.1f ps, cell %s ps" \
+        [$net getName] [$inst getName] [[$inst getMaster] getName] $fanout $span $guides \
+        [expr {$load_arrival - $driver_arrival}] $cell_delay]
+      set iterm $input
+    }
+  }
+  close $report
+}
