@@ -9,6 +9,9 @@ KIT_RC_TABLE := $(KIT_UPDATE)/rc_table.txt
 KIT_MAPPING := $(KIT_UPDATE)/kit_mapping.tcl
 KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
 KIT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# Iterations of each detailed route in the ECOs, after which the nets at the markers left are
+# routed again (kit_detailed_route in flow/common/kit_eco.tcl).
+KIT_ROUTE_ITERATIONS := 20
 
 $(KIT_SET_RC) $(KIT_RCX_RULES) $(KIT_RC_TABLE) &: $(KIT_SCRIPTS)/kit_rc.py $(KIT_PLATFORM)/setRC.tcl \
     $(KIT_PLATFORM)/rcx_patterns.rules

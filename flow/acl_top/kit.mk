@@ -12,6 +12,7 @@ ACL_TOP_KIT_ENGINE_GDS := $(FIELD_ENGINE_KIT_RESULTS)/6_final.gds
 
 ACL_TOP_KIT_ORFS = cd $(ACL_TOP_BUILD) && \
   KIT_BANNED=$(KIT_BANNED) KIT_MAPPING=$(KIT_MAPPING) LAYER_PARASITICS_FILE=$(KIT_SET_RC) \
+    KIT_ROUTE_ITERATIONS=$(KIT_ROUTE_ITERATIONS) \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ACL_TOP_ROOT)/flow/acl_top/config.mk WORK_HOME=$(ACL_TOP_BUILD) FLOW_VARIANT=kit \
   NUM_CORES=$(ACL_TOP_KIT_THREADS) DONT_USE_CELLS="$(ACL_TOP_DONT_USE)" \
@@ -22,7 +23,7 @@ ACL_TOP_KIT_ORFS = cd $(ACL_TOP_BUILD) && \
 ACL_TOP_KIT_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, kit.mk eco_setup.tcl kit_eco.tcl reports.tcl final.mk layer_rc.tcl \
   final_timing.tcl) $(addprefix $(ACL_TOP_ROOT)/flow/common/, kit_eco.tcl eco_route.tcl spare_supplies.tcl) \
   $(ACL_TOP_ROOT)/flow/field_engine/eco_edits.tcl $(addprefix $(ACL_TOP_ROOT)/constraints/acl_top/, flow.sdc func.sdc) \
-  $(addprefix $(KIT_SCRIPTS)/, kit_rc.py kit_mapping.py banned_cells.py) \
+  $(ACL_TOP_ROOT)/scripts/kit.mk $(addprefix $(KIT_SCRIPTS)/, kit_rc.py kit_mapping.py banned_cells.py) \
   $(ACL_TOP_KIT_ENGINE_SLOW_LIB) $(ACL_TOP_KIT_ENGINE_FAST_LIB) $(ACL_TOP_KIT_ENGINE_GDS) $(ACL_TOP_RESULTS)/5_route.odb
 $(eval $(call acl_top_stamp,kit,$(ACL_TOP_KIT_INPUTS)))
 

@@ -339,15 +339,103 @@ proc kit_reroute {block nets guides_before reach} {
     }
     eco_keep_guides $block $guides_before $reach
 
-    set markers $::env(REPORTS_DIR)/5_kit_eco_drc.rpt
-    file delete $markers
-    detailed_route -output_drc $markers -verbose 1
-    if {![design_is_routed]} {
-        error "kit: nets left unrouted"
+    kit_detailed_route $block $::env(REPORTS_DIR)/5_kit_eco_drc.rpt
+}
+
+# MARKERS LEFT BY THE ROUTER
+# The router's report as {type layer {x0 y0 x1 y1} sources}, in um; a line that is none of its
+# four kinds stops the ECO.
+proc kit_read_markers {path} {
+    set markers {}
+    set input [open $path]
+    set type ""
+    set sources {}
+    while {[gets $input line] >= 0} {
+        set line [string trim $line]
+        if {$line eq ""} continue
+        if {[regexp {^violation type:\s*(.*)$} $line -> type]} {
+            set sources {}
+        } elseif {[regexp {^srcs:\s*(.*)$} $line -> sources]} {
+        } elseif {[regexp {^comment:} $line]} {
+        } elseif {[regexp {^bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
+                $line -> x0 y0 x1 y1 layer]} {
+            lappend markers [list $type $layer [list $x0 $y0 $x1 $y1] $sources]
+        } else {
+            close $input
+            error "kit: unparsed line in $path: $line"
+        }
     }
-    if {[file exists $markers] && [file size $markers]} {
-        error "kit: the router left DRC markers, see $markers"
+    close $input
+    return $markers
+}
+
+# The nets that a marker names, and every net on a cell within reach um of it, lose their wires.
+proc kit_clear_markers {block markers reach} {
+    set units [$block getDbUnitsPerMicron]
+    set cleared {}
+    foreach marker $markers {
+        lassign $marker type layer box sources
+        foreach source $sources {
+            if {[regexp {^net:(.+)$} $source -> name]} {
+                set net [$block findNet [string map {\\ ""} $name]]
+                if {$net ne "NULL"} { dict set cleared $net 1 }
+            }
+        }
+        lassign [lmap value $box {expr {round($value * $units)}}] x0 y0 x1 y1
+        set margin [expr {round($reach * $units)}]
+        foreach inst [$block getInsts] {
+            set cell [$inst getBBox]
+            if {[$cell xMax] < $x0 - $margin || [$cell xMin] > $x1 + $margin
+                || [$cell yMax] < $y0 - $margin || [$cell yMin] > $y1 + $margin} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                    dict set cleared $net 1
+                }
+            }
+        }
     }
+    set destroyed 0
+    foreach net [dict keys $cleared] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    return $destroyed
+}
+
+# DETAILED ROUTE
+# K2's route stood at one violation from about its 9th iteration to its 41st, when it was
+# stopped. The router now ends after KIT_ROUTE_ITERATIONS iterations; the nets at each marker
+# left, and those on the cells around it, lose their wires and are routed again, up to three
+# times, with a wider reach each time.
+proc kit_detailed_route {block markers} {
+    set iterations $::env(KIT_ROUTE_ITERATIONS)
+    for {set round 0} {$round <= 3} {incr round} {
+        file delete $markers
+        detailed_route -output_drc $markers -droute_end_iter $iterations -verbose 1
+        if {![design_is_routed]} {
+            error "kit: nets left unrouted"
+        }
+        if {![file exists $markers] || ![file size $markers]} {
+            return
+        }
+        set found [kit_read_markers $markers]
+        if {![llength $found]} {
+            return
+        }
+        file copy -force $markers $markers-$round
+        if {$round == 3} break
+        set reach [expr {2.0 * ($round + 1)}]
+        set destroyed [kit_clear_markers $block $found $reach]
+        foreach marker $found {
+            lassign $marker type layer box sources
+            puts "kit: marker after route $round: $type on $layer at {$box}, sources {$sources}"
+        }
+        puts "kit: [llength $found] markers left, $destroyed nets within $reach um lose their wires"
+    }
+    error "kit: the router left DRC markers after three rounds of clearing, see $markers"
 }
 
 # CHANGE COUNT

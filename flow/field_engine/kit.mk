@@ -14,6 +14,7 @@ FIELD_ENGINE_KIT_BASE ?= field_engine-final
 
 FIELD_ENGINE_KIT_ORFS = cd $(FIELD_ENGINE_BUILD) && \
     KIT_BANNED=$(KIT_BANNED) KIT_MAPPING=$(KIT_MAPPING) LAYER_PARASITICS_FILE=$(KIT_SET_RC) \
+    KIT_ROUTE_ITERATIONS=$(KIT_ROUTE_ITERATIONS) \
     $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(FIELD_ENGINE_FLOW)/config.mk WORK_HOME=$(FIELD_ENGINE_WORK) FLOW_VARIANT=kit \
     NUM_CORES=$(FIELD_ENGINE_KIT_THREADS) 'DONT_USE_CELLS=$(KIT_DONT_USE)' \
@@ -21,7 +22,7 @@ FIELD_ENGINE_KIT_ORFS = cd $(FIELD_ENGINE_BUILD) && \
 
 FIELD_ENGINE_KIT_KEY = $(call field_engine_key, $(addprefix $(FIELD_ENGINE_FLOW)/,kit.mk kit_eco.tcl eco_edits.tcl \
     before_global_route.tcl corner_slack.tcl route.mk) $(addprefix $(FIELD_ENGINE_COMMON)/,kit_eco.tcl eco_route.tcl \
-    spare_supplies.tcl) $(KIT_SCRIPTS)/kit_rc.py $(KIT_SCRIPTS)/kit_mapping.py $(KIT_SCRIPTS)/banned_cells.py \
+    spare_supplies.tcl) $(CHECKS_ROOT)/scripts/kit.mk $(KIT_SCRIPTS)/kit_rc.py $(KIT_SCRIPTS)/kit_mapping.py $(KIT_SCRIPTS)/banned_cells.py \
     $(FIELD_ENGINE_RESULTS)/5_route.odb,$(FIELD_ENGINE_FINAL_KEY))
 
 .PHONY: field_engine-kit-eco field_engine-kit-views
