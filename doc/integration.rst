@@ -11,8 +11,8 @@ Every figure below names the run that made it. The engine's release of record is
 which passed sign-off. The top is not signed off. Its last whole sign-off run is T4a,
 which was built on the views of engine run E4c, signed off with those of run E5b, and
 carries the through-bus and edge pins as they were before the redesign. The redesigned
-through-bus (runs T5 and T5c) has been placed and given a clock tree, but global route
-stopped on overflow and it has not been routed. No routed database, GDS, LEF or Liberty of the block exists yet for the pin
+through-bus (runs T5 to T5g) has been placed, given a clock tree and routed globally
+without overflow (T5d, T5f, T5g), but it has not been routed in detail. No routed database, GDS, LEF or Liberty of the block exists yet for the pin
 plan described here. Every figure that involves an SRAM is an estimate, because the
 fakerams have typical-only views (0.7 V, 25 C), and so is every power figure.
 
@@ -235,7 +235,11 @@ scan shift path timed at the functional period. Its global route stopped with 6 
 in one gcell of the west end. Run T5d widens both ends from 80 to 100 um and reads E6c's
 views, and its global route converged without overflow, but at global route the flow read
 -187.1 ps of setup on the stage paths, whose drive buffers the flow had removed (now held).
-The bus's routed timing is not yet known.
+With them held (runs T5f and T5g), global route reads the clock's spread as the main miss:
+on the router's parasitics the top's register tree runs about 60 ps later than the
+placement estimate it was balanced on, and the channel-end feeds detour over the engines,
+so the channel ends' registers come up to 125 ps after the register mean (T5f: -179.2 ps of
+setup and -115.1 ps of hold at SS after repair). The bus's routed timing is not yet known.
 
 Scan and test
 -------------
@@ -541,7 +545,9 @@ Open items
   ``signoff/pending``. No top has been signed off on E6c's views.
 - The redesigned through-bus has not been routed. T5 stopped at global route with 158
   overflow at the west and east pins and T5c with 6 in the west end of the middle
-  channel. T5d's global route converged without overflow, and T5d has not been routed.
+  channel. T5d's, T5f's and T5g's global routes converged without overflow; the clock is
+  not yet balanced on the router's parasitics (engines up to 73 ps and ``axi_clk`` 65 ps
+  ahead of the top's registers in T5g), and no redesigned top has been routed in detail.
 - The block's LEF, Liberty, GDS, SPEF and netlist for the present pin plan do not exist.
   ``make handoff`` has not been run, and ``make signoff`` has not been run from a clean
   checkout in one piece.
@@ -550,8 +556,9 @@ Open items
 - The kit update's ECO ran once, on E5b's engine (run K1). No banned cell was left and
   5.0% of cells changed beyond the swaps, but its sign-off is open on setup (-44.2 ps),
   slew (384 pins) and drop (0.896%), and its setup repair cannot rebuffer (RSZ-0074). On
-  E6c (run K2) its detailed route was stopped with one violation left, so no ECO build of
-  the signed-off engine exists. The top's ECO was stopped in the router's second pass of its
+  E6c (runs K2 and K3) its detailed route left one short on M2 between two input pins of
+  one swapped flop, which two rounds of rerouting the nets around it did not clear, so no
+  ECO build of the signed-off engine exists. The top's ECO was stopped in the router's second pass of its
   only trial, on T4b.
 - The top's drop is over its 2.2% share (run T4a), and no run measures the block's drop as
   a whole.

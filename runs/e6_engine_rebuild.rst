@@ -380,3 +380,26 @@ again. The router stopped once, so that branch was not reached.
 Not checked on E6c: the flat timing and the top's clock report, which need a routed top on
 E6c's views. The ECO's 25 ps setup margin is not kept after either reroute (+8.0 ps at
 sign-off).
+
+E6c rebuilt on a new machine
+----------------------------
+
+The machine that held E6c's build was replaced, and every result with it. ``make
+field_engine-views`` rebuilt the engine from the committed files of commit e6edeb7 (the
+engine's flow of commit f6b62d2, 8 threads a stage) in 66 minutes: synthesis 54 s,
+floorplan 73 s, placement 322 s, tree 94 s, global route 361 s, detailed route 1,431 s,
+ECO in two rounds 1,447 s, final stage 173 s, and the views about a minute. The ECO's
+router stopped once on a pin without access (DRT-1231), as in E6c, and its second round
+ended on the same figures::
+
+    5_eco_after_round_2: slow          8.0        0.0       20.7        0.0
+    5_eco_after_round_2: fast        166.5        0.0        4.6        0.0
+
+``signoff run signoff/field_engine.toml -j 4 --record`` on the rebuilt database gave::
+
+    SIGNOFF PASS field_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and wrote the same 15 figures to ``runs/signoff.csv`` as E6c's run (setup +8.0 ps, hold
++4.6 ps, cell area 3,187.6 um2, wire 364,140 um, power 67.3 mW), so the file did not change.
+Here ``lock`` passed where E6c's run had it not applicable, hence 28 checks against 27. The
+rebuilt database is E6c: the top's builds and the kit update's run K3 read it.

@@ -206,5 +206,49 @@ abstract and are estimates.
      - 1 router violation left
      - 4,258 banned instances, 5,061 cells changed in all (change check not run)
      - ``k2_kit_eco_engine_e6c.rst``
+   * - E6c rebuilt
+     - ``field_engine``
+     - committed files of commit e6edeb7 on a new machine
+     - views, and a whole sign-off run (SIGNOFF PASS, 28 checks)
+     - +8.0 at SS (sign-off), as E6c
+     - 0
+     - +4.6 at FF (sign-off), as E6c
+     - as E6c
+     - sign-off DRC, LVS and routing pass
+     - the same 15 sign-off figures as E6c
+     - ``e6_engine_rebuild.rst``
+   * - T5f
+     - ``acl_top``
+     - flow of commit e6edeb7 with the global-route stage of commit 4cd1688, views of the rebuilt engine's tree database
+     - global route (converged; first run crashed in its repair)
+     - -22.1 after the tree (scan shift), -300.8 at global route before repair, -179.2 after
+     - -316.6 at global route
+     - +7.5 at SS and +5.0 at FF after the tree, -115.1 and -110.9 at global route
+     - 0 after 17 iterations
+     - not run
+     - 24,859 standard cells at global route
+     - ``t5_top_through_bus.rst``
+   * - T5g
+     - ``acl_top``
+     - flow of commit 6455056 with trims at global route (taken out again), E6c's views
+     - global route (converged; stage stopped on EST-0104 after the trims)
+     - -1.4 after the tree
+     - -1.4 after the tree
+     - +5.7 at SS and +5.0 at FF after the tree
+     - 0 after 21 iterations
+     - not run
+     - 26,446 standard cells after the tree
+     - ``t5_top_through_bus.rst``
+   * - K3
+     - ``field_engine``, kit update
+     - kit ECO stage with the capped router and marker clearing, on the rebuilt E6c
+     - detailed route (one short on M2 at a swapped flop left after two routes; stopped)
+     - +0.1 at SS before the reroute (flow)
+     - 0 before the reroute (flow)
+     - +5.5 at FF before the reroute (flow)
+     - not recorded
+     - 2 router markers left after the second route
+     - 4,258 banned instances, 767 cells (4.04%) changed beyond the swaps
+     - ``k3_kit_eco_engine_reroute.rst``
 
 ``size.rst`` records the cell counts and the choice of ``INTERVALS``.

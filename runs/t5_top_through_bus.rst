@@ -319,3 +319,133 @@ Detailed route of T5d was started and stopped at once, since it could not end in
 session. Trial T5e runs the stage again from T5d's tree database with slew repaired on the
 placement estimate; it had not reached its repair at this record. Neither run has the
 held drive buffers.
+
+T5f: held drive buffers, on views of the engine's tree database
+---------------------------------------------------------------
+
+The machine that held T5d's build was replaced. While the engine was rebuilt (E6c, see
+``e6_engine_rebuild.rst``), T5f ran the top's flow of commit e6edeb7 to global route against
+views written from the rebuilt engine's tree database (``abstract.tcl`` on ``4_cts.odb``),
+with 6 threads a stage, to judge the held drive buffers before the engine's final views
+existed. Its figures are not the release's: the views' clock latency differs from the
+routed engine's.
+
+All 576 drive buffers stood after global placement (the flow's ``remove_buffers`` took
+729 other buffers). After the tree the flow read -22.1 ps of setup at SS and hold +7.5 ps
+at SS and +5.0 ps at FF (T5d: -44.0, +5.6, +5.1). Global route converged in 17
+iterations, as T5d's, with 1,185,225 um of wire (T5d 1,225,073 um).
+
+The repair after global route crashed at its first setup move::
+
+    Signal 11 received
+     2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+     3# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*)
+     ...
+     7# grt::GlobalRouter::updateDirtyRoutes(bool)
+     8# est::EstimateParasitics::updateParasitics()
+     9# rsz::RepairSetup::repairSetup_Legacy(...)
+
+Cause: commit 9aef131 had moved the slew repair onto the placement estimate but left it
+outside an incremental route, so the router never saw the nets of its 11 new buffers, and
+the first update of the router's parasitics after it failed on them. The slew repair now
+runs between ``global_route -start_incremental`` and ``-end_incremental`` with a
+legalization, and the stage writes ``5_1_grt_unrepaired.odb`` and the worst paths before
+the setup repair. The constraints are read again on the router's parasitics, so that the
+port budgets count from the register nearest the mean there, as sign-off's do.
+
+The stage then ran to its end (T5f's second run, 43 minutes, the repair 278 s of it)::
+
+    5_grt: slow       -179.2     -316.6     -115.1   -14685.0
+    5_grt: fast          6.3        0.0     -110.9   -29137.4
+    5_clocks: slow: clk register mean 695.6 ps, axi_clk register mean 623.9 ps (-71.7)
+
+Before the repair the worst path was the through-bus stage path to ``data_out[187]`` at
+-300.8 ps: ``stage_one[187]/QN`` drove 39.3 fF at 624 ps of slew, and after the column the
+east half ran on two placement repeaters, a ``BUFx2`` driving 40.4 fF. The repair took it to
+-179.2 ps at ``u_header.value``, ``scan_out[9]`` and ``protocol_low``, and stopped there.
+
+The new clock report (``5_clock_outliers.txt``: each outlying register's clock path with
+every net's span, the router's guide length per layer, and its wire and cell delay) shows
+the cause of the clock spread that T5d left unread. The clk register mean moved from
+632.5 ps after the tree to 695.6 ps at global route, the engines' lines less, so the
+engines' registers ended 31 to 63 ps ahead of the top's and ``axi_clk`` 71.7 ps ahead. The
+latest registers are the through-bus registers at the channel ends, up to +124.6 ps at the
+east end, and ``u_result.value[16]`` at +139.9 ps; the earliest are ``protocol_high`` at
+-80.4 ps. Each 73 um stage of the east end's feed had a straight span of 73.2 um and took
+150 to 260 um of the router's guides on M6 and M7::
+
+    clk_east_feed_2_net  span 73.2 um, routed {M4 7, M5 3, M6 92, M7 139}, wire 45.2 ps
+    clk_east_feed_1_net  span 73.2 um, routed {M4 7, M5 13, M6 112, M7 146}, wire 50.4 ps
+    clk_east_feed_0_net  span 73.2 um, routed {M4 35, M5 29, M6 58, M7 9}, wire 16.2 ps
+
+The channel's M2 and M4 are full of logic and its M6 of the bus, so the router takes each
+feed over an engine and back. The first balance, on the placement estimate, had given the
+east end's leaf units two trim buffers each (76 ps), which now put them late. The hold
+misses follow: ``pkt_in[41]`` to ``stage_one[41]`` missed by 115.1 ps at SS, its register
+clocked at 869.0 ps against the reference register's 645.3 ps.
+
+Fix, in the top's committed flow: the leaf units and gates are trimmed again on the
+router's parasitics (``trim_units_routed`` in ``clock_tree.tcl``, called by
+``after_global_route.tcl``), losing trims where late and gaining them where early, inside an
+incremental route; the unit balance's procedures moved to ``clock_tree.tcl`` for that.
+The feeds' detour itself is not yet removed.
+
+T5g: on E6c's views
+-------------------
+
+T5g runs the committed top flow from synthesis against the rebuilt E6c's views, with 8
+threads a stage. Its first tree stage stopped in legalization::
+
+    [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+    [INFO DPL-0035]  clkbuf_3_7_0_clk_regs
+    [ERROR DPL-0036] Detailed placement failed.
+
+The tree builder had put that branch buffer of clk's register tree at (342.4, -0.2) um, at
+the die's south edge over the south-east engine, on the way from its driver in the column
+to its one load in the middle channel; ``-obstruction_aware`` is obsolete in this version
+(CTS-0128) and changes nothing. No row lies within the 27 um that the flow's legalization
+searches. Every legalization of the tree stage may now look 110 um across and 140 um up and
+down (``before_cts.tcl``), which reaches the column or the channel from anywhere over an
+engine. The tree stage then passed::
+
+    4_cts: slow         -1.4       -1.4        5.7        0.0
+    4_cts: fast        127.1        0.0        5.0        0.0
+    4_clocks_repaired: slow: clk register mean 650.7 ps, axi_clk register mean 661.8 ps (+11.1)
+
+Global route converged in 21 iterations (3,006 overflowing gcells at the fifth, 737 at the
+tenth, 72 at the fifteenth and one at the twentieth, at the west edge over the south-west
+engine, x 3.4 um, y 126 um), 79 minutes with its repair. The stage's slew
+repair added 6 buffers on 3 nets, and the clock figures on the router's parasitics, before
+any trim, were::
+
+    5_clocks_routed: slow: clk register mean 713.0 ps, axi_clk register mean 647.7 ps (-65.3)
+    5_clocks_routed:   u_dst_port  pin 201.9 ps, insertion 437.8 ps, registers -73.3 ps on the mean
+    5_clocks_routed:   u_src_port  pin 220.5 ps, insertion 437.8 ps, registers -54.7 ps on the mean
+    5_clocks_routed: fast: clk register mean 425.7 ps, axi_clk register mean 375.8 ps (-49.9)
+
+After the tree the same figures read 650.7 ps and +11.1 ps for ``axi_clk``, with the engines
+within 5 ps of the mean: the top's register tree came 62 ps later on the router's
+parasitics, and the engines' lines and ``axi_clk``'s tree did not.
+
+The trims on the router's parasitics (T5f's fix) then made the spread worse::
+
+    after_global_route: gates trimmed on the router's parasitics, 0 trims removed and 217 added, worst +278.5 ps on the mean
+    after_global_route: leaves trimmed on the router's parasitics, 133 trims removed and 400 added, worst +278.9 ps on the mean
+    [ERROR EST-0104] inconsistent parasitics state
+
+Trims alone can only delay an early unit or undo the first balance's trims on a late one.
+With the whole top tree later than the mean it was balanced to, each round added trims to
+the early units, which moved the mean later, and the units late for want of taps (the
+channel ends behind their detoured feeds) stayed late. The setup repair after it then
+stopped on the parasitic estimator's state (EST-0104), so T5g has no global-route
+database. The trims are taken out of the flow again, which is T5f's second run's stage
+(commit 4cd1688).
+
+What the clock needs at global route, from T5f and T5g: the top's register tree runs about
+60 ps later on the router's parasitics than on the placement estimate that the tree was
+balanced on, the engines' lines and ``axi_clk`` do not, and the channel-end feeds detour over
+the engines. The balance after the tree must see the router's wires: either the tree is
+balanced again at global route with all its steps (the hold-back at the port, the engine
+trims, ``axi_clk`` against ``clk``, and taps as well as trims), each change routed before
+the next measure, or the feeds and the hold-back line are given routes that the estimate
+describes. Neither is in the flow yet.

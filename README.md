@@ -24,7 +24,8 @@ abstracts in the corners, the column of the top's logic and SRAMs between them, 
 through-bus across the middle, between the north and south engines.
 
 The design is not signed off. The engine, `field_engine`, passes: run E6c gave SIGNOFF
-PASS with 27 checks passing. The top, `acl_top`, is not signed off: its last whole
+PASS with 27 checks passing, and its rebuild from the committed files on a new machine gave
+SIGNOFF PASS again with 28 (`lock` now applies) and the same figures. The top, `acl_top`, is not signed off: its last whole
 sign-off run is T4a's, with the misses listed below and in `signoff/pending`, and its
 redesigned through-bus has not yet been routed.
 
@@ -37,8 +38,9 @@ commit that adds this paragraph. Its flow is that of commit f6b62d2 (E6's routed
 from the flow of commit 81f4e55, with the ECO stage of f6b62d2). Top figures are from the
 whole sign-off run of run T4a (its final stage from the routed database), recorded in
 commit 9ae22db, built against the views of the engine's run E4c and signed off with E5b's
-(see `runs/t4_top_clock_and_eco.rst`). The top's flow committed since (runs T5 to T5d) has
-not reached a sign-off run.
+(see `runs/t4_top_clock_and_eco.rst`). The top's flow committed since (runs T5 to T5g) has
+not reached a sign-off run. E6c was rebuilt at commit e6edeb7 after the machine that held
+its build was replaced, and signed off again with the same figures (`runs/e6_engine_rebuild.rst`).
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -93,7 +95,7 @@ Open, each with its figure in `signoff/pending`:
 
 - Engine: E6c is signed off (`runs/e6_engine_rebuild.rst`), but the 25 ps setup margin
   for the kit update is not kept after the ECO's reroutes (+8.0 ps), and the top has not
-  yet been signed off on E6c's views (run T5d reads them).
+  yet been signed off on E6c's views (runs T5d and T5g read them).
 - Top, run T4a (final from the routed database, built by the flow of commit 78804b7):
   hold misses by 87.7 ps at SS on the through-bus inputs, setup by 47.3 ps inside the
   protocol path and by 93.4 ps on five through-bus outputs, port-register skew is 111.9
@@ -110,9 +112,18 @@ Open, each with its figure in `signoff/pending`:
   nets and recounted the whole grid's overflow, and ended at -187.1 ps of setup at SS and
   -70.9 ps of hold at FF: the through-bus drive buffers had been removed by the flow's
   `remove_buffers` since T5 (now held), and the clock spread widened on the router's
-  parasitics. T5d has not been routed, so the top's figures above are still T4a's, and the
-  committed top flow (held drive buffers, slew repaired on the placement estimate after
-  global route) has not run past its tree.
+  parasitics. T5d has not been routed, so the top's figures above are still T4a's.
+- With the drive buffers held, T5f (on views of the engine's tree database) met setup
+  after the tree (-22.1 ps on scan shift paths) and converged at global route; its repair
+  there first crashed (the slew repair's new nets were unknown to the router, now fixed) and
+  then ended at -179.2 ps of setup and -115.1 ps of hold at SS. The cause is the clock on
+  the router's parasitics: the top's register tree runs about 60 ps later than on the
+  placement estimate it was balanced on, while the engines' lines and `axi_clk` do not
+  (engines 55 to 73 ps early, `axi_clk` 65.3 ps early in T5g), and the channel-end feeds
+  detour over the engines (73 um stages on 150 to 260 um of M6 and M7). Trimming the
+  units again at global route made it worse and was taken out (T5g). The tree must be
+  balanced on the router's wires, which the flow does not yet do, and the top has not been
+  routed since T4.
 - The top's `lvs` wells item names 2,784 n-wells inside the engines without a tap, while
   the engine's own run passes the same GDS and `make wells-check` finds every island of the
   flattened top tapped. The row is `tool:`, tried again on T4a with signoff 1.6d, and
@@ -134,8 +145,11 @@ Open, each with its figure in `signoff/pending`:
   builds each net's tree from the global routes, and some of them miss a load (RSZ-0074).
   It does not keep the 25 ps margin. On E6c (run K2, `runs/k2_kit_eco_engine_e6c.rst`) the
   ECO repaired to +0.1 ps before its reroute, and the detailed route was stopped at its 41st
-  iteration with one violation left, so the ECO build of the signed-off engine has no GDS
-  or sign-off yet. The top's ECO has not run on an ECO'd engine.
+  iteration with one violation left. K3 repeated K2 on the rebuilt E6c with the router held
+  to 20 iterations and the nets at each marker left routed again (`runs/k3_kit_eco_engine_reroute.rst`):
+  the one marker left, a short on M2, did not clear within this session, so the ECO build
+  of the signed-off engine has no GDS or sign-off yet. The top's ECO has not run on an
+  ECO'd engine.
 
 ## Build and test
 
@@ -171,14 +185,16 @@ Other targets:
 | `make banned-cells`, `make kit-update-check` | the kit update's banned cells from the installed kit, and an ECO netlist held to them and to the 5% change limit (`KIT_BASE_NETLIST`, `KIT_ECO_NETLIST`) |
 
 `make signoff` has not been run from a clean checkout in one piece. Its stages, as last
-run with 8 threads a stage, add up to about 5.5 hours on this machine: the engine 2.2 h
-(run E6: 2 minutes of synthesis, 15 of placement, 3 of tree, 12 of global route, 45 of
-detailed route; E6c: 44 minutes of ECO in two rounds, 5 of final stage, 3 of views), the
+run with 8 threads a stage, add up to about 5 hours on this machine: the engine 66
+minutes (E6c's rebuild: 1 minute of synthesis, 1 of floorplan, 5 of placement, 2 of tree,
+6 of global route, 24 of detailed route, 24 of ECO in two rounds, 3 of final stage, 1 of
+views), the
 top 2.2 h (T4: 3 minutes of synthesis and floorplan, 15 of placement, 14 of tree, 13 of
 global route, 72 of detailed route, 11 of final stage, and the ECO of T4b), the two
-sign-off runs 23 minutes (E6c, 6 jobs) and 69 minutes (T4a, whose DRC took most of it
-beside other runs), and the own checks about 20 minutes. The redesigned top's global route
-took 111 minutes in T5c and stopped on overflow, so its share is not yet known. The kit update's ECO adds about 2 hours for the engine on 4 threads
+sign-off runs 23 minutes (E6c, 6 jobs; its rebuild about 25 with 4) and 69 minutes (T4a, whose DRC took most of it
+beside other runs), and the own checks about 20 minutes. The redesigned top's global-route
+stage took 43 minutes in T5f and 79 in T5g, and it has not been routed, so its share is
+not yet known. The kit update's ECO adds about 2 hours for the engine on 4 threads
 (run K1) and 28 minutes for its sign-off; the top's has not run to the end.
 
 `build/` holds every result and is never committed. Stages rerun only when the
