@@ -449,3 +449,20 @@ balanced again at global route with all its steps (the hold-back at the port, th
 trims, ``axi_clk`` against ``clk``, and taps as well as trims), each change routed before
 the next measure, or the feeds and the hold-back line are given routes that the estimate
 describes. Neither is in the flow yet.
+
+T5h: clock nets on M6 and M7 only
+---------------------------------
+
+A probe on T5g's tree database, with 4 threads: the global-route stage of T5g (trims
+included) with ``set_routing_layers -clock M6-M7`` added before the route, to see whether the
+top's tree stays nearer its estimate when its wires may not take the crowded lower layers.
+Global route took 20 iterations. Before the trims the clock read::
+
+    5_clocks_routed: slow: clk register mean 709.2 ps, axi_clk register mean 645.1 ps (-64.1)
+    5_clocks_routed:   u_dst_port  pin 189.1 ps, insertion 437.8 ps, registers -82.3 ps on the mean
+    5_clocks_routed:   u_src_addr  pin 205.3 ps, insertion 437.8 ps, registers -66.1 ps on the mean
+
+against T5g's 713.0 ps, -65.3 ps and engines -54.7 to -73.3 ps: the top's tree is as late,
+and the engines' lines, now also on M6 and M7, earlier still. The layer range is not the
+cause, and it is not in the flow. The trims then ended as in T5g (worst +226.6 ps, then
+EST-0104), which confirms that they, and not the tree, stop the setup repair.
