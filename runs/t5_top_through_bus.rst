@@ -466,3 +466,29 @@ against T5g's 713.0 ps, -65.3 ps and engines -54.7 to -73.3 ps: the top's tree i
 and the engines' lines, now also on M6 and M7, earlier still. The layer range is not the
 cause, and it is not in the flow. The trims then ended as in T5g (worst +226.6 ps, then
 EST-0104), which confirms that they, and not the tree, stop the setup repair.
+
+T5i: the hold-back released on the router's parasitics
+------------------------------------------------------
+
+A probe on T5g's tree database, with 4 threads: the committed global-route stage with one
+step added before the setup repair. The top's register tree is held back at the clk port
+by a chain of ``BUFx12f`` buffers (``clk_hold_back_*``, ``after_cts.tcl``) until the engines'
+registers are not later than the top's on the placement estimate. The step took out the
+chain's buffers nearest the port while the latest engine stayed within the 5 ps tolerance:
+one to learn the step, then as many as the room allowed, each change made on the
+placement estimate inside an incremental route (as the slew repair is) and measured again
+on the router's parasitics. Global route took 21 iterations, as T5g's. Then::
+
+    5_clocks_routed: slow: clk register mean 713.0 ps, axi_clk register mean 647.7 ps (-65.3)
+    after_global_route: 1 hold-back buffers out, latest engine -34.4 ps on the top's mean (was -54.7)
+    after_global_route: 1 hold-back buffers out, latest engine -13.6 ps on the top's mean (was -34.4)
+    [INFO RSZ-0094] Found 498 endpoints with setup violations.
+    [ERROR EST-0104] inconsistent parasitics state
+
+Each buffer moved the top's tree 20.3 to 20.8 ps, as intended, but the setup repair after
+it stopped on the estimator's state, as after T5g's and T5h's trims. The three share one
+trait that T5f's stage, which ran through, lacks: instances and nets destroyed through the
+database (``odb::dbInst_destroy``, ``odb::dbNet_destroy`` in ``undo_delay``) in a session
+whose parasitics come from the router. So the change is not in the flow. Next: take the
+buffers out through the resizer, or in a step of its own between the tree and global
+route, and run the probe again.
