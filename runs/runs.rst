@@ -250,5 +250,27 @@ abstract and are estimates.
      - 2 router markers left after the second route
      - 4,258 banned instances, 767 cells (4.04%) changed beyond the swaps
      - ``k3_kit_eco_engine_reroute.rst``
+   * - T5h
+     - ``acl_top``
+     - probe on T5g's tree database: clock nets held to M6 and M7
+     - global route (converged; stopped on EST-0104 after the trims)
+     - not read
+     - not read
+     - not read
+     - 0 after 20 iterations
+     - not run
+     - engines -66.1 to -83.3 ps and ``axi_clk`` -64.1 ps on the top's register mean
+     - ``t5_top_through_bus.rst``
+   * - T5i
+     - ``acl_top``
+     - probe on T5g's tree database: hold-back buffers taken out at global route
+     - global route (converged; stopped on EST-0104 at the setup repair)
+     - not read
+     - not read
+     - not read
+     - 0 after 21 iterations
+     - not run
+     - latest engine -54.7 to -13.6 ps on the top's mean with two buffers out
+     - ``t5_top_through_bus.rst``
 
 ``size.rst`` records the cell counts and the choice of ``INTERVALS``.

@@ -121,9 +121,12 @@ Open, each with its figure in `signoff/pending`:
   placement estimate it was balanced on, while the engines' lines and `axi_clk` do not
   (engines 55 to 73 ps early, `axi_clk` 65.3 ps early in T5g), and the channel-end feeds
   detour over the engines (73 um stages on 150 to 260 um of M6 and M7). Trimming the
-  units again at global route made it worse and was taken out (T5g). The tree must be
-  balanced on the router's wires, which the flow does not yet do, and the top has not been
-  routed since T4.
+  units again at global route made it worse and was taken out (T5g); holding the clock
+  nets to M6 and M7 did not help (T5h); taking two hold-back buffers out at the clk port
+  brought the latest engine from -54.7 to -13.6 ps (T5i), but, as after the trims, the
+  setup repair then stopped with EST-0104 on buffers destroyed through the database. The
+  tree must be balanced on the router's wires, which the flow does not yet do, and the top
+  has not been routed since T4.
 - The top's `lvs` wells item names 2,784 n-wells inside the engines without a tap, while
   the engine's own run passes the same GDS and `make wells-check` finds every island of the
   flattened top tapped. The row is `tool:`, tried again on T4a with signoff 1.6d, and
