@@ -35,10 +35,17 @@ the swapped x1 flops. Read on the base: ``u_vector.data[65]`` is that flop's ``D
 ``net12151`` its ``SI`` net, so the short joins two input pins of the one swapped flop.
 Clearing the wires around it does not move it, so the cause lies in how the router reaches
 those two pins of the new master where it stands, not in the routing order. The ECO's
-placement of the flop was not read: the third route had not ended when the session's runs
-were stopped, so K3 has no routed database, GDS, views, change check or sign-off. Each
-extra route costs about 80 minutes on 4 threads, since the router takes the whole block
-again.
+placement of the flop was not read. The third route, with 770 nets cleared, fell to 4
+violations by its 17th iteration and ended with four markers::
+
+    kit: marker after route 2: Short on M2 at {112.2880 40.9140 112.4150 40.9320}, sources {net:g_word\[2\].u_rule_word/u_vector.data\[65\] net:net12151}
+    kit: marker after route 2: Short on M4 at {112.2470 39.9480 112.3510 39.9600}, sources {net:VSS net:word2_logic_channel_175_net}
+    kit: marker after route 2: Short on M4 at {112.2470 41.0400 112.3510 41.0520}, sources {net:VSS net:word2_logic_channel_166_net}
+    kit: 4 markers left, 1059 nets within 6.0 um lose their wires
+
+Wider clearing made it worse, and K3 was stopped at 19:20 in its fourth route, so it has
+no routed database, GDS, views, change check or sign-off. Each extra route cost about 80
+minutes on 4 threads, since the router takes the whole block again.
 
 Next: read the pin shapes and access points of the swapped flop at its place and
 orientation, and move or flip it by a site before the route, instead of clearing wires.

@@ -242,12 +242,12 @@ abstract and are estimates.
    * - K3
      - ``field_engine``, kit update
      - kit ECO stage with the capped router and marker clearing, on the rebuilt E6c
-     - detailed route (one short on M2 at a swapped flop left after two routes; stopped)
+     - detailed route (one short on M2 at a swapped flop left after three routes; stopped in the fourth)
      - +0.1 at SS before the reroute (flow)
      - 0 before the reroute (flow)
      - +5.5 at FF before the reroute (flow)
      - not recorded
-     - 2 router markers left after the second route
+     - 4 router markers left after the third route
      - 4,258 banned instances, 767 cells (4.04%) changed beyond the swaps
      - ``k3_kit_eco_engine_reroute.rst``
    * - T5h

@@ -150,7 +150,8 @@ Open, each with its figure in `signoff/pending`:
   ECO repaired to +0.1 ps before its reroute, and the detailed route was stopped at its 41st
   iteration with one violation left. K3 repeated K2 on the rebuilt E6c with the router held
   to 20 iterations and the nets at each marker left routed again (`runs/k3_kit_eco_engine_reroute.rst`):
-  the one marker left, a short on M2, did not clear within this session, so the ECO build
+  the one marker left, a short on M2 between two input pins of one swapped flop, did not
+  clear, and wider clearing added shorts to VSS on M4, so the ECO build
   of the signed-off engine has no GDS or sign-off yet. The top's ECO has not run on an
   ECO'd engine.
 
