@@ -152,43 +152,6 @@ puts "after_cts: $splits buffers split register nets over $slew_limit ps"
 # round, because a trim's delay differs far more between the corners than the tree's, and
 # the next round must see where it landed. Gates go first, since a gate carries its leaves
 # along.
-proc unit_arrival {inst} {
-  set sum 0.0
-  set count 0
-  foreach net [nets_below [clock_output $inst] 0] {
-    foreach iterm [register_pins $net] {
-      set arrival [pin_arrival [sta_pin $iterm] slow]
-      if {$arrival eq ""} continue
-      set sum [expr {$sum + $arrival}]
-      incr count
-    }
-  }
-  return [expr {$count ? $sum / $count : ""}]
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-# The trim buffers in front of a unit, nearest first.
-proc unit_trims {inst} {
-  set trims {}
-  set pin [clock_input $inst]
-  while {1} {
-    set net [$pin getNet]
-    set driver [net_driver $net]
-    if {$driver eq "" || [llength [$net getITerms]] != 2 || ![string match *_unit_trim_* [$driver getName]]} break
-    lappend trims $driver
-    set pin [$driver findITerm A]
-  }
-  return $trims
-}
-
 proc unit_head {inst} {
   set trims [unit_trims $inst]
   return [expr {[llength $trims] ? [[lindex $trims end] findITerm A] : [clock_input $inst]}]
@@ -211,19 +174,6 @@ proc trunk_nets {pin} {
     }
   }
   return $trunk
-}
-
-proc clock_units {kind} {
-  set units {}
-  foreach net [nets_below [[[ord::get_db_block] findBTerm clk] getNet]] {
-    set driver [net_driver $net]
-    if {$driver eq "" || [string match *_unit_trim_* [$driver getName]]} continue
-    set gate [string match ICG* [[$driver getMaster] getName]]
-    if {$kind eq "gates" ? $gate : (!$gate && [llength [register_pins $net]])} {
-      lappend units $driver
-    }
-  }
-  return $units
 }
 
 # Target of a unit at the slow corner: the register mean, less the lead of the channel end that

@@ -1,5 +1,6 @@
 source $::env(ACL_TOP_FLOW)/clock_tree.tcl
 source $::env(ACL_TOP_FLOW)/reports.tcl
+source $::env(ACL_TOP_FLOW)/clock_rebalance.tcl
 
 # Global route stops with GRT-0116 on any overflow left after its congestion iterations, so
 # a database here routed clean.
@@ -34,6 +35,20 @@ estimate_parasitics -global_routing
 # far from the mean (T5d: 897.9 ps against 714.3), and sign-off chooses again on the final
 # layout, so the constraints are read again here before setup is repaired.
 set ::clock_tree_built 1
+source $::env(ACL_TOP_ROOT)/constraints/acl_top/flow.sdc
+set_propagated_clock [all_clocks]
+
+# CLOCK BALANCE ON THE ROUTER'S PARASITICS (clock_rebalance.tcl)
+# Late units lose trims first, which moves the register mean; the hold-back then follows the
+# engines to that mean, and axi_clk follows clk. The constraints are read again afterwards,
+# since the mean moved.
+report_clock_tree_figures 5_clocks_routed
+set tolerance $::env(ACL_TOP_CLOCK_TOLERANCE)
+set trims [release_late_trims]
+set held [release_hold_back $tolerance]
+set axi [rebalance_axi_clk $tolerance]
+puts "after_global_route: $trims trims and $held hold-back buffers out, $axi buffers change axi_clk"
+report_clock_tree_figures 5_clocks_rebalanced
 source $::env(ACL_TOP_ROOT)/constraints/acl_top/flow.sdc
 set_propagated_clock [all_clocks]
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \

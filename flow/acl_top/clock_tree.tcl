@@ -296,3 +296,56 @@ proc split_loads {net iterms master_name name} {
   $buffer setPlacementStatus PLACED
   return $buffer
 }
+
+# UNITS AND TRIMS
+# A unit is a clock gate or a buffer that drives registers; its arrival is the mean of its
+# registers at the slow corner. Trim buffers (*_unit_trim_*) stand in front of a unit.
+proc unit_arrival {inst} {
+  set sum 0.0
+  set count 0
+  foreach net [nets_below [clock_output $inst] 0] {
+    foreach iterm [register_pins $net] {
+      set arrival [pin_arrival [sta_pin $iterm] slow]
+      if {$arrival eq ""} continue
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# The trim buffers in front of a unit, nearest first.
+proc unit_trims {inst} {
+  set trims {}
+  set pin [clock_input $inst]
+  while {1} {
+    set net [$pin getNet]
+    set driver [net_driver $net]
+    if {$driver eq "" || [llength [$net getITerms]] != 2 || ![string match *_unit_trim_* [$driver getName]]} break
+    lappend trims $driver
+    set pin [$driver findITerm A]
+  }
+  return $trims
+}
+
+proc clock_units {kind} {
+  set units {}
+  foreach net [nets_below [[[ord::get_db_block] findBTerm clk] getNet]] {
+    set driver [net_driver $net]
+    if {$driver eq "" || [string match *_unit_trim_* [$driver getName]]} continue
+    set gate [string match ICG* [[$driver getMaster] getName]]
+    if {$kind eq "gates" ? $gate : (!$gate && [llength [register_pins $net]])} {
+      lappend units $driver
+    }
+  }
+  return $units
+}

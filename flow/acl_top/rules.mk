@@ -42,7 +42,7 @@ ACL_TOP_CTS_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, cts.mk before_ct
   $(addprefix $(ACL_TOP_ROOT)/constraints/acl_top/, flow.sdc func.sdc) \
   $(ACL_TOP_ENGINE_SLOW_LIB) $(ACL_TOP_ENGINE_FAST_LIB)
 ACL_TOP_GRT_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, grt.mk before_global_route.tcl \
-  after_global_route.tcl clock_tree.tcl reports.tcl) $(ACL_TOP_ROOT)/flow/common/padding.tcl
+  after_global_route.tcl clock_tree.tcl clock_rebalance.tcl reports.tcl) $(ACL_TOP_ROOT)/flow/common/padding.tcl
 ACL_TOP_ROUTE_INPUTS = $(ACL_TOP_ROOT)/flow/acl_top/route.mk
 ACL_TOP_ECO_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, eco_setup.tcl eco_extract.tcl eco.tcl reports.tcl) \
   $(ACL_TOP_ROOT)/flow/field_engine/eco_edits.tcl $(ACL_TOP_ROOT)/flow/common/eco_route.tcl \

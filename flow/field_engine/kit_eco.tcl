@@ -65,6 +65,8 @@ global_connect
 kit_report_changes $block $before $banned kit_eco
 
 # REROUTE
+# The placed and repaired database is kept for reading the router's markers against it.
+orfs_write_db $::env(RESULTS_DIR)/5_2_kit_placed.odb
 kit_reroute $block [kit_changed_nets $block $before $guides_before] $guides_before 0
 
 # The database is written first, because extraction drops the router's patches.
