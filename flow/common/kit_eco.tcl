@@ -355,7 +355,9 @@ proc kit_read_markers {path} {
         if {$line eq ""} continue
         if {[regexp {^violation type:\s*(.*)$} $line -> type]} {
             set sources {}
-        } elseif {[regexp {^srcs:\s*(.*)$} $line -> sources]} {
+        } elseif {[regexp {^srcs:\s*(.*)$} $line -> names]} {
+            # Split on blanks, not read as a Tcl list, which would drop the names' escapes.
+            set sources [regexp -all -inline {\S+} $names]
         } elseif {[regexp {^comment:} $line]} {
         } elseif {[regexp {^bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
                 $line -> x0 y0 x1 y1 layer]} {
@@ -369,6 +371,18 @@ proc kit_read_markers {path} {
     return $markers
 }
 
+# A net that a marker names: the router writes the database's name, escapes included.
+proc kit_marker_net {block source} {
+    if {![regexp {^net:(.+)$} $source -> name]} {
+        return NULL
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+    }
+    return $net
+}
+
 # The nets that a marker names, and every net on a cell within reach um of it, lose their wires.
 proc kit_clear_markers {block markers reach} {
     set units [$block getDbUnitsPerMicron]
@@ -376,10 +390,8 @@ proc kit_clear_markers {block markers reach} {
     foreach marker $markers {
         lassign $marker type layer box sources
         foreach source $sources {
-            if {[regexp {^net:(.+)$} $source -> name]} {
-                set net [$block findNet [string map {\\ ""} $name]]
-                if {$net ne "NULL"} { dict set cleared $net 1 }
-            }
+            set net [kit_marker_net $block $source]
+            if {$net ne "NULL"} { dict set cleared $net 1 }
         }
         lassign [lmap value $box {expr {round($value * $units)}}] x0 y0 x1 y1
         set margin [expr {round($reach * $units)}]
@@ -405,13 +417,58 @@ proc kit_clear_markers {block markers reach} {
     return $destroyed
 }
 
+# A short between two pins of one cell: run K3 ended three routes with one between the D and
+# SI pins of a swapped flop (SDFHx2, whose pins are on M1 only, where the x1 cell had them on
+# M2), which clearing the wires around it did not remove. Such a cell is mirrored about its
+# vertical axis in place (R0 and MY, MX and R180), which moves those pins to the cell's other
+# end and keeps its site and row. A cell is mirrored once (done lists those mirrored already).
+# Returns the cells mirrored.
+proc kit_mirror_own_shorts {block markers done} {
+    set units [$block getDbUnitsPerMicron]
+    set mirrored {}
+    foreach marker $markers {
+        lassign $marker type layer box sources
+        if {$type ne "Short" || [llength $sources] != 2} continue
+        set nets {}
+        foreach source $sources {
+            set net [kit_marker_net $block $source]
+            if {$net eq "NULL"} break
+            lappend nets $net
+        }
+        if {[llength $nets] != 2} continue
+        lassign [lmap value $box {expr {round($value * $units)}}] x0 y0 x1 y1
+        set owners {}
+        foreach iterm [[lindex $nets 0] getITerms] {
+            set inst [$iterm getInst]
+            set cell [$inst getBBox]
+            if {[$cell xMin] > $x0 || [$cell xMax] < $x1 || [$cell yMin] > $y0 || [$cell yMax] < $y1} continue
+            foreach other [[lindex $nets 1] getITerms] {
+                if {[$other getInst] eq $inst && [[$inst getMaster] getType] eq "CORE"} {
+                    dict set owners $inst 1
+                }
+            }
+        }
+        if {[dict size $owners] != 1} continue
+        set inst [lindex [dict keys $owners] 0]
+        if {$inst in $mirrored || $inst in $done} continue
+        set location [$inst getLocation]
+        set orient [$inst getOrient]
+        $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]
+        $inst setLocation {*}$location
+        puts "kit: [$inst getName] ([[$inst getMaster] getName]) mirrored from $orient to [$inst getOrient] for a short between its own pins"
+        lappend mirrored $inst
+    }
+    return $mirrored
+}
+
 # DETAILED ROUTE
 # K2's route stood at one violation from about its 9th iteration to its 41st, when it was
 # stopped. The router now ends after KIT_ROUTE_ITERATIONS iterations; the nets at each marker
 # left, and those on the cells around it, lose their wires and are routed again, up to three
-# times, with a wider reach each time.
+# times, with a wider reach each time. A cell whose own pins short is mirrored first.
 proc kit_detailed_route {block markers} {
     set iterations $::env(KIT_ROUTE_ITERATIONS)
+    set mirrored {}
     for {set round 0} {$round <= 3} {incr round} {
         file delete $markers
         detailed_route -output_drc $markers -droute_end_iter $iterations -verbose 1
@@ -428,6 +485,7 @@ proc kit_detailed_route {block markers} {
         file copy -force $markers $markers-$round
         if {$round == 3} break
         set reach [expr {2.0 * ($round + 1)}]
+        lappend mirrored {*}[kit_mirror_own_shorts $block $found $mirrored]
         set destroyed [kit_clear_markers $block $found $reach]
         foreach marker $found {
             lassign $marker type layer box sources
