@@ -72,3 +72,6 @@ report_clock_outliers 5_clock_outliers 15
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
   > $::env(REPORTS_DIR)/5_grt_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $::env(REPORTS_DIR)/5_grt_hold.rpt
+
+# The buffers that the clock balance took out are destroyed last, with no timing after them.
+drop_bypassed

@@ -1,13 +1,16 @@
 # CLOCK BALANCE ON THE ROUTER'S PARASITICS
 # The tree stage balances the top's register tree, the engine lines and axi_clk on the placement
 # estimate. On the router's parasitics the register tree comes about 60 ps later, and the engine
-# lines and axi_clk's tree do not (runs T5f and T5g): the engines' registers then lead the top's
-# by 55 to 73 ps and axi_clk's by 65 ps, and the channel ends, whose feeds detour over the
-# engines, trail. These steps only take buffers out of the tree, or add them at the axi_clk
-# port, through the resizer and inside an incremental route, and measure again on the router's
-# parasitics after each change. Buffers destroyed through the database in a session on the
-# router's parasitics left the estimator inconsistent, and the setup repair after them stopped
-# with EST-0104 (runs T5g, T5h and T5i).
+# lines and axi_clk's tree do not (runs T5f, T5g and T5j): the engines' registers then lead the
+# top's by 55 to 73 ps and axi_clk's by 65 ps, and the channel ends, whose feeds detour over the
+# engines, trail. These steps take buffers out of the tree, or add them at the axi_clk port,
+# inside an incremental route, and measure again on the router's parasitics after each change.
+# A buffer is taken out by moving its loads onto its input net and disconnecting it, and is
+# destroyed only after the stage's last timing (drop_bypassed): buffers destroyed through the
+# database in a session on the router's parasitics left the estimator inconsistent (EST-0104,
+# runs T5g to T5i), and the resizer's remove_buffers crashed in the router when it destroyed the
+# merged net (signal 11 in GlobalRouter::removeNet, run T5j).
+set ::bypassed {}
 
 # Lateness of each engine's registers on the top's register mean at the slow corner, in ps.
 proc routed_engine_lags {} {
@@ -44,20 +47,53 @@ proc routed_change {script} {
   estimate_parasitics -global_routing
 }
 
-# Takes named buffers out. remove_buffers with an empty or unmatched list would take out every
-# buffer, the clock tree's too, so every name must match one cell.
+# Takes named buffers out: each one's loads move onto its input net, and its pins are left
+# unconnected until drop_bypassed.
 proc remove_named_buffers {names} {
-  if {![llength $names] || [llength [get_cells -quiet $names]] != [llength $names]} {
-    error "clock_rebalance: buffers to take out not found: [lrange $names 0 4]"
+  set block [ord::get_db_block]
+  set insts {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "clock_rebalance: buffer $name not found"
+    }
+    lappend insts $inst
   }
-  routed_change {remove_buffers {*}$names}
+  routed_change {
+    foreach inst $insts {
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+      }
+      [$inst findITerm A] disconnect
+      [$inst findITerm Y] disconnect
+      lappend ::bypassed [list $inst $output]
+    }
+  }
 }
 
-# Buffers of a name pattern, nearest the port first (delay_net puts each new one at the port).
+# Destroys the buffers taken out and their nets, once the router's parasitics are no longer read.
+proc drop_bypassed {} {
+  foreach entry $::bypassed {
+    lassign $entry inst net
+    odb::dbInst_destroy $inst
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "clock_rebalance: [llength $::bypassed] buffers taken out of the clock trees destroyed"
+  set ::bypassed {}
+}
+
+# Buffers of a name pattern that are still connected, nearest the port first (delay_net puts
+# each new one at the port).
 proc named_buffers {pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match $pattern [$inst getName]]} {
+    if {[string match $pattern [$inst getName]] && [[$inst findITerm A] getNet] ne "NULL"} {
       lappend found [list [regsub -all {[^0-9]} [$inst getName] ""] [$inst getName]]
     }
   }
