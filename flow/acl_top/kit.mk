@@ -21,7 +21,7 @@ ACL_TOP_KIT_ORFS = cd $(ACL_TOP_BUILD) && \
   ACL_TOP_ENGINE_FAST_LIB=$(ACL_TOP_KIT_ENGINE_FAST_LIB) ACL_TOP_ENGINE_GDS=$(ACL_TOP_KIT_ENGINE_GDS)
 
 ACL_TOP_KIT_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, kit.mk eco_setup.tcl kit_eco.tcl reports.tcl final.mk layer_rc.tcl \
-  final_timing.tcl) $(addprefix $(ACL_TOP_ROOT)/flow/common/, kit_eco.tcl eco_route.tcl spare_supplies.tcl) \
+  final_timing.tcl) $(addprefix $(ACL_TOP_ROOT)/flow/common/, kit_eco.tcl kit_mend.tcl eco_route.tcl spare_supplies.tcl) \
   $(ACL_TOP_ROOT)/flow/field_engine/eco_edits.tcl $(addprefix $(ACL_TOP_ROOT)/constraints/acl_top/, flow.sdc func.sdc) \
   $(ACL_TOP_ROOT)/scripts/kit.mk $(addprefix $(KIT_SCRIPTS)/, kit_rc.py kit_mapping.py banned_cells.py) \
   $(ACL_TOP_KIT_ENGINE_SLOW_LIB) $(ACL_TOP_KIT_ENGINE_FAST_LIB) $(ACL_TOP_KIT_ENGINE_GDS) $(ACL_TOP_RESULTS)/5_route.odb
@@ -36,6 +36,13 @@ $(ACL_TOP_KIT_RESULTS)/6_final.gds: $(ACL_TOP_STAMPS)/kit.sha
 	cp $(ACL_TOP_RESULTS)/5_route.odb $(ACL_TOP_KIT_RESULTS)/5_2_route.odb
 	cp $(ACL_TOP_RESULTS)/5_route.sdc $(ACL_TOP_KIT_RESULTS)/5_1_grt.sdc
 	$(ACL_TOP_KIT_ORFS) run RUN_SCRIPT=$(ACL_TOP_ROOT)/flow/acl_top/kit_eco.tcl RUN_LOG_NAME_STEM=5_2_kit_eco
+	for round in 1 2 3; do \
+	  [ -s $(ACL_TOP_BUILD)/reports/asap7/acl_top/kit/5_kit_eco_drc.rpt ] || break; \
+	  (export KIT_MEND_ROUND=$$round && $(ACL_TOP_KIT_ORFS) run RUN_SCRIPT=$(ACL_TOP_ROOT)/flow/common/kit_mend.tcl \
+	    RUN_LOG_NAME_STEM=5_2_kit_mend_$$round) || exit 1; \
+	done
+	@if [ -s $(ACL_TOP_BUILD)/reports/asap7/acl_top/kit/5_kit_eco_drc.rpt ]; then \
+	  echo "acl_top: DRC markers left after three mending routes"; exit 1; fi
 	$(ACL_TOP_KIT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 .PHONY: acl_top-kit-eco acl_top-kit-check

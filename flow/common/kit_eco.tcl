@@ -463,37 +463,46 @@ proc kit_mirror_own_shorts {block markers done} {
 
 # DETAILED ROUTE
 # K2's route stood at one violation from about its 9th iteration to its 41st, when it was
-# stopped. The router now ends after KIT_ROUTE_ITERATIONS iterations; the nets at each marker
-# left, and those on the cells around it, lose their wires and are routed again, up to three
-# times, with a wider reach each time. A cell whose own pins short is mirrored first.
+# stopped. The router now ends after KIT_ROUTE_ITERATIONS iterations and leaves its markers in
+# the report; kit_mend (kit_mend.tcl) takes them up in sessions of their own. In K3 and K4 a
+# second route in the ECO's session ended with the same short at the same place, also after
+# the cell at it had been mirrored, so that the router there did not see the change; a new
+# session reads the whole database again.
 proc kit_detailed_route {block markers} {
-    set iterations $::env(KIT_ROUTE_ITERATIONS)
-    set mirrored {}
-    for {set round 0} {$round <= 3} {incr round} {
-        file delete $markers
-        detailed_route -output_drc $markers -droute_end_iter $iterations -verbose 1
-        if {![design_is_routed]} {
-            error "kit: nets left unrouted"
-        }
-        if {![file exists $markers] || ![file size $markers]} {
-            return
-        }
-        set found [kit_read_markers $markers]
-        if {![llength $found]} {
-            return
-        }
-        file copy -force $markers $markers-$round
-        if {$round == 3} break
-        set reach [expr {2.0 * ($round + 1)}]
-        lappend mirrored {*}[kit_mirror_own_shorts $block $found $mirrored]
-        set destroyed [kit_clear_markers $block $found $reach]
-        foreach marker $found {
-            lassign $marker type layer box sources
-            puts "kit: marker after route $round: $type on $layer at {$box}, sources {$sources}"
-        }
-        puts "kit: [llength $found] markers left, $destroyed nets within $reach um lose their wires"
+    file delete $markers
+    detailed_route -output_drc $markers -droute_end_iter $::env(KIT_ROUTE_ITERATIONS) -verbose 1
+    if {![design_is_routed]} {
+        error "kit: nets left unrouted"
     }
-    error "kit: the router left DRC markers after three rounds of clearing, see $markers"
+    if {![file exists $markers] || ![file size $markers]} {
+        puts "kit: the route left no DRC markers"
+        return 0
+    }
+    set found [kit_read_markers $markers]
+    foreach marker $found {
+        lassign $marker type layer box sources
+        puts "kit: marker: $type on $layer at {$box}, sources {$sources}"
+    }
+    return [llength $found]
+}
+
+# MENDING ROUTE
+# In its first round a cell whose own pins short is mirrored; in every round the nets that
+# each marker names, and those on the cells within 2 um a round of it, lose their wires, and
+# the router runs again.
+proc kit_mend {block markers round} {
+    set found [kit_read_markers $markers]
+    if {![llength $found]} {
+        error "kit: no markers to mend in $markers"
+    }
+    file copy -force $markers $markers-[expr {$round - 1}]
+    if {$round == 1} {
+        kit_mirror_own_shorts $block $found {}
+    }
+    set reach [expr {2.0 * $round}]
+    set destroyed [kit_clear_markers $block $found $reach]
+    puts "kit: round $round: [llength $found] markers, $destroyed nets within $reach um lose their wires"
+    return [kit_detailed_route $block $markers]
 }
 
 # CHANGE COUNT
