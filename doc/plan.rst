@@ -371,6 +371,16 @@ which does not depend on the phase of ``axi_clk`` against ``clk``.
   35 ps, so that the ``pkt_in`` inputs need 35 ps less hold delay at both corners in
   the crowded west end. The clock report gives every port register group's arrival
   against the mean.
+- The tree stage balances on the placement estimate. On the global router's
+  parasitics the top's register tree came about 60 ps later, while the engine lines and
+  ``axi_clk``'s tree did not (runs T5f and T5g), so the balance is taken up again at
+  global route (``flow/acl_top/clock_rebalance.tcl``): units later than their target
+  lose trim buffers, the buffers that hold the register tree back at the ``clk`` port
+  come out while the latest engine stays within 5 ps of the register mean, and
+  ``axi_clk`` gets buffers at its port, or loses those of its first balance, until its
+  register mean is within 5 ps of ``clk``'s. Each change is routed again before the
+  next is measured. The step only takes buffers out of a tree or adds them at a port,
+  so it cannot shorten a unit whose clock comes late for want of a nearer tap.
 - Clock gates sit behind a ``clock_gate`` wrapper around the kit's ``ICGx2`` cell,
   with ``scan_en`` on its test enable. We use x2 rather than x1 because the kit update
   bans ``ICGx1``, and a swap inside a built clock tree is an ECO we want to avoid.
