@@ -141,8 +141,8 @@ proc rebalance_axi_clk {tolerance} {
       if {$count < 1} break
     }
     if {$lead > 0} {
-      set net [get_nets -of_objects [get_ports axi_clk]]
       set block [ord::get_db_block]
+      set net [get_nets [[[$block findBTerm axi_clk] getNet] getName]]
       set units [$block getDbUnitsPerMicron]
       set box [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBBox]
       set location [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]]
