@@ -14,21 +14,34 @@ FIELD_ENGINE_KIT_BASE ?= field_engine-final
 
 FIELD_ENGINE_KIT_ORFS = cd $(FIELD_ENGINE_BUILD) && \
     KIT_BANNED=$(KIT_BANNED) KIT_MAPPING=$(KIT_MAPPING) LAYER_PARASITICS_FILE=$(KIT_SET_RC) \
-    KIT_ROUTE_ITERATIONS=$(KIT_ROUTE_ITERATIONS) \
+    KIT_ROUTE_ITERATIONS=$(KIT_ROUTE_ITERATIONS) KIT_BASE_DEF=$(FIELD_ENGINE_RESULTS)/6_final.def \
     $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(FIELD_ENGINE_FLOW)/config.mk WORK_HOME=$(FIELD_ENGINE_WORK) FLOW_VARIANT=kit \
     NUM_CORES=$(FIELD_ENGINE_KIT_THREADS) 'DONT_USE_CELLS=$(KIT_DONT_USE)' \
     LAYER_PARASITICS_FILE=$(KIT_SET_RC) RCX_RULES=$(KIT_RCX_RULES)
 
-FIELD_ENGINE_KIT_KEY = $(call field_engine_key, $(addprefix $(FIELD_ENGINE_FLOW)/,kit.mk kit_eco.tcl eco_edits.tcl \
-    before_global_route.tcl corner_slack.tcl route.mk) $(addprefix $(FIELD_ENGINE_COMMON)/,kit_eco.tcl kit_mend.tcl eco_route.tcl \
+FIELD_ENGINE_KIT_KEY = $(call field_engine_key, $(addprefix $(FIELD_ENGINE_FLOW)/,kit.mk kit_setup.tcl kit_eco.tcl kit_repair.tcl eco_edits.tcl \
+    before_global_route.tcl corner_slack.tcl route.mk) $(addprefix $(FIELD_ENGINE_COMMON)/,kit_eco.tcl kit_mend.tcl kit_base_cells.tcl eco_route.tcl \
     spare_supplies.tcl) $(CHECKS_ROOT)/scripts/kit.mk $(KIT_SCRIPTS)/kit_rc.py $(KIT_SCRIPTS)/kit_mapping.py $(KIT_SCRIPTS)/banned_cells.py \
     $(FIELD_ENGINE_RESULTS)/5_route.odb,$(FIELD_ENGINE_FINAL_KEY))
 
+# Up to three mending routes (kit_mend.tcl) while the router's report holds markers; $(1) names
+# the step whose route they mend, for the logs.
+define field_engine_kit_mend
+for round in 1 2 3; do \
+	        [ -s $(FIELD_ENGINE_KIT_REPORTS)/5_kit_eco_drc.rpt ] || break; \
+	        (export KIT_MEND_ROUND=$$round && $(FIELD_ENGINE_KIT_ORFS) run RUN_SCRIPT=$(FIELD_ENGINE_COMMON)/kit_mend.tcl \
+	            RUN_LOG_NAME_STEM=5_2_kit_mend_$(1)_$$round) || exit 1; \
+	    done && \
+	    if [ -s $(FIELD_ENGINE_KIT_REPORTS)/5_kit_eco_drc.rpt ]; then \
+	        echo "field_engine: DRC markers left after three mending routes of the $(1) step"; exit 1; fi
+endef
+
 .PHONY: field_engine-kit-eco field_engine-kit-views
 # The base's routed database before fill, and its constraints, start the variant. The ECO
-# itself, up to three mending routes while the router leaves markers (kit_mend.tcl), filler,
-# the final report on the new extraction, and the GDS follow in one stage.
+# itself, up to three mending routes while the router leaves markers (kit_mend.tcl), a repair
+# on the routed database's extraction with its own mending routes (kit_repair.tcl), filler, the
+# final report on the new extraction, and the GDS follow in one stage.
 field_engine-kit-eco: $(FIELD_ENGINE_KIT_BASE) kit-prepare
 	@mkdir -p $(FIELD_ENGINE_STAMPS)
 	@if [ "$$(cat $(FIELD_ENGINE_STAMPS)/kit 2>/dev/null)" = "$(FIELD_ENGINE_KIT_KEY)" ] && \
@@ -40,13 +53,9 @@ field_engine-kit-eco: $(FIELD_ENGINE_KIT_BASE) kit-prepare
 	    cp $(FIELD_ENGINE_RESULTS)/5_route.odb $(FIELD_ENGINE_KIT_RESULTS)/5_2_route.odb && \
 	    cp $(FIELD_ENGINE_RESULTS)/5_route.sdc $(FIELD_ENGINE_KIT_RESULTS)/5_1_grt.sdc && \
 	    $(FIELD_ENGINE_KIT_ORFS) run RUN_SCRIPT=$(FIELD_ENGINE_FLOW)/kit_eco.tcl RUN_LOG_NAME_STEM=5_2_kit_eco && \
-	    for round in 1 2 3; do \
-	        [ -s $(FIELD_ENGINE_KIT_REPORTS)/5_kit_eco_drc.rpt ] || break; \
-	        (export KIT_MEND_ROUND=$$round && $(FIELD_ENGINE_KIT_ORFS) run RUN_SCRIPT=$(FIELD_ENGINE_COMMON)/kit_mend.tcl \
-	            RUN_LOG_NAME_STEM=5_2_kit_mend_$$round) || exit 1; \
-	    done && \
-	    if [ -s $(FIELD_ENGINE_KIT_REPORTS)/5_kit_eco_drc.rpt ]; then \
-	        echo "field_engine: DRC markers left after three mending routes"; exit 1; fi && \
+	    $(call field_engine_kit_mend,eco) && \
+	    $(FIELD_ENGINE_KIT_ORFS) run RUN_SCRIPT=$(FIELD_ENGINE_FLOW)/kit_repair.tcl RUN_LOG_NAME_STEM=5_2_kit_repair && \
+	    $(call field_engine_kit_mend,repair) && \
 	    $(FIELD_ENGINE_KIT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc && \
 	    $(FIELD_ENGINE_KIT_ORFS) PRE_FINAL_REPORT_TCL=$(FIELD_ENGINE_COMMON)/spare_supplies.tcl do-finish do-gds && \
 	    echo "$(FIELD_ENGINE_KIT_KEY)" > $(FIELD_ENGINE_STAMPS)/kit && \
