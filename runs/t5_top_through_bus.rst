@@ -492,3 +492,80 @@ database (``odb::dbInst_destroy``, ``odb::dbNet_destroy`` in ``undo_delay``) in 
 whose parasitics come from the router. So the change is not in the flow. Next: take the
 buffers out through the resizer, or in a step of its own between the tree and global
 route, and run the probe again.
+
+T5j: the clock balance taken up again at global route
+-----------------------------------------------------
+
+T5j runs the committed top flow on T5g's tree stage (rebuilt from the same inputs, with
+the same figures: 6 hold-back buffers, 4 engine trims, 19 ``axi_clk`` balance buffers,
++11.1 ps for ``axi_clk`` after the tree), with 8 threads a stage, and a step of its own after
+the slew repair at global route (``flow/acl_top/clock_rebalance.tcl``): late units lose trim
+buffers, the hold-back buffers at the ``clk`` port come out while the latest engine stays
+within 5 ps of the register mean, and ``axi_clk`` is balanced to ``clk`` again, each change
+inside an incremental route and measured again on the router's parasitics.
+
+Global route took 21 iterations again (1 h 01 min), and the clock on the router's
+parasitics read as in T5g::
+
+    5_clocks_routed: slow: clk register mean 713.0 ps, axi_clk register mean 647.7 ps (-65.3)
+    5_clocks_routed:   u_dst_port  pin 201.9 ps, insertion 437.8 ps, registers -73.3 ps on the mean
+    5_clocks_routed:   u_src_port  pin 220.5 ps, insertion 437.8 ps, registers -54.7 ps on the mean
+
+The first version took buffers out with the resizer's ``remove_buffers``, which crashed
+at the first trim::
+
+    Signal 11 received
+     2# grt::GlobalRouter::removeNet(odb::dbNet*)
+     3# odb::dbNet::destroy(odb::dbNet*)
+     4# odb::dbNet::mergeNet(odb::dbNet*)
+     5# rsz::UnbufferMove::removeBuffer(sta::Instance*)
+
+A fresh session that loads the unrepaired database and reads the router's guides
+(``read_guides``) instead of routing again gave other figures (engines +68 to +129 ps on
+the mean) and then stopped with GRT-0265 on a clock net, so the step has to run in the
+session that routed. A buffer is now taken out by moving its loads onto its input net and
+disconnecting its pins; the disconnected buffers and their empty nets are destroyed after
+the stage's last timing. On the tree database with placement parasitics the step took out
+hold-back, ``axi_clk`` balance and 83 trim buffers, added six buffers at the ``axi_clk``
+port in a second check, and left the placement legal.
+
+T5j2 ran the stage again with that change (global route 1 h 03 min, the same 21
+iterations). The trims and the hold-back then did what they were meant to::
+
+    clock_rebalance: 150 trim buffers out of 62 late leaves
+    clock_rebalance: 1 hold-back buffers out, latest engine -17.2 ps on the top's mean (was -37.6)
+    clock_rebalance: 1 hold-back buffers out, latest engine +3.5 ps on the top's mean (was -17.2)
+    [ERROR STA-0100] unsupported object type Port.
+
+and the ``axi_clk`` step stopped on ``get_nets -of_objects`` of a port, which the timer does
+not take. The first probe of that step had shown the same error on the tree database and
+was not read before T5j2 started. The port's net is now found through the database, and
+the step then added six buffers at the ``axi_clk`` port on the tree database, from +123.4
+to +2.1 ps. T5j3 runs the stage a third time with it.
+
+T5j3 ran the stage a third time (global route 1 h 06 min, 21 iterations, the same figures).
+The trims and the hold-back again brought the latest engine to +3.5 ps on the top's mean,
+and the next resizer command, the ``insert_buffer`` at the ``axi_clk`` port, stopped::
+
+    clock_rebalance: 150 trim buffers out of 62 late leaves
+    clock_rebalance: 1 hold-back buffers out, latest engine -17.2 ps on the top's mean (was -37.6)
+    clock_rebalance: 1 hold-back buffers out, latest engine +3.5 ps on the top's mean (was -17.2)
+    [ERROR EST-0104] inconsistent parasitics state
+
+So connections changed through the database, with no instance or net destroyed, leave the
+parasitic estimator in the state that the resizer refuses, as the destroys of T5g to T5i
+did, while the same edits on the placement estimate (the probes on the tree database) did
+not. Every way of taking a clock buffer out in the session on the router's parasitics has
+now stopped the stage: through the database (EST-0104 at the next resizer command), through
+the resizer (signal 11 in the router). The step is taken out of the flow again, which is
+T5f's global-route stage; the unit procedures stay in ``clock_tree.tcl``. The step's code is
+in commit 95cb6fb.
+
+What T5j shows: on the router's parasitics, taking 150 trims off 62 late leaves moved the
+top's register mean 17 ps earlier, and each hold-back buffer 20.4 to 20.7 ps, so two
+hold-back buffers bring the engines to the mean. The engines and ``axi_clk`` are early, so
+the next attempt adds delay instead, through the resizer only and before any other edit:
+buffers in front of each engine's clock driver and at the ``axi_clk`` port with
+``insert_buffer``, which ran on the tree database. The late channel ends cannot be mended
+that way, since they need less delay. T5j has no global-route database, no detailed route
+and no sign-off.

@@ -39,15 +39,12 @@ source $::env(ACL_TOP_ROOT)/constraints/acl_top/flow.sdc
 set_propagated_clock [all_clocks]
 
 # CLOCK BALANCE ON THE ROUTER'S PARASITICS (clock_rebalance.tcl)
-# Late units lose trims first, which moves the register mean; the hold-back then follows the
-# engines to that mean, and axi_clk follows clk. The constraints are read again afterwards,
-# since the mean moved.
+# The early engines and axi_clk get buffers until they meet the top's register mean. The
+# constraints are read again afterwards, since the arrivals moved.
 report_clock_tree_figures 5_clocks_routed
-set tolerance $::env(ACL_TOP_CLOCK_TOLERANCE)
-set trims [release_late_trims]
-set held [release_hold_back $tolerance]
-set axi [rebalance_axi_clk $tolerance]
-puts "after_global_route: $trims trims and $held hold-back buffers out, $axi buffers change axi_clk"
+set engine_delays [delay_early_engines $::env(ACL_TOP_CLOCK_TOLERANCE)]
+set axi_delays [delay_early_axi_clk $::env(ACL_TOP_CLOCK_TOLERANCE)]
+puts "after_global_route: $engine_delays buffers delay the engines, $axi_delays axi_clk"
 report_clock_tree_figures 5_clocks_rebalanced
 source $::env(ACL_TOP_ROOT)/constraints/acl_top/flow.sdc
 set_propagated_clock [all_clocks]
@@ -72,6 +69,3 @@ report_clock_outliers 5_clock_outliers 15
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
   > $::env(REPORTS_DIR)/5_grt_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $::env(REPORTS_DIR)/5_grt_hold.rpt
-
-# The buffers that the clock balance took out are destroyed last, with no timing after them.
-drop_bypassed

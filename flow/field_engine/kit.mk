@@ -20,7 +20,7 @@ FIELD_ENGINE_KIT_ORFS = cd $(FIELD_ENGINE_BUILD) && \
     NUM_CORES=$(FIELD_ENGINE_KIT_THREADS) 'DONT_USE_CELLS=$(KIT_DONT_USE)' \
     LAYER_PARASITICS_FILE=$(KIT_SET_RC) RCX_RULES=$(KIT_RCX_RULES)
 
-FIELD_ENGINE_KIT_KEY = $(call field_engine_key, $(addprefix $(FIELD_ENGINE_FLOW)/,kit.mk kit_setup.tcl kit_eco.tcl kit_repair.tcl eco_edits.tcl \
+FIELD_ENGINE_KIT_KEY = $(call field_engine_key, $(addprefix $(FIELD_ENGINE_FLOW)/,kit.mk kit_setup.tcl kit_eco.tcl kit_extract.tcl kit_repair.tcl eco_edits.tcl \
     before_global_route.tcl corner_slack.tcl route.mk) $(addprefix $(FIELD_ENGINE_COMMON)/,kit_eco.tcl kit_mend.tcl kit_base_cells.tcl eco_route.tcl \
     spare_supplies.tcl) $(CHECKS_ROOT)/scripts/kit.mk $(KIT_SCRIPTS)/kit_rc.py $(KIT_SCRIPTS)/kit_mapping.py $(KIT_SCRIPTS)/banned_cells.py \
     $(FIELD_ENGINE_RESULTS)/5_route.odb,$(FIELD_ENGINE_FINAL_KEY))
@@ -40,7 +40,8 @@ endef
 .PHONY: field_engine-kit-eco field_engine-kit-views
 # The base's routed database before fill, and its constraints, start the variant. The ECO
 # itself, up to three mending routes while the router leaves markers (kit_mend.tcl), a repair
-# on the routed database's extraction with its own mending routes (kit_repair.tcl), filler, the
+# on the routed database's extraction (kit_extract.tcl, kit_repair.tcl) with its own mending
+# routes, filler, the
 # final report on the new extraction, and the GDS follow in one stage.
 field_engine-kit-eco: $(FIELD_ENGINE_KIT_BASE) kit-prepare
 	@mkdir -p $(FIELD_ENGINE_STAMPS)
@@ -54,6 +55,7 @@ field_engine-kit-eco: $(FIELD_ENGINE_KIT_BASE) kit-prepare
 	    cp $(FIELD_ENGINE_RESULTS)/5_route.sdc $(FIELD_ENGINE_KIT_RESULTS)/5_1_grt.sdc && \
 	    $(FIELD_ENGINE_KIT_ORFS) run RUN_SCRIPT=$(FIELD_ENGINE_FLOW)/kit_eco.tcl RUN_LOG_NAME_STEM=5_2_kit_eco && \
 	    $(call field_engine_kit_mend,eco) && \
+	    $(FIELD_ENGINE_KIT_ORFS) run RUN_SCRIPT=$(FIELD_ENGINE_FLOW)/kit_extract.tcl RUN_LOG_NAME_STEM=5_2_kit_extract && \
 	    $(FIELD_ENGINE_KIT_ORFS) run RUN_SCRIPT=$(FIELD_ENGINE_FLOW)/kit_repair.tcl RUN_LOG_NAME_STEM=5_2_kit_repair && \
 	    $(call field_engine_kit_mend,repair) && \
 	    $(FIELD_ENGINE_KIT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc && \

@@ -10,8 +10,8 @@
 source $::env(ENGINE_FLOW)/kit_setup.tcl
 source $::env(COMMON_FLOW)/kit_base_cells.tcl
 
-eco_read_extraction 5_kit_routed
-report_corner_slack 5_kit_routed
+# The extraction of kit_extract.tcl's session.
+read_spef $::env(RESULTS_DIR)/5_kit_routed.spef
 
 set block [ord::get_db_block]
 set base [kit_base_cells $::env(KIT_BASE_DEF)]
@@ -27,7 +27,7 @@ kit_release_cells $held
 report_corner_slack 5_kit_routed_free
 lassign [kit_report_changes $block $base $banned kit_routed_free] changes cells
 if {$changes < $limit} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence sizeup,vt_swap -verbose
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence sizeup,swap,vt_swap -verbose
 }
 lassign [kit_report_changes $block $base $banned kit_routed_sized] changes cells
 if {$changes > $limit} {
