@@ -374,13 +374,16 @@ which does not depend on the phase of ``axi_clk`` against ``clk``.
 - The tree stage balances on the placement estimate. On the global router's
   parasitics the top's register tree came about 60 ps later, while the engine lines and
   ``axi_clk``'s tree did not (runs T5f, T5g and T5j), so the engines' registers lead
-  the top's by 55 to 73 ps and ``axi_clk``'s by 65 ps there. Taking the balance up
-  again at global route, by taking hold-back and trim buffers out of the tree inside an
-  incremental route, moved the engines as intended (latest engine +3.5 ps on the mean,
-  run T5j3), but every way of taking a buffer out in that session tried so far stopped
-  the stage (the parasitic estimator's EST-0104, or a crash in the router), so the flow
-  does not yet do it. Adding buffers through the resizer (``insert_buffer``) to the
-  engine lines and at the ``axi_clk`` port, which are early, is the next way to try.
+  the top's by 55 to 73 ps and ``axi_clk``'s by 65 ps there. Taking hold-back and trim
+  buffers out of the tree at global route moved the engines as intended (latest engine
+  +3.5 ps on the mean, run T5j3), but every way of taking a buffer out in the router's
+  session stopped the stage (the parasitic estimator's EST-0104, or a crash in the
+  router). The global-route stage therefore only adds delay, through the resizer
+  (``flow/acl_top/clock_rebalance.tcl``): buffers in front of each early engine's clock
+  driver until it lies within 5 ps of the register mean, and at the ``axi_clk`` port
+  until ``axi_clk``'s mean does, each change routed before the next is measured. Units
+  that come late for want of a nearer tap, such as the channel ends, are not mended
+  there.
 - Clock gates sit behind a ``clock_gate`` wrapper around the kit's ``ICGx2`` cell,
   with ``scan_en`` on its test enable. We use x2 rather than x1 because the kit update
   bans ``ICGx1``, and a swap inside a built clock tree is an ECO we want to avoid.
