@@ -272,5 +272,49 @@ abstract and are estimates.
      - not run
      - latest engine -54.7 to -13.6 ps on the top's mean with two buffers out
      - ``t5_top_through_bus.rst``
+   * - K4
+     - ``field_engine``, kit update
+     - kit ECO stage with mirroring of own-pin shorts in the ECO's session, 8 threads
+     - detailed route (the same short after the cell was mirrored; stopped in the third route)
+     - +0.1 at SS before the route (flow)
+     - 0 before the route (flow)
+     - +5.5 at FF before the route (flow)
+     - not recorded
+     - 1 router marker after two routes
+     - as K3
+     - ``k4_kit_eco_engine_mend.rst``
+   * - T5j, T5j2, T5j3
+     - ``acl_top``
+     - global-route stage with clock buffers taken out on the router's parasitics, E6c's views
+     - global route (converged in 21 iterations; the stage stopped at the clock step: a router crash, STA-0100, EST-0104)
+     - not read
+     - not read
+     - not read
+     - 0 after 21 iterations
+     - not run
+     - latest engine -54.7 to +3.5 ps on the top's mean with 150 trims and two hold-back buffers out (T5j2, T5j3)
+     - ``t5_top_through_bus.rst``
+   * - K4b
+     - ``field_engine``, kit update
+     - kit ECO stage with mending routes in sessions of their own (commit 7d94538), 6 threads
+     - final and GDS (stage passed, 5,377 s); sign-off partial, without its GDS
+     - -35.0 at SS (sign-off), -35.1 (flow)
+     - -128.5 at SS (flow)
+     - +2.4 at FF (sign-off)
+     - not recorded
+     - 0 router markers after one mending round
+     - 4,258 swaps, 767 cells (4.04%) changed beyond them
+     - ``k4_kit_eco_engine_mend.rst``
+   * - K4c
+     - ``field_engine``, kit update
+     - probe: repair on K4b's routed database's extraction, kept wires
+     - repair (+2.3 at SS before its route, 800 cells, 4.21%); the route then crashed on wires broken by extraction in the same session
+     - +2.3 at SS before its route (flow)
+     - 0 before its route (flow)
+     - +5.2 at FF before its route (flow)
+     - not recorded
+     - not reached
+     - 800 cells (4.21%) changed beyond the swaps
+     - ``k4_kit_eco_engine_mend.rst``
 
 ``size.rst`` records the cell counts and the choice of ``INTERVALS``.
