@@ -316,5 +316,16 @@ abstract and are estimates.
      - not reached
      - 800 cells (4.21%) changed beyond the swaps
      - ``k4_kit_eco_engine_mend.rst``
+   * - T5j4
+     - ``acl_top``
+     - global-route stage adding delay at the early engines and ``axi_clk`` (commit edc9e20), E6c's views
+     - global route (converged; the setup repair stopped by hand at -282.8)
+     - -690.6 at SS before repair
+     - -43,640 at SS before repair
+     - not read
+     - 0 after 21 iterations
+     - not run
+     - engines -3.3 to +3.2 ps and ``axi_clk`` -4.8 ps on the top's register mean at SS
+     - ``t5_top_through_bus.rst``
 
 ``size.rst`` records the cell counts and the choice of ``INTERVALS``.

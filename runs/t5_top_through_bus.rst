@@ -569,3 +569,54 @@ buffers in front of each engine's clock driver and at the ``axi_clk`` port with
 ``insert_buffer``, which ran on the tree database. The late channel ends cannot be mended
 that way, since they need less delay. T5j has no global-route database, no detailed route
 and no sign-off.
+
+T5j4: delay added at global route
+---------------------------------
+
+T5j4 runs the stage with the clock step of commit edc9e20, which only adds delay
+through the resizer (``insert_buffer``): ``BUFx12f`` buffers in front of each early engine's
+clock driver, one to learn the step and then as many as bring the engine nearest the
+register mean without passing the 5 ps tolerance, then buffers at the ``axi_clk`` port in
+the same way, each change inside an incremental route and measured again on the router's
+parasitics. Global route took 21 iterations (1 h 01 min), with T5g's clock figures. Then::
+
+    clock_rebalance: u_dst_addr 1 buffers in front of its clock driver, registers -39.3 ps on the top's mean (was -59.4)
+    clock_rebalance: u_dst_port 1 buffers in front of its clock driver, registers -44.3 ps on the top's mean (was -73.3)
+    clock_rebalance: u_src_addr 1 buffers in front of its clock driver, registers -40.6 ps on the top's mean (was -61.1)
+    clock_rebalance: u_src_port 1 buffers in front of its clock driver, registers -37.6 ps on the top's mean (was -54.7)
+    clock_rebalance: u_src_port 2 buffers in front of its clock driver, registers +3.2 ps on the top's mean (was -37.6)
+    clock_rebalance: 1 buffers at the axi_clk port, axi_clk +45.8 ps ahead of clk (was +65.3)
+    clock_rebalance: 1 buffers at the axi_clk port, axi_clk +25.4 ps ahead of clk (was +45.8)
+    clock_rebalance: 1 buffers at the axi_clk port, axi_clk +4.8 ps ahead of clk (was +25.4)
+    after_global_route: 12 buffers delay the engines, 3 axi_clk
+    5_clocks_rebalanced: slow: clk register mean 713.0 ps, axi_clk register mean 708.2 ps (-4.8)
+    5_clocks_rebalanced:   u_dst_addr  registers +2.0 ps on the mean
+    5_clocks_rebalanced:   u_dst_port  registers -3.3 ps on the mean
+    5_clocks_rebalanced:   u_src_addr  registers +0.7 ps on the mean
+    5_clocks_rebalanced:   u_src_port  registers +3.2 ps on the mean
+    5_clocks_rebalanced: fast: clk register mean 425.7 ps, axi_clk register mean 409.0 ps (-16.7)
+    5_clocks_rebalanced:   engines -1.0 to +16.1 ps on the mean
+
+At SS every engine lies within 3.3 ps of the top's register mean and ``axi_clk`` within
+4.8 ps, against 54.7 to 73.3 ps and 65.3 ps before, with no EST-0104: resizer commands
+alone keep the estimator consistent. At FF the engines spread to +16.1 ps and ``axi_clk``
+to -16.7 ps, since a buffer's delay and a wire's differ between the corners. The SRAMs
+stand where the tree stage tapped them (the protocol bank 1 SRAM 54.7 ps early, the action
+SRAMs 54 to 65 ps late), and the channel ends are not mended.
+
+The setup repair after it started from -690.6 ps at SS on 502 endpoints, and was stopped
+at 01:29 after about 1,460 passes at -282.8 ps, to land the session, so T5j4 has no
+global-route database. The worst path before repair, ``u_through_bus.stage_one[18]`` to
+``data_out[18]``, read::
+
+    891.9   clock network delay at the launch register (west channel end)
+     55.9   bus_drive_99 (BUFx6f), then four wire repeaters of 34 to 174 ps each
+    181.9   _20893_ (INVx1_ASAP7_75t_R), 29.2 fF at 461.7 ps of slew
+    200.7, 169.7, 159.7   place8103, place8102 (BUFx3), wire11120 (BUFx4f)
+    758.8   clock network delay at the capture register (east channel end)
+   -690.6   slack
+
+So two causes remain on the through-bus stage path: the west channel end is clocked 133 ps
+after the east end and 179 ps after the register mean (the late unit that additions cannot
+mend), and an ``INVx1`` in the east half drives 29.2 fF. Neither is a clock-balance fault of
+the step; both come before the setup repair's reach.

@@ -38,7 +38,7 @@ commit that adds this paragraph. Its flow is that of commit f6b62d2 (E6's routed
 from the flow of commit 81f4e55, with the ECO stage of f6b62d2). Top figures are from the
 whole sign-off run of run T4a (its final stage from the routed database), recorded in
 commit 9ae22db, built against the views of the engine's run E4c and signed off with E5b's
-(see `runs/t4_top_clock_and_eco.rst`). The top's flow committed since (runs T5 to T5g) has
+(see `runs/t4_top_clock_and_eco.rst`). The top's flow committed since (runs T5 to T5j4) has
 not reached a sign-off run. E6c was rebuilt at commit e6edeb7 after the machine that held
 its build was replaced, and signed off again with the same figures (`runs/e6_engine_rebuild.rst`).
 
@@ -124,9 +124,17 @@ Open, each with its figure in `signoff/pending`:
   units again at global route made it worse and was taken out (T5g); holding the clock
   nets to M6 and M7 did not help (T5h); taking two hold-back buffers out at the clk port
   brought the latest engine from -54.7 to -13.6 ps (T5i), but, as after the trims, the
-  setup repair then stopped with EST-0104 on buffers destroyed through the database. The
-  tree must be balanced on the router's wires, which the flow does not yet do, and the top
-  has not been routed since T4.
+  setup repair then stopped with EST-0104 on buffers destroyed through the database. Taking
+  trims and hold-back buffers out inside the router's session (runs T5j to T5j3) brought the
+  latest engine to +3.5 ps on the mean, but every way of taking a buffer out there stopped
+  the stage (a crash in the router through `remove_buffers`, EST-0104 at the next resizer
+  command after connections changed through the database). The global-route stage now only
+  adds delay through the resizer, in front of the early engines' clock drivers and at the
+  `axi_clk` port: in T5j4 it brought every engine within 3.3 ps of the top's register mean
+  and `axi_clk` within 4.8 ps at SS, with no EST-0104, and the setup repair after it then
+  started from -690.6 ps on the through-bus stage path (west channel end clocked 179 ps
+  after the mean, an `INVx1` on 29.2 fF) and was stopped at -282.8 ps to land. The late channel ends are not mended, and the top has not
+  been routed since T4.
 - The top's `lvs` wells item names 2,784 n-wells inside the engines without a tap, while
   the engine's own run passes the same GDS and `make wells-check` finds every island of the
   flattened top tapped. The row is `tool:`, tried again on T4a with signoff 1.6d, and
@@ -149,11 +157,18 @@ Open, each with its figure in `signoff/pending`:
   It does not keep the 25 ps margin. On E6c (run K2, `runs/k2_kit_eco_engine_e6c.rst`) the
   ECO repaired to +0.1 ps before its reroute, and the detailed route was stopped at its 41st
   iteration with one violation left. K3 repeated K2 on the rebuilt E6c with the router held
-  to 20 iterations and the nets at each marker left routed again (`runs/k3_kit_eco_engine_reroute.rst`):
-  the one marker left, a short on M2 between two input pins of one swapped flop, did not
-  clear, and wider clearing added shorts to VSS on M4, so the ECO build
-  of the signed-off engine has no GDS or sign-off yet. The top's ECO has not run on an
-  ECO'd engine.
+  to 20 iterations and the nets at each marker routed again (`runs/k3_kit_eco_engine_reroute.rst`):
+  the one marker left, a short on M2 between the `D` and `SI` pins of one swapped flop, did
+  not clear. In K4 (`runs/k4_kit_eco_engine_mend.rst`) the flop, mirrored in the ECO's
+  session, kept the short at the same place, so markers are now mended in sessions of their
+  own (`flow/common/kit_mend.tcl`); K4b's first mending round, with the flop mirrored,
+  routed clean, and the stage ran to its GDS: 4,258 swaps and 767 other cells changed
+  (4.04%), setup -35.0 ps at SS after the route of every signal net. Its sign-off read the
+  database but ran without its GDS, since a stage restarted beside it removed the variant's
+  results, so it was not recorded and K4b's database is gone. A repair on the routed
+  database's extraction (`kit_extract.tcl`, `kit_repair.tcl`) reached +2.3 ps with 800 cells
+  (4.21%) in probe K4c before its route, and is in the stage, which has not run through with
+  it. The top's ECO has not run on an ECO'd engine.
 
 ## Build and test
 
