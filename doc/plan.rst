@@ -369,8 +369,15 @@ which does not depend on the phase of ``axi_clk`` against ``clk``.
   repeaters at most 70 um apart from the tree net near the column that brings them
   nearest their target. The first-stage registers at the west end lead the mean by
   35 ps, so that the ``pkt_in`` inputs need 35 ps less hold delay at both corners in
-  the crowded west end. The clock report gives every port register group's arrival
-  against the mean.
+  the crowded west end. The unit balance of the tree stage leaves the ends' leaf
+  buffers on their feeds, with no trim buffers, and each end is tapped once the
+  balance has settled the mean, 20 ps ahead of its target
+  (``ACL_TOP_END_ROUTE_MARGIN``). In run T5j4 the balance had moved the west end's
+  leaves onto the column's tree and given every end leaf three trim buffers: the ends
+  came 60 to 120 ps after the mean, and the two ends' clocks parted 151 ps after the
+  port, so that with the 5% derate the stage path's launch came 125 ps after its
+  capture at SS. The clock report gives every port register group's arrival against
+  the mean.
 - The tree stage balances on the placement estimate. On the global router's
   parasitics the top's register tree came about 60 ps later, while the engine lines and
   ``axi_clk``'s tree did not (runs T5f, T5g and T5j), so the engines' registers lead
@@ -381,9 +388,10 @@ which does not depend on the phase of ``axi_clk`` against ``clk``.
   router). The global-route stage therefore only adds delay, through the resizer
   (``flow/acl_top/clock_rebalance.tcl``): buffers in front of each early engine's clock
   driver until it lies within 5 ps of the register mean, and at the ``axi_clk`` port
-  until ``axi_clk``'s mean does, each change routed before the next is measured. Units
-  that come late for want of a nearer tap, such as the channel ends, are not mended
-  there.
+  until ``axi_clk``'s mean does, each change routed before the next is measured. The
+  channel ends get buffers in front of their drivers in the same way, which is why
+  the tree stage taps them early. Units that come late for want of a nearer tap are
+  not mended there.
 - Clock gates sit behind a ``clock_gate`` wrapper around the kit's ``ICGx2`` cell,
   with ``scan_en`` on its test enable. We use x2 rather than x1 because the kit update
   bans ``ICGx1``, and a swap inside a built clock tree is an ECO we want to avoid.
@@ -605,8 +613,11 @@ cells move to the wire's ends instead:
 - The two ends of the middle channel, 100 um each, are exclusive placement regions
   (odb regions and groups) for the cells that take or drive the edge pins. The west
   end holds the 576 first-stage registers, their port buffers and the port buffers of
-  ``hdr_*``. The east end holds the 576 second-stage registers with their inverters
-  and output buffers (``BUFx6f_ASAP7_75t_R``) and the port buffers of ``res_*``. The
+  ``hdr_*``. The east end holds the 576 second-stage registers with the inverters in
+  front of them and after them, their output buffers (``BUFx6f_ASAP7_75t_R``) and the
+  port buffers of ``res_*``. Left free, the inverter in front of a register went next
+  to the column's east crossing buffer, where an ``INVx1`` drove the wire to the east
+  end (29.2 fF at 461.7 ps of slew on the router's parasitics, run T5j4). The
   regions are dropped after global placement, and hold and repair cells go in next to
   the cells they serve.
 - Each wire between the stages gets a ``BUFx6f_ASAP7_75t_R`` at its first-stage

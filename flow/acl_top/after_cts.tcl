@@ -183,6 +183,15 @@ proc unit_target {unit mean} {
   return [expr {[dict exists $::unit_leads $name] ? $mean - [dict get $::unit_leads $name] : $mean}]
 }
 
+# The units that the balance moves: all but the channel ends' leaf buffers, which keep their
+# feed and are set by its tap alone (CHANNEL-END FEEDS).
+proc balanced_units {kind} {
+  return [lmap unit [clock_units $kind] {
+    if {[dict exists $::unit_leads [$unit getName]]} continue
+    set unit
+  }]
+}
+
 proc balance_units {kind reach} {
   set step $::env(ACL_TOP_GATE_TRIM_STEP)
   set taps 0
@@ -191,7 +200,7 @@ proc balance_units {kind reach} {
     set target [mean_clock_arrival clk slow]
     set late {}
     set early {}
-    foreach unit [clock_units $kind] {
+    foreach unit [balanced_units $kind] {
       set arrival [unit_arrival $unit]
       if {$arrival eq ""} continue
       set miss [expr {$arrival - [unit_target $unit $target]}]
@@ -229,6 +238,7 @@ proc balance_units {kind reach} {
       set best {}
       foreach net [trunk_nets $head] {
         if {[dict exists $below $net] || $net eq [$head getNet]} continue
+        if {[string match {clk_*_end_net} [$net getName]] || [string match {clk_*_feed_*_net} [$net getName]]} continue
         set nearest [nearest_pin $x $y $net $unit]
         if {![llength $nearest] || [lindex $nearest 0] > $reach} continue
         set tap [pin_arrival [sta_pin [lindex $nearest 1]] slow]
@@ -260,7 +270,7 @@ proc balance_units {kind reach} {
   }
   set worst 0.0
   set target [mean_clock_arrival clk slow]
-  foreach unit [clock_units $kind] {
+  foreach unit [balanced_units $kind] {
     set arrival [unit_arrival $unit]
     if {$arrival ne "" && abs($arrival - [unit_target $unit $target]) > abs($worst)} {
       set worst [expr {$arrival - [unit_target $unit $target]}]
@@ -277,7 +287,11 @@ proc balance_units {kind reach} {
 # centre, fed along the channel over repeaters from the tree net near the column that brings them
 # nearest the mean. The first-stage registers at the west end lead the mean by
 # ACL_TOP_INPUT_END_LEAD, inside the port-skew window, so that the through-bus inputs need less
-# hold delay in the crowded end. The unit balance below then trims them like any other unit.
+# hold delay in the crowded end. The unit balance leaves these leaf buffers alone: in T5j4's
+# tree it had tapped the west end's leaves onto the column's tree and given every end leaf
+# three trim buffers, so that the ends came 60 to 120 ps after the register mean at SS, and
+# the west end's clock parted from the east end's 151 ps after the port, which with the derate
+# put the stage path's launch 125 ps after its capture.
 source $::env(ACL_TOP_FLOW)/geometry.tcl
 lassign [acl_top_middle_channel] channel_y0 channel_y1
 lassign [acl_top_column] column_x0 - column_x1 -
@@ -287,7 +301,7 @@ set centre [expr {round(($column_x0 + $column_x1) / 2.0 * $dbu)}]
 set span [expr {$::env(ACL_TOP_CLOCK_SPAN) * $dbu}]
 set candidates [tree_nets clk]
 set feeds {}
-set targets {}
+set end_leads {}
 set fed 0
 set ::unit_leads {}
 foreach {end lead x0 x1} [list west $::env(ACL_TOP_INPUT_END_LEAD) 0.0 $::acl_top_bus_end \
@@ -346,20 +360,28 @@ foreach {end lead x0 x1} [list west $::env(ACL_TOP_INPUT_END_LEAD) 0.0 $::acl_to
     set input [$repeater findITerm A]
   }
   dict set feeds $end [list $repeater $probe]
-  dict set targets $end [expr {[mean_clock_arrival clk slow] - $lead}]
+  dict set end_leads $end $lead
   incr fed [llength $units]
 }
 detailed_placement
 estimate_parasitics -placement
-set misses [choose_taps $feeds $targets [connect_nearest $feeds $candidates $reach]]
-dict for {end miss} $misses {
-  puts [format "after_cts: %s end of the middle channel fed from the column, %+.1f ps on its target" $end $miss]
-}
+set end_candidates [connect_nearest $feeds $candidates $reach]
 puts "after_cts: $fed leaf buffers moved onto the channel-end feeds"
 
 set ::unit_trim_count 0
 balance_units gates $reach
 balance_units leaves $reach
+
+# The ends are tapped once the balance has settled the mean, ACL_TOP_END_ROUTE_MARGIN ahead of
+# their targets: on the router's parasitics the top's tree comes later, and that stage can only
+# add delay in front of an end's driver (clock_rebalance.tcl).
+set mean [mean_clock_arrival clk slow]
+set targets [dict map {end lead} $end_leads {
+  expr {$mean - $lead - $::env(ACL_TOP_END_ROUTE_MARGIN)}
+}]
+dict for {end miss} [choose_taps $feeds $targets $end_candidates] {
+  puts [format "after_cts: %s end of the middle channel fed from the column, %+.1f ps on its target" $end $miss]
+}
 
 # MACRO CLOCK DRIVERS
 # Every engine and SRAM clock pin gets a buffer of its own at the pin.

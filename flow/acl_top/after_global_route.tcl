@@ -39,12 +39,13 @@ source $::env(ACL_TOP_ROOT)/constraints/acl_top/flow.sdc
 set_propagated_clock [all_clocks]
 
 # CLOCK BALANCE ON THE ROUTER'S PARASITICS (clock_rebalance.tcl)
-# The early engines and axi_clk get buffers until they meet the top's register mean. The
+# The early engines, channel ends and axi_clk get buffers until they meet their targets. The
 # constraints are read again afterwards, since the arrivals moved.
 report_clock_tree_figures 5_clocks_routed
 set engine_delays [delay_early_engines $::env(ACL_TOP_CLOCK_TOLERANCE)]
+set end_delays [delay_early_ends $::env(ACL_TOP_CLOCK_TOLERANCE)]
 set axi_delays [delay_early_axi_clk $::env(ACL_TOP_CLOCK_TOLERANCE)]
-puts "after_global_route: $engine_delays buffers delay the engines, $axi_delays axi_clk"
+puts "after_global_route: $engine_delays buffers delay the engines, $end_delays the channel ends, $axi_delays axi_clk"
 report_clock_tree_figures 5_clocks_rebalanced
 source $::env(ACL_TOP_ROOT)/constraints/acl_top/flow.sdc
 set_propagated_clock [all_clocks]

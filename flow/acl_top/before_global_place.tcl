@@ -25,8 +25,12 @@ puts "before_global_place: [llength $heavy_nets] nets to heavy engine inputs hel
 # CHANNEL ENDS
 # Each through-bus port buffer and the inverter after a second-stage register join the
 # register's fence, and so does the port buffer of each header and result port, so that every
-# west and east pin is taken or driven at the near end of the middle channel.
+# west and east pin is taken or driven at the near end of the middle channel. The inverter in
+# front of each second-stage register joins its fence too: left free, the placer put it by the
+# column's east crossing buffer, where an INVx1 then drove the wire to the east end (29.2 fF
+# at 461.7 ps of slew on the router's parasitics, run T5j4).
 set fenced 0
+set stage_cells 0
 set output_buffer [[ord::get_db] findMaster $::env(ACL_TOP_BUS_OUTPUT_BUFFER)]
 foreach bterm [concat [bus_ports pkt_in] [bus_ports pkt_out]] {
   set output [expr {[$bterm getIoType] eq "OUTPUT"}]
@@ -38,6 +42,10 @@ foreach bterm [concat [bus_ports pkt_in] [bus_ports pkt_out]] {
   }
   if {$output} {
     [lindex $cells 0] swapMaster $output_buffer
+    foreach inst [lindex [first_stage_walk [lindex $cells end]] 1] {
+      $group addInst $inst
+      incr stage_cells
+    }
   }
 }
 
@@ -54,7 +62,7 @@ foreach {name ports} {bus_west {hdr_data* hdr_valid hdr_ready} bus_east {res_*}}
     }
   }
 }
-puts "channel ends: $fenced port buffers and inverters fenced"
+puts "channel ends: $fenced port buffers and inverters fenced, $stage_cells cells in front of the second stage"
 
 # COLUMN CROSSING
 # Each wire between the stages gets a buffer at its first-stage register and one in each channel

@@ -64,23 +64,30 @@ proc bus_ports {name} {
   return $found
 }
 
-# The input pin, on the path from a first-stage register to the given second-stage register,
-# that the first-stage register's output net drives.
-proc first_stage_load {stage_two} {
+# The path from a first-stage register to the given second-stage register, as {load cells}:
+# the input pin that the first-stage register's output net drives, and the buffers and
+# inverters between the stages, nearest the second stage first.
+proc first_stage_walk {stage_two} {
   set load [$stage_two findITerm D]
+  set cells {}
   for {set hops 0} {$hops < 32} {incr hops} {
     set driver NULL
     foreach iterm [[$load getNet] getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
     if {$driver eq "NULL"} break
-    if {[[$driver getMaster] isSequential]} { return $load }
+    if {[[$driver getMaster] isSequential]} { return [list $load $cells] }
     if {![passes_through $driver]} break
+    lappend cells $driver
     foreach iterm [$driver getITerms] {
       if {[$iterm getSigType] ni {POWER GROUND} && [$iterm isInputSignal]} { set load $iterm }
     }
   }
   error "no first-stage register drives [$stage_two getName]"
+}
+
+proc first_stage_load {stage_two} {
+  return [lindex [first_stage_walk $stage_two] 0]
 }
 
 # Puts a new buffer in front of one load pin, at the given place in um, and returns it.

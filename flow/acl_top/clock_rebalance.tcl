@@ -6,9 +6,9 @@
 # session stopped the stage every way it was tried (T5g to T5j3: EST-0104 at the next resizer
 # command after edits through the database, a crash in the router after remove_buffers). These
 # steps therefore only add buffers, through the resizer (insert_buffer), in front of the early
-# engines' clock drivers and at the axi_clk port, each change inside an incremental route and
-# measured again on the router's parasitics. Units that come late for want of a nearer tap are
-# not mended here.
+# engines' and channel ends' clock drivers and at the axi_clk port, each change inside an
+# incremental route and measured again on the router's parasitics. Units that come late for
+# want of a nearer tap are not mended here.
 
 # Lateness of each engine's registers on the top's register mean at the slow corner, in ps.
 proc routed_engine_lags {} {
@@ -50,21 +50,40 @@ proc buffer_in_front {iterm master name} {
     -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] -buffer_name $name
 }
 
-# ENGINES
-# Each engine earlier than the register mean by more than the tolerance gets buffers in front
-# of its clock driver (the buffer at its clock pin, after_cts.tcl): one to learn the step, then
-# as many as bring it nearest the mean without passing the tolerance.
-proc delay_early_engines {tolerance} {
+# Lateness of each channel end's registers on its target (the register mean, less the west
+# end's lead), in ps at the slow corner.
+proc routed_end_lags {} {
+  set mean [mean_clock_arrival clk slow]
+  set lags {}
+  foreach {end lead} [list west $::env(ACL_TOP_INPUT_END_LEAD) east 0.0] {
+    set driver [[ord::get_db_block] findInst clk_${end}_end]
+    if {$driver eq "NULL"} {
+      error "clock_rebalance: no clock driver clk_${end}_end"
+    }
+    set arrival [unit_arrival $driver]
+    if {$arrival eq ""} {
+      error "clock_rebalance: no register below clk_${end}_end has a clock arrival"
+    }
+    dict set lags $end [expr {$arrival - ($mean - $lead)}]
+  }
+  return $lags
+}
+
+# EARLY UNITS
+# Each unit (an engine, or a channel end) earlier than its target by more than the tolerance
+# gets buffers in front of its clock driver: one to learn the step, then as many as bring it
+# nearest the target without passing the tolerance. lags_command returns each unit's lag, and
+# driver_command the driver of a named unit.
+proc delay_early {lags_command driver_command tolerance} {
   set master $::env(ACL_TOP_CLOCK_DRIVER)
-  set block [ord::get_db_block]
   set added 0
   set step ""
   for {set round 0} {$round < 3} {incr round} {
-    set lags [routed_engine_lags]
+    set lags [{*}$lags_command]
     set counts {}
     dict for {name lag} $lags {
       if {$lag >= -$tolerance} continue
-      # No engine may end later than the tolerance; the first round takes the tree stage's
+      # No unit may end later than the tolerance; the first round takes the tree stage's
       # trim step as its guess.
       set guess [expr {$step eq "" ? $::env(ACL_TOP_GATE_TRIM_STEP) : $step}]
       set count [expr {int(floor((-$lag + $tolerance) / $guess))}]
@@ -78,26 +97,48 @@ proc delay_early_engines {tolerance} {
     if {![dict size $counts]} break
     routed_change {
       dict for {name count} $counts {
-        set driver [$block findInst [regsub -all {[^A-Za-z0-9_]} $name _]_clock]
-        if {$driver eq "NULL"} {
-          error "clock_rebalance: no clock driver for $name"
-        }
+        set driver [{*}$driver_command $name]
         for {set k 0} {$k < $count} {incr k} {
           buffer_in_front [$driver findITerm A] $master [regsub -all {[^A-Za-z0-9_]} $name _]_routed_delay_[incr ::routed_delays]
         }
       }
     }
-    set after [routed_engine_lags]
+    set after [{*}$lags_command]
     set moved {}
     dict for {name count} $counts {
       lappend moved [expr {([dict get $after $name] - [dict get $lags $name]) / $count}]
       incr added $count
-      puts [format "clock_rebalance: %s %d buffers in front of its clock driver, registers %+.1f ps on the top's mean (was %+.1f)" \
+      puts [format "clock_rebalance: %s %d buffers in front of its clock driver, registers %+.1f ps on the target (was %+.1f)" \
         $name $count [dict get $after $name] [dict get $lags $name]]
     }
     set step [expr {max(1.0, [tcl::mathfunc::min {*}$moved])}]
   }
   return $added
+}
+
+# ENGINES
+# An engine's clock driver is the buffer at its clock pin (after_cts.tcl).
+proc engine_clock_driver {name} {
+  set driver [[ord::get_db_block] findInst [regsub -all {[^A-Za-z0-9_]} $name _]_clock]
+  if {$driver eq "NULL"} {
+    error "clock_rebalance: no clock driver for $name"
+  }
+  return $driver
+}
+
+proc delay_early_engines {tolerance} {
+  return [delay_early routed_engine_lags engine_clock_driver $tolerance]
+}
+
+# CHANNEL ENDS
+# The tree stage taps each end ACL_TOP_END_ROUTE_MARGIN ahead of its target, so that the
+# delay added here can bring it back.
+proc end_clock_driver {end} {
+  return [[ord::get_db_block] findInst clk_${end}_end]
+}
+
+proc delay_early_ends {tolerance} {
+  return [delay_early routed_end_lags end_clock_driver $tolerance]
 }
 
 # AXI_CLK AGAINST CLK

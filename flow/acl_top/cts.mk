@@ -36,3 +36,7 @@ export ACL_TOP_SRAM_CLOCK_LEAD = fakeram7_64x256 50 fakeram_256x64 0
 # Lead of the first-stage through-bus registers on the clk register mean, in ps at the slow
 # corner, inside the 50 ps port-skew window.
 export ACL_TOP_INPUT_END_LEAD = 35
+# How far ahead of its target each channel end is tapped at the tree stage, in ps at the slow
+# corner. The top's tree comes later on the router's parasitics, where delay can only be added
+# in front of an end's driver (clock_rebalance.tcl).
+export ACL_TOP_END_ROUTE_MARGIN = 20
