@@ -37,12 +37,21 @@ for round in 1 2 3; do \
 	        echo "field_engine: DRC markers left after three mending routes of the $(1) step"; exit 1; fi
 endef
 
+# Whether a pass's extraction misses setup or hold (kit_extract.tcl's corner slack) or has pins
+# over the slew limit: met, miss, or unread for a missing file or a line that is not a figure.
+FIELD_ENGINE_KIT_PASS_STATE = FILENAME ~ /corner_slack/ { rows++; if (FNR == 1) next; \
+    if ($$2 !~ /^-?[0-9.]+$$/ || $$4 !~ /^-?[0-9.]+$$/) bad = 1; else if ($$2 < 0 || $$4 < 0) miss = 1 } \
+    FILENAME ~ /slew/ { counts++; if ($$1 !~ /^[0-9]+$$/) bad = 1; else if ($$1 > 0) miss = 1 } \
+    END { print (bad || rows != 3 || counts != 1) ? "unread" : miss ? "miss" : "met" }
+
 .PHONY: field_engine-kit-eco field_engine-kit-views
 # The base's routed database before fill, and its constraints, start the variant. The ECO
-# itself, up to three mending routes while the router leaves markers (kit_mend.tcl), a repair
-# on the routed database's extraction (kit_extract.tcl, kit_repair.tcl) with its own mending
-# routes, filler, the
-# final report on the new extraction, and the GDS follow in one stage.
+# itself, up to three mending routes while the router leaves markers (kit_mend.tcl), then up to
+# three passes of extraction (kit_extract.tcl) and, while setup, hold or slew misses on it, a repair
+# on that extraction (kit_repair.tcl) with its own mending routes, then filler, the final
+# report on the new extraction, and the GDS, all in one stage. A pass routes the nets that its
+# repair changed, which cost K5's single pass 30.5 ps (+3.4 ps before its route, -27.1 ps on
+# the extraction after it), so the next pass repairs on the new extraction.
 field_engine-kit-eco: $(FIELD_ENGINE_KIT_BASE) kit-prepare
 	@mkdir -p $(FIELD_ENGINE_STAMPS)
 	@if [ "$$(cat $(FIELD_ENGINE_STAMPS)/kit 2>/dev/null)" = "$(FIELD_ENGINE_KIT_KEY)" ] && \
@@ -55,9 +64,15 @@ field_engine-kit-eco: $(FIELD_ENGINE_KIT_BASE) kit-prepare
 	    cp $(FIELD_ENGINE_RESULTS)/5_route.sdc $(FIELD_ENGINE_KIT_RESULTS)/5_1_grt.sdc && \
 	    $(FIELD_ENGINE_KIT_ORFS) run RUN_SCRIPT=$(FIELD_ENGINE_FLOW)/kit_eco.tcl RUN_LOG_NAME_STEM=5_2_kit_eco && \
 	    $(call field_engine_kit_mend,eco) && \
-	    $(FIELD_ENGINE_KIT_ORFS) run RUN_SCRIPT=$(FIELD_ENGINE_FLOW)/kit_extract.tcl RUN_LOG_NAME_STEM=5_2_kit_extract && \
-	    $(FIELD_ENGINE_KIT_ORFS) run RUN_SCRIPT=$(FIELD_ENGINE_FLOW)/kit_repair.tcl RUN_LOG_NAME_STEM=5_2_kit_repair && \
-	    $(call field_engine_kit_mend,repair) && \
+	    for pass in 1 2 3; do \
+	        $(FIELD_ENGINE_KIT_ORFS) run RUN_SCRIPT=$(FIELD_ENGINE_FLOW)/kit_extract.tcl RUN_LOG_NAME_STEM=5_2_kit_extract_$$pass || exit 1; \
+	        state=$$(awk '$(FIELD_ENGINE_KIT_PASS_STATE)' $(FIELD_ENGINE_KIT_REPORTS)/5_kit_routed_corner_slack.txt \
+	            $(FIELD_ENGINE_KIT_REPORTS)/5_kit_routed_slew.txt) || exit 1; \
+	        echo "field_engine: kit pass $$pass finds the extraction $$state"; \
+	        case "$$state" in met) break ;; miss) ;; *) exit 1 ;; esac; \
+	        $(FIELD_ENGINE_KIT_ORFS) run RUN_SCRIPT=$(FIELD_ENGINE_FLOW)/kit_repair.tcl RUN_LOG_NAME_STEM=5_2_kit_repair_$$pass || exit 1; \
+	        $(call field_engine_kit_mend,repair_$$pass) || exit 1; \
+	    done && \
 	    $(FIELD_ENGINE_KIT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc && \
 	    $(FIELD_ENGINE_KIT_ORFS) PRE_FINAL_REPORT_TCL=$(FIELD_ENGINE_COMMON)/spare_supplies.tcl do-finish do-gds && \
 	    echo "$(FIELD_ENGINE_KIT_KEY)" > $(FIELD_ENGINE_STAMPS)/kit && \

@@ -5,7 +5,8 @@
 # the nets whose pins changed, keeping all other wires. As in the ECO, setup is repaired first
 # by sizing only cells that the ECO swapped, rebuilt or added, which costs no change, and then
 # by sizing any cell within what is left of the 5% change limit, counted against the base's
-# final DEF; hold buffers take the rest. The router's markers go to the mending rounds
+# final DEF; hold buffers take the rest. Slew is repaired first (K5: five clock-gate enables
+# at up to 330 ps under the new RC). The router's markers go to the mending rounds
 # (kit_mend.tcl).
 source $::env(ENGINE_FLOW)/kit_setup.tcl
 source $::env(COMMON_FLOW)/kit_base_cells.tcl
@@ -20,14 +21,21 @@ set guides_now [eco_net_guides $block]
 lassign [kit_report_changes $block $base $banned kit_routed] changes cells
 set limit [expr {int(floor(0.05 * $cells))}]
 
+# The moves are sizing and threshold swaps only. A pin swap reconnects a net to a pin that its
+# extracted network does not reach, and the timer then counts no wire to that pin: in K5's
+# second pass one resize and two pin swaps took the worst path from -25.7 to +1.6 ps, and the
+# route of the changed nets gave -27.5 ps back on the new extraction. New nets (repeaters,
+# hold buffers) have no extracted wire either until the next pass extracts them.
 global_route -start_incremental
+repair_design -slew_margin 0 -cap_margin 0
+lassign [kit_report_changes $block $base $banned kit_routed_slew] changes cells
 set held [kit_hold_paid_cells $block $base $banned]
-repair_timing_helper -setup -sequence sizeup,swap,vt_swap
+repair_timing_helper -setup -sequence sizeup,vt_swap
 kit_release_cells $held
 report_corner_slack 5_kit_routed_free
 lassign [kit_report_changes $block $base $banned kit_routed_free] changes cells
 if {$changes < $limit} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence sizeup,swap,vt_swap -verbose
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence sizeup,vt_swap -verbose
 }
 lassign [kit_report_changes $block $base $banned kit_routed_sized] changes cells
 if {$changes > $limit} {
