@@ -21,6 +21,44 @@ foreach inst [$block getInsts] {
   }
 }
 
+# WEST PORT BUFFERS AT THEIR LOADS
+# The placer left the input port buffers of the west end by their pins: in run T6, 406 of 690
+# stood within 10 um of the die's edge, and their outputs then ran east through the mouth of
+# the middle channel to registers spread over its 100 um end. Global route ended with 75
+# overflow there after 30 iterations, 57 of the 62 overflowing gcells at x < 25 um. Each buffer
+# moves to the centre of its loads, inside the end, so that its port net runs over the engine
+# on M6 and M7 (within the 190 um that the plan allows a pin's wire) and comes down to the
+# channel at many places along the end.
+lassign [acl_top_middle_channel] channel_y0 channel_y1
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || ![string match {pkt_in*} [$bterm getName]] && ![string match {hdr_*} [$bterm getName]]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set buffer [$iterm getInst]
+    set xs {}
+    set ys {}
+    foreach output [$buffer getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach load [[$output getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [$load getAvgXY] - x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {![llength $xs]} {
+      error "after_global_place: the port buffer [$buffer getName] of [$bterm getName] drives nothing"
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    set x [expr {min(max($x, [acl_top_dbu 1.0]), [acl_top_dbu [expr {$::acl_top_bus_end - 2.0}]])}]
+    set y [expr {min(max($y, [acl_top_dbu $channel_y0]), [acl_top_dbu [expr {$channel_y1 - 0.3}]])}]
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    incr moved
+  }
+}
+puts "after_global_place: $moved west port buffers moved to their loads"
+
 # PORT NETS
 # Only the through-bus port nets stay held, so that the repair steps can buffer the others and
 # the nets to heavy engine inputs.
