@@ -372,7 +372,9 @@ which does not depend on the phase of ``axi_clk`` against ``clk``.
   the crowded west end. The unit balance of the tree stage leaves the ends' leaf
   buffers on their feeds, with no trim buffers, and each end is tapped once the
   balance has settled the mean, 20 ps ahead of its target
-  (``ACL_TOP_END_ROUTE_MARGIN``). In run T5j4 the balance had moved the west end's
+  (``ACL_TOP_END_ROUTE_MARGIN``). On the router's parasitics in run T6b the ends came
+  about 80 ps (SS) to 120 ps (FF) after the mean instead, so the margin is too small and
+  is open. In run T5j4 the balance had moved the west end's
   leaves onto the column's tree and given every end leaf three trim buffers: the ends
   came 60 to 120 ps after the mean, and the two ends' clocks parted 151 ps after the
   port, so that with the 5% derate the stage path's launch came 125 ps after its
@@ -727,6 +729,13 @@ allows against the mean clock arrival (estimates before placement, without OCV):
 
 The result outputs are the tightest, so their register sits at the column's east
 side and the repair's repeaters are sized up where the path needs it.
+
+Measured at global route (run T6b), the stage path is far slower than the second row
+estimates: 1,225 ps from clock to data, and -103.8 ps of setup at SS after repair. The
+estimate does not count the climb to the crossing band: each bit's crossing buffers
+stand at its own height, up to 90 um from the channel, and four of the path's segments
+carried about 200 um of vertical M7 each, at 150 to 218 ps a segment. The crossing
+band, the repeaters' places and the bus's layers are open (``runs/t6_top_channel_ends.rst``).
 
 Hold at an input counts from the mean clock arrival at the port registers. A first-
 stage register clocked 50 ps late needs about 60 ps of data delay after its pin at

@@ -327,5 +327,27 @@ abstract and are estimates.
      - not run
      - engines -3.3 to +3.2 ps and ``axi_clk`` -4.8 ps on the top's register mean at SS
      - ``t5_top_through_bus.rst``
+   * - K5
+     - ``field_engine``, kit update
+     - a4d4b3c (E6c's database): ECO, one mending round, one repair on the extraction
+     - GDS, views, change check and a whole sign-off run (not recorded)
+     - -27.1 at SS (sign-off), 4 endpoints; +3.4 before the repair's route
+     - -53.5 at SS (flow)
+     - +5.2 at FF (flow)
+     - 0 router markers after one mending round
+     - pass; open: slack, electrical (5 slew pins), clocks (62.1 ps at TT)
+     - 4,258 swaps, 772 cells (4.07%) changed beyond them
+     - ``k5_kit_eco_engine_repair.rst``
+   * - T6
+     - ``acl_top``
+     - 37598d5: channel-end leaves kept on their feeds, inverters fenced at the east end; E6c's views
+     - global route (GRT-0116 after 30 iterations)
+     - -34.4 at SS after the tree
+     - -68.7 at SS after the tree
+     - +5.1 at FF after the tree
+     - 75 (57 of 62 gcells at the west mouth of the middle channel)
+     - not run
+     - 406 of 690 west port buffers within 10 um of the pins
+     - ``t6_top_channel_ends.rst``
 
 ``size.rst`` records the cell counts and the choice of ``INTERVALS``.

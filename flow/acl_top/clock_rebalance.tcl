@@ -71,14 +71,14 @@ proc routed_end_lags {} {
 
 # EARLY UNITS
 # Each unit (an engine, or a channel end) earlier than its target by more than the tolerance
-# gets buffers in front of its clock driver: one to learn the step, then as many as bring it
-# nearest the target without passing the tolerance. lags_command returns each unit's lag, and
+# gets buffers in front of its clock driver: one to learn the step, then, in up to three more
+# rounds, as many as bring it nearest the target without passing the tolerance. lags_command returns each unit's lag, and
 # driver_command the driver of a named unit.
 proc delay_early {lags_command driver_command tolerance} {
   set master $::env(ACL_TOP_CLOCK_DRIVER)
   set added 0
   set step ""
-  for {set round 0} {$round < 3} {incr round} {
+  for {set round 0} {$round < 4} {incr round} {
     set lags [{*}$lags_command]
     set counts {}
     dict for {name lag} $lags {
@@ -111,7 +111,10 @@ proc delay_early {lags_command driver_command tolerance} {
       puts [format "clock_rebalance: %s %d buffers in front of its clock driver, registers %+.1f ps on the target (was %+.1f)" \
         $name $count [dict get $after $name] [dict get $lags $name]]
     }
-    set step [expr {max(1.0, [tcl::mathfunc::min {*}$moved])}]
+    # The largest step seen, so that no unit passes its target: with the smallest, T6b's second
+    # round put three and five buffers where one had moved the engines 14.0 to 26.4 ps, and
+    # they ended 17.5 to 42.1 ps late.
+    set step [expr {max(1.0, [tcl::mathfunc::max {*}$moved])}]
   }
   return $added
 }
