@@ -1,5 +1,5 @@
 K5 and K6: the kit update's ECO on E6c, repaired on the routed database's extraction
-================================================================================
+====================================================================================
 
 K5 runs ``make field_engine-kit-eco`` (commit a4d4b3c's engine flow, 7 threads) on E6c's
 routed database: the ECO of K4b, its mending rounds, and then, for the first time in the
@@ -103,3 +103,36 @@ Without pin swaps the repair's gain survives its route (+0.8 before, -1.3 after,
 slew repair took five of the six pins; the sixth stays, and the third pass changed nothing
 and routed again for nothing (about 5 minutes; a pass that changes no net could skip its
 route).
+
+``make field_engine-kit-views field_engine-kit-check`` (6 threads)::
+
+    ECO_CHANGES PASS: no banned instance, 801 of 18989 standard cells changed beyond 4258 swaps (4.2%), limit 5%
+
+K6's sign-off
+-------------
+
+The whole sign-off run of the ECO build, recorded (``signoff run
+signoff/field_engine_eco.toml -j 6 --record``, 1,298 s)::
+
+    SIGNOFF FAIL field_engine_eco (not signed off): 26 passed; failed: slack, record; open: clocks, electrical
+
+- ``slack``: setup +3.3 ps at SS and hold +4.7 ps at FF; the item failed only because
+  nothing failed under the pending setup row any more, and the ``record`` item likewise
+  on the row that said the build had no recorded sign-off. Both rows are removed, and the
+  run is repeated with the list as it now stands (next section).
+- ``electrical``: one pin over the 320 ps slew limit at SS, ``output261/A`` at 321.1 ps
+  (K5: five pins, worst 330.5 ps).
+- ``clocks``: clock slew 62.1 ps at TT against 60 ps on 2 of 3,559 clock pins, as in K4b
+  and K5; the ECO does not touch the clock tree.
+- ``drc``, ``lvs``, ``frozen``, ``routing``, ``ir``, ``power``, ``gatesim``, ``mutants`` and
+  the rest pass. The recorded figures include ``kit_added_removed_pct`` 3.84, power 67.5 mW
+  and wire length 364,023 um.
+
+The same run, repeated with the two stale rows removed (``-j 8 --record``, about 22 minutes
+beside nothing else)::
+
+    SIGNOFF OPEN field_engine_eco (not signed off): 27 passed; open: clocks, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+``slack`` passes (setup +3.3 ps at SS, hold +4.7 ps at FF), and the figures written to
+``runs/signoff.csv`` are the first run's. The ECO build is one slew pin (1.1 ps over) and
+2.1 ps of clock slew at TT away from SIGNOFF PASS.

@@ -338,6 +338,17 @@ abstract and are estimates.
      - pass; open: slack, electrical (5 slew pins), clocks (62.1 ps at TT)
      - 4,258 swaps, 772 cells (4.07%) changed beyond them
      - ``k5_kit_eco_engine_repair.rst``
+   * - K6
+     - ``field_engine``, kit update
+     - 59068df (E6c's database): repair by sizing and threshold swaps in up to three passes of extraction
+     - GDS, views, change check and a whole sign-off run (recorded)
+     - +3.3 at SS (sign-off)
+     - 0 at SS (sign-off)
+     - +4.7 at FF (sign-off)
+     - 0 router markers after one mending round and each pass
+     - pass; open: electrical (1 slew pin, 321.1 ps), clocks (62.1 ps at TT)
+     - 4,258 swaps, 801 cells (4.2%) changed beyond them
+     - ``k5_kit_eco_engine_repair.rst``
    * - T6
      - ``acl_top``
      - 37598d5: channel-end leaves kept on their feeds, inverters fenced at the east end; E6c's views
@@ -348,6 +359,17 @@ abstract and are estimates.
      - 75 (57 of 62 gcells at the west mouth of the middle channel)
      - not run
      - 406 of 690 west port buffers within 10 um of the pins
+     - ``t6_top_channel_ends.rst``
+   * - T6b
+     - ``acl_top``
+     - ee66bd1: west port buffers moved to their loads; E6c's views
+     - global route (converged; setup repaired there)
+     - -103.8 at SS after repair (-408.8 before), through-bus stage path
+     - -320.6 at SS
+     - -135.8 at FF on ``pkt_in``, not repaired at this stage
+     - 0 after 24 iterations
+     - not run
+     - channel ends 80 to 120 ps after the mean; stage path segments with about 200 um of M7 each
      - ``t6_top_channel_ends.rst``
 
 ``size.rst`` records the cell counts and the choice of ``INTERVALS``.

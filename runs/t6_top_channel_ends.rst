@@ -1,5 +1,5 @@
 T6: the top's channel ends, clock and port buffers
-=================================================
+==================================================
 
 Run T6 takes the top from the floorplan through global route with the flow of commit
 37598d5, against the views of engine run E6c, with 8 threads beside the engine's kit runs.

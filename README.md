@@ -38,9 +38,12 @@ commit that adds this paragraph. Its flow is that of commit f6b62d2 (E6's routed
 from the flow of commit 81f4e55, with the ECO stage of f6b62d2). Top figures are from the
 whole sign-off run of run T4a (its final stage from the routed database), recorded in
 commit 9ae22db, built against the views of the engine's run E4c and signed off with E5b's
-(see `runs/t4_top_clock_and_eco.rst`). The top's flow committed since (runs T5 to T5j4) has
+(see `runs/t4_top_clock_and_eco.rst`). The top's flow committed since (runs T5 to T6b) has
 not reached a sign-off run. E6c was rebuilt at commit e6edeb7 after the machine that held
 its build was replaced, and signed off again with the same figures (`runs/e6_engine_rebuild.rst`).
+Figures of the engine's ECO build (the kit update) are from the whole sign-off run of run K6,
+built by the flow of commit 59068df on E6c's database and recorded in `runs/signoff.csv` by
+the commit that adds this sentence.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -58,6 +61,9 @@ its build was replaced, and signed off again with the same figures (`runs/e6_eng
 | Engine slew | 320 ps | no pin over (passes; 314 in E5b) | engine sign-off, E6c |
 | Engine IR drop | 0.8% | 0.50% on VDD, 0.39% on VSS (passes; 0.854% in E5b) | engine sign-off, E6c |
 | Engine DRC, LVS, routing, grid | clean | pass | engine sign-off, E6c |
+| Engine ECO build (kit update): banned cells, change | none left; at most 5% changed beyond the swaps | none left; 801 of 18,989 (4.2%) beyond 4,258 swaps | `make field_engine-kit-check`, K6 |
+| Engine ECO build: setup and hold, signed off | WNS at least 0 | +3.3 ps at SS, +4.7 ps at FF (pass) | ECO sign-off, K6 |
+| Engine ECO build: slew and clock slew | 320 ps; 60 ps at TT | 1 pin at 321.1 ps; 62.1 ps on 2 clock pins (open) | ECO sign-off, K6 |
 | Engine utilization at the floorplan | 52% start | 51.93% | E3 |
 | Top channels | at most 12 um | 11.88 and 12.0 um | T2 floorplan |
 | Die | 2:1, long east-west | 543.24 x 271.62 um | T2 floorplan |
@@ -133,8 +139,19 @@ Open, each with its figure in `signoff/pending`:
   `axi_clk` port: in T5j4 it brought every engine within 3.3 ps of the top's register mean
   and `axi_clk` within 4.8 ps at SS, with no EST-0104, and the setup repair after it then
   started from -690.6 ps on the through-bus stage path (west channel end clocked 179 ps
-  after the mean, an `INVx1` on 29.2 fF) and was stopped at -282.8 ps to land. The late channel ends are not mended, and the top has not
-  been routed since T4.
+  after the mean, an `INVx1` on 29.2 fF) and was stopped at -282.8 ps to land.
+- Runs T6 and T6b (`runs/t6_top_channel_ends.rst`): the tree stage now leaves the channel
+  ends' leaf buffers on their feeds (T5j4's balance had re-tapped and trimmed them), taps
+  them after the balance, and the inverters in front of the second stage are fenced at the
+  east end. T6's global route then stopped with 75 overflow at the mouth of the middle
+  channel, where 406 of 690 west port buffers stood by the pins; with each moved to its
+  loads (T6b), global route converged with no overflow in 24 iterations. On the router's
+  parasitics the stage path's launch and capture now lie 35 ps apart (133 ps in T5j4), but
+  its bus segments climb to the crossing band on about 200 um of M7 each, so that the path
+  took 1,225 ps from clock to data and ended at -103.8 ps of setup at SS after repair; the
+  channel ends came 80 to 120 ps after the mean (hold -135.8 ps at FF on `pkt_in`), and
+  the engines' clock balance overshot by up to 42 ps (its step is now the largest buffer
+  delay seen). The top has not been routed since T4.
 - The top's `lvs` wells item names 2,784 n-wells inside the engines without a tap, while
   the engine's own run passes the same GDS and `make wells-check` finds every island of the
   flattened top tapped. The row is `tool:`, tried again on T4a with signoff 1.6d, and
@@ -167,8 +184,14 @@ Open, each with its figure in `signoff/pending`:
   database but ran without its GDS, since a stage restarted beside it removed the variant's
   results, so it was not recorded and K4b's database is gone. A repair on the routed
   database's extraction (`kit_extract.tcl`, `kit_repair.tcl`) reached +2.3 ps with 800 cells
-  (4.21%) in probe K4c before its route, and is in the stage, which has not run through with
-  it. The top's ECO has not run on an ECO'd engine.
+  (4.21%) in probe K4c before its route. In K5 (`runs/k5_kit_eco_engine_repair.rst`) that
+  repair's gain was lost in its route (+3.4 to -27.1 ps): pin swaps reconnect nets to pins
+  that the read SPEF does not reach. Without pin swaps, with a slew repair first and in up
+  to three passes of extraction and repair, K6 kept it: the ECO build's sign-off (run K6,
+  recorded) passes setup (+3.3 ps at SS) and hold (+4.7 ps at FF), with 801 of 18,989 cells
+  (4.2%) changed beyond 4,258 swaps and no banned instance; it is open on one slew pin
+  (321.1 ps) and on clock slew (62.1 ps at TT on 2 pins). The top's ECO has not run on an
+  ECO'd engine.
 
 ## Build and test
 
@@ -212,9 +235,11 @@ top 2.2 h (T4: 3 minutes of synthesis and floorplan, 15 of placement, 14 of tree
 global route, 72 of detailed route, 11 of final stage, and the ECO of T4b), the two
 sign-off runs 23 minutes (E6c, 6 jobs; its rebuild about 25 with 4) and 69 minutes (T4a, whose DRC took most of it
 beside other runs), and the own checks about 20 minutes. The redesigned top's global-route
-stage took 43 minutes in T5f and 79 in T5g, and it has not been routed, so its share is
-not yet known. The kit update's ECO adds about 2 hours for the engine on 4 threads
-(run K1) and 28 minutes for its sign-off; the top's has not run to the end.
+stage took 43 minutes in T5f, 79 in T5g and 81 in T6b, and it has not been routed, so its
+share is not yet known. The kit update's ECO adds about 2 hours for the engine (7,295 s in
+run K6, 7 threads, with three passes of extraction and repair), 10 minutes for its views
+and change check, and about 15 minutes for its sign-off with 6 jobs; the top's has not run
+to the end.
 
 `build/` holds every result and is never committed. Stages rerun only when the
 content of their inputs changes.
