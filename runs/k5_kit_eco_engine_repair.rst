@@ -133,6 +133,6 @@ beside nothing else)::
 
     SIGNOFF OPEN field_engine_eco (not signed off): 27 passed; open: clocks, electrical; not applicable: antenna, rebuilt, levels, faults, record
 
-``slack`` passes (setup +3.3 ps at SS, hold +4.7 ps at FF), and the figures written to
-``runs/signoff.csv`` are the first run's. The ECO build is one slew pin (1.1 ps over) and
+``slack`` passes (setup +3.3 ps at SS, hold +4.7 ps at FF), and the figures that it wrote to
+``runs/signoff.csv`` equal the first run's. The ECO build is one slew pin (1.1 ps over) and
 2.1 ps of clock slew at TT away from SIGNOFF PASS.
