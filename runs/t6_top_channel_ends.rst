@@ -151,3 +151,29 @@ the wire climbs to them over the west engine and comes back down over the east o
 repeaters in the channel at each end. The plan's 560 um in six segments does not count
 that climb. The crossing band, the repeaters' places and the layers of the bus are the
 next run's subject.
+
+T7: held bus wires, ends tapped 100 ps early (uncommitted flow, landed after the run)
+-------------------------------------------------------------------------------------
+
+Change: each wire between the through-bus stages gets a drive buffer (``BUFx12f``) in the
+west end and a landing buffer in the east end, placed nearer the column the further the wire
+crosses from mid-height, and the nets from the drive buffer to the west crossing buffer and
+from the east crossing buffer to the landing buffer are held, so that no repair repeater
+stands on them in the middle channel (``before_global_place.tcl``); the channel ends are
+tapped ``ACL_TOP_END_ROUTE_MARGIN`` = 100 ps ahead of their targets; a last pass after the
+tree gives early leaf buffers trim buffers (``after_cts.tcl``).
+
+T7 ran from synthesis to global route with 8 threads (global route 2,042 s, no overflow)::
+
+    column crossing: 576 wires with drive, crossing and landing buffers, 1728 nets held
+    after_cts: west end of the middle channel fed from the column, +100.3 ps on its target
+    after_cts: east end of the middle channel fed from the column, -0.4 ps on its target
+    after_cts: leaves balanced with 0 taps and +0 trim buffers, worst +127.8 ps on the mean
+    5_grt_corner_slack: slow setup -219.0 (TNS -2,912.7), hold -133.3; fast setup -2.2, hold -138.3
+
+The worst paths are the stage path again (``stage_one[254]`` to ``data_out[254]``,
+-219.0 ps; five bits between -164 and -219 ps). The west end could not be tapped 100 ps
+early: no tree net in reach was early enough, and it stayed 100.3 ps late on its target, which
+costs the stage path as much. The paths of T7 were not read further; its global-route
+database has no detailed route. The held-wire change is not kept in the plan until a run
+shows that it gains.

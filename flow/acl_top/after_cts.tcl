@@ -192,11 +192,11 @@ proc balanced_units {kind} {
   }]
 }
 
-proc balance_units {kind reach} {
+proc balance_units {kind reach {late_too 1} {rounds 4}} {
   set step $::env(ACL_TOP_GATE_TRIM_STEP)
   set taps 0
   set trims 0
-  for {set round 0} {$round < 4} {incr round} {
+  for {set round 0} {$round < $rounds} {incr round} {
     set target [mean_clock_arrival clk slow]
     set late {}
     set early {}
@@ -205,7 +205,7 @@ proc balance_units {kind reach} {
       if {$arrival eq ""} continue
       set miss [expr {$arrival - [unit_target $unit $target]}]
       if {$miss > $step / 2.0} {
-        lappend late [list $unit $miss $arrival]
+        if {$late_too} { lappend late [list $unit $miss $arrival] }
       } elseif {$miss < -$step / 2.0} {
         lappend early [list $unit $miss]
       }
@@ -596,6 +596,15 @@ while {abs($difference) > $tolerance && $balance < 64} {
   set difference $after
 }
 puts [format "after_cts: %d buffers balance axi_clk against clk, %+.1f ps apart" $balance $difference]
+
+# EARLY LEAVES
+# The ends' taps, the SRAMs' taps, the engine lines and the hold-back at the port come after
+# the unit balance. In run T6b a leaf buffer was 266 ps ahead of the register mean on the final
+# tree (clkbuf_leaf_44_clk_regs, tapped on the macro tree's clknet_leaf_3_clk, which clocks the
+# priority encoder's second stage), and 346 ps at global route, where the encoder's paths
+# missed setup by 75.4 ps. Early leaves get trim buffers once more; late ones keep their taps,
+# since a new tap would move units that the balances above have settled.
+balance_units leaves $reach 0 6
 
 # LEGALIZE
 detailed_placement

@@ -13,10 +13,10 @@ foreach group [$block getGroups] {
   }
 }
 
-# The crossing buffers were held where the script put them during global placement, and
-# legalization may now move them within their channel.
+# The drive, crossing and landing buffers were held where the script put them during global
+# placement, and legalization may now move them within their channel.
 foreach inst [$block getInsts] {
-  if {[string match bus_cross_* [$inst getName]]} {
+  if {[string match bus_cross_* [$inst getName]] || [string match bus_drive_* [$inst getName]] || [string match bus_land_* [$inst getName]]} {
     $inst setPlacementStatus PLACED
   }
 }

@@ -65,36 +65,63 @@ foreach {name ports} {bus_west {hdr_data* hdr_valid hdr_ready} bus_east {res_*}}
 puts "channel ends: $fenced port buffers and inverters fenced, $stage_cells cells in front of the second stage"
 
 # COLUMN CROSSING
-# Each wire between the stages gets a buffer at its first-stage register and one in each channel
-# beside the column, spread over the crossing band in bit order, so that the column carries
-# the bus on M6 at many heights and the repair after placement puts none of its repeaters
-# among the AND and priority encoder at mid-height. The crossing net is held, since a
-# repeater on it could only land in the column. The drive buffer is held too: the flow's
-# remove_buffers, which runs after this hook, took all 576 of them in runs T5 to T5d, and
-# each SDFHx1 first-stage register then drove its wire alone (434 ps of slew at global route).
+# Each wire between the stages gets four buffers: a drive buffer in the west end, a crossing
+# buffer in each channel beside the column, and a landing buffer in the east end. The crossing
+# buffers are spread over the crossing band in bit order, so that the column carries the bus on
+# M6 at many heights and none of its buffers lands among the AND and priority encoder at
+# mid-height; the net between them is held, since a repeater on it could only land in the
+# column. The nets from the drive buffer to the west crossing buffer and from the east crossing
+# buffer to the landing buffer are held as well, so that each is one wire that leaves the
+# channel once, over the engine, and runs to its crossing height: in run T6b the repair put
+# repeaters on them along the middle channel, where the horizontal tracks were full, and the
+# router took each segment up over the engine to a free M6 track and back down again, about
+# 200 um of M7 a segment (1,225 ps from clock to data). A wire that crosses far from the
+# channel's height has its drive and landing buffers nearer the column, so that no held wire
+# is longer than about 225 um; the buffers of the wires that cross near mid-height stand up to
+# ACL_TOP_BUS_CLIMB further out, which spreads the climbs over that length of the engine's M7.
+# The drive buffer is held too: the flow's remove_buffers, which runs after this hook, took
+# all 576 of them in runs T5 to T5d, and each SDFHx1 first-stage register then drove its wire
+# alone (434 ps of slew at global route). The drive and landing buffers are fixed in place
+# during global placement, like the crossing buffers (after_global_place.tcl releases them).
 source $::env(ACL_TOP_FLOW)/geometry.tcl
 lassign [acl_top_column] column_x0 - column_x1 column_height
+lassign [acl_top_middle_channel] channel_y0 channel_y1
+set die_width [acl_top_um [[$block getDieArea] dx]]
 set middle [expr {$column_height / 2.0}]
 set row_height [acl_top_um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set channel_rows [expr {int(floor(($channel_y1 - $channel_y0) / $row_height))}]
 set repeater [[ord::get_db] findMaster $::env(ACL_TOP_BUS_REPEATER)]
+set launcher [[ord::get_db] findMaster $::env(ACL_TOP_BUS_LAUNCH)]
 set band $::env(ACL_TOP_BUS_CROSSING)
+set climb $::env(ACL_TOP_BUS_CLIMB)
 set bits [bus_ports pkt_out]
-set crossing {}
+set held {}
 set index 0
 foreach bterm $bits {
   set stage_two [lindex [cells_before $bterm] end]
   set y [expr {floor(($middle - $band + 2.0 * $band * ($index + 0.5) / [llength $bits]) / $row_height) * $row_height}]
   set offset [expr {$index % 2 ? 1.0 : -1.0}]
+  # Buffers of wires that cross above mid-height take the channel's upper rows, the others
+  # its lower rows, a row apiece in turn.
+  set lift [expr {min(1.0, abs($y - $middle) / $band)}]
+  set row [expr {$index % ($channel_rows / 2)}]
+  set end_y [expr {$y > $middle ? $channel_y0 + ($channel_rows - 1 - $row) * $row_height : $channel_y0 + $row * $row_height}]
+  set out [expr {(1.0 - $lift) * $climb}]
   set load [first_stage_load $stage_two]
-  set east [buffer_load $load $repeater bus_cross_east_$index [expr {$column_x1 + 6.0 + $offset}] $y]
+  set land [buffer_load $load $repeater bus_land_$index [expr {$die_width - $::acl_top_bus_end + 2.0 + $out}] $end_y]
+  set east [buffer_load [$land findITerm A] $launcher bus_cross_east_$index [expr {$column_x1 + 6.0 + $offset}] $y]
   set west [buffer_load [$east findITerm A] $repeater bus_cross_west_$index [expr {$column_x0 - 6.0 + $offset}] $y]
-  set drive [buffer_load [$west findITerm A] $repeater bus_drive_$index [expr {$::acl_top_bus_end / 2.0}] $middle]
+  set drive [buffer_load [$west findITerm A] $launcher bus_drive_$index [expr {$::acl_top_bus_end - 4.0 - $out}] $end_y]
   $drive setDoNotTouch 1
   [$block findGroup bus_west] addInst $drive
-  $east setPlacementStatus FIRM
-  $west setPlacementStatus FIRM
-  lappend crossing [[[$west findITerm Y] getNet] getName]
+  [$block findGroup bus_east] addInst $land
+  foreach inst [list $drive $west $east $land] {
+    $inst setPlacementStatus FIRM
+  }
+  foreach inst [list $drive $west $east] {
+    lappend held [[[$inst findITerm Y] getNet] getName]
+  }
   incr index
 }
-set_dont_touch [get_nets $crossing]
-puts "column crossing: [llength $crossing] wires with a drive buffer and two crossing buffers"
+set_dont_touch [get_nets $held]
+puts "column crossing: $index wires with drive, crossing and landing buffers, [llength $held] nets held"

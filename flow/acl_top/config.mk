@@ -63,10 +63,17 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/placement_checks.tcl
 # Drives a through-bus output from the east end of the middle channel to its pin, at most
 # about 130 um of M6 and M7 and the 10 fF load.
 export ACL_TOP_BUS_OUTPUT_BUFFER = BUFx6f_ASAP7_75t_R
-# Drives each wire between the through-bus stages at its first-stage register and on both sides
-# of the column, and the half-height of the band, in um, over which the wires cross the column.
+# Buffers of each wire between the through-bus stages: the repeater at the west crossing and at
+# the landing in the east end, the launcher at the drive in the west end and at the east
+# crossing, which drive the two held wires of up to about 225 um over the engines (make
+# wire-model: 274 ps of slew and 120 ps at 237 um and 0.28 fF per um). Then the half-height of
+# the band, in um, over which the wires cross the column, and how much further from the column,
+# in um, the drive and landing buffers of a wire that crosses at mid-height stand than those of
+# a wire at the band's edge.
 export ACL_TOP_BUS_REPEATER = BUFx6f_ASAP7_75t_R
+export ACL_TOP_BUS_LAUNCH = BUFx12f_ASAP7_75t_R
 export ACL_TOP_BUS_CROSSING = 90
+export ACL_TOP_BUS_CLIMB = 60
 
 # Setup margin kept for the kit update, in every repair from placement on.
 export ACL_TOP_SETUP_MARGIN = 25

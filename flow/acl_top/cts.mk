@@ -38,5 +38,6 @@ export ACL_TOP_SRAM_CLOCK_LEAD = fakeram7_64x256 50 fakeram_256x64 0
 export ACL_TOP_INPUT_END_LEAD = 35
 # How far ahead of its target each channel end is tapped at the tree stage, in ps at the slow
 # corner. The top's tree comes later on the router's parasitics, where delay can only be added
-# in front of an end's driver (clock_rebalance.tcl).
-export ACL_TOP_END_ROUTE_MARGIN = 20
+# in front of an end's driver (clock_rebalance.tcl). With 20 ps (run T6b) the ends came 80 ps
+# (SS) to 120 ps (FF) after the register mean at global route.
+export ACL_TOP_END_ROUTE_MARGIN = 100

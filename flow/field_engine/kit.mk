@@ -12,7 +12,13 @@ FIELD_ENGINE_KIT_THREADS ?= 4
 # none, for a base copied in from elsewhere).
 FIELD_ENGINE_KIT_BASE ?= field_engine-final
 
+# The buffer that splits a wire whose far pin the extraction puts over the slew limit, and the
+# register clock slew at SS, in ps, above which a clock pin gets one beside it (kit_repair.tcl).
+FIELD_ENGINE_KIT_SPLIT_BUFFER = BUFx6f_ASAP7_75t_R
+FIELD_ENGINE_KIT_CLOCK_SLEW = 60
+
 FIELD_ENGINE_KIT_ORFS = cd $(FIELD_ENGINE_BUILD) && \
+    KIT_SPLIT_BUFFER=$(FIELD_ENGINE_KIT_SPLIT_BUFFER) KIT_CLOCK_SLEW=$(FIELD_ENGINE_KIT_CLOCK_SLEW) \
     KIT_BANNED=$(KIT_BANNED) KIT_MAPPING=$(KIT_MAPPING) LAYER_PARASITICS_FILE=$(KIT_SET_RC) \
     KIT_ROUTE_ITERATIONS=$(KIT_ROUTE_ITERATIONS) KIT_BASE_DEF=$(FIELD_ENGINE_RESULTS)/6_final.def \
     $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -48,7 +54,8 @@ FIELD_ENGINE_KIT_PASS_STATE = FILENAME ~ /corner_slack/ { rows++; if (FNR == 1) 
 # The base's routed database before fill, and its constraints, start the variant. The ECO
 # itself, up to three mending routes while the router leaves markers (kit_mend.tcl), then up to
 # three passes of extraction (kit_extract.tcl) and, while setup, hold or slew misses on it, a repair
-# on that extraction (kit_repair.tcl) with its own mending routes, then filler, the final
+# on that extraction (kit_repair.tcl) with its own mending routes, until a pass changes no net;
+# then filler, the final
 # report on the new extraction, and the GDS, all in one stage. A pass routes the nets that its
 # repair changed, which cost K5's single pass 30.5 ps (+3.4 ps before its route, -27.1 ps on
 # the extraction after it), so the next pass repairs on the new extraction.
@@ -72,6 +79,9 @@ field_engine-kit-eco: $(FIELD_ENGINE_KIT_BASE) kit-prepare
 	        case "$$state" in met) break ;; miss) ;; *) exit 1 ;; esac; \
 	        $(FIELD_ENGINE_KIT_ORFS) run RUN_SCRIPT=$(FIELD_ENGINE_FLOW)/kit_repair.tcl RUN_LOG_NAME_STEM=5_2_kit_repair_$$pass || exit 1; \
 	        $(call field_engine_kit_mend,repair_$$pass) || exit 1; \
+	        nets=$$(cat $(FIELD_ENGINE_KIT_REPORTS)/5_kit_repair_nets.txt) || exit 1; \
+	        case "$$nets" in 0) echo "field_engine: kit pass $$pass changed no net"; break ;; \
+	            *[!0-9]*|"") echo "field_engine: kit pass $$pass: unread net count"; exit 1 ;; esac; \
 	    done && \
 	    $(FIELD_ENGINE_KIT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc && \
 	    $(FIELD_ENGINE_KIT_ORFS) PRE_FINAL_REPORT_TCL=$(FIELD_ENGINE_COMMON)/spare_supplies.tcl do-finish do-gds && \

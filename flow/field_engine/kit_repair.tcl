@@ -28,6 +28,67 @@ set limit [expr {int(floor(0.05 * $cells))}]
 # hold buffers) have no extracted wire either until the next pass extracts them.
 global_route -start_incremental
 repair_design -slew_margin 0 -cap_margin 0
+
+# LONG WIRES LEFT OVER THE LIMITS
+# repair_design prices a wire by its own estimate, so a pin that the extraction puts over the
+# slew limit can stay there: in K6 output261/A kept 321.1 ps in all three passes, fed by a
+# BUFx16f 84 um away. Such a load gets a buffer halfway along from its driver. A register
+# clock pin over 60 ps at SS on the extraction gets a buffer beside it, since sign-off allows
+# 60 ps of clock slew at TT: in K6 two read_done registers had 64.8 ps at SS and 62.1 ps at
+# TT at the end of a 77 um clock wire, and the next register 58.1 ps at SS.
+proc kit_split_long_wires {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    set buffer $::env(KIT_SPLIT_BUFFER)
+    set data {}
+    set clocks {}
+    foreach pin [get_pins -hierarchical *] {
+        if {[get_property $pin direction] ne "input"} continue
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew eq "INF"} continue
+        if {[get_property $pin is_register_clock]} {
+            if {$slew > $::env(KIT_CLOCK_SLEW)} {
+                dict lappend clocks [get_full_name [get_nets -of_objects $pin]] $pin
+            }
+        } elseif {$slew > 320.0} {
+            lappend data $pin
+        }
+    }
+    set index 0
+    foreach pin $data {
+        set iterm [sta::sta_to_db_pin $pin]
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "kit: [get_full_name $pin] is over the slew limit on a net without a driving pin"
+        }
+        lassign [$driver getAvgXY] - x0 y0
+        lassign [$iterm getAvgXY] - x1 y1
+        insert_buffer -buffer_cell $buffer -load_pins [list $pin] \
+            -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+            -buffer_name kit_split_$index -net_name kit_split_net_$index
+        puts [format "kit: %s over the slew limit, buffer kit_split_%d halfway from its driver" \
+            [get_full_name $pin] $index]
+        incr index
+    }
+    dict for {net pins} $clocks {
+        set xs {}
+        set ys {}
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+        insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] \
+            -buffer_name kit_split_$index -net_name kit_split_net_$index
+        puts [format "kit: %d register clock pins of %s over %s ps, buffer kit_split_%d beside them" \
+            [llength $pins] $net $::env(KIT_CLOCK_SLEW) $index]
+        incr index
+    }
+    return $index
+}
+set split [kit_split_long_wires $block]
+puts "kit: $split buffers split long wires"
 lassign [kit_report_changes $block $base $banned kit_routed_slew] changes cells
 set held [kit_hold_paid_cells $block $base $banned]
 repair_timing_helper -setup -sequence sizeup,vt_swap
@@ -59,6 +120,13 @@ foreach net $nets {
     }
 }
 puts "kit: [llength $nets] nets changed by the repair lose their wires"
+# The pass loop (kit.mk) stops after a pass that changed no net, and such a pass routes nothing.
+set count [open $::env(REPORTS_DIR)/5_kit_repair_nets.txt w]
+puts $count [llength $nets]
+close $count
+if {![llength $nets]} {
+    return
+}
 global_route -end_incremental -allow_congestion
 eco_keep_guides $block $guides_now 0
 kit_detailed_route $block $::env(REPORTS_DIR)/5_kit_eco_drc.rpt
