@@ -174,6 +174,21 @@ T7 ran from synthesis to global route with 8 threads (global route 2,042 s, no o
 The worst paths are the stage path again (``stage_one[254]`` to ``data_out[254]``,
 -219.0 ps; five bits between -164 and -219 ps). The west end could not be tapped 100 ps
 early: no tree net in reach was early enough, and it stayed 100.3 ps late on its target, which
-costs the stage path as much. The paths of T7 were not read further; its global-route
-database has no detailed route. The held-wire change is not kept in the plan until a run
+costs the stage path as much. Before the repair (``5_grt_setup_before_repair.rpt``)::
+
+    875.0   clock network delay at stage_one[254] (launch)
+    108.2   clock to QN, then bus_drive_171 (BUFx12f) 50.5, driving 78.4 fF
+    424.1   bus_cross_west_171, at the end of the held west wire
+     67.8   bus_cross_east_171 (BUFx12f), driving 70.5 fF
+    423.7   bus_land_171, at the end of the held east wire
+    692.3   clock network delay at data_out[254] (capture)
+   -316.8   slack
+
+Each held wire carries 70 to 78 fF and 424 ps of wire delay, where the plan's line model gives
+about 120 ps for 225 um of M6 and M7: the router did not lay them straight on the upper
+layers (300 um or more of wire, or much of it on the channel's high-resistance layers; the
+guides were not read). Held wires of that length need their layers fixed, which the router
+offers per net only through its resistance-aware mode (``global_route -resistance_aware``,
+untried), and the launch came 183 ps after the capture. T7's global-route database has no
+detailed route. The held-wire change is not kept in the plan until a run
 shows that it gains.
