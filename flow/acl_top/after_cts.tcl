@@ -47,8 +47,9 @@ proc connect_nearest {drivers nets reach} {
 
 # Connects each driver to the candidate net that brings its probe pin nearest its target, in
 # ps at the slow corner, and returns the misses. The nets are ranked by the arrival that the
-# stage from the nearest net predicts, and the best four are then tried, all drivers at once,
-# since the wire to each net differs.
+# stage from the nearest net predicts, and the best twelve are then tried, all drivers at once,
+# since the wire to each net differs. With four tries the west channel end of run T7 stayed
+# 100.3 ps late on its target (which nets were tried was not logged).
 proc choose_taps {drivers targets candidates} {
   set tries {}
   dict for {name entry} $drivers {
@@ -61,11 +62,11 @@ proc choose_taps {drivers targets candidates} {
       if {$arrival eq ""} continue
       lappend ranked [list [expr {abs($arrival + $stage - [dict get $targets $name])}] [lindex $candidate 1]]
     }
-    dict set tries $name [lrange [lsort -real -index 0 $ranked] 0 3]
+    dict set tries $name [lrange [lsort -real -index 0 $ranked] 0 11]
   }
 
   set chosen {}
-  for {set k 0} {$k < 4} {incr k} {
+  for {set k 0} {$k < 12} {incr k} {
     dict for {name entry} $drivers {
       set try [lindex [dict get $tries $name] $k]
       if {![llength $try]} continue
@@ -77,6 +78,9 @@ proc choose_taps {drivers targets candidates} {
     dict for {name entry} $drivers {
       lassign $entry driver probe
       set miss [expr {[pin_arrival $probe slow] - [dict get $targets $name]}]
+      if {[dict size $drivers] == 1} {
+        puts [format "choose_taps: %s on %s, %+.1f ps on its target" $name [[[$driver findITerm A] getNet] getName] $miss]
+      }
       if {![dict exists $chosen $name] || abs($miss) < abs([lindex [dict get $chosen $name] 0])} {
         dict set chosen $name [list $miss [[$driver findITerm A] getNet]]
       }
@@ -374,14 +378,21 @@ balance_units leaves $reach
 
 # The ends are tapped once the balance has settled the mean, ACL_TOP_END_ROUTE_MARGIN ahead of
 # their targets: on the router's parasitics the top's tree comes later, and that stage can only
-# add delay in front of an end's driver (clock_rebalance.tcl).
+# add delay in front of an end's driver (clock_rebalance.tcl). The west end is tapped first, and
+# the east end, which captures the through-bus stage path that the west end launches, is not
+# tapped earlier than the west end came plus its lead: in run T7 the west end stayed 100.3 ps
+# late on its target while the east end met its own, and the stage path's capture came 183 ps
+# before its launch at global route.
 set mean [mean_clock_arrival clk slow]
-set targets [dict map {end lead} $end_leads {
-  expr {$mean - $lead - $::env(ACL_TOP_END_ROUTE_MARGIN)}
-}]
-dict for {end miss} [choose_taps $feeds $targets $end_candidates] {
-  puts [format "after_cts: %s end of the middle channel fed from the column, %+.1f ps on its target" $end $miss]
-}
+set west_miss [dict get [choose_taps [dict create west [dict get $feeds west]] \
+  [dict create west [expr {$mean - [dict get $end_leads west] - $::env(ACL_TOP_END_ROUTE_MARGIN)}]] \
+  $end_candidates] west]
+set east_target [expr {$mean - [dict get $end_leads east] - $::env(ACL_TOP_END_ROUTE_MARGIN) + max(0.0, $west_miss)}]
+set east_miss [dict get [choose_taps [dict create east [dict get $feeds east]] [dict create east $east_target] \
+  $end_candidates] east]
+puts [format "after_cts: west end of the middle channel fed from the column, %+.1f ps on its target" $west_miss]
+puts [format "after_cts: east end of the middle channel fed from the column, %+.1f ps on its target (%+.1f ps for the west end)" \
+  $east_miss [expr {max(0.0, $west_miss)}]]
 
 # MACRO CLOCK DRIVERS
 # Every engine and SRAM clock pin gets a buffer of its own at the pin.

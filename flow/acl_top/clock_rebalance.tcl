@@ -50,12 +50,16 @@ proc buffer_in_front {iterm master name} {
     -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] -buffer_name $name
 }
 
-# Lateness of each channel end's registers on its target (the register mean, less the west
-# end's lead), in ps at the slow corner.
+# Lateness of each channel end's registers on its target, in ps at the slow corner. The west
+# end's target is the register mean less its lead. The east end's is the mean, or the west end's
+# arrival plus that lead where the west end came later: the east end captures the through-bus
+# stage path that the west end launches, and in run T7 the east end, tapped 100 ps early while
+# the west end could not be, captured it 183 ps before its launch at global route.
 proc routed_end_lags {} {
   set mean [mean_clock_arrival clk slow]
-  set lags {}
-  foreach {end lead} [list west $::env(ACL_TOP_INPUT_END_LEAD) east 0.0] {
+  set lead $::env(ACL_TOP_INPUT_END_LEAD)
+  set arrivals {}
+  foreach end {west east} {
     set driver [[ord::get_db_block] findInst clk_${end}_end]
     if {$driver eq "NULL"} {
       error "clock_rebalance: no clock driver clk_${end}_end"
@@ -64,9 +68,11 @@ proc routed_end_lags {} {
     if {$arrival eq ""} {
       error "clock_rebalance: no register below clk_${end}_end has a clock arrival"
     }
-    dict set lags $end [expr {$arrival - ($mean - $lead)}]
+    dict set arrivals $end $arrival
   }
-  return $lags
+  set west [dict get $arrivals west]
+  return [dict create west [expr {$west - ($mean - $lead)}] \
+    east [expr {[dict get $arrivals east] - max($mean, $west + $lead)}]]
 }
 
 # EARLY UNITS
