@@ -87,9 +87,15 @@ $(ACL_TOP_RESULTS)/4_cts.odb: $(ACL_TOP_RESULTS)/3_place.odb $(ACL_TOP_STAMPS)/c
 	rm -f $(ACL_TOP_RESULTS)/4_*
 	$(ACL_TOP_ORFS) do-cts
 
+# The stage stops where the router's capacity wrapped round on a region adjustment (see
+# before_global_route.tcl).
+ACL_TOP_GRT_LOG ?= $(ACL_TOP_BUILD)/logs/asap7/acl_top/base/5_1_grt.log
 $(ACL_TOP_RESULTS)/5_1_grt.odb: $(ACL_TOP_RESULTS)/4_cts.odb $(ACL_TOP_STAMPS)/grt.sha
 	rm -f $(ACL_TOP_RESULTS)/5_* $(ACL_TOP_RESULTS)/route.guide
 	$(ACL_TOP_ORFS) do-5_1_grt
+	@log=$(ACL_TOP_GRT_LOG); test -s $$log || { echo "acl_top: no global-route log $$log"; rm -f $@; exit 1; }; \
+	  if grep -m 3 'GRT-011[34]' $$log; then \
+	    echo "acl_top: the router's capacity wrapped round (GRT-0113/0114), see $$log"; rm -f $@; exit 1; fi
 
 $(ACL_TOP_ROUTED): $(ACL_TOP_RESULTS)/5_1_grt.odb $(ACL_TOP_STAMPS)/route.sha
 	rm -f $(ACL_TOP_RESULTS)/5_2_* $(ACL_TOP_RESULTS)/5_3_* $(ACL_TOP_RESULTS)/5_route.*
