@@ -349,6 +349,17 @@ abstract and are estimates.
      - pass; open: electrical (1 slew pin, 321.1 ps), clocks (62.1 ps at TT)
      - 4,258 swaps, 801 cells (4.2%) changed beyond them
      - ``k5_kit_eco_engine_repair.rst``
+   * - K7
+     - ``field_engine``, kit update
+     - a99c380 (E6c rebuilt at 4d441b8): long wires and slow clock pins split by a buffer, a pass that changes no net ends the loop
+     - GDS, views, change check and a whole sign-off run (recorded)
+     - +2.4 at SS (sign-off)
+     - 0 at SS (sign-off)
+     - +4.8 at FF (sign-off)
+     - 0 router markers after one mending round and each pass
+     - SIGNOFF PASS (29 passed)
+     - 4,258 swaps, 803 cells (4.2%) changed beyond them
+     - ``k7_kit_eco_engine_split.rst``
    * - T6
      - ``acl_top``
      - 37598d5: channel-end leaves kept on their feeds, inverters fenced at the east end; E6c's views

@@ -32,16 +32,16 @@ field_engine,wire_length_um,364140
 field_engine_eco,bench_lookups_per_us,961.5
 field_engine_eco,bench_workload_end_ns,81159
 field_engine_eco,bench_workload_start_ns,51137
-field_engine_eco,cell_area_um2,3291.39
+field_engine_eco,cell_area_um2,3291.65
 field_engine_eco,core_area_um2,28481.9
 field_engine_eco,die_area_um2,29244.1
 field_engine_eco,excepted_endpoints,0
 field_engine_eco,exceptions,2
-field_engine_eco,hold_slack_ns,0.004687
-field_engine_eco,kit_added_removed_pct,3.83856
+field_engine_eco,hold_slack_ns,0.004781
+field_engine_eco,kit_added_removed_pct,3.8483
 field_engine_eco,period_ns,1
-field_engine_eco,power_mw,67.5294
-field_engine_eco,setup_slack_ns,0.003322
+field_engine_eco,power_mw,67.5308
+field_engine_eco,setup_slack_ns,0.002419
 field_engine_eco,synth_cells,13014
 field_engine_eco,timed_endpoints,17737
-field_engine_eco,wire_length_um,364023
+field_engine_eco,wire_length_um,363996

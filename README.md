@@ -25,7 +25,8 @@ through-bus across the middle, between the north and south engines.
 
 The design is not signed off. The engine, `field_engine`, passes: run E6c gave SIGNOFF
 PASS with 27 checks passing, and its rebuild from the committed files on a new machine gave
-SIGNOFF PASS again with 28 (`lock` now applies) and the same figures. The top, `acl_top`, is not signed off: its last whole
+SIGNOFF PASS again with 28 (`lock` now applies) and the same figures. The engine's kit-update ECO build
+(run K7) gives SIGNOFF PASS with its own configuration. The top, `acl_top`, is not signed off: its last whole
 sign-off run is T4a's, with the misses listed below and in `signoff/pending`, and its
 redesigned through-bus has not yet been routed.
 
@@ -41,9 +42,10 @@ commit 9ae22db, built against the views of the engine's run E4c and signed off w
 (see `runs/t4_top_clock_and_eco.rst`). The top's flow committed since (runs T5 to T6b) has
 not reached a sign-off run. E6c was rebuilt at commit e6edeb7 after the machine that held
 its build was replaced, and signed off again with the same figures (`runs/e6_engine_rebuild.rst`).
-Figures of the engine's ECO build (the kit update) are from the whole sign-off run of run K6,
-built by the flow of commit 59068df on E6c's database and recorded in `runs/signoff.csv` by
-the commit that adds this sentence.
+Figures of the engine's ECO build (the kit update) are from the whole sign-off run of run K7,
+built by the kit stage of commit a99c380 on E6c's database (rebuilt on a new machine from
+commit 4d441b8, with E6c's figures) and recorded in `runs/signoff.csv` by the commit that
+adds this sentence (`runs/k7_kit_eco_engine_split.rst`). The engine's ECO build gives SIGNOFF PASS.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -61,9 +63,9 @@ the commit that adds this sentence.
 | Engine slew | 320 ps | no pin over (passes; 314 in E5b) | engine sign-off, E6c |
 | Engine IR drop | 0.8% | 0.50% on VDD, 0.39% on VSS (passes; 0.854% in E5b) | engine sign-off, E6c |
 | Engine DRC, LVS, routing, grid | clean | pass | engine sign-off, E6c |
-| Engine ECO build (kit update): banned cells, change | none left; at most 5% changed beyond the swaps | none left; 801 of 18,989 (4.2%) beyond 4,258 swaps | `make field_engine-kit-check`, K6 |
-| Engine ECO build: setup and hold, signed off | WNS at least 0 | +3.3 ps at SS, +4.7 ps at FF (pass) | ECO sign-off, K6 |
-| Engine ECO build: slew and clock slew | 320 ps; 60 ps at TT | 1 pin at 321.1 ps; 62.1 ps on 2 clock pins (open) | ECO sign-off, K6 |
+| Engine ECO build (kit update): banned cells, change | none left; at most 5% changed beyond the swaps | none left; 803 of 18,989 (4.2%) beyond 4,258 swaps | `make field_engine-kit-check`, K7 |
+| Engine ECO build: setup and hold, signed off | WNS at least 0 | +2.4 ps at SS, +4.8 ps at FF (pass; the 25 ps margin is used up) | ECO sign-off, K7 |
+| Engine ECO build: slew and clock slew | 320 ps; 60 ps at TT | 0 pins over, worst 307.9 ps; 49.1 ps (pass) | ECO sign-off, K7 |
 | Engine utilization at the floorplan | 52% start | 51.93% | E3 |
 | Top channels | at most 12 um | 11.88 and 12.0 um | T2 floorplan |
 | Die | 2:1, long east-west | 543.24 x 271.62 um | T2 floorplan |
@@ -189,8 +191,11 @@ Open, each with its figure in `signoff/pending`:
   that the read SPEF does not reach. Without pin swaps, with a slew repair first and in up
   to three passes of extraction and repair, K6 kept it: the ECO build's sign-off (run K6,
   recorded) passes setup (+3.3 ps at SS) and hold (+4.7 ps at FF), with 801 of 18,989 cells
-  (4.2%) changed beyond 4,258 swaps and no banned instance; it is open on one slew pin
-  (321.1 ps) and on clock slew (62.1 ps at TT on 2 pins). The top's ECO has not run on an
+  (4.2%) changed beyond 4,258 swaps and no banned instance; it was open on one slew pin
+  (321.1 ps) and on clock slew (62.1 ps at TT on 2 pins). K7 splits such wires and clock
+  pins with a buffer (`runs/k7_kit_eco_engine_split.rst`) and gives SIGNOFF PASS for the
+  engine's ECO build: setup +2.4 ps at SS, hold +4.8 ps at FF, no slew pin over, clock slew
+  49.1 ps at TT, 803 cells (4.2%) changed beyond the swaps. The top's ECO has not run on an
   ECO'd engine.
 
 ## Build and test
@@ -236,10 +241,10 @@ global route, 72 of detailed route, 11 of final stage, and the ECO of T4b), the 
 sign-off runs 23 minutes (E6c, 6 jobs; its rebuild about 25 with 4) and 69 minutes (T4a, whose DRC took most of it
 beside other runs), and the own checks about 20 minutes. The redesigned top's global-route
 stage took 43 minutes in T5f, 79 in T5g and 81 in T6b, and it has not been routed, so its
-share is not yet known. The kit update's ECO adds about 2 hours for the engine (7,295 s in
-run K6, 7 threads, with three passes of extraction and repair), 10 minutes for its views
-and change check, and about 15 minutes for its sign-off with 6 jobs; the top's has not run
-to the end.
+share is not yet known. The kit update's ECO adds about 1 to 2 hours for the engine (7,295 s
+in run K6, 7 threads; 3,177 s in run K7, 6 threads, on the newer machine), 10 minutes for its
+views and change check, and 10 to 15 minutes for its sign-off with 6 jobs; the top's has not
+run to the end. On the machine of run K7 the engine's rebuild took 42 minutes.
 
 `build/` holds every result and is never committed. Stages rerun only when the
 content of their inputs changes.
