@@ -737,6 +737,16 @@ stand at its own height, up to 90 um from the channel, and four of the path's se
 carried about 200 um of vertical M7 each, at 150 to 218 ps a segment. The crossing
 band, the repeaters' places and the bus's layers are open (``runs/t6_top_channel_ends.rst``).
 
+In run T7 each wire got a drive buffer in the west end and a landing buffer in the east end,
+and the two long nets over the engines were held: each came out at 70 to 78 fF and 424 ps
+of wire delay. In run T8 the router's first routes of the same held wires, before its
+congestion iterations, lie mostly on M6 and meet the stage path by about 110 ps; after 30
+iterations the wires carried 130 to 145 um of M7 each on average (up to 650 um on the worst
+bits), where the climb to the crossing height is 45 um on average, and the low layers of the
+middle channel, taken down to 40% of their tracks at global route, about 60 um
+(``runs/t8_top_bus_layers.rst``). The bus's M6 rows beside the channel ends and in the column
+are what the congestion iterations fight over; the bus's layers and band stay open.
+
 Hold at an input counts from the mean clock arrival at the port registers. A first-
 stage register clocked 50 ps late needs about 60 ps of data delay after its pin at
 FF, and the port's driver and buffer give 17 to 56 ps, so hold repair puts one or two
@@ -745,8 +755,11 @@ the west end. An early second-stage register can likewise miss hold at ``pkt_out
 a few ps at FF, and gets a delay cell in the east end.
 
 Clocking. The port registers now sit 200 to 270 um from the column, at mid-height.
-Their clock comes along the middle channel, and the clock script balances each end's
-leaf buffers to the ``clk`` register mean like every other unit (see Clocks).
+Their clock comes along the middle channel from a tap on the column's tree. The west end
+(the stage path's launch) is tapped first, ahead of its target by a margin for the later
+tree at global route; the east end (the capture) is tapped no earlier than the west end
+came plus its 35 ps lead, at the tree and at global route, so that the stage path never
+captures before it launches (see Clocks).
 
 Power grid
 ----------

@@ -382,5 +382,27 @@ abstract and are estimates.
      - not run
      - channel ends 80 to 120 ps after the mean; stage path segments with about 200 um of M7 each
      - ``t6_top_channel_ends.rst``
+   * - T7
+     - ``acl_top``
+     - a99c380: held bus wires with drive and landing buffers, ends tapped 100 ps early; E6c's views
+     - global route (converged; setup repaired there)
+     - -219.0 at SS after repair (-316.8 before), through-bus stage path
+     - -2,912.7 at SS
+     - -138.3 at FF, -133.3 at SS, not repaired at this stage
+     - 0
+     - not run
+     - held wires 70 to 78 fF, 424 ps each; launch 183 ps after capture
+     - ``t6_top_channel_ends.rst``
+   * - T8
+     - ``acl_top``
+     - f78bcce and 05d2872: east end tapped after the west end, middle channel's M2 and M4 at 40% at global route; rebuilt E6c's views
+     - global route (GRT-0116 after 30 iterations; first start stopped on wrapped capacities)
+     - -17.1 at SS after the tree; none at global route
+     - -17.1 at SS after the tree
+     - +4.1 at FF after the tree
+     - 18 (14 of 16 gcells at the column's east edge)
+     - not run
+     - held wires 130 to 145 um of M7 each on average after the congestion iterations
+     - ``t8_top_bus_layers.rst``
 
 ``size.rst`` records the cell counts and the choice of ``INTERVALS``.

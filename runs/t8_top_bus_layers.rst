@@ -1,0 +1,119 @@
+T8: the top's through-bus layers at global route
+================================================
+
+Run T8 takes the top from synthesis to global route on the views of the rebuilt E6c (the
+machine had been replaced, and the top's build with it), 8 threads a stage, beside the
+kit update's run K7. It answers two causes that T7 left on the through-bus stage path: the
+capture end tapped 100 ps early while the launch end could not be, and held bus wires of
+about 225 um at 424 ps of wire delay each.
+
+Change (commit f78bcce)
+-----------------------
+
+- The west channel end is tapped first; the east end, which captures the stage path that
+  the west end launches, is tapped no earlier than the west end came plus its 35 ps lead, at
+  the tree stage (``after_cts.tcl``) and in the clock balance at global route
+  (``routed_end_lags`` in ``clock_rebalance.tcl``). The tap tries twelve candidate nets
+  instead of four and logs each.
+- Global route takes 0.6 of the tracks off M2 and M4 in the middle channel between its two
+  ends, and off M3 and M5 in the two channels beside the column
+  (``set_global_routing_region_adjustment``, ``ACL_TOP_CHANNEL_ADJUSTMENT``), so that a held
+  bus wire leaves the channel over the engine, where only M6 and M7 are open.
+
+Tree
+----
+
+Synthesis to the tree took 17 minutes::
+
+    after_cts: leaves balanced with 4 taps and +816 trim buffers, worst +51.2 ps on the mean
+    choose_taps: west on clknet_2_2_0_clk_regs, +97.3 ps on its target   (best of 12 tries, +97.3 to +152.7)
+    choose_taps: east on clknet_2_1_0_clk_regs, -14.2 ps on its target   (best of 12 tries)
+    after_cts: west end of the middle channel fed from the column, +97.3 ps on its target
+    after_cts: east end of the middle channel fed from the column, -14.2 ps on its target (+97.3 ps for the west end)
+    after_cts: leaves balanced with 0 taps and +2 trim buffers, worst +169.9 ps on the mean
+    4_cts: slow setup -17.1 ps (one endpoint), hold +7.7; fast hold +4.1
+
+So at the tree the west end comes at the mean less 38 ps and the east end 35 ps after it,
+as the plan has them. The west end still cannot be tapped 100 ps ahead: none of the twelve
+nets tried, level-2 trunk nets among them, brought it nearer than 97 ps late on that target;
+the level-1 nets, which brought the east end 72 ps ahead of its own, were not among the
+west end's tries. The last leaf pass found a leaf 169.9 ps late (51.2 ps after the first
+balance); one of the steps after the balance (the channel ends' taps on trunk nets, the
+SRAMs' taps, the engine lines) moved it, but which leaf and which step was not read.
+
+First start of global route: the router's count wrapped round
+-------------------------------------------------------------
+
+The first start of global route printed 880 warnings ``GRT-0113``/``GRT-0114`` ('Underflow in
+reduce: cap, reducedCap: 0, 65533'), and its resource table gave M2 and M4 thirty times their
+tracks (-2,899% and -3,096% reduction). The boxes reached the engines' edges and the die's,
+where gcells have no M2 or M4 capacity left, and the reduction wrapped round. It was stopped
+at its 20th congestion iteration. In probes on T8's tree database (``global_route
+-congestion_iterations 0 -allow_congestion``, 2 threads) the same boxes gave the same 880
+warnings, and boxes kept 1 um inside those edges gave none and the expected reductions (M2
+32.5%, M4 30.3%, M3 36.1%, M5 36.5%, the stock 0.25 included). The boxes now keep 1 um inside
+(commit 05d2872), and the global-route stage stops on either message, or on a missing log;
+on the first start's log the check stops with the three first messages, and on a missing log
+with 'no global-route log'.
+
+The same probes, on the router's first routes with their congestion left, before any repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Overflow (M6 of it)
+     - Held wire ``bus_drive_*``, guide um a wire
+     - Stage path through ``bus_cross_east``
+     - Worst setup
+   * - no region adjustment
+     - 11,865 (9,736)
+     - M2 32, M4 35, M6 106, M7 23
+     - +109.1 ps
+     - -7.9 ps
+   * - channel M2/M4 and column-side M3/M5 at 0.6, 1 um inset
+     - 14,414 (12,338)
+     - M2 17, M4 16, M6 140, M7 39
+     - +112.7 ps
+     - -2.7 ps
+   * - the same, crossing buffers moved into rows clear of the mesh's via stacks
+     - 14,450 (12,314)
+     - M2 17, M4 15, M6 142, M7 39
+     - +96.3 ps
+     - -4.0 ps
+
+Guide lengths are sums of guide boxes and so upper bounds. Before the congestion iterations
+the held wires are short and mostly on M6, and the stage path meets setup by about 110 ps: the
+probes point to the congestion iterations and the repairs after them as the source of T6b's
+and T7's slow wires, rather than the first routes (T6b's and T7's own databases were not
+probed this way). Moving the crossing buffers off the via stacks' rows changed nothing,
+and was not kept.
+
+Second start (commit 05d2872)
+-----------------------------
+
+Global route ran its 30 congestion iterations (51 minutes) and stopped with ``GRT-0116`` and
+18 overflow (M6 17, M4 1); overflow summed over the congestion reports fell from 1,802 after 5
+iterations to 736, 217, 73 and 42 after 25. 14 of the last 16 overflowing gcells lie at the
+column's east edge (x 305 um, y 91 to 124 um), beside the column-side box; the others at the
+channel ends' inner edges. After 5 and 10 iterations the overflow lay in the rows beside the
+middle channel at the ends' inner halves (x 60 to 120 um and 420 to 540 um) and in the column
+at y 90 to 150 um.
+
+The failed database's guides (``5_1_grt-failed.odb``; um a wire, summed over the 576 bits)::
+
+    bus_drive       -> bus_cross_west   M2 14  M3 11  M4 17  M5 19  M6 178  M7 130
+    bus_cross_west  -> bus_cross_east   M2  9  M3  6  M4 19  M5 11  M6  62  M7   7
+    bus_cross_east  -> bus_land         M2 13  M3 12  M4 17  M5 18  M6 179  M7 145
+    worst bits: bus_drive_285 295 um of M6 and 499 um of M7; bus_cross_east_278 295 and 648
+
+The congestion iterations took the held wires far up and down M7 in search of free M6
+rows: 130 to 145 um of M7 on average where the climb to the crossing height is 45 um on
+average and 90 um at most. The low layers now carry about 60 um a wire. T8 has no timing on
+the router's parasitics (the stage failed before its repair and reports).
+
+T8c
+---
+
+Commit 36d9b07 drops the column-side boxes and allows 50 congestion iterations; the
+global-route stage runs again from T8's tree database.
