@@ -39,7 +39,7 @@ commit that adds this paragraph. Its flow is that of commit f6b62d2 (E6's routed
 from the flow of commit 81f4e55, with the ECO stage of f6b62d2). Top figures are from the
 whole sign-off run of run T4a (its final stage from the routed database), recorded in
 commit 9ae22db, built against the views of the engine's run E4c and signed off with E5b's
-(see `runs/t4_top_clock_and_eco.rst`). The top's flow committed since (runs T5 to T6b) has
+(see `runs/t4_top_clock_and_eco.rst`). The top's flow committed since (runs T5 to T8) has
 not reached a sign-off run. E6c was rebuilt at commit e6edeb7 after the machine that held
 its build was replaced, and signed off again with the same figures (`runs/e6_engine_rebuild.rst`).
 Figures of the engine's ECO build (the kit update) are from the whole sign-off run of run K7,
@@ -153,7 +153,13 @@ Open, each with its figure in `signoff/pending`:
   took 1,225 ps from clock to data and ended at -103.8 ps of setup at SS after repair; the
   channel ends came 80 to 120 ps after the mean (hold -135.8 ps at FF on `pkt_in`), and
   the engines' clock balance overshot by up to 42 ps (its step is now the largest buffer
-  delay seen). The top has not been routed since T4.
+  delay seen). T7 held the bus wires between drive, crossing and landing buffers and ended
+  at -219.0 ps (each held wire 424 ps; the capture end tapped 100 ps early while the launch
+  end could not be). T8 (`runs/t8_top_bus_layers.rst`) taps the capture end after the
+  launch end and takes the middle channel's M2 and M4 down to 40% at global route: the
+  router's first routes meet the stage path by about 110 ps, but its congestion iterations
+  took the held wires through 130 to 145 um of M7 each on average and ended with 18
+  overflow after 30 iterations. The top has not been routed since T4.
 - The top's `lvs` wells item names 2,784 n-wells inside the engines without a tap, while
   the engine's own run passes the same GDS and `make wells-check` finds every island of the
   flattened top tapped. The row is `tool:`, tried again on T4a with signoff 1.6d, and
