@@ -742,10 +742,13 @@ and the two long nets over the engines were held: each came out at 70 to 78 fF a
 of wire delay. In run T8 the router's first routes of the same held wires, before its
 congestion iterations, lie mostly on M6 and meet the stage path by about 110 ps; after 30
 iterations the wires carried 130 to 145 um of M7 each on average (up to 650 um on the worst
-bits), where the climb to the crossing height is 45 um on average, and the low layers of the
-middle channel, taken down to 40% of their tracks at global route, about 60 um
-(``runs/t8_top_bus_layers.rst``). The bus's M6 rows beside the channel ends and in the column
-are what the congestion iterations fight over; the bus's layers and band stay open.
+bits), where the climb to the crossing height is 45 um on average, and still about 60 um on
+the low layers with the middle channel's M2 and M4 taken down to 40% of their tracks
+(``runs/t8_top_bus_layers.rst``). Taking the channel's low layers away also pushed the ends'
+clock feeds, which run along the channel, out over the engines (run T8c, 255 to 497 um of
+guides a segment), so that adjustment is not kept. The bus's M6 rows beside the channel ends
+and in the column are what the congestion iterations fight over; the bus's layers and band
+stay open.
 
 Hold at an input counts from the mean clock arrival at the port registers. A first-
 stage register clocked 50 ps late needs about 60 ps of data delay after its pin at

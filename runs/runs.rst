@@ -404,5 +404,16 @@ abstract and are estimates.
      - not run
      - held wires 130 to 145 um of M7 each on average after the congestion iterations
      - ``t8_top_bus_layers.rst``
+   * - T8c
+     - ``acl_top``
+     - 36d9b07: middle channel's M2 and M4 at 40%, column sides untouched, 50 iterations; rebuilt E6c's views
+     - global route (converged after 30 iterations; setup repair stopped)
+     - -815.8 at SS before repair, -464.8 when the repair was stopped, through-bus stage path
+     - not read
+     - not read
+     - 0
+     - not run
+     - channel ends' clock feed segments 255 to 497 um of guides each; the boxes were dropped
+     - ``t8_top_bus_layers.rst``
 
 ``size.rst`` records the cell counts and the choice of ``INTERVALS``.

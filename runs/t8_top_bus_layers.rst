@@ -112,8 +112,41 @@ rows: 130 to 145 um of M7 on average where the climb to the crossing height is 4
 average and 90 um at most. The low layers now carry about 60 um a wire. T8 has no timing on
 the router's parasitics (the stage failed before its repair and reports).
 
-T8c
----
+T8c: the middle channel's boxes alone
+-------------------------------------
 
 Commit 36d9b07 drops the column-side boxes and allows 50 congestion iterations; the
-global-route stage runs again from T8's tree database.
+global-route stage ran again from T8's tree database (8 threads). Global route converged
+after 30 iterations (2,682 s) with no overflow and 1,264,413 um of wire. On the router's
+parasitics the top's register mean at SS came at 939.8 ps, and the clock balance put 27
+buffers in front of the engines (110 to 157 ps early) and 9 at ``axi_clk`` (181 ps early),
+none in front of the channel ends. The stage path before the setup repair
+(``5_grt_setup_before_repair.rpt``)::
+
+    1298.5   clock network delay at stage_one[333] (launch)
+     157.8   clock to QN (SDFHx1)
+      80.1   bus_drive_259 (BUFx12f), driving 68.8 fF
+     466.8   bus_cross_west_259, at the end of the held west wire
+      79.0   bus_cross_east_259 (BUFx12f), driving 101.9 fF
+     725.8   bus_land_259, at the end of the held east wire
+      88.4   _20578_ (INVx1), into data_out[333]
+    1138.5   clock network delay at data_out[333] (capture)
+    -815.8   slack
+
+The setup repair was stopped at -464.8 ps, after about 4,150 moves on ``data_out[367]``, to land.
+Both channel ends came about 200 to 360 ps after the register mean, and the launch 160 ps after
+the capture. The guides of the unrepaired database (``5_1_grt_unrepaired.odb``) show why: each of
+the six ``clk_*_feed_*_net`` segments of the ends' clock feeds (about 55 um apart along the
+middle channel) took 255 to 497 um of guides,
+up to 271 um of it on M7 (``clk_east_feed_2_net``: M6 113, M7 271), and the held bus wires
+kept T8's pattern (M6 177, M7 122 and 68 um of M2 to M5 a wire on average; the path's bit
+259, 822 um of guides on the east wire). Taking the channel's low layers away pushed the
+clock feeds, which run along the channel, out over the engines, and did not straighten the
+bus wires. The boxes are dropped (next commit); the stage's stop on a wrapped capacity and
+the 50 iterations stay.
+
+What T7, T8 and T8c show together: the router's first routes of the held wires are short and
+meet the stage path, and its congestion iterations lengthen them on M7 in search of free M6
+rows. Next is to give the bus M6 rows that nothing else takes (the pin wires, the header and
+result wires and the engines' crossings share them now), or wires short enough to be
+repeated where rows exist; neither was tried here.

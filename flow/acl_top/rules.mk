@@ -87,8 +87,9 @@ $(ACL_TOP_RESULTS)/4_cts.odb: $(ACL_TOP_RESULTS)/3_place.odb $(ACL_TOP_STAMPS)/c
 	rm -f $(ACL_TOP_RESULTS)/4_*
 	$(ACL_TOP_ORFS) do-cts
 
-# The stage stops where the router's capacity wrapped round on a region adjustment (see
-# before_global_route.tcl).
+# The stage stops where the router's capacity wrapped round: in run T8's first start, region
+# adjustments that reached the engines' edges took capacity off gcells that had none, and M2
+# and M4 came out with thirty times their tracks (GRT-0113, GRT-0114, 'Underflow in reduce').
 ACL_TOP_GRT_LOG ?= $(ACL_TOP_BUILD)/logs/asap7/acl_top/base/5_1_grt.log
 $(ACL_TOP_RESULTS)/5_1_grt.odb: $(ACL_TOP_RESULTS)/4_cts.odb $(ACL_TOP_STAMPS)/grt.sha
 	rm -f $(ACL_TOP_RESULTS)/5_* $(ACL_TOP_RESULTS)/route.guide

@@ -159,7 +159,9 @@ Open, each with its figure in `signoff/pending`:
   launch end and takes the middle channel's M2 and M4 down to 40% at global route: the
   router's first routes meet the stage path by about 110 ps, but its congestion iterations
   took the held wires through 130 to 145 um of M7 each on average and ended with 18
-  overflow after 30 iterations. The top has not been routed since T4.
+  overflow after 30 iterations; T8c converged, but the channel ends' clock feeds detoured
+  out of the channel too (stage path -815.8 ps before repair), and the channel adjustment
+  was dropped. The top has not been routed since T4.
 - The top's `lvs` wells item names 2,784 n-wells inside the engines without a tap, while
   the engine's own run passes the same GDS and `make wells-check` finds every island of the
   flattened top tapped. The row is `tool:`, tried again on T4a with signoff 1.6d, and
