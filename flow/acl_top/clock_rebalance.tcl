@@ -120,7 +120,14 @@ proc delay_early {lags_command driver_command tolerance} {
     # The largest step seen, so that no unit passes its target: with the smallest, T6b's second
     # round put three and five buffers where one had moved the engines 14.0 to 26.4 ps, and
     # they ended 17.5 to 42.1 ps late.
-    set step [expr {max(1.0, [tcl::mathfunc::max {*}$moved])}]
+    # A round in which no unit moved toward its target by 1 ps ends the balance: in run T9 one
+    # buffer in front of the east channel end left it 26.7 ps further from its target (why was
+    # not read), the step fell to its 1 ps floor, and the next round put 123 buffers there.
+    set step [tcl::mathfunc::max {*}$moved]
+    if {$step < 1.0} {
+      puts [format "clock_rebalance: no unit moved toward its target (largest move %+.1f ps a buffer), balance ends" $step]
+      break
+    }
   }
   return $added
 }
@@ -177,7 +184,11 @@ proc delay_early_axi_clk {tolerance} {
     set after [axi_clk_lead]
     puts [format "clock_rebalance: %d buffers at the axi_clk port, axi_clk %+.1f ps ahead of clk (was %+.1f)" $count $after $lead]
     if {$round > 0} {
-      set step [expr {max(1.0, ($lead - $after) / $count)}]
+      set step [expr {($lead - $after) / $count}]
+      if {$step < 1.0} {
+        puts [format "clock_rebalance: axi_clk moved %+.1f ps a buffer, balance ends" $step]
+        break
+      }
     }
   }
   return $added
