@@ -415,5 +415,16 @@ abstract and are estimates.
      - not run
      - channel ends' clock feed segments 255 to 497 um of guides each; the boxes were dropped
      - ``t8_top_bus_layers.rst``
+   * - T9, T9b
+     - ``acl_top``
+     - 799154a, 911a17a: T8's taps without region adjustment; balance ends on a round that moves nothing
+     - global route (converged; T9 stopped in its balance, T9b's repair stopped)
+     - -501.2 at SS before repair (T9b), through-bus stage path
+     - not read
+     - not read
+     - 0
+     - not run
+     - west end 191 ps after the mean at global route (38 ps ahead at the tree); held wires 290 and 489 ps
+     - ``t8_top_bus_layers.rst``
 
 ``size.rst`` records the cell counts and the choice of ``INTERVALS``.

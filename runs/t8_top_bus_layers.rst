@@ -150,3 +150,41 @@ meet the stage path, and its congestion iterations lengthen them on M7 in search
 rows. Next is to give the bus M6 rows that nothing else takes (the pin wires, the header and
 result wires and the engines' crossings share them now), or wires short enough to be
 repeated where rows exist; neither was tried here.
+
+T9: main's flow at global route
+-------------------------------
+
+Commit 799154a (the channel ends' taps of T8, no region adjustment, 50 congestion
+iterations) ran the global-route stage again from T8's tree database. Global route converged
+in about 23 minutes (overflow 2,487 after 5 iterations, 457 after 10, 54 after 15). The clock
+balance then brought the engines within 2.1 ps of their targets, but one buffer in front of
+the east channel end's driver left it further from its target (-92.1 to -118.8 ps); the step,
+the largest move seen, fell to its floor of 1 ps, and the next round put 123 buffers in front
+of the end. The stage was stopped there. A round that moves no unit toward its target by
+1 ps now ends the balance (commit 911a17a), for ``axi_clk`` as well.
+
+T9b (commit 911a17a) ran the stage again from the same tree database. Global route converged
+as in T9, and the balance stopped after the east end's one buffer::
+
+    clock_rebalance: east 1 buffers in front of its clock driver, registers -118.8 ps on the target (was -92.1)
+    clock_rebalance: no unit moved toward its target (largest move -26.7 ps a buffer), balance ends
+    after_global_route: 12 buffers delay the engines, 1 the channel ends, 4 axi_clk
+
+On the router's parasitics the register mean at SS is 851.2 ps. The stage path before the
+setup repair (``5_grt_setup_before_repair.rpt``)::
+
+    1042.2   clock network delay at stage_one[315] (launch, 191 ps after the mean)
+     189.1   clock to QN (SDFHx1, 248 ps of slew)
+      90.2   bus_drive_239 (BUFx12f), driving 60.4 fF
+     290.2   bus_cross_west_239, at the end of the held west wire
+     177.8   bus_cross_east_239 (BUFx12f), driving 68.7 fF
+     489.3   bus_land_239, at the end of the held east wire
+      29.2   _20596_ (INVx1)
+     817.8   clock network delay at data_out[315] (capture, 33 ps before the mean)
+    -501.2   slack
+
+The west end, 38 ps ahead of the mean at the tree, came 191 ps after it at global route, and
+its capture end could not be delayed to follow it; the held wires still took 290 and 489 ps.
+The setup repair was stopped to land, so T9b has no repaired figures. Main's top flow is
+that of T9b: at global route it is worse than T6b's (-408.8 ps before repair) and T7's
+(-316.8 ps).

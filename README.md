@@ -39,7 +39,7 @@ commit that adds this paragraph. Its flow is that of commit f6b62d2 (E6's routed
 from the flow of commit 81f4e55, with the ECO stage of f6b62d2). Top figures are from the
 whole sign-off run of run T4a (its final stage from the routed database), recorded in
 commit 9ae22db, built against the views of the engine's run E4c and signed off with E5b's
-(see `runs/t4_top_clock_and_eco.rst`). The top's flow committed since (runs T5 to T8) has
+(see `runs/t4_top_clock_and_eco.rst`). The top's flow committed since (runs T5 to T9b) has
 not reached a sign-off run. E6c was rebuilt at commit e6edeb7 after the machine that held
 its build was replaced, and signed off again with the same figures (`runs/e6_engine_rebuild.rst`).
 Figures of the engine's ECO build (the kit update) are from the whole sign-off run of run K7,
@@ -161,7 +161,9 @@ Open, each with its figure in `signoff/pending`:
   took the held wires through 130 to 145 um of M7 each on average and ended with 18
   overflow after 30 iterations; T8c converged, but the channel ends' clock feeds detoured
   out of the channel too (stage path -815.8 ps before repair), and the channel adjustment
-  was dropped. The top has not been routed since T4.
+  was dropped. T9b, main's flow, reads -501.2 ps on the stage path before repair at global
+  route: the west channel end, 38 ps ahead of the mean at the tree, came 191 ps after it.
+  The top has not been routed since T4.
 - The top's `lvs` wells item names 2,784 n-wells inside the engines without a tap, while
   the engine's own run passes the same GDS and `make wells-check` finds every island of the
   flattened top tapped. The row is `tool:`, tried again on T4a with signoff 1.6d, and
