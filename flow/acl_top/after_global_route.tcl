@@ -26,7 +26,7 @@ global_route -start_incremental
 estimate_parasitics -placement
 repair_design_helper
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental {*}[incremental_route_args]
 estimate_parasitics -global_routing
 
 # CONSTRAINTS ON THE ROUTER'S PARASITICS
@@ -56,7 +56,7 @@ global_route -start_incremental
 detailed_placement
 set congestion $::env(REPORTS_DIR)/congestion_post_repair.rpt
 file delete $congestion
-global_route -end_incremental -congestion_report_file $congestion
+global_route -end_incremental {*}[incremental_route_args] -congestion_report_file $congestion
 if {[file exists $congestion] && [file size $congestion]} {
   error "after_global_route: overflow after the repair, see $congestion"
 }

@@ -31,13 +31,18 @@ proc axi_clk_lead {} {
   return [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow]}]
 }
 
+# The stage's own incremental routes route as the first global route did (grt.mk).
+proc incremental_route_args {} {
+  return [expr {$::env(ENABLE_RESISTANCE_AWARE) ? {-resistance_aware} : {}}]
+}
+
 # Runs a change of the tree inside an incremental route, then prices the wires on the router's
 # parasitics again.
 proc routed_change {script} {
   global_route -start_incremental
   uplevel 1 $script
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental {*}[incremental_route_args]
   estimate_parasitics -global_routing
 }
 

@@ -12,4 +12,14 @@ export POST_GLOBAL_ROUTE_TCL = $(ACL_TOP_FLOW)/after_global_route.tcl
 export ACL_TOP_ROUTING_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.0 M7 0.10
 # Congestion iterations: with the middle channel's M2 and M4 taken down to 40% (run T8, since
 # dropped) 30 left 18 overflow, and T8c converged after 30; T6b had needed 24.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
+# Resistance-aware routing and 10% of the nets with the worst slack as critical (probe on T8's
+# tree database, 4 threads a probe): with the stock router the channel ends' clock feeds took
+# 150 to 250 um of guides for each 55 um segment, the west end came 96 ps after its target and
+# the through-bus stage path read -293.8 ps before any repair or balance; with both, the feeds
+# ran straight on M6 (75 to 80 um), the west end came 14 ps before its target, the held bus
+# wires lost a quarter of their M7, and the stage path met by 8.0 ps (worst -8.8 ps). The
+# critical nets alone (10%) left every route as it was. Our incremental routes take the same
+# switch (clock_rebalance.tcl).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose \
+  -critical_nets_percentage 10
+export ENABLE_RESISTANCE_AWARE = 1
