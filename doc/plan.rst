@@ -372,18 +372,24 @@ which does not depend on the phase of ``axi_clk`` against ``clk``.
   the crowded west end. The unit balance of the tree stage leaves the ends' leaf
   buffers on their feeds, with no trim buffers, and each end is tapped once the
   balance has settled the mean, 20 ps ahead of its target
-  (``ACL_TOP_END_ROUTE_MARGIN``). On the router's parasitics in run T6b the ends came
-  about 80 ps (SS) to 120 ps (FF) after the mean instead, so the margin is too small and
-  is open. In run T5j4 the balance had moved the west end's
+  (``ACL_TOP_END_ROUTE_MARGIN``, now 100 ps). On the stock router's parasitics in run
+  T6b the ends came about 80 ps (SS) to 120 ps (FF) after the mean instead, and in run
+  T9b the west end 191 ps after it, because the feeds detoured over the engines. Routed
+  resistance-aware (run T10), the feeds run straight, the east end came 33 ps ahead of
+  its target, and three buffers at global route put both ends within 2 ps of theirs.
+  In run T5j4 the balance had moved the west end's
   leaves onto the column's tree and given every end leaf three trim buffers: the ends
   came 60 to 120 ps after the mean, and the two ends' clocks parted 151 ps after the
   port, so that with the 5% derate the stage path's launch came 125 ps after its
   capture at SS. The clock report gives every port register group's arrival against
   the mean.
-- The tree stage balances on the placement estimate. On the global router's
+- The tree stage balances on the placement estimate. On the stock global router's
   parasitics the top's register tree came about 60 ps later, while the engine lines and
   ``axi_clk``'s tree did not (runs T5f, T5g and T5j), so the engines' registers lead
-  the top's by 55 to 73 ps and ``axi_clk``'s by 65 ps there. Taking hold-back and trim
+  the top's by 55 to 73 ps and ``axi_clk``'s by 65 ps there. Routed resistance-aware
+  (run T10) the register tree is not slower, and the tree stage's hold-back of the top's
+  tree leaves ``u_dst_addr`` and ``u_src_addr`` 28 ps after the mean at SS; the hold-back's
+  allowance for the router is open. Taking hold-back and trim
   buffers out of the tree at global route moved the engines as intended (latest engine
   +3.5 ps on the mean, run T5j3), but every way of taking a buffer out in the router's
   session stopped the stage (the parasitic estimator's EST-0104, or a crash in the
@@ -746,9 +752,15 @@ bits), where the climb to the crossing height is 45 um on average, and still abo
 the low layers with the middle channel's M2 and M4 taken down to 40% of their tracks
 (``runs/t8_top_bus_layers.rst``). Taking the channel's low layers away also pushed the ends'
 clock feeds, which run along the channel, out over the engines (run T8c, 255 to 497 um of
-guides a segment), so that adjustment is not kept. The bus's M6 rows beside the channel ends
-and in the column are what the congestion iterations fight over; the bus's layers and band
-stay open.
+guides a segment), so that adjustment is not kept.
+
+The global router routes resistance-aware (``grt.mk``). On T8's tree database the stock
+router's congestion iterations took the ends' clock feeds up and down M7 round the bus wires
+(up to 119 um of M7 on a 55 um segment), so that the west end came 96 ps after its target
+and the stage path read -293.8 ps before any repair. Routed resistance-aware, every feed
+segment ran straight on M6, the held bus wires lost a quarter of their M7, the top's wire
+fell by a tenth, and the stage path met setup by 8.0 ps before repair. Run T10 met setup at
+global route after repair, +17.1 ps at SS (``runs/t10_top_resistance_aware.rst``).
 
 Hold at an input counts from the mean clock arrival at the port registers. A first-
 stage register clocked 50 ps late needs about 60 ps of data delay after its pin at

@@ -150,6 +150,20 @@ $(ACL_TOP_REPORTS)/place.png: $(ACL_TOP_RESULTS)/3_place.odb $(ACL_TOP_ROOT)/flo
 $(ACL_TOP_BUILD)/power_sources.toml: $(ACL_TOP_RESULTS)/2_floorplan.odb $(ACL_TOP_ROOT)/flow/acl_top/bumps.tcl
 	ACL_TOP_DB=$< ACL_TOP_OUT=$@ openroad -no_init -no_splash -threads $(ACL_TOP_THREADS) -exit $(ACL_TOP_ROOT)/flow/acl_top/bumps.tcl
 
+# The congestion map of the tree's database routed afresh in the picture's own session, with
+# the global-route stage's layers, adjustments and resistance-aware routing (grt.mk). Only a
+# GUI session fills the router's heat map.
+ACL_TOP_CONGESTION_PNG := $(ACL_TOP_REPORTS)/acl_top_congestion.png
+.PHONY: acl_top-congestion-image
+acl_top-congestion-image: $(ACL_TOP_RESULTS)/4_cts.odb
+	mkdir -p $(ACL_TOP_REPORTS) $(ACL_TOP_ROOT)/doc/images
+	cd $(ACL_TOP_BUILD) && IMAGE_ODB=$< IMAGE_KIND=congestion IMAGE_WIDTH=900 IMAGE_PNG=$(ACL_TOP_CONGESTION_PNG) \
+	    QT_QPA_PLATFORM=offscreen MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+	    ROUTING_ADJUSTMENTS="$$(sed -n 's/^export ACL_TOP_ROUTING_ADJUSTMENTS = //p' $(ACL_TOP_ROOT)/flow/acl_top/grt.mk)" \
+	    IMAGE_ROUTE_ARGS=-resistance_aware \
+	    openroad -gui -no_init -no_splash -threads $(ACL_TOP_THREADS) $(ACL_TOP_ROOT)/flow/common/layout_image.tcl
+	cp $(ACL_TOP_CONGESTION_PNG) $(ACL_TOP_ROOT)/doc/images/
+
 .PHONY: acl_top-place-report acl_top-place-image acl_top-bumps
 acl_top-place-report: $(ACL_TOP_REPORTS)/place_timing.txt
 acl_top-place-image: $(ACL_TOP_REPORTS)/place.png

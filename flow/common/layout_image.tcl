@@ -12,7 +12,9 @@ if {$::env(IMAGE_KIND) eq "congestion"} {
     } else {
         set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
     }
-    global_route -allow_congestion -congestion_iterations 30 \
+    # IMAGE_ROUTE_ARGS adds the level's own router switches (the top's -resistance_aware).
+    set route_args [expr {[info exists ::env(IMAGE_ROUTE_ARGS)] ? $::env(IMAGE_ROUTE_ARGS) : {}}]
+    global_route -allow_congestion -congestion_iterations 30 {*}$route_args \
         -congestion_report_file [file rootname $::env(IMAGE_PNG)].rpt
 
     # The heat map is filled only in a GUI session (openroad -gui under QT_QPA_PLATFORM=

@@ -1,0 +1,116 @@
+T10: the top with resistance-aware global routing
+=================================================
+
+Run T10 takes the top from T8's tree database (commit f78bcce's tree, on the views of the
+rebuilt E6c) through global route, detailed route, the ECO and the final stage with the flow
+of commit 72dfd0c. It answers what T8, T8c and T9b left on the through-bus stage path: the
+congestion iterations of the global router lengthened the held bus wires on M7 and the
+channel ends' clock feeds along the middle channel, so that the west end came 191 ps after
+the register mean and the held wires took 290 and 489 ps (T9b, -501.2 ps before repair).
+
+Probes on T8's tree database
+----------------------------
+
+Each probe routed T8's ``4_cts.odb`` globally with the flow's layers and adjustments and 50
+congestion iterations, 4 threads, four probes side by side, then read on the router's
+parasitics at SS, before any repair or clock balance: the guides of the held bus wires
+(guide boxes summed per layer, so upper bounds), the guides of the channel ends' clock feed
+segments (about 55 um each along the middle channel), the channel ends' lateness on their
+targets (``routed_end_lags``) and the stage path through ``bus_cross_east``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe, router switches
+     - Route (s), wire (um)
+     - Held wires west / east, M6 and M7 um a wire
+     - Feed segments, um of guides
+     - Channel ends on their targets (ps)
+     - Stage path (ps)
+     - Worst setup, TNS (ps)
+   * - A, none (main's flow before this run)
+     - 763, 1,164,023 at the start
+     - 134 and 75 / 131 and 81
+     - 98 to 233
+     - west +96.3, east -71.2
+     - -293.8 (launch 962.2, capture 799.2)
+     - -293.8, -10,033.7
+   * - B, ``-critical_nets_percentage 10``
+     - 761
+     - as A
+     - as A
+     - as A
+     - as A
+     - as A
+   * - C, ``-critical_nets_percentage 30``
+     - 843, 1,169,813 at the start
+     - 133 and 74 / 131 and 85
+     - 100 to 260
+     - west +93.8, east -42.3
+     - -431.1
+     - -431.1, -17,275.5
+   * - D, ``-resistance_aware -critical_nets_percentage 10``
+     - 1,193, 1,084,501
+     - 132 and 56 / 130 and 61
+     - 78 to 85, 75 to 80 of it on M6
+     - west -14.3, east -34.2
+     - +8.0 (launch 767.3, capture 671.8)
+     - -8.8, -19.5
+   * - E, ``-resistance_aware``
+     - 1,282, 1,084,501
+     - as D
+     - as D
+     - as D
+     - as D
+     - as D
+
+The stock router takes the feeds of the channel ends' clocks up and down M7 round the bus
+wires (A: up to 119 um of M7 on a 55 um segment), so that the west end, which launches the
+stage path, comes 96 ps after its target, and the east end, which captures it, 71 ps before
+its own. Resistance-aware routing keeps each feed segment straight on M6, takes a quarter of
+the M7 off the held bus wires and a tenth off the top's total wire, and the register tree
+comes 76 ps earlier (register mean 761.6 ps against 837.3). The stage path then meets setup
+before any repair. The critical nets changed no route alone (B is A to the last figure) and
+nothing beside resistance-aware routing (E is D); the flow carries both, as this run was
+made with both, and the 10% could go.
+
+Change (commit 72dfd0c)
+-----------------------
+
+- ``grt.mk``: ``ENABLE_RESISTANCE_AWARE = 1`` and ``-critical_nets_percentage 10`` in
+  ``GLOBAL_ROUTE_ARGS``.
+- The global-route stage's own incremental routes (the repair after the first route, the
+  clock balance's changes, the setup repair) take ``-resistance_aware`` too
+  (``incremental_route_args`` in ``clock_rebalance.tcl``).
+
+Global route
+------------
+
+The stage ran from T8's tree database, 8 threads, in 1,964 s. The router converged after 19
+congestion iterations with 1,071,027 um of wire (T9b: 1,184,890). On the router's parasitics
+the top's register mean at SS is 759.8 ps (T9b: 851.2). The clock balance::
+
+    clock_rebalance: east 1 buffers in front of its clock driver, registers -15.4 ps on the target (was -32.7)
+    clock_rebalance: west 1 buffers in front of its clock driver, registers -1.9 ps on the target (was -16.0)
+    clock_rebalance: east 1 buffers in front of its clock driver, registers -0.3 ps on the target (was -15.4)
+    clock_rebalance: 1 buffers at the axi_clk port, axi_clk -1.5 ps ahead of clk (was +21.5)
+    after_global_route: 0 buffers delay the engines, 3 the channel ends, 1 axi_clk
+
+So both channel ends are on their targets: the west end 35 ps ahead of the mean, the east
+end 35 ps after the west end. The engines now come late, which the balance cannot mend,
+since it only adds delay: at SS ``u_dst_addr`` and ``u_src_addr`` are +28.9 and +28.1 ps on
+the register mean, ``u_dst_port`` and ``u_src_port`` -12.5 and -12.1 ps
+(``5_clocks.txt``). The tree stage held the top's tree back for a register tree that the
+stock router made about 60 ps slower at global route; with resistance-aware routing it is not.
+The SRAM ``u_action_path.g_bank[0]`` is clocked 110.2 ps after the mean at SS.
+
+Before the setup repair the worst paths at SS are inputs: ``pkt_in[228]`` to its first-stage
+register -13.7 ps and ``hdr_data[9]`` to ``protocol_low[13]`` -12.0 ps; the stage path is not
+among the ten worst. After the repair (``5_grt_corner_slack.txt``)::
+
+    corner  setup_wns  setup_tns   hold_wns   hold_tns
+    slow         17.1        0.0        0.3        0.0
+    fast        146.8        0.0      -28.2     -426.7
+
+This is the first top since the through-bus redesign (T5) that meets setup at global route.
+Hold at FF (-28.2 ps) is left to the ECO, as the flow has it.
