@@ -53,7 +53,39 @@ global_connect
 # Only nets whose pins changed, as on the engine. Run T2 destroyed only the touched nets'
 # wires too, and the router reached 816,297 violations, on a database whose wires had lost
 # their patches to an extraction in the same session.
-eco_reroute_changed $block $before $guides_before 5
+# Every detailed route of this session stops after the route stage's iterations (route.mk),
+# since the routed database carries that stage's last markers at the column's via stacks and
+# the router would spend its 64 iterations on them. The ECO then stops only where its route
+# leaves more markers than the routed database had.
+rename detailed_route acl_top_stock_detailed_route
+proc detailed_route {args} {
+  acl_top_stock_detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) {*}$args
+}
+proc drc_markers {report} {
+  if {![file exists $report]} {
+    error "eco: no detailed-route report $report"
+  }
+  set count 0
+  set input [open $report]
+  while {[gets $input line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $input
+  return $count
+}
+if {[catch {eco_reroute_changed $block $before $guides_before 5} message]} {
+  if {![string match "eco: the router left DRC markers*" $message]} {
+    error $message
+  }
+  set routed_markers [drc_markers $::env(REPORTS_DIR)/5_route_drc.rpt]
+  set eco_markers [drc_markers $::env(REPORTS_DIR)/5_eco_drc.rpt]
+  puts "eco: $eco_markers DRC markers after the ECO's route, $routed_markers in the routed database"
+  if {$eco_markers > $routed_markers} {
+    error "eco: the ECO's route left more DRC markers than the routed database ($eco_markers against $routed_markers)"
+  }
+}
 
 # The database is written first, because extraction drops the router's patches.
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
