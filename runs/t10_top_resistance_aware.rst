@@ -114,3 +114,24 @@ among the ten worst. After the repair (``5_grt_corner_slack.txt``)::
 
 This is the first top since the through-bus redesign (T5) that meets setup at global route.
 Hold at FF (-28.2 ps) is left to the ECO, as the flow has it.
+
+Detailed route
+--------------
+
+The first start (12 threads, the flow's 64 iterations) went from 15,621 violations after
+iteration 0 to 93 after iteration 10 and 81 after 12, then stood at 73 to 131 through
+iteration 19, at 3 to 4 minutes an iteration; it was stopped there. Every violation lay on
+M6 between x 290 and 305 um and y 93 and 176 um, at the column's centre where the engines'
+vectors converge, on the left and right edges of the M5-to-M8 via stacks' M6 pads (their x
+positions repeat at the M5 straps' pitch of 2.976 um): signal wires of ``engine_vector``,
+the crossing nets and the SRAMs' read data, each against ``VDD`` or ``VSS``. Each stack's
+pad there is a ``VIA56_20_1_78_78`` array under a 1.6 um M8 strap, so M6 is closed for the
+strap's whole width at every M5 strap across the column, and the wires that end or turn
+between the pads cannot all keep their spacing. The route stage now stops after 12
+iterations (commit 7fbf299), and the ECO's route after as many, stopping only where it
+leaves more markers than the routed database had.
+
+The second start ran the same 12 iterations in 2,335 s (peak 14.2 GB) and ended with the
+same 81 violations (65 metal spacing, 16 shorts), all in the same box. Shorter stacks in
+the column's centre, or the vectors kept off M6 there, are open: the stacks carry the
+column's supply down to M5, so none was taken out here.

@@ -32,6 +32,15 @@ set guides_before [eco_net_guides $block]
 source $::env(ACL_TOP_ROOT)/flow/field_engine/eco_edits.tcl
 global_route -start_incremental
 global_connect
+# The through-bus drive buffers are dont_touch so that no buffer removal in the flow takes
+# them (before_global_place.tcl), which also stopped this repair on their sizing (run T10,
+# ODB-0368 on bus_drive_55, whose held wire reached bus_cross_west at 543.5 ps of slew).
+# They may be sized here, and are held again after it.
+set bus_drives [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] bus_drive_*]
+foreach name $bus_drives {
+  [$block findInst $name] setDoNotTouch 0
+}
+puts "eco: [llength $bus_drives] through-bus drive buffers free to be sized"
 eco_repair_slew 320 ""
 
 # Rebuffering builds a net's tree from the global route, which stopped repair_timing with
@@ -48,6 +57,9 @@ set_dont_use $delay_cells
 eco_legalize $block $before
 check_placement -verbose
 global_connect
+foreach name $bus_drives {
+  [$block findInst $name] setDoNotTouch 1
+}
 
 # NETS TO ROUTE AGAIN
 # Only nets whose pins changed, as on the engine. Run T2 destroyed only the touched nets'
