@@ -426,5 +426,16 @@ abstract and are estimates.
      - not run
      - west end 191 ps after the mean at global route (38 ps ahead at the tree); held wires 290 and 489 ps
      - ``t8_top_bus_layers.rst``
+   * - T10
+     - ``acl_top``
+     - 72dfd0c to 8770674: resistance-aware global route, router stopped after 12 iterations, drive buffers sized in the ECO; T8's tree, rebuilt E6c's views
+     - sign-off (SIGNOFF FAIL)
+     - -1.3 at SS signed off (+17.1 at global route after repair; -33.8 in the flow's final report)
+     - -1.3 signed off
+     - -29.4 at FF on 271 endpoints (``pkt_in``), signed off
+     - 0 at global route (19 iterations)
+     - 66 M6 markers at the column's via stacks; drc M6.W.2 on 1,577 stack pads
+     - stage path met; slew 229 pins (held wires, 524.7 ps); port skew 54.8 ps; drop not valid (engines drew no power)
+     - ``t10_top_resistance_aware.rst``
 
 ``size.rst`` records the cell counts and the choice of ``INTERVALS``.

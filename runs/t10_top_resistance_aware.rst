@@ -135,3 +135,97 @@ The second start ran the same 12 iterations in 2,335 s (peak 14.2 GB) and ended 
 same 81 violations (65 metal spacing, 16 shorts), all in the same box. Shorter stacks in
 the column's centre, or the vectors kept off M6 there, are open: the stacks carry the
 column's supply down to M5, so none was taken out here.
+
+ECO and final stage
+-------------------
+
+On the routed database's extraction (``5_eco_before``) the top read::
+
+    corner  setup_wns  setup_tns   hold_wns   hold_tns
+    slow        -59.0    -1159.3      -53.5     -874.3
+    fast        191.4        0.0      -71.9    -9072.9
+
+with 561 pins over the slew limit: the held bus wires' far ends (``bus_cross_west_244/A`` at
+543.5 ps, ``bus_land_343/A`` at 490.7 ps) and the ``SE`` pins of ``g_match`` and
+``g_default`` words (up to 537.0 ps). The worst setup paths were the protocol path's label
+entries (-59.0 ps), configuration rows into the engines (``u_dst_addr/cfg_row[7]``, -53.2
+ps) and clock-gate enables (-49.2 ps).
+
+The ECO stage's first start stopped on its slew repair: ``ODB-0368`` ('Attempt to change
+master of dont_touch instance bus_drive_55'). The drive buffers are held against buffer
+removal; the ECO now frees them for its repair and holds them again after it (commit
+8770674). The second start (12 threads) sized 482 drivers up for slew (192 drivers and 10
+ports still over 320 ps), repaired setup by sizing and pin swaps to -29.4 ps (145 cells
+resized, 8 pin swaps), and its hold repair found 784 endpoints and inserted one buffer
+(``RSZ-0064``, -24.0 ps left); why the hold repair inserted nothing more was not read. 944
+cells changed; 1,943 nets were routed again, and the router left 66 markers after its 12
+iterations against the routed database's 81, so the stage went on. After the ECO, and in
+the final stage on its extraction (``6_final_corner_slack.txt``)::
+
+    corner  setup_wns  setup_tns   hold_wns   hold_tns
+    slow        -33.8      -35.1      -14.8      -14.8
+    fast        177.6        0.0      -29.0      -82.1
+
+The flow's worst setup path is ``hdr_valid`` to the header's clock gate (-33.8 ps), and the
+first-stage inputs ``pkt_in`` meet setup by 7.1 ps and more. The ECO's second start and the
+final stage took about 55 minutes together on 12 threads (the final report 3 minutes of it).
+
+Sign-off
+--------
+
+``signoff run signoff/acl_top.toml -j 12 --record`` on T10's final database (signoff 1.6d,
+the pending list of T4a, 1,041 s for its longest check)::
+
+    SIGNOFF FAIL acl_top (not signed off): 21 passed; failed: routing, ir, drc, lvs, slack; open: clocks, electrical, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - T10
+     - T4a
+   * - setup, SS
+     - -1.3 ps on 1 endpoint (``g_match[1]`` to the priority encoder)
+     - -47.3 ps on 4
+   * - output setup (``pkt_out``)
+     - passes
+     - -93.4 ps on 5
+   * - hold
+     - -29.4 ps at FF on 271 endpoints (``pkt_in[198]``), -26.0 at TT, -18.4 at SS
+     - -64.5 ps at FF, -87.7 at SS
+   * - slew, SS
+     - 229 pins, worst 524.7 ps (``bus_cross_west_321/A``)
+     - 450 pins, worst 902 ps
+   * - port skew, SS
+     - 54.8 ps (``data_out[87]``), 70.0 ps at FF
+     - 111.9 ps
+   * - clock slew, TT
+     - 43.5 ps (passes)
+     - 52.2 ps
+   * - IR drop
+     - 1.564%, without the engines' power (not valid, see below)
+     - 2.567% VDD, 2.658% VSS
+   * - routing and LVS shorts
+     - 66 M6 markers and 14 shorts at the column's via stacks; LVS 5 shorts
+     - pass
+   * - drc
+     - M6.W.2 on 1,577 stack pads, V7.M7.EN.1 on 214 vias, M6.S.1 34, M6.AUX.3 22
+     - pass
+   * - lvs wells (``tool:``)
+     - 2,884 n-wells
+     - 2,784
+
+The through-bus stage path, open since T5, passes: every setup path that misses is another.
+The top's power read 49.2 mW and its drop 1.564%: sign-off takes a hardened block's power
+from the block's own run, and in this session the engine's own run had not been made yet
+(``build/signoff/field_engine`` did not exist), so the engines drew none. The same cause
+left the ``levels`` item open. Both are read again after the engine's run below. The
+drop's pending row and the ``pkt_out`` setup row were stale; the pending list now carries
+T10's figures.
+
+The drc item shows a fault of the grid itself: ASAP7 allows M6 at most 640 nm wide
+across its direction (M6.W.2), and the M5-to-M8 stacks' M6 pads are 1.6 um tall, the M8
+strap's width, on every stack of the die. The same pads close M6 at the column's centre
+and cause the routing markers. Stacks of at most 640 nm of M6 (``add_pdn_connect
+-max_rows`` or several short arrays under each strap) are the next change, and the drop
+must then be read again.

@@ -17,18 +17,22 @@ and the logic strip below. Its congestion map, `doc/images/field_engine_congesti
 is E6's tree database routed again in the picture's own session. Both are made by
 `make field_engine-images`.
 
-![acl_top final database, run T4a](doc/images/acl_top_final.png)
+![acl_top final database, run T10](doc/images/acl_top_final.png)
 
-The top's final database (run T4a, `make picture-final`): the four engines as their
+The top's final database (run T10, `make picture-final`): the four engines as their
 abstracts in the corners, the column of the top's logic and SRAMs between them, and the
-through-bus across the middle, between the north and south engines.
+through-bus across the middle, between the north and south engines. Its congestion map
+after global route, `doc/images/acl_top_congestion.png`, is T10's tree database routed
+again in the picture's own session (`make acl_top-congestion-image`).
 
 The design is not signed off. The engine, `field_engine`, passes: run E6c gave SIGNOFF
 PASS with 27 checks passing, and its rebuild from the committed files on a new machine gave
 SIGNOFF PASS again with 28 (`lock` now applies) and the same figures. The engine's kit-update ECO build
-(run K7) gives SIGNOFF PASS with its own configuration. The top, `acl_top`, is not signed off: its last whole
-sign-off run is T4a's, with the misses listed below and in `signoff/pending`, and its
-redesigned through-bus has not yet been routed.
+(run K7) gives SIGNOFF PASS with its own configuration. The top, `acl_top`, is not signed
+off: its redesigned through-bus is routed (run T10) and its stage path meets timing, but its
+sign-off run fails on the M5-to-M8 via stacks' M6 pads (drc, and the routing markers they
+cause at the column's centre), hold at the through-bus inputs, slew on the held bus wires
+and port skew; the misses are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -37,10 +41,11 @@ the fakerams' typical-only views, so every slack through an SRAM is an estimate.
 figures are from the whole sign-off run of run E6c, recorded in `runs/signoff.csv` by the
 commit that adds this paragraph. Its flow is that of commit f6b62d2 (E6's routed database
 from the flow of commit 81f4e55, with the ECO stage of f6b62d2). Top figures are from the
-whole sign-off run of run T4a (its final stage from the routed database), recorded in
-commit 9ae22db, built against the views of the engine's run E4c and signed off with E5b's
-(see `runs/t4_top_clock_and_eco.rst`). The top's flow committed since (runs T5 to T9b) has
-not reached a sign-off run. E6c was rebuilt at commit e6edeb7 after the machine that held
+whole sign-off run of run T10 (`runs/t10_top_resistance_aware.rst`), built by the flow of
+commit 8770674 from T8's tree database (commit f78bcce's tree) on the views of the rebuilt
+E6c, and recorded in `runs/signoff.csv` by the commit that adds this sentence; figures
+marked T4a are from the last run before the through-bus redesign (commit 9ae22db,
+`runs/t4_top_clock_and_eco.rst`). E6c was rebuilt at commit e6edeb7 after the machine that held
 its build was replaced, and signed off again with the same figures (`runs/e6_engine_rebuild.rst`).
 Figures of the engine's ECO build (the kit update) are from the whole sign-off run of run K7,
 built by the kit stage of commit a99c380 on E6c's database (rebuilt on a new machine from
@@ -76,17 +81,17 @@ adds this sentence (`runs/k7_kit_eco_engine_split.rst`). The engine's ECO build 
 | Engine own checks on the final database | pass | four-state run, n-well taps (869 islands, each tapped) and floorplan targets (with T5d's placed top) pass | own checks, E6c |
 | Size | engine about 21,000, top 19,000, 103,000 placed | engine 18,989 and top 22,766 placed standard cells, 98,722 in the block; sign-off's `all_levels_cells` counts synthesized logic cells of the top and each engine copy, 62,010 | E6c's final database, T4a sign-off |
 | Macros | 40 | 40 | synthesis |
-| Top setup, signed off | WNS at least 0 | -47.3 ps at SS on 4 endpoints; -93.4 ps on 5 through-bus outputs (open) | top sign-off, T4a |
-| Top hold, signed off | WNS at least 0 | -87.7 ps at SS, -64.5 ps at FF, through-bus inputs (open) | top sign-off, T4a |
-| Top port-register skew | within 50 ps of the mean | 111.9 ps at SS on 115 of 1,388 (open) | top sign-off, T4a |
-| Top clock slew | 60 ps at TT | 52.2 ps (passes; 269 ps in T3) | top sign-off, T4a |
-| Top slew | 320 ps | 450 pins over at SS, worst 0.90 ns, through-bus inputs (open) | top sign-off, T4a |
+| Top setup, signed off | WNS at least 0 | -1.3 ps at SS on 1 endpoint (`g_match[1]` to the priority encoder); `pkt_out` and the through-bus stage path pass (open) | top sign-off, T10 |
+| Top hold, signed off | WNS at least 0 | -29.4 ps at FF on 271 endpoints, through-bus inputs; -18.4 ps at SS (open) | top sign-off, T10 |
+| Top port-register skew | within 50 ps of the mean | 54.8 ps at SS, 70.0 ps at FF, `pkt_out` registers (open) | top sign-off, T10 |
+| Top clock slew | 60 ps at TT | 43.5 ps (passes) | top sign-off, T10 |
+| Top slew | 320 ps | 229 pins over at SS, worst 524.7 ps, the held through-bus wires (open) | top sign-off, T10 |
 | Top IR drop, engines at their own power | 2.2% | 2.567% on VDD, 2.658% on VSS (open) | top sign-off, T4a |
-| Top DRC, routing, grid, equivalence, structure | clean | pass (structure fails only on two stale pending rows) | top sign-off, T4a |
-| Top LVS | clean | all but `wells` pass; `wells` is a `tool:` row, and `make wells-check` passes | top sign-off and own check, T4a |
+| Top DRC, routing, grid, equivalence, structure | clean | grid, equivalence and structure pass; drc fails (M6.W.2 on 1,577 via-stack pads and three rules beside them) and routing fails (66 M6 markers, 14 shorts at the column's via stacks) (open) | top sign-off, T10 |
+| Top LVS | clean | 5 shorts at the column's via stacks (open); `wells` is a `tool:` row (2,884) | top sign-off, T10 |
 | Power at the workload (estimate) | report | engine 67.3 mW, top with engines 311.7 mW | sign-off runs, E6c and T4a |
 | Flat timing across both levels | met | setup -66.1 ps across, -122.5 ps at the top and -33.1 ps inside an engine at SS; hold -112.9 ps at the top at SS; every driver annotated since the check's fix, slacks unchanged (fails on slack) | own check, T4a |
-| Engine and port clocks at the top | within 50 ps of the clk mean | engines -14.9 to -1.2 ps at SS, +16.3 to +37.5 ps at FF, `axi_clk` -20.2 ps; port register `protocol_low[12]` +111.9 ps (fails) | own check, T4a |
+| Engine and port clocks at the top | within 50 ps of the clk mean | engines -41.6 to -23.9 ps at SS, -13.9 to -0.6 ps at FF, `axi_clk` -9.4 ps; port register `data_out[87]` +54.8 ps at SS, +70.0 ps at FF (fails) | own check, T10 |
 
 ## What is closed and what is open
 
@@ -104,66 +109,32 @@ Open, each with its figure in `signoff/pending`:
 - Engine: E6c is signed off (`runs/e6_engine_rebuild.rst`), but the 25 ps setup margin
   for the kit update is not kept after the ECO's reroutes (+8.0 ps), and the top has not
   yet been signed off on E6c's views (runs T5d and T5g read them).
-- Top, run T4a (final from the routed database, built by the flow of commit 78804b7):
-  hold misses by 87.7 ps at SS on the through-bus inputs, setup by 47.3 ps inside the
-  protocol path and by 93.4 ps on five through-bus outputs, port-register skew is 111.9
-  ps, 450 pins exceed the slew limit on the through-bus inputs, and the drop is 2.567%
-  and 2.658% against 2.2% (drawn at the engines' pins, so the engine's own drop comes on
-  top). T4b, from the ECO stage, had only a partial sign-off.
-- The through-bus is redesigned (plan, "Through-bus and edge ports", reviewed as rows R15
-  to R22; `runs/t5_top_through_bus.rst`). T5 and T5c met setup and hold after the tree,
-  but global route stopped after 30 iterations: T5 with 158 overflow at the west and east
-  pins, and T5c, with the pins on every other free track, with 6 overflow in one gcell of
-  the west end of the middle channel. With the channel ends widened to 100 um and E6c's
-  views (run T5d, the committed top flow), global route converged in 17 iterations without
-  overflow. The repair after it took 98 minutes, because each repeater rerouted the dirty
-  nets and recounted the whole grid's overflow, and ended at -187.1 ps of setup at SS and
-  -70.9 ps of hold at FF: the through-bus drive buffers had been removed by the flow's
-  `remove_buffers` since T5 (now held), and the clock spread widened on the router's
-  parasitics. T5d has not been routed, so the top's figures above are still T4a's.
-- With the drive buffers held, T5f (on views of the engine's tree database) met setup
-  after the tree (-22.1 ps on scan shift paths) and converged at global route; its repair
-  there first crashed (the slew repair's new nets were unknown to the router, now fixed) and
-  then ended at -179.2 ps of setup and -115.1 ps of hold at SS. The cause is the clock on
-  the router's parasitics: the top's register tree runs about 60 ps later than on the
-  placement estimate it was balanced on, while the engines' lines and `axi_clk` do not
-  (engines 55 to 73 ps early, `axi_clk` 65.3 ps early in T5g), and the channel-end feeds
-  detour over the engines (73 um stages on 150 to 260 um of M6 and M7). Trimming the
-  units again at global route made it worse and was taken out (T5g); holding the clock
-  nets to M6 and M7 did not help (T5h); taking two hold-back buffers out at the clk port
-  brought the latest engine from -54.7 to -13.6 ps (T5i), but, as after the trims, the
-  setup repair then stopped with EST-0104 on buffers destroyed through the database. Taking
-  trims and hold-back buffers out inside the router's session (runs T5j to T5j3) brought the
-  latest engine to +3.5 ps on the mean, but every way of taking a buffer out there stopped
-  the stage (a crash in the router through `remove_buffers`, EST-0104 at the next resizer
-  command after connections changed through the database). The global-route stage now only
-  adds delay through the resizer, in front of the early engines' clock drivers and at the
-  `axi_clk` port: in T5j4 it brought every engine within 3.3 ps of the top's register mean
-  and `axi_clk` within 4.8 ps at SS, with no EST-0104, and the setup repair after it then
-  started from -690.6 ps on the through-bus stage path (west channel end clocked 179 ps
-  after the mean, an `INVx1` on 29.2 fF) and was stopped at -282.8 ps to land.
-- Runs T6 and T6b (`runs/t6_top_channel_ends.rst`): the tree stage now leaves the channel
-  ends' leaf buffers on their feeds (T5j4's balance had re-tapped and trimmed them), taps
-  them after the balance, and the inverters in front of the second stage are fenced at the
-  east end. T6's global route then stopped with 75 overflow at the mouth of the middle
-  channel, where 406 of 690 west port buffers stood by the pins; with each moved to its
-  loads (T6b), global route converged with no overflow in 24 iterations. On the router's
-  parasitics the stage path's launch and capture now lie 35 ps apart (133 ps in T5j4), but
-  its bus segments climb to the crossing band on about 200 um of M7 each, so that the path
-  took 1,225 ps from clock to data and ended at -103.8 ps of setup at SS after repair; the
-  channel ends came 80 to 120 ps after the mean (hold -135.8 ps at FF on `pkt_in`), and
-  the engines' clock balance overshot by up to 42 ps (its step is now the largest buffer
-  delay seen). T7 held the bus wires between drive, crossing and landing buffers and ended
-  at -219.0 ps (each held wire 424 ps; the capture end tapped 100 ps early while the launch
-  end could not be). T8 (`runs/t8_top_bus_layers.rst`) taps the capture end after the
-  launch end and takes the middle channel's M2 and M4 down to 40% at global route: the
-  router's first routes meet the stage path by about 110 ps, but its congestion iterations
-  took the held wires through 130 to 145 um of M7 each on average and ended with 18
-  overflow after 30 iterations; T8c converged, but the channel ends' clock feeds detoured
-  out of the channel too (stage path -815.8 ps before repair), and the channel adjustment
-  was dropped. T9b, main's flow, reads -501.2 ps on the stage path before repair at global
-  route: the west channel end, 38 ps ahead of the mean at the tree, came 191 ps after it.
-  The top has not been routed since T4.
+- Top, run T10 (`runs/t10_top_resistance_aware.rst`): the redesigned through-bus (plan,
+  "Through-bus and edge ports", reviewed as rows R15 to R22) is routed, and its stage path
+  meets setup. Runs T5 to T9b (`runs/t5_top_through_bus.rst` to `runs/t8_top_bus_layers.rst`)
+  failed that path at global route by 100 to 800 ps: the stock global router's congestion
+  iterations took the channel ends' clock feeds and the held bus wires up and down M7, so
+  that the west channel end (the launch) came up to 191 ps after the register mean. Routed
+  resistance-aware, the feeds run straight on M6 and T10 met setup at global route (+17.1
+  ps at SS after repair). Its sign-off run fails on:
+  - drc: ASAP7 allows M6 at most 640 nm wide across its direction, and every M5-to-M8 via
+    stack's M6 pad is 1.6 um tall, the M8 strap's width (M6.W.2 on 1,577 pads, V7.M7.EN.1 on
+    214 vias). The same pads close M6 at the column's centre, where the engines' vectors
+    converge: the detailed router left 81 markers there after 12 iterations (it stood at 73
+    to 131 through iteration 19), the ECO's route 66, and sign-off counts 14 shorts and 5 LVS
+    shorts. Shorter stacks are the next change of the grid.
+  - hold: -29.4 ps at FF on 271 through-bus inputs; the ECO's hold repair found 784
+    endpoints and inserted one buffer, for a reason not yet read.
+  - slew: 229 pins over, worst 524.7 ps, at the far ends of the held bus wires over the
+    engines (about 160 um with no row for a repeater).
+  - setup: -1.3 ps at SS on one endpoint (`g_match[1]` to the priority encoder).
+  - port skew: the `pkt_out` registers come up to 54.8 ps after the mean at SS (70.0 at
+    FF), since the east end is clocked 35 ps after the west end and the west end came 19.2
+    ps after the mean instead of 35 ps ahead of it.
+  - drop: the run read 1.564%, but without the engines' power, since the engine's own run
+    of the session came after it; see the figures below.
+  - The top's ECO for the kit update, `make handoff` on a routed top and release 1.0 are
+    not yet run.
 - The top's `lvs` wells item names 2,784 n-wells inside the engines without a tap, while
   the engine's own run passes the same GDS and `make wells-check` finds every island of the
   flattened top tapped. The row is `tool:`, tried again on T4a with signoff 1.6d, and
@@ -249,9 +220,10 @@ views), the
 top 2.2 h (T4: 3 minutes of synthesis and floorplan, 15 of placement, 14 of tree, 13 of
 global route, 72 of detailed route, 11 of final stage, and the ECO of T4b), the two
 sign-off runs 23 minutes (E6c, 6 jobs; its rebuild about 25 with 4) and 69 minutes (T4a, whose DRC took most of it
-beside other runs), and the own checks about 20 minutes. The redesigned top's global-route
-stage took 43 minutes in T5f, 79 in T5g and 81 in T6b, and it has not been routed, so its
-share is not yet known. The kit update's ECO adds about 1 to 2 hours for the engine (7,295 s
+beside other runs), and the own checks about 20 minutes. The redesigned top (run T10)
+took 17 minutes from synthesis to the tree (8 threads), 33 of global route (8), 39 of
+detailed route, about 55 of ECO and final stage (12 each), and its sign-off run about 20
+minutes with 12 jobs. The kit update's ECO adds about 1 to 2 hours for the engine (7,295 s
 in run K6, 7 threads; 3,177 s in run K7, 6 threads, on the newer machine), 10 minutes for its
 views and change check, and 10 to 15 minutes for its sign-off with 6 jobs; the top's has not
 run to the end. On the machine of run K7 the engine's rebuild took 42 minutes.
