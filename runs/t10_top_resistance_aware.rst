@@ -229,3 +229,24 @@ strap's width, on every stack of the die. The same pads close M6 at the column's
 and cause the routing markers. Stacks of at most 640 nm of M6 (``add_pdn_connect
 -max_rows`` or several short arrays under each strap) are the next change, and the drop
 must then be read again.
+
+After the engine's own run
+--------------------------
+
+``signoff run signoff/field_engine.toml -j 6 --record`` on E6c's database gave SIGNOFF PASS
+field_engine again (28 passed; setup +8.0 ps, power 67.34 mW). With its folder in place:
+
+- ``signoff run signoff/acl_top.toml --only ir,power`` (its own ``--out``): each engine
+  counts with its run's 67.34 mW, the top draws 318.6 mW, and the drop is 2.281% on VDD at
+  ``u_dst_addr`` and 2.419% on VSS at ``u_src_port`` against 2.2% (T4a: 2.567% and 2.658%).
+  The full stacks took about 0.25 points off the drop, but they break M6.W.2.
+- ``--only levels`` passes, and its pending row is removed.
+- ``make flat-timing`` fails: setup -49.8 ps across the boundary (``u_src_port``'s scan chain
+  to ``scan_out[32]``) and -52.8 ps at the top (``hdr_ready``) at SS; hold -69.0 ps at the top
+  at SS (``scan_in[4]`` to ``g_match[0]``), -50.2 ps at the top at FF (``pkt_in[198]``, 527
+  endpoints) and -5.4 ps across at FF (``u_src_port``'s read data into the update
+  controller); inside the engines setup +8.0 and hold +4.6 ps. Every driver is annotated.
+- ``make clock-report`` fails on ``u_through_bus.data_out[87]``, 54.8 ps after the clk mean
+  at SS and 70.0 ps at FF: the ``pkt_out`` registers lie +24.5 to +54.8 ps and the ``pkt_in``
+  registers +0.4 to +34.1 ps on the mean at SS, the engines -41.6 to -23.9 ps, ``axi_clk``
+  -9.4 ps.

@@ -86,11 +86,11 @@ adds this sentence (`runs/k7_kit_eco_engine_split.rst`). The engine's ECO build 
 | Top port-register skew | within 50 ps of the mean | 54.8 ps at SS, 70.0 ps at FF, `pkt_out` registers (open) | top sign-off, T10 |
 | Top clock slew | 60 ps at TT | 43.5 ps (passes) | top sign-off, T10 |
 | Top slew | 320 ps | 229 pins over at SS, worst 524.7 ps, the held through-bus wires (open) | top sign-off, T10 |
-| Top IR drop, engines at their own power | 2.2% | 2.567% on VDD, 2.658% on VSS (open) | top sign-off, T4a |
+| Top IR drop, engines at their own power | 2.2% | 2.281% on VDD, 2.419% on VSS (open) | top sign-off `--only ir,power` after the engine's run, T10 |
 | Top DRC, routing, grid, equivalence, structure | clean | grid, equivalence and structure pass; drc fails (M6.W.2 on 1,577 via-stack pads and three rules beside them) and routing fails (66 M6 markers, 14 shorts at the column's via stacks) (open) | top sign-off, T10 |
 | Top LVS | clean | 5 shorts at the column's via stacks (open); `wells` is a `tool:` row (2,884) | top sign-off, T10 |
-| Power at the workload (estimate) | report | engine 67.3 mW, top with engines 311.7 mW | sign-off runs, E6c and T4a |
-| Flat timing across both levels | met | setup -66.1 ps across, -122.5 ps at the top and -33.1 ps inside an engine at SS; hold -112.9 ps at the top at SS; every driver annotated since the check's fix, slacks unchanged (fails on slack) | own check, T4a |
+| Power at the workload (estimate) | report | engine 67.3 mW, top with engines 318.6 mW | sign-off runs, E6c and T10 (`--only ir,power`) |
+| Flat timing across both levels | met | setup -49.8 ps across (an engine's scan chain to `scan_out`) and -52.8 ps at the top (`hdr_ready`) at SS; hold -69.0 ps at the top at SS (`scan_in[4]`), -50.2 ps at the top at FF (`pkt_in`, 527 endpoints) and -5.4 ps across at FF; every driver annotated (fails on slack) | own check, T10 |
 | Engine and port clocks at the top | within 50 ps of the clk mean | engines -41.6 to -23.9 ps at SS, -13.9 to -0.6 ps at FF, `axi_clk` -9.4 ps; port register `data_out[87]` +54.8 ps at SS, +70.0 ps at FF (fails) | own check, T10 |
 
 ## What is closed and what is open
@@ -131,17 +131,20 @@ Open, each with its figure in `signoff/pending`:
   - port skew: the `pkt_out` registers come up to 54.8 ps after the mean at SS (70.0 at
     FF), since the east end is clocked 35 ps after the west end and the west end came 19.2
     ps after the mean instead of 35 ps ahead of it.
-  - drop: the run read 1.564%, but without the engines' power, since the engine's own run
-    of the session came after it; see the figures below.
+  - drop: 2.281% on VDD and 2.419% on VSS against 2.2%, read again with `--only ir,power`
+    after the engine's own run; the whole run, made before it, drew no engine power and read
+    1.564%, and its recorded power (49.2 mW) leaves the engines out.
   - The top's ECO for the kit update, `make handoff` on a routed top and release 1.0 are
     not yet run.
 - The top's `lvs` wells item names 2,784 n-wells inside the engines without a tap, while
   the engine's own run passes the same GDS and `make wells-check` finds every island of the
   flattened top tapped. The row is `tool:`, tried again on T4a with signoff 1.6d, and
   `make wells-check` stands in for the item.
-- Flat timing now annotates every driver (the 2,520 left before had no wire) and fails on
-  slack: on T4a, setup -122.5 ps at the top (`pkt_out`) and hold -112.9 ps at SS on the
-  through-bus inputs.
+- Flat timing annotates every driver and fails on slack: on T10 with E6c's engine, setup
+  -49.8 ps across the boundary (an engine's scan chain to `scan_out`) and -52.8 ps at
+  `hdr_ready` at SS, and hold -69.0 ps at SS on a scan input and -50.2 ps at FF on the
+  through-bus inputs. The clock report fails on the `pkt_out` registers (+54.8 ps on the
+  mean at SS).
 - Five engine mutants act only at engine ports that the top reads at a fixed edge or
   not at all (`cfg_rvalid` drives nothing at the top). The bench may not reach inside
   the design, so they are listed, not caught. At the top, 10 and 103 (a rule word's
