@@ -640,7 +640,12 @@ cells move to the wire's ends instead:
   nets and are repeated the same way. The ``pkt_in`` and ``pkt_out`` port nets are
   held through the flow, so they keep exactly one cell, at the channel end.
 - The via stacks from the M8 straps down to M5 are as long as the strap is wide,
-  everywhere.
+  everywhere. This is a fault: ASAP7 allows M6 at most 640 nm wide across its
+  direction (M6.W.2), and each full stack leaves a 1.6 um M6 pad. Run T10's sign-off drc
+  found 1,577 such pads, and the same pads closed M6 at the column's centre, where the
+  detailed router left 66 to 81 markers. The stacks must keep their M6 within 640 nm
+  (run T4a's stacks of eight cuts passed drc), and the drop, 2.281% and 2.419% with the
+  full stacks in T10, is to be read again with them.
 
 Tracks. A full stack under each 1.6 um M8 strap, with one global-route cell (0.6 um)
 of margin on each side, leaves 2.6 um of M6 in each 5.4 um between straps, or 7.5

@@ -18,7 +18,8 @@ export ACL_TOP_ROUTING_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.0 M7 0
 # the through-bus stage path read -293.8 ps before any repair or balance; with both, the feeds
 # ran straight on M6 (75 to 80 um), the west end came 14 ps before its target, the held bus
 # wires lost a quarter of their M7, and the stage path met by 8.0 ps (worst -8.8 ps). The
-# critical nets alone (10%) left every route as it was. Our incremental routes take the same
+# critical nets changed no route, alone or beside resistance-aware routing (probes B and E of
+# run T10); they stay because T10 was built with them. Our incremental routes take the same
 # switch (clock_rebalance.tcl).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose \
   -critical_nets_percentage 10
