@@ -250,3 +250,6 @@ field_engine again (28 passed; setup +8.0 ps, power 67.34 mW). With its folder i
   at SS and 70.0 ps at FF: the ``pkt_out`` registers lie +24.5 to +54.8 ps and the ``pkt_in``
   registers +0.4 to +34.1 ps on the mean at SS, the engines -41.6 to -23.9 ps, ``axi_clk``
   -9.4 ps.
+- ``make wells-check`` passes on T10's GDS: 4,321 n-well islands, each tapped (845 in the
+  top's own cells, 869 in each engine placement), while sign-off's ``wells`` item reports
+  2,884 untapped; the engine's own run passes the same engine GDS. The item stays ``tool:``.
