@@ -136,10 +136,10 @@ Open, each with its figure in `signoff/pending`:
     1.564%, and its recorded power (49.2 mW) leaves the engines out.
   - The top's ECO for the kit update, `make handoff` on a routed top and release 1.0 are
     not yet run.
-- The top's `lvs` wells item names 2,784 n-wells inside the engines without a tap, while
-  the engine's own run passes the same GDS and `make wells-check` finds every island of the
-  flattened top tapped. The row is `tool:`, tried again on T4a with signoff 1.6d, and
-  `make wells-check` stands in for the item.
+- The top's `lvs` wells item names 2,884 n-wells inside the engines without a tap on T10,
+  while the engine's own run passes the same GDS and `make wells-check` finds all 4,321
+  islands of T10's flattened GDS tapped. The row is `tool:`, tried again on T10 with
+  signoff 1.6d, and `make wells-check` stands in for the item.
 - Flat timing annotates every driver and fails on slack: on T10 with E6c's engine, setup
   -49.8 ps across the boundary (an engine's scan chain to `scan_out`) and -52.8 ps at
   `hdr_ready` at SS, and hold -69.0 ps at SS on a scan input and -50.2 ps at FF on the
