@@ -8,12 +8,12 @@ four placements of the hardened partition ``field_engine`` and 40 SRAM macros, a
 ports, registers, tables and reset behaviour are given in the interface specification.
 
 Every figure below names the run that made it. The engine's release of record is run E6c,
-which passed sign-off. The top is not signed off. Its last whole sign-off run is T4a,
-which was built on the views of engine run E4c, signed off with those of run E5b, and
-carries the through-bus and edge pins as they were before the redesign. The redesigned
-through-bus (runs T5 to T5g) has been placed, given a clock tree and routed globally
-without overflow (T5d, T5f, T5g), but it has not been routed in detail. No routed database, GDS, LEF or Liberty of the block exists yet for the pin
-plan described here. Every figure that involves an SRAM is an estimate, because the
+which passed sign-off. The top is not signed off. Its last whole sign-off run is T10,
+built on E6c's views with the redesigned through-bus and the pin plan described here; it
+fails on drc (the power grid's via stacks), on routing markers beside them, on hold at the
+through-bus inputs, on slew and on port skew (see Open items). The block's routed database
+and GDS exist in a build of T10; its LEF, Liberty and SDC views have not been written
+(``make handoff`` has not run). Every figure that involves an SRAM is an estimate, because the
 fakerams have typical-only views (0.7 V, 25 C), and so is every power figure.
 
 The block routes its signals on layers up to M7 and carries its power mesh on M8 and M9
@@ -239,7 +239,10 @@ With them held (runs T5f and T5g), global route reads the clock's spread as the 
 on the router's parasitics the top's register tree runs about 60 ps later than the
 placement estimate it was balanced on, and the channel-end feeds detour over the engines,
 so the channel ends' registers come up to 125 ps after the register mean (T5f: -179.2 ps of
-setup and -115.1 ps of hold at SS after repair). The bus's routed timing is not yet known.
+setup and -115.1 ps of hold at SS after repair). Routed resistance-aware (run T10), the
+channel ends' clock feeds run straight and the stage path between the two register stages
+meets setup at sign-off, as do the ``pkt_out`` outputs; the ``pkt_in`` inputs miss hold by
+29.4 ps at FF, and the held bus wires over the engines reach 524.7 ps of slew.
 
 Scan and test
 -------------
@@ -340,20 +343,22 @@ pins, and has no node inside an engine, so the engine's drop comes on top of the
      - E6c sign-off
    * - Top, engines at their own power
      - 2.2%
-     - 2.567% at ``u_dst_addr`` and 2.658% at ``u_src_port`` (open)
-     - T4a sign-off, E5b's engine power
+     - 2.281% at ``u_dst_addr`` and 2.419% at ``u_src_port`` (open)
+     - T10, ``signoff --only ir,power`` with E6c's engine power
    * - Block
      - 3.0%
      - not measured as a whole
      -
 
-The worst nodes of run T4a were the engine terminals, against 1.1% in the column's own
-rows. Adding E6c's engine figures to T4a's top figures gives 3.07% on ``VDD`` and 3.05% on
-``VSS``, over the 3% budget, although the two worst points need not coincide.
+The worst nodes of runs T4a and T10 were the engine terminals. Adding E6c's engine figures
+to T10's top figures gives 2.78% on ``VDD`` and 2.81% on ``VSS``, within the 3% budget of the
+block although over the top's 2.2% share; the two worst points need not coincide. T10's
+full via stacks break the kit's M6 width rule and must be shortened, which will raise the
+top's figure again (T4a, with stacks of eight cuts: 2.567% and 2.658%).
 
 Power at the workload is an estimate, with the bench's workload activity and the fakerams'
 power as their Liberty gives it. An engine draws 67.3 mW (run E6c, and the same in E5b).
-The whole block draws 311.7 mW (run T4a, with E5b's engines), which leaves about 42 mW by
+The whole block draws 318.6 mW (run T10, with E6c's engines), which leaves about 49 mW by
 difference for the top's own cells and SRAMs. For the IR run the SRAMs are given the
 specification's figures, 36.5 mW in each engine and 14 mW in the top.
 
@@ -411,8 +416,8 @@ kit update. The top has not yet been timed against E6c's views after routing.
 Top sign-off figures
 --------------------
 
-The last whole sign-off of the top is run T4a's. The redesign has figures only from the
-flow's own reports up to the tree.
+The last whole sign-off of the top is run T10's, the first of the redesigned through-bus;
+run T4a's, before the redesign, is given beside it.
 
 .. list-table::
    :header-rows: 1
@@ -421,47 +426,50 @@ flow's own reports up to the tree.
    * - Item
      - Limit
      - Run T4a, sign-off
-     - Run T5c, flow report
+     - Run T10, sign-off
    * - Setup at SS
      - WNS at least 0
      - -47.3 ps on 4 endpoints in the protocol path, -93.4 ps on 5 ``pkt_out`` outputs
-     - +25.6 ps placed, -27.2 ps after the tree on one scan shift path
+     - -1.3 ps on 1 endpoint (``g_match[1]`` to the priority encoder); ``pkt_out`` passes
    * - Hold
      - WNS at least 0
      - -87.7 ps at SS and -64.5 ps at FF on ``pkt_in``
-     - +17.0 ps at SS and +5.1 ps at FF after the tree
+     - -18.4 ps at SS (a scan input) and -29.4 ps at FF on ``pkt_in``, 271 endpoints
    * - Port-register skew
      - 50 ps
      - 111.9 ps at SS
-     - not measured
+     - 54.8 ps at SS, 70.0 ps at FF (``pkt_out`` registers)
    * - Clock slew at TT
      - 60 ps
      - 52.2 ps
-     - not measured
+     - 43.5 ps
    * - Data slew at SS
      - 320 ps
      - 450 pins over, worst 0.90 ns
-     - not measured
+     - 229 pins over, worst 524.7 ps (held bus wires)
    * - IR drop
      - 2.2%
      - 2.567% and 2.658%
-     - not measured
+     - 2.281% and 2.419%
    * - DRC, routing, grid, equivalence, structure
      - clean
      - pass, structure once two stale pending rows were removed
-     - not run
+     - grid, equivalence and structure pass; drc fails (M6.W.2 on 1,577 via-stack pads), routing
+       fails (66 M6 markers, 14 shorts at the column's stacks)
    * - LVS
      - clean
      - all but ``wells``, a tool row, for which ``make wells-check`` passes
-     - not run
+     - 5 shorts at the column's stacks; ``wells`` as T4a
    * - Global route overflow
      - 0
      - 0
-     - 6 after 30 iterations (stopped)
+     - 0 after 19 iterations
 
-Our flat timing across both levels fails on run T4a. At SS it reads -66.1 ps of setup
-across the boundary, -122.5 ps at the top (``pkt_out``) and -33.1 ps inside an engine, and
--112.9 ps of hold at the top on the through-bus inputs.
+Our flat timing across both levels fails on run T10 with E6c's engine. At SS it reads
+-49.8 ps of setup across the boundary (an engine's scan chain to ``scan_out``) and -52.8 ps
+at the top (``hdr_ready``), and -69.0 ps of hold at the top (a scan input); at FF -50.2 ps of
+hold at the top on the through-bus inputs and -5.4 ps across. Inside the engines it reads
++8.0 ps of setup and +4.6 ps of hold. On run T4a it read -122.5 ps of setup at ``pkt_out``.
 
 Building the views
 ------------------
@@ -541,32 +549,27 @@ file has been written yet.
 Open items
 ----------
 
-- The top is not signed off. Run T4a's misses are listed above and in
-  ``signoff/pending``. No top has been signed off on E6c's views.
-- The redesigned through-bus has not been routed. T5 stopped at global route with 158
-  overflow at the west and east pins and T5c with 6 in the west end of the middle
-  channel. T5d's, T5f's and T5g's global routes converged without overflow; the clock is
-  not yet balanced on the router's parasitics (engines up to 73 ps and ``axi_clk`` 65 ps
-  ahead of the top's registers in T5g), and no redesigned top has been routed in detail.
-- The block's LEF, Liberty, GDS, SPEF and netlist for the present pin plan do not exist.
-  ``make handoff`` has not been run, and ``make signoff`` has not been run from a clean
-  checkout in one piece.
-- The block's insertion delay on a routed redesigned top is not yet known, nor is the
-  port-register skew there.
-- The kit update's ECO ran once, on E5b's engine (run K1). No banned cell was left and
-  5.0% of cells changed beyond the swaps, but its sign-off is open on setup (-44.2 ps),
-  slew (384 pins) and drop (0.896%), and its setup repair cannot rebuffer (RSZ-0074). On
-  E6c (runs K2 and K3) its detailed route left one short on M2 between two input pins of
-  one swapped flop, which two rounds of rerouting the nets around it did not clear, so no
-  ECO build of the signed-off engine exists. The top's ECO was stopped in the router's second pass of its
-  only trial, on T4b.
-- The top's drop is over its 2.2% share (run T4a), and no run measures the block's drop as
-  a whole.
-- The top's ``lvs`` wells item reports 2,784 n-wells without a tap inside the engines,
-  while the engine's own run passes the same GDS and ``make wells-check`` finds every island
-  of the flattened top tapped. The row is a tool row.
-- Flat timing and the clock report fail on run T4a, and neither has run on E6c's views. The
-  four-state run has not been repeated on E6c's final netlists.
+- The top is not signed off. Run T10's misses are listed above and in
+  ``signoff/pending``: the grid's via stacks (M6 pads wider than the kit allows, and the
+  routing markers and shorts they cause at the column's centre), hold at the through-bus
+  inputs, slew on the held bus wires, port skew of the ``pkt_out`` registers, one setup
+  endpoint and the drop.
+- The block's LEF, Liberty, SPEF, netlist and SDC views for the present pin plan have not
+  been written: ``make handoff`` has not been run, and ``make signoff`` has not been run
+  from a clean checkout in one piece.
+- On T10 the clock reaches the top's registers at 816.6 ps at SS (mean) and 470.0 ps at FF;
+  the ``pkt_out`` registers come up to 54.8 ps after that mean at SS.
+- The kit update's ECO build of the engine (run K7, on E6c) passes its own sign-off:
+  setup +2.4 ps at SS, hold +4.8 ps at FF, no slew pin over, 803 cells (4.2%) changed
+  beyond 4,258 swaps, no banned cell left. The top's ECO for the kit update has not run on
+  a routed redesigned top.
+- The top's drop is over its 2.2% share (run T10: 2.281% and 2.419%), and no run measures
+  the block's drop as a whole.
+- The top's ``lvs`` wells item reports 2,884 n-wells without a tap inside the engines on
+  T10, while the engine's own run passes the same GDS and ``make wells-check`` finds all
+  4,321 islands of T10's flattened GDS tapped. The row is a tool row.
+- Flat timing and the clock report fail on run T10 (figures above). The four-state run has
+  not been repeated on E6c's and T10's final netlists.
 - All SRAM timing and all power are estimates until the SRAMs have slow and fast views.
 - Five engine mutants act only at engine ports that the top reads at a fixed edge or not at
   all, and two top mutants (10 and 103) survive. They are listed, not caught.
