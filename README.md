@@ -79,7 +79,7 @@ adds this sentence (`runs/k7_kit_eco_engine_split.rst`). The engine's ECO build 
 | Scan shift through every chain | passes | engine passes (8 chains, 645 cycles); top passes (42 chains, longest 445 flops) | own check, E6c, T4a |
 | SLVT share | at most 32% of cells | engine 14.0%, top 0.0% of standard cells | `scripts/vt_mix.py`, E6c, T4a |
 | Engine own checks on the final database | pass | four-state run, n-well taps (869 islands, each tapped) and floorplan targets (with T5d's placed top) pass | own checks, E6c |
-| Size | engine about 21,000, top 19,000, 103,000 placed | engine 18,989 and top 22,766 placed standard cells, 98,722 in the block; sign-off's `all_levels_cells` counts synthesized logic cells of the top and each engine copy, 62,010 | E6c's final database, T4a sign-off |
+| Size | engine about 21,000, top 19,000, 103,000 placed | engine 18,989 and top 25,276 placed standard cells, 101,232 in the block (T4a's top: 22,766); sign-off's `all_levels_cells` counts synthesized logic cells of the top and each engine copy, 62,010 on T4a, and T10's run did not report it | E6c's and T10's final databases, T4a sign-off |
 | Macros | 40 | 40 | synthesis |
 | Top setup, signed off | WNS at least 0 | -1.3 ps at SS on 1 endpoint (`g_match[1]` to the priority encoder); `pkt_out` and the through-bus stage path pass (open) | top sign-off, T10 |
 | Top hold, signed off | WNS at least 0 | -29.4 ps at FF on 271 endpoints, through-bus inputs; -18.4 ps at SS (open) | top sign-off, T10 |
