@@ -253,3 +253,22 @@ field_engine again (28 passed; setup +8.0 ps, power 67.34 mW). With its folder i
 - ``make wells-check`` passes on T10's GDS: 4,321 n-well islands, each tapped (845 in the
   top's own cells, 869 in each engine placement), while sign-off's ``wells`` item reports
   2,884 untapped; the engine's own run passes the same engine GDS. The item stays ``tool:``.
+
+Probe: stacks of eight cuts
+---------------------------
+
+A scratch build of this flow with the M5-to-M8 stacks held to eight cuts along the strap
+(``add_pdn_connect -max_rows 8`` in both grids, and the M6 bands that the pins and crossing
+buffers avoid narrowed to match, as in T4a) ran from the floorplan to global route, 6
+threads, beside the records of this run. Synthesis to the tree took about 15 minutes and
+global route 1,647 s: the router converged after 16 iterations with 1,039,565 um of wire
+(T10: 19 and 1,071,027), the channel ends took one buffer each and sat within 3 ps of their
+targets, and after the repair::
+
+    corner  setup_wns  setup_tns   hold_wns   hold_tns
+    slow         13.9        0.0        2.5        0.0
+    fast        147.7        0.0      -20.2     -606.7
+
+So the shorter stacks keep T10's timing at global route (T10: +17.1 ps, -28.2 ps at FF).
+The probe was not routed in detail, and its drop was not read; the change is not in the
+committed flow.
