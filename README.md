@@ -122,7 +122,8 @@ Open, each with its figure in `signoff/pending`:
     214 vias). The same pads close M6 at the column's centre, where the engines' vectors
     converge: the detailed router left 81 markers there after 12 iterations (it stood at 73
     to 131 through iteration 19), the ECO's route 66, and sign-off counts 14 shorts and 5 LVS
-    shorts. Shorter stacks are the next change of the grid.
+    shorts. Shorter stacks are the next change of the grid: a probe with T4a's eight-cut
+    stacks kept T10's timing at global route (+13.9 ps at SS after repair), not routed further.
   - hold: -29.4 ps at FF on 271 through-bus inputs; the ECO's hold repair found 784
     endpoints and inserted one buffer, for a reason not yet read.
   - slew: 229 pins over, worst 524.7 ps, at the far ends of the held bus wires over the
