@@ -1,5 +1,5 @@
 E2: engine with staging copies, pins below the band and spread placement
-=======================================================================
+========================================================================
 
 Run E2 took the RTL of commit 3fa8858 (a staging copy in each rule word, vector reads
 through the vector register) and the flow of the next commit through global route.
