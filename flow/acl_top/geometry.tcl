@@ -1,10 +1,19 @@
 # FLOORPLAN SIZES
 set ::acl_top_channel 12.0                 ;# engine to engine and engine to column
 set ::acl_top_utilization 0.52
-set ::acl_top_mesh_pitch 10.8              ;# M8 and M9, one strap of each rail per pitch
+# M8 and M9, one strap of each rail per pitch. A probe of the grid with the engines' power
+# alone (67.34 mW each, sources at the bump points, both rails) read, with eight-cut stacks,
+# 2.54% and 2.71% at 10.8 um (2.24% and 2.40% with full stacks, T10's grid), 1.38% and 1.98%
+# at 7.2 um, and 1.26% and 1.53% at 5.4 um. At 5.4 um the pins find too few free M6 tracks
+# between the stacks (pins.tcl: 662 of the 690 needed), so the mesh takes 7.2 um.
+set ::acl_top_mesh_pitch 7.2
 set ::acl_top_mesh_width 1.6
 set ::acl_top_mesh_offset 2.7              ;# centre of the first VDD strap, VSS half a pitch on
 set ::acl_top_cut_pitch 0.078
+# Rows of cuts in each M5-to-M8 via stack. A full stack under a 1.6 um M8 strap leaves a 1.6 um
+# M6 pad, over the deck's 640 nm limit on M6 (M6.W.2, run T10); eight rows at the cut pitch
+# leave about 0.6 um, and passed drc in run T4a.
+set ::acl_top_stack_rows 8
 set ::acl_top_bus_end 100.0                ;# length of each end of the middle channel that holds port cells
 
 proc acl_top_um {value} {
@@ -36,12 +45,13 @@ proc acl_top_column {} {
 }
 
 # Bands of height taken on M6 and M7 by the via stacks under the M8 straps, as {y0 y1} pairs.
-# Each stack spans its strap's width.
+# Each stack holds acl_top_stack_rows rows of cuts at the cut pitch, centred on its strap; 0.1 um
+# allows for the cut and its enclosure.
 proc acl_top_mesh_bands {margin} {
   set height [acl_top_um [[[ord::get_db_block] getDieArea] dy]]
   set bands {}
   set step [expr {$::acl_top_mesh_pitch / 2.0}]
-  set half [expr {$::acl_top_mesh_width / 2.0 + $margin}]
+  set half [expr {(($::acl_top_stack_rows - 1) * $::acl_top_cut_pitch + 0.1) / 2.0 + $margin}]
   for {set y $::acl_top_mesh_offset} {$y < $height} {set y [expr {$y + $step}]} {
     lappend bands [list [expr {$y - $half}] [expr {$y + $half}]]
   }

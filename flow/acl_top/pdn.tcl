@@ -20,14 +20,17 @@ add_pdn_stripe -grid top -layer M9 -width $::acl_top_mesh_width -spacing $mesh_s
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
-# The default via arrays between M6 and M7 and between M8 and M9 break the spacing rules.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $::acl_top_cut_pitch
+# The default via arrays between M6 and M7 and between M8 and M9 break the spacing rules. The
+# M5-to-M8 stacks are cut to acl_top_stack_rows rows (geometry.tcl).
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $::acl_top_cut_pitch \
+  -max_rows $::acl_top_stack_rows
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # ENGINES
 # The engine's supply pins are its M5 straps, reached from the M8 mesh through via stacks.
 define_pdn_grid -name engines -macro -cells field_engine -voltage_domains CORE
-add_pdn_connect -grid engines -layers {M5 M8} -cut_pitch $::acl_top_cut_pitch
+add_pdn_connect -grid engines -layers {M5 M8} -cut_pitch $::acl_top_cut_pitch \
+  -max_rows $::acl_top_stack_rows
 
 # SRAMS
 # The fakeram supply pins are M4 rails under the column's M5 straps.
