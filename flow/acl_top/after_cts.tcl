@@ -46,40 +46,63 @@ proc connect_nearest {drivers nets reach} {
 }
 
 # Connects each driver to the candidate net that brings its probe pin nearest its target, in
-# ps at the slow corner, and returns the misses. The nets are ranked by the arrival that the
-# stage from the nearest net predicts, and the best twelve are then tried, all drivers at once,
-# since the wire to each net differs. With four tries the west channel end of run T7 stayed
-# 100.3 ps late on its target (which nets were tried was not logged).
+# ps at the slow corner, and returns the misses. A net's arrival plus the stage from the nearest
+# net predicts the probe's arrival; the wire to each net differs, so up to twelve nets are tried,
+# all drivers at once, and the nearest to the target is kept. Each try picks the untried net
+# whose prediction, corrected by the mean error of the driver's earlier tries, lies nearest the
+# target. Ranked once on the bare prediction, the twelve tries of run T10's west channel end all
+# came 97 to 153 ps late, since the prediction ran about 100 ps early on every net, and the
+# earlier nets of the tree near the column were never tried.
 proc choose_taps {drivers targets candidates} {
-  set tries {}
+  set predicted {}
+  set errors {}
   dict for {name entry} $drivers {
     set probe [lindex $entry 1]
     set near [dict get $candidates $name]
     set stage [expr {[pin_arrival $probe slow] - [pin_arrival [sta_pin [lindex $near 0 2]] slow]}]
-    set ranked {}
+    set nets {}
     foreach candidate $near {
       set arrival [pin_arrival [sta_pin [lindex $candidate 2]] slow]
       if {$arrival eq ""} continue
-      lappend ranked [list [expr {abs($arrival + $stage - [dict get $targets $name])}] [lindex $candidate 1]]
+      dict set nets [lindex $candidate 1] [expr {$arrival + $stage}]
     }
-    dict set tries $name [lrange [lsort -real -index 0 $ranked] 0 11]
+    dict set predicted $name $nets
+    dict set errors $name {}
   }
 
   set chosen {}
   for {set k 0} {$k < 12} {incr k} {
+    set tried {}
     dict for {name entry} $drivers {
-      set try [lindex [dict get $tries $name] $k]
-      if {![llength $try]} continue
+      set nets [dict get $predicted $name]
+      if {![dict size $nets]} continue
+      set error_list [dict get $errors $name]
+      set bias [expr {[llength $error_list] ? [tcl::mathop::+ {*}$error_list] / [llength $error_list] : 0.0}]
+      set target [dict get $targets $name]
+      set best ""
+      dict for {net arrival} $nets {
+        set distance [expr {abs($arrival + $bias - $target)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $net $arrival]
+        }
+      }
+      dict set tried $name [lrange $best 1 2]
+      dict unset nets [lindex $best 1]
+      dict set predicted $name $nets
       set input [[lindex $entry 0] findITerm A]
       $input disconnect
-      $input connect [lindex $try 1]
+      $input connect [lindex $best 1]
     }
+    if {![dict size $tried]} break
     estimate_parasitics -placement
-    dict for {name entry} $drivers {
-      lassign $entry driver probe
-      set miss [expr {[pin_arrival $probe slow] - [dict get $targets $name]}]
+    dict for {name pick} $tried {
+      lassign [dict get $drivers $name] driver probe
+      set arrival [pin_arrival $probe slow]
+      set miss [expr {$arrival - [dict get $targets $name]}]
+      dict lappend errors $name [expr {$arrival - [lindex $pick 1]}]
       if {[dict size $drivers] == 1} {
-        puts [format "choose_taps: %s on %s, %+.1f ps on its target" $name [[[$driver findITerm A] getNet] getName] $miss]
+        puts [format "choose_taps: %s on %s, %+.1f ps on its target (predicted %+.1f)" $name \
+          [[[$driver findITerm A] getNet] getName] $miss [expr {[lindex $pick 1] - [dict get $targets $name]}]]
       }
       if {![dict exists $chosen $name] || abs($miss) < abs([lindex [dict get $chosen $name] 0])} {
         dict set chosen $name [list $miss [[$driver findITerm A] getNet]]

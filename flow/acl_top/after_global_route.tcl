@@ -2,6 +2,13 @@ source $::env(ACL_TOP_FLOW)/clock_tree.tcl
 source $::env(ACL_TOP_FLOW)/reports.tcl
 source $::env(ACL_TOP_FLOW)/clock_rebalance.tcl
 
+# The held bus wires' maximum delay served the route alone (before_global_route.tcl).
+unset_path_exceptions -through $::acl_top_held_bus_loads
+set path [lindex [find_timing_paths -path_delay max -through [get_pins bus_cross_west_0/A]] 0]
+if {$path eq "" || [get_property $path slack] < -300} {
+  error "after_global_route: the held bus wires' maximum delay still applies"
+}
+
 # Global route stops with GRT-0116 on any overflow left after its congestion iterations, so
 # a database here routed clean.
 # It is written before the repair, so that its paths and clock nets can be read again in a
@@ -42,8 +49,11 @@ set_propagated_clock [all_clocks]
 # The early engines, channel ends and axi_clk get buffers until they meet their targets. The
 # constraints are read again afterwards, since the arrivals moved.
 report_clock_tree_figures 5_clocks_routed
-set engine_delays [delay_early_engines $::env(ACL_TOP_CLOCK_TOLERANCE)]
+# The channel ends go first: their 1,152 registers are part of the mean, so their delay moves
+# it (run T11's first global route: six buffers there took the mean from 663.7 to 680.7 ps at
+# SS, after the engines had been balanced to the earlier figure).
 set end_delays [delay_early_ends $::env(ACL_TOP_CLOCK_TOLERANCE)]
+set engine_delays [delay_early_engines $::env(ACL_TOP_CLOCK_TOLERANCE)]
 set axi_delays [delay_early_axi_clk $::env(ACL_TOP_CLOCK_TOLERANCE)]
 puts "after_global_route: $engine_delays buffers delay the engines, $end_delays the channel ends, $axi_delays axi_clk"
 report_clock_tree_figures 5_clocks_rebalanced

@@ -10,9 +10,10 @@
 # incremental route and measured again on the router's parasitics. Units that come late for
 # want of a nearer tap are not mended here.
 
-# Lateness of each engine's registers on the top's register mean at the slow corner, in ps.
+# Lateness of each engine's registers on the top's register mean at the slow corner, in ps,
+# with the target ACL_TOP_ENGINE_EXTRACTION_ALLOWANCE after the mean (grt.mk).
 proc routed_engine_lags {} {
-  set mean [mean_clock_arrival clk slow]
+  set mean [expr {[mean_clock_arrival clk slow] + $::env(ACL_TOP_ENGINE_EXTRACTION_ALLOWANCE)}]
   set lags {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne "field_engine"} continue
@@ -60,8 +61,9 @@ proc buffer_in_front {iterm master name} {
 # arrival plus that lead where the west end came later: the east end captures the through-bus
 # stage path that the west end launches, and in run T7 the east end, tapped 100 ps early while
 # the west end could not be, captured it 183 ps before its launch at global route.
+# Both targets stand ACL_TOP_END_EXTRACTION_ALLOWANCE ahead of the mean (cts.mk).
 proc routed_end_lags {} {
-  set mean [mean_clock_arrival clk slow]
+  set mean [expr {[mean_clock_arrival clk slow] - $::env(ACL_TOP_END_EXTRACTION_ALLOWANCE)}]
   set lead $::env(ACL_TOP_INPUT_END_LEAD)
   set arrivals {}
   foreach end {west east} {

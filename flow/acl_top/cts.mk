@@ -41,3 +41,10 @@ export ACL_TOP_INPUT_END_LEAD = 35
 # in front of an end's driver (clock_rebalance.tcl). With 20 ps (run T6b) the ends came 80 ps
 # (SS) to 120 ps (FF) after the register mean at global route.
 export ACL_TOP_END_ROUTE_MARGIN = 100
+# How much later the channel ends come on the register mean once extracted than on the router's
+# parasitics, in ps at the slow corner. The balance at global route aims each end that much
+# ahead of its target. In run T10 the west end stood 36.9 ps ahead of the mean at global route
+# and 19.2 ps after it at sign-off (+56.1), the east end 2.2 ps ahead and 44.5 ps after (+46.7):
+# their feeds run 220 um along the through-bus's M6 band in the middle channel, and the
+# extracted feed nets carry about three times as much coupling as ground capacitance.
+export ACL_TOP_END_EXTRACTION_ALLOWANCE = 50

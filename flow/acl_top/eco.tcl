@@ -52,6 +52,57 @@ repair_timing_helper -setup -sequence sizeup,swap,vt_swap
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 repair_timing_helper -hold
+
+# The repair leaves endpoints whose every trial buffer it takes back (RSZ-0064: in run T10 it
+# found 784 endpoints and kept one buffer). Each endpoint still under the hold margin gets up to
+# limit delay cells in front of its data pin, one at a time, while its setup slack at the slow
+# corner stays guard ps above the setup margin: one cell costs about twice as much at the slow
+# corner as it gains at the fast one.
+proc eco_hold_delay_cells {cell limit guard} {
+  set guard [expr {$::env(SETUP_SLACK_MARGIN) + $guard}]
+  set added 0
+  set refused 0
+  # The endpoints are named first: a buffer inserted invalidates the timer's paths.
+  set names [lmap path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $::env(HOLD_SLACK_MARGIN)] {get_full_name [get_property $path endpoint]}]
+  set ports 0
+  foreach name $names {
+    # Output ports are left to the port buffers.
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      incr ports
+      continue
+    }
+    for {set k 0} {$k < $limit} {incr k} {
+      set hold [get_property $pin slack_min]
+      if {$hold >= $::env(HOLD_SLACK_MARGIN)} break
+      if {[get_property $pin slack_max] < $guard} {
+        incr refused
+        break
+      }
+      set net [get_nets -of_objects $pin]
+      set id [incr ::eco_hold_cells]
+      insert_buffer -buffer_cell $cell -net $net -load_pins [list $pin] \
+        -buffer_name eco_hold_$id -net_name eco_hold_net_$id
+      incr added
+      # A cell that takes setup under its margin goes again. remove_buffers with no instance
+      # would take every buffer, so the cell is found first.
+      if {[get_property $pin slack_max] < $::env(SETUP_SLACK_MARGIN)} {
+        if {[[ord::get_db_block] findInst eco_hold_$id] eq "NULL"} {
+          error "eco: delay cell eco_hold_$id not found"
+        }
+        remove_buffers eco_hold_$id
+        incr added -1
+        incr refused
+        break
+      }
+    }
+  }
+  puts "eco: [llength $names] endpoints under the hold margin after the repair, $added delay cells added, $refused endpoints held back by setup, $ports output ports left"
+}
+set ::eco_hold_cells 0
+eco_hold_delay_cells HB1xp67_ASAP7_75t_R 4 40
+report_corner_slack 5_eco_hold_cells
 set_dont_use $delay_cells
 
 eco_legalize $block $before
@@ -69,6 +120,16 @@ foreach name $bus_drives {
 # since the routed database carries that stage's last markers at the column's via stacks and
 # the router would spend its 64 iterations on them. The ECO then stops only where its route
 # leaves more markers than the routed database had.
+# Its global routes end as the flow's did (grt.mk): in run T10 the ECO's incremental route, without
+# the resistance-aware switch, took resized through-bus drivers' held wires down to M3 and M4
+# (bus_drive_55: 213 um there, none on M6).
+rename global_route acl_top_stock_global_route
+proc global_route {args} {
+  if {"-end_incremental" in $args && $::env(ENABLE_RESISTANCE_AWARE)} {
+    lappend args -resistance_aware
+  }
+  acl_top_stock_global_route {*}$args
+}
 rename detailed_route acl_top_stock_detailed_route
 proc detailed_route {args} {
   acl_top_stock_detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) {*}$args

@@ -24,3 +24,10 @@ export ACL_TOP_ROUTING_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.0 M7 0
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose \
   -critical_nets_percentage 10
 export ENABLE_RESISTANCE_AWARE = 1
+# How much earlier the engines come on the register mean once extracted than on the router's
+# parasitics, in ps at SS: the balance here aims each engine that much after the mean. The
+# engine lines run straight from the clk port, while the top's register tree came 48.4 ps
+# later extracted (run T10: 768.2 ps at global route, 816.6 ps at sign-off), and the engines
+# came 17.4 to 56.2 ps earlier on the mean, 38.9 ps on average.
+export ACL_TOP_ENGINE_EXTRACTION_ALLOWANCE = 40
+
