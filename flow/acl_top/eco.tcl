@@ -120,16 +120,6 @@ foreach name $bus_drives {
 # since the routed database carries that stage's last markers at the column's via stacks and
 # the router would spend its 64 iterations on them. The ECO then stops only where its route
 # leaves more markers than the routed database had.
-# Its global routes end as the flow's did (grt.mk): in run T10 the ECO's incremental route, without
-# the resistance-aware switch, took resized through-bus drivers' held wires down to M3 and M4
-# (bus_drive_55: 213 um there, none on M6).
-rename global_route acl_top_stock_global_route
-proc global_route {args} {
-  if {"-end_incremental" in $args && $::env(ENABLE_RESISTANCE_AWARE)} {
-    lappend args -resistance_aware
-  }
-  acl_top_stock_global_route {*}$args
-}
 rename detailed_route acl_top_stock_detailed_route
 proc detailed_route {args} {
   acl_top_stock_detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) {*}$args
