@@ -116,13 +116,16 @@ foreach name $bus_drives {
 # Only nets whose pins changed, as on the engine. Run T2 destroyed only the touched nets'
 # wires too, and the router reached 816,297 violations, on a database whose wires had lost
 # their patches to an extraction in the same session.
-# Every detailed route of this session stops after the route stage's iterations (route.mk),
-# since the routed database carries that stage's last markers at the column's via stacks and
-# the router would spend its 64 iterations on them. The ECO then stops only where its route
-# leaves more markers than the routed database had.
+# Every detailed route of this session stops after six iterations, since the routed database
+# carries the route stage's last markers at the column's via stacks and the router would spend
+# its 64 iterations on them. In run T11 the ECO's route went from 1,617 markers to 34 in six
+# iterations, as many as the routed database's 37 at the same stacks, and its later iterations
+# took 5 to 6 minutes each. The ECO then stops only where its route leaves more markers than
+# the routed database had.
+set ::acl_top_eco_route_iterations 6
 rename detailed_route acl_top_stock_detailed_route
 proc detailed_route {args} {
-  acl_top_stock_detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) {*}$args
+  acl_top_stock_detailed_route -droute_end_iter $::acl_top_eco_route_iterations {*}$args
 }
 proc drc_markers {report} {
   if {![file exists $report]} {
