@@ -12,6 +12,7 @@ set reach [expr {round($::env(ACL_TOP_CLOCK_REACH) * $dbu)}]
 # port to the axi_clk pin, so the timer warns once clocks are propagated (STA-1062). The
 # source latency at a port is zero either way, so the warning is dropped.
 suppress_message STA 1062
+set ::register_gates_built [register_gates]
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -336,6 +337,9 @@ foreach {end lead x0 x1} [list west $::env(ACL_TOP_INPUT_END_LEAD) 0.0 $::acl_to
   set units {}
   set probe ""
   foreach unit [clock_units leaves] {
+    # Only leaves of the ungated tree: in run T11 a leaf of the result registers' gated tree,
+    # whose registers stand in the east end, went onto the end's feed.
+    if {[lsearch -exact $candidates [[clock_input $unit] getNet]] < 0} continue
     set pins {}
     foreach net [nets_below [clock_output $unit] 0] {
       lappend pins {*}[register_pins $net]
@@ -706,3 +710,4 @@ check_placement -verbose
 estimate_parasitics -placement
 report_corner_slack 4_cts
 report_clock_tree_figures 4_clocks_repaired
+check_register_gates $::register_gates_built after_cts

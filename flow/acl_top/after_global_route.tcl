@@ -2,6 +2,8 @@ source $::env(ACL_TOP_FLOW)/clock_tree.tcl
 source $::env(ACL_TOP_FLOW)/reports.tcl
 source $::env(ACL_TOP_FLOW)/clock_rebalance.tcl
 
+set ::register_gates_routed [register_gates]
+
 # The held bus wires' maximum delay served the route alone (before_global_route.tcl).
 unset_path_exceptions -through $::acl_top_held_bus_loads
 set path [lindex [find_timing_paths -path_delay max -through [get_pins bus_cross_west_0/A]] 0]
@@ -57,6 +59,7 @@ set engine_delays [delay_early_engines $::env(ACL_TOP_CLOCK_TOLERANCE)]
 set axi_delays [delay_early_axi_clk $::env(ACL_TOP_CLOCK_TOLERANCE)]
 puts "after_global_route: $engine_delays buffers delay the engines, $end_delays the channel ends, $axi_delays axi_clk"
 report_clock_tree_figures 5_clocks_rebalanced
+check_register_gates $::register_gates_routed after_global_route
 source $::env(ACL_TOP_ROOT)/constraints/acl_top/flow.sdc
 set_propagated_clock [all_clocks]
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \

@@ -240,6 +240,49 @@ proc clock_input {inst} {
   return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
 }
 
+# The clock gate, other cell or port above each register's clock pin, through buffers, as a
+# dict of instance names. Our edits of the tree move leaves between nets and must keep it:
+# run T11's channel-end step took a leaf of the result registers' gated tree onto the east
+# end's ungated feed, and five result registers then loaded every cycle (sign-off's gate-level
+# simulation of the final netlist failed on every test).
+proc register_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![[$inst getMaster] isSequential] || [string match ICG* $name]} continue
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    set net [$pin getNet]
+    set above ""
+    for {set hops 0} {$hops < 100 && $above eq ""} {incr hops} {
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        set above [join [lmap bterm [$net getBTerms] {$bterm getName}]]
+      } elseif {[string match BUF* [[$driver getMaster] getName]]} {
+        set net [[$driver findITerm A] getNet]
+      } else {
+        set above [$driver getName]
+      }
+    }
+    dict set gates [$inst getName] $above
+  }
+  return $gates
+}
+
+# Stops the stage where a register's clock no longer comes from where it came before.
+proc check_register_gates {before stage} {
+  set moved {}
+  dict for {register gate} [register_gates] {
+    if {![dict exists $before $register] || [dict get $before $register] ne $gate} {
+      lappend moved "$register ([expr {[dict exists $before $register] ? [dict get $before $register] : "new"}] to $gate)"
+    }
+  }
+  if {[llength $moved]} {
+    error "$stage: [llength $moved] registers changed clock source: [join [lrange $moved 0 4] {, }]"
+  }
+  puts "$stage: every register keeps its clock source ([dict size $before] registers)"
+}
+
 # Loads of a net that pass the clock on: buffers, and clock gates if asked.
 proc clock_children {net {gates 1}} {
   set children {}
