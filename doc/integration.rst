@@ -8,11 +8,14 @@ four placements of the hardened partition ``field_engine`` and 40 SRAM macros, a
 ports, registers, tables and reset behaviour are given in the interface specification.
 
 Every figure below names the run that made it. The engine's release of record is run E6c,
-which passed sign-off. The top is not signed off. Its last whole sign-off run is T10,
-built on E6c's views with the redesigned through-bus and the pin plan described here; it
-fails on drc (the power grid's via stacks), on routing markers beside them, on hold at the
-through-bus inputs, on slew and on port skew (see Open items). The block's routed database
-and GDS exist in a build of T10; its LEF, Liberty and SDC views have not been written
+which passed sign-off. The top is not signed off. Its last whole sign-off run is T11,
+built on E6c's views with the redesigned through-bus and the pin plan described here, eight-cut
+via stacks and a 7.2 um mesh; its final netlist clocks five result registers from the ungated
+tree (a fault of the tree stage, mended in the flow and not yet rebuilt), so its gate-level
+simulation and equivalence fail and its power and drop were not read, and it fails on
+routing markers at the column's centre, port skew, slew on 46 pins and one scan output (see
+Open items). The block's routed database and GDS exist in a build of T11; its LEF, Liberty
+and SDC views have not been written
 (``make handoff`` has not run). Every figure that involves an SRAM is an estimate, because the
 fakerams have typical-only views (0.7 V, 25 C), and so is every power figure.
 
@@ -416,60 +419,67 @@ kit update. The top has not yet been timed against E6c's views after routing.
 Top sign-off figures
 --------------------
 
-The last whole sign-off of the top is run T10's, the first of the redesigned through-bus;
-run T4a's, before the redesign, is given beside it.
+The last whole sign-off of the top is run T11's; run T10's, the first of the redesigned
+through-bus, is given beside it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 14 36 30
+   :widths: 20 14 33 33
 
    * - Item
      - Limit
-     - Run T4a, sign-off
      - Run T10, sign-off
+     - Run T11, sign-off
    * - Setup at SS
      - WNS at least 0
-     - -47.3 ps on 4 endpoints in the protocol path, -93.4 ps on 5 ``pkt_out`` outputs
      - -1.3 ps on 1 endpoint (``g_match[1]`` to the priority encoder); ``pkt_out`` passes
+     - every register endpoint passes; -12.2 ps at ``scan_out[27]`` (an engine's scan output)
    * - Hold
      - WNS at least 0
-     - -87.7 ps at SS and -64.5 ps at FF on ``pkt_in``
      - -18.4 ps at SS (a scan input) and -29.4 ps at FF on ``pkt_in``, 271 endpoints
+     - -15.8 ps at SS on 2 endpoints, -8.5 ps at FF on 18 (``scan_in[7]``)
    * - Port-register skew
      - 50 ps
-     - 111.9 ps at SS
      - 54.8 ps at SS, 70.0 ps at FF (``pkt_out`` registers)
+     - 92.6 ps at SS (a scan chain head), 54.7 ps at TT
    * - Clock slew at TT
      - 60 ps
-     - 52.2 ps
      - 43.5 ps
+     - 42.6 ps
    * - Data slew at SS
      - 320 ps
-     - 450 pins over, worst 0.90 ns
      - 229 pins over, worst 524.7 ps (held bus wires)
+     - 46 pins over, worst 398.2 ps (port buffers, scan enables)
    * - IR drop
      - 2.2%
-     - 2.567% and 2.658%
      - 2.281% and 2.419%
-   * - DRC, routing, grid, equivalence, structure
+     - not read (the workload fails on the netlist); 1.38% and 1.98% in a probe of the grid
+       with the engines' power alone (estimate)
+   * - Gate-level simulation, equivalence
+     - pass
+     - pass
+     - fail: five result registers clocked from the ungated tree
+   * - DRC, routing
      - clean
-     - pass, structure once two stale pending rows were removed
-     - grid, equivalence and structure pass; drc fails (M6.W.2 on 1,577 via-stack pads), routing
-       fails (66 M6 markers, 14 shorts at the column's stacks)
+     - drc fails (M6.W.2 on 1,577 via-stack pads), routing fails (66 M6 markers, 14 shorts
+       at the column's stacks)
+     - drc fails (M6.S.1 on 22, M6.AUX.3 on 6), routing fails (34 M6 markers, 4 shorts),
+       both at the column's stacks
    * - LVS
      - clean
-     - all but ``wells``, a tool row, for which ``make wells-check`` passes
-     - 5 shorts at the column's stacks; ``wells`` as T4a
+     - 5 shorts at the column's stacks; ``wells`` a tool row, for which ``make wells-check``
+       passes
+     - 2 shorts at the column's stacks; ``wells`` as T10
    * - Global route overflow
      - 0
-     - 0
      - 0 after 19 iterations
+     - 0 after 17 iterations
 
-Our flat timing across both levels fails on run T10 with E6c's engine. At SS it reads
--49.8 ps of setup across the boundary (an engine's scan chain to ``scan_out``) and -52.8 ps
-at the top (``hdr_ready``), and -69.0 ps of hold at the top (a scan input); at FF -50.2 ps of
-hold at the top on the through-bus inputs and -5.4 ps across. Inside the engines it reads
-+8.0 ps of setup and +4.6 ps of hold. On run T4a it read -122.5 ps of setup at ``pkt_out``.
+Our flat timing across both levels fails on run T11 with E6c's engine. The fast corner
+passes; at SS it reads -59.1 ps of setup across the boundary (an engine's scan chain to
+``scan_out[40]``), -5.8 ps at the top (``res_tag[5]``) and -29.8 ps of hold at the top (a scan
+input). Inside the engines it reads +8.0 ps of setup and +20.7 ps of hold at SS. On run
+T10 it read -49.8, -52.8 and -69.0 ps.
 
 Building the views
 ------------------
@@ -549,27 +559,27 @@ file has been written yet.
 Open items
 ----------
 
-- The top is not signed off. Run T10's misses are listed above and in
-  ``signoff/pending``: the grid's via stacks (M6 pads wider than the kit allows, and the
-  routing markers and shorts they cause at the column's centre), hold at the through-bus
-  inputs, slew on the held bus wires, port skew of the ``pkt_out`` registers, one setup
-  endpoint and the drop.
+- The top is not signed off. Run T11's misses are listed above and in
+  ``signoff/pending``: five result registers on the ungated tree (mended in the flow of
+  commit fc688f1, not rebuilt), the routing markers and shorts at the column's via stacks,
+  port skew (a scan chain head and the channel ends), slew on 46 pins, one scan output,
+  and the drop, which was not read.
 - The block's LEF, Liberty, SPEF, netlist and SDC views for the present pin plan have not
   been written: ``make handoff`` has not been run, and ``make signoff`` has not been run
   from a clean checkout in one piece.
-- On T10 the clock reaches the top's registers at 816.6 ps at SS (mean) and 470.0 ps at FF;
-  the ``pkt_out`` registers come up to 54.8 ps after that mean at SS.
+- On T11 the clock reaches the top's registers at 701.7 ps at SS (mean) and 404.2 ps at FF;
+  the channel ends' registers come 39 to 78 ps ahead of that mean at SS.
 - The kit update's ECO build of the engine (run K7, on E6c) passes its own sign-off:
   setup +2.4 ps at SS, hold +4.8 ps at FF, no slew pin over, 803 cells (4.2%) changed
   beyond 4,258 swaps, no banned cell left. The top's ECO for the kit update has not run on
   a routed redesigned top.
-- The top's drop is over its 2.2% share (run T10: 2.281% and 2.419%), and no run measures
-  the block's drop as a whole.
-- The top's ``lvs`` wells item reports 2,884 n-wells without a tap inside the engines on
-  T10, while the engine's own run passes the same GDS and ``make wells-check`` finds all
-  4,321 islands of T10's flattened GDS tapped. The row is a tool row.
-- Flat timing and the clock report fail on run T10 (figures above). The four-state run has
-  not been repeated on E6c's and T10's final netlists.
+- The top's drop was last read at sign-off on T10 (2.281% and 2.419%, over the 2.2% share);
+  T11's grid read 1.38% and 1.98% in a probe, and no run measures the block's drop as a whole.
+- The top's ``lvs`` wells item reports 2,696 n-wells without a tap inside the engines on
+  T11, while the engine's own run passes the same GDS and ``make wells-check`` finds all
+  4,321 islands of T11's flattened GDS tapped. The row is a tool row.
+- Flat timing and the clock report fail on run T11 (figures above). The four-state run has
+  not been repeated on E6c's and T11's final netlists.
 - All SRAM timing and all power are estimates until the SRAMs have slow and fast views.
 - Five engine mutants act only at engine ports that the top reads at a fixed edge or not at
   all, and two top mutants (10 and 103) survive. They are listed, not caught.

@@ -377,6 +377,21 @@ which does not depend on the phase of ``axi_clk`` against ``clk``.
   T9b the west end 191 ps after it, because the feeds detoured over the engines. Routed
   resistance-aware (run T10), the feeds run straight, the east end came 33 ps ahead of
   its target, and three buffers at global route put both ends within 2 ps of theirs.
+  Extracted, T10's ends came later on the mean than at global route: the west end
+  19.2 ps after the mean instead of 36.9 ps ahead (+56.1 ps), the east end 44.5 ps after
+  it instead of 2.2 ps ahead (+46.7 ps), since their feeds run about 220 um on the
+  through-bus's M6 band and carry three times as much coupling as ground capacitance.
+  The global-route balance therefore aims both ends 50 ps further ahead
+  (``ACL_TOP_END_EXTRACTION_ALLOWANCE``). In T11 this did not carry over: its ends came
+  out 39 to 78 ps ahead of the mean at sign-off (the west end +26 ps on the mean from
+  global route, the east end -5 ps), and port skew failed on them; the ends are to be
+  balanced on the extraction itself. In T10 the tree stage had tapped the west end
+  97.3 ps after its target, nearly all of the 100 ps margin: it ranked the nets near
+  the column once by their arrival plus the stage from the nearest net, a prediction
+  about 100 ps early on every net, and tried only the twelve nets it ranked best. Each
+  try now corrects the prediction by the mean error of the end's earlier tries (run
+  T11: the west end tapped 1.8 ps after its target and the east end 4.7 ps ahead of
+  its own, against +97.3 ps and -14.2 ps in T10).
   In run T5j4 the balance had moved the west end's
   leaves onto the column's tree and given every end leaf three trim buffers: the ends
   came 60 to 120 ps after the mean, and the two ends' clocks parted 151 ps after the
@@ -399,7 +414,15 @@ which does not depend on the phase of ``axi_clk`` against ``clk``.
   until ``axi_clk``'s mean does, each change routed before the next is measured. The
   channel ends get buffers in front of their drivers in the same way, which is why
   the tree stage taps them early. Units that come late for want of a nearer tap are
-  not mended there.
+  not mended there. The ends are balanced first, since their 1,152 registers move the
+  mean (six buffers there took it from 663.7 to 680.7 ps at SS in T11's first global
+  route, after the engines had been balanced to the earlier figure), then the engines,
+  then ``axi_clk``. Extracted, the engines of T10 came 17.4 to 56.2 ps earlier on the
+  mean than at global route (38.9 ps on average), since the engine lines run straight
+  from the port while the top's register tree came 48.4 ps later; the balance aims
+  each engine 40 ps after the mean (``ACL_TOP_ENGINE_EXTRACTION_ALLOWANCE``). T11's
+  engines, balanced 26 to 33 ps after the mean at global route, stood -0.4 to +40.2 ps on
+  it at sign-off.
 - Clock gates sit behind a ``clock_gate`` wrapper around the kit's ``ICGx2`` cell,
   with ``scan_en`` on its test enable. We use x2 rather than x1 because the kit update
   bans ``ICGx1``, and a swap inside a built clock tree is an ECO we want to avoid.
@@ -636,25 +659,40 @@ cells move to the wire's ends instead:
   channel buffers is held. Repair puts repeaters on the rest, along the middle
   channel, at most 100 um apart (the flow's limit for every net). Where the
   channel's tracks run out, the wires run on M6 over the engines beside it.
+- The router weighs layer resistance only for its critical nets, the 10% with the worst
+  slack, and the held wires have setup to spare: in T11's first global route half of
+  them ran over 20 um on M2 to M4 along the middle channel and the channels beside the
+  column (T10's ``bus_drive_500_net``: 228 um there and none on M6, about 36 to 46 ohm
+  per um against M6's 12). For the first global route only, a 50 ps maximum delay
+  through the held wires' loads makes them the worst nets; it is taken off before any
+  repair or report. In a probe on T11's tree database no drive wire and 6 landing wires
+  kept over 20 um on M2 to M4 (290 and 287 without), and 157 of the 576 column
+  crossings (308 without).
 - The header and result wires between the channel ends and the column are ordinary
   nets and are repeated the same way. The ``pkt_in`` and ``pkt_out`` port nets are
   held through the flow, so they keep exactly one cell, at the channel end.
-- The via stacks from the M8 straps down to M5 are as long as the strap is wide,
-  everywhere. This is a fault: ASAP7 allows M6 at most 640 nm wide across its
-  direction (M6.W.2), and each full stack leaves a 1.6 um M6 pad. Run T10's sign-off drc
+- The via stacks from the M8 straps down to M5 were as long as the strap is wide
+  up to run T10. This was a fault: ASAP7 allows M6 at most 640 nm tall across its
+  direction (M6.W.2), and each full stack left a 1.6 um M6 pad. Run T10's sign-off drc
   found 1,577 such pads, and the same pads closed M6 at the column's centre, where the
-  detailed router left 66 to 81 markers. The stacks must keep their M6 within 640 nm
-  (run T4a's stacks of eight cuts passed drc), and the drop, 2.281% and 2.419% with the
-  full stacks in T10, is to be read again with them.
+  detailed router left 66 to 81 markers. From run T11 each stack holds eight rows of
+  cuts at 78 nm (about 0.6 um of M6, as in run T4a, whose drc passed), and the mesh
+  pitch is 7.2 um instead of 10.8 um to make up the drop (Power grid). The shorter
+  pads did not clear the column's centre: T11's detailed router stood at 35 to 36
+  markers from its sixth iteration on, all on M6 at x 299 to 306 um and y 99 to 158 um,
+  at the edges of the pads there, where the engines' vectors converge on M6 (T10: 81).
+  The column's vertical M5 straps could be fed there by their stacks above and below
+  (the drop of such a grid has not been probed); leaving the stacks out over the AND and
+  the priority encoder, or keeping the vectors off M6 there, is open.
 
-Tracks. A full stack under each 1.6 um M8 strap, with one global-route cell (0.6 um)
-of margin on each side, leaves 2.6 um of M6 in each 5.4 um between straps, or 7.5
-tracks per um. The pins take every other one of these free tracks, because on every
+Tracks. An eight-cut stack under each M8 strap (0.65 um), with one global-route cell
+(0.6 um) of margin on each side, leaves 1.75 um of M6 in each 3.6 um between straps,
+or 7.6 tracks per um (run T10's full stacks at 5.4 um left 2.6 um, 7.5 tracks per um). The pins take every other one of these free tracks, because on every
 free track (run T5) the gcells at the die's edge held five wires where the router
 counts four tracks, and global route ended with 158 overflow there. The 690 west pins
-then lie from 44.1 to 227.5 um and the 659 east pins from 48.8 to 222.6 um, so no pin
-is more than 91.7 um from the middle of the die (135.81 um) and 86.8 um from the
-channel's edge. The pin script stops if the mesh's phase leaves too few tracks. A wire
+then lie from 44.75 to 224.98 um and the 659 east pins from 50.51 to 221.20 um (run
+T11), so no pin is more than 91.1 um from the middle of the die (135.81 um) and 86.2 um
+from the channel's edge. The pin script stops if the mesh's phase leaves too few tracks. A wire
 from a pin to its cell is at most 87 um of M7 and 100 um of M6 long, about 190 um. Over
 the 100 um of a channel end, M7 has 1,560 tracks for the 690 wires that come down to
 it. With ends of 80 um (run T5c), global route still left one gcell over in the west end
@@ -823,7 +861,13 @@ split between them.
   halos or macro edges, and the drop peaked at 0.854% in rule word 1's channel; E6's
   pattern gave 0.505%.
 - The top reaches the engines' M5 straps through via stacks from M8 down through M6,
-  as long as the M8 strap is wide.
+  each of eight rows of cuts (M6.W.2 allows no taller M6). With them the mesh pitch
+  decides the drop: a probe of the grid with each engine drawing 67.34 mW at its pins,
+  and the bump points as sources, read 2.54% (``VDD``) and 2.71% (``VSS``) at 10.8 um,
+  1.38% and 1.98% at 7.2 um and 1.26% and 1.53% at 5.4 um; T10's full stacks at
+  10.8 um read 2.24% and 2.40% there, against 2.281% and 2.419% at sign-off. At 5.4 um
+  the stacks leave too few free M6 tracks for the west pins (662 of 690), so the mesh
+  is at 7.2 um (run T11).
 - For IR analysis the SRAMs draw the powers in the memory table, 36.5 mW per engine
   and 14 mW in the top. The block is estimated at about 0.35 W, so the top mesh on M8
   and M9 must be dense.

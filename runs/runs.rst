@@ -437,5 +437,16 @@ abstract and are estimates.
      - 66 M6 markers at the column's via stacks; drc M6.W.2 on 1,577 stack pads
      - stage path met; slew 229 pins (held wires, 524.7 ps); port skew 54.8 ps; drop not valid (engines drew no power)
      - ``t10_top_resistance_aware.rst``
+   * - T11
+     - ``acl_top``
+     - 650a1a3 to 168bb07: eight-cut via stacks, mesh at 7.2 um, tap choice that learns its error, extraction allowances for ends and engines, held bus wires critical for the first global route, ECO delay cells; E6c's views
+     - sign-off (SIGNOFF FAIL)
+     - -12.2 at SS signed off (``scan_out[27]``; every register endpoint met); -49.8 at global route after repair (scan hops timed at 1 GHz)
+     - -12.2 signed off
+     - -15.8 at SS on 2 endpoints, -8.5 at FF, signed off
+     - 0 at global route (17 iterations)
+     - 34 M6 markers at the column's via stacks; drc M6.S.1 22, M6.AUX.3 6
+     - slew 46 pins (398.2 ps); port skew 92.6 ps; five result registers on the ungated tree (gatesim and equivalence fail, fixed in fc688f1, not rebuilt)
+     - ``t11_top_grid_and_ends.rst``
 
 ``size.rst`` records the cell counts and the choice of ``INTERVALS``.
