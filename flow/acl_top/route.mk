@@ -7,5 +7,5 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # engines' vectors converge; they stood at 73 to 131 through iterations 12 to 19, at 3 to 4
 # minutes an iteration. From run T11 the stacks leave about 0.6 um of M6 (geometry.tcl), so
 # the router gets more iterations to converge, and the cap keeps a route that does not
-# converge to about an hour. The ECO's routes stop after as many (eco.tcl).
+# converge to about an hour. The ECO's routes stop after six (eco.tcl).
 export DETAILED_ROUTE_END_ITERATION = 20
