@@ -571,8 +571,9 @@ Open items
   the channel ends' registers come 39 to 78 ps ahead of that mean at SS.
 - The kit update's ECO build of the engine (run K7, on E6c) passes its own sign-off:
   setup +2.4 ps at SS, hold +4.8 ps at FF, no slew pin over, 803 cells (4.2%) changed
-  beyond 4,258 swaps, no banned cell left. The top's ECO for the kit update has not run on
-  a routed redesigned top.
+  beyond 4,258 swaps, no banned cell left. The top's ECO for the kit update ran once, on
+  T11's routed database, and was stopped in its detailed route (run K8: 4,963 swaps, 679
+  cells added or resized and 333 moved beyond them); its ECO build is not yet signed off.
 - The top's drop was last read at sign-off on T10 (2.281% and 2.419%, over the 2.2% share);
   T11's grid read 1.38% and 1.98% in a probe, and no run measures the block's drop as a whole.
 - The top's ``lvs`` wells item reports 2,696 n-wells without a tap inside the engines on

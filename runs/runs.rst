@@ -448,5 +448,16 @@ abstract and are estimates.
      - 34 M6 markers at the column's via stacks; drc M6.S.1 22, M6.AUX.3 6
      - slew 46 pins (398.2 ps); port skew 92.6 ps; five result registers on the ungated tree (gatesim and equivalence fail, fixed in fc688f1, not rebuilt)
      - ``t11_top_grid_and_ends.rst``
+   * - K8
+     - ``acl_top`` (kit update)
+     - 849f41c, kit stage on T11's routed database and K7's engine views
+     - detailed route of the ECO, stopped in its seventh iteration
+     - -32.8 at SS after repair (the flow's scan hop into ``data_out[280]``)
+     - -32.8
+     - +5.6 at SS, +5.2 at FF after repair
+     - not read
+     - 75 after the sixth iteration
+     - 4,963 swaps; 679 added or resized (2.88%) and 333 moved of 23,603 beyond them; on a base that carries T11's clock-tree fault
+     - ``k8_kit_eco_top_trial.rst``
 
 ``size.rst`` records the cell counts and the choice of ``INTERVALS``.

@@ -220,7 +220,15 @@ leaves of the ungated tree there, and the tree and global-route stages now stop 
 register's clock source differs from the one the stage began with
 (``check_register_gates`` in ``clock_tree.tcl``). That check, run in a scratch session on
 T11's final database against T10's, stopped on exactly these five registers, and passed
-T10's against itself (4,357 registers). T11 was not rebuilt with the fix in this session.
+T10's against itself (4,357 registers). T11 was not rebuilt with the fix. Its tree stage, run from T11's placed database with the
+flow of commit fc688f1 in a scratch build (8 threads), moved 51 leaf buffers onto the
+channel-end feeds (T11: 52), tapped the west end 2.2 ps after its target and the east end
+6.8 ps ahead of its own, and ended with ``after_cts: every register keeps its clock source
+(4357 registers)``. Its global route (6 threads, 1,861 s, 16 congestion iterations,
+1,010,880 um) ended with ``after_global_route: every register keeps its clock source``; after
+repair it read setup -28.5 ps at SS (the flow's scan hop into ``data_out[280]``), hold -7.0 ps
+at SS and -15.6 ps at FF, with the engines +27.6 to +43.5 ps on the register mean (683.2 ps).
+This scratch build (commit fc688f1's flow) was not routed.
 Since the workload fails on the netlist, power and drop were not read.
 
 .. list-table::

@@ -147,8 +147,11 @@ Open, each with its figure in `signoff/pending`:
     and the channel ends came 39 to 78 ps ahead of the mean: the global-route balance aimed
     them 50 ps ahead by T10's extraction moves, which T11 did not repeat.
   - setup: only the output `scan_out[27]` (-12.2 ps, an engine's scan chain output).
-  - The top's ECO for the kit update, `make handoff` on a routed top and release 1.0 are
-    not yet run.
+  - The top's ECO for the kit update ran for the first time on T11's routed database (run
+    K8, `runs/k8_kit_eco_top_trial.rst`): 4,963 banned cells replaced, 679 cells added or
+    resized (2.88%) and 333 moved beyond them, hold +5.2 ps at FF after repair; it was
+    stopped in its detailed route (75 violations after six iterations) and wrote no
+    database. `make handoff` on a routed top and release 1.0 are not yet run.
 - The top's `lvs` wells item names 2,696 n-wells inside the engines without a tap on T11
   (2,884 on T10), while the engine's own run passes the same GDS and `make wells-check`
   finds all 4,321 islands of T11's flattened GDS tapped. The row is `tool:`, tried again on
@@ -192,8 +195,8 @@ Open, each with its figure in `signoff/pending`:
   (321.1 ps) and on clock slew (62.1 ps at TT on 2 pins). K7 splits such wires and clock
   pins with a buffer (`runs/k7_kit_eco_engine_split.rst`) and gives SIGNOFF PASS for the
   engine's ECO build: setup +2.4 ps at SS, hold +4.8 ps at FF, no slew pin over, clock slew
-  49.1 ps at TT, 803 cells (4.2%) changed beyond the swaps. The top's ECO has not run on an
-  ECO'd engine.
+  49.1 ps at TT, 803 cells (4.2%) changed beyond the swaps. The top's ECO ran on the ECO'd
+  engine's views once, on T11, and was stopped in its detailed route (run K8).
 
 ## Build and test
 
@@ -243,8 +246,8 @@ minutes with 12 jobs. Run T11 took about 15 minutes from floorplan to the tree, 
 global route, 60 of detailed route (20 iterations) and 27 of ECO and final stage (12
 threads each), and its sign-off run 18 minutes with 12 jobs. The kit update's ECO adds about 1 to 2 hours for the engine (7,295 s
 in run K6, 7 threads; 3,177 s in run K7, 6 threads, on the newer machine), 10 minutes for its
-views and change check, and 10 to 15 minutes for its sign-off with 6 jobs; the top's has not
-run to the end. On the machine of run K7 the engine's rebuild took 42 minutes.
+views and change check, and 10 to 15 minutes for its sign-off with 6 jobs; the top's (run K8, 8
+threads) reached its detailed route in about 5 minutes and was stopped there after 40. On the machine of run K7 the engine's rebuild took 42 minutes.
 
 `build/` holds every result and is never committed. Stages rerun only when the
 content of their inputs changes.
