@@ -16,6 +16,10 @@ on the current RTL by reading, by simulation of the engine alone and by runs of 
 top-level testbench. R8 and R9 are fixed, and R10 records what was checked without a
 fault.
 
+Row R23 comes from bench runs of the AXI slave's reset against the AMBA AXI4 rule that
+a slave in reset drives ``BVALID`` and ``RVALID`` low (section A3.1.2, Reset), after run
+T11.
+
 Rows R15 to R22 come from a review of the through-bus change (run T5), by a reviewer who
 had only the requirements and the changed plan. The reviewer recomputed the outline, the
 track and pin counts, the M6 resistance, the slew and delay table and the channel-end
@@ -343,3 +347,17 @@ areas, which hold, with timing models of the kit's Liberty and extraction rules.
      - The pin script stops when the tracks run short, and the plan says so.
      - Floorplan of run T5.
      - Fixed in the plan.
+   * - R23
+     - high
+     - ``bvalid`` and ``rvalid`` were cleared only by the slave's internal reset, two
+       ``axi_clk`` edges after ``axi_rst_n`` is first sampled low (G+4). A response
+       waiting for its ready stood after G and H, and a commit or read whose token
+       was finishing was answered at G or G+2, so a master leaving reset at H could
+       take a response for an access that it never sent.
+     - The pin and its first register hold both valids low from G until the internal
+       reset acts, so a waiting response is withdrawn at G and an access taken at or
+       before G+2 gets no response (``rtl/axi_slave.sv``).
+     - Bench run ``test=reset_axi`` (waiting responses and finishing tokens at one-
+       and three-cycle resets), and a monitor check on the valids after every
+       ``axi_rst_n``.
+     - Fixed in the RTL.

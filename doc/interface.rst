@@ -505,13 +505,15 @@ sampled high. A pulse shorter than four cycles therefore acts as one of exactly 
 is sampled high. Edges below are counted in ``clk`` edges, so H is G+2 for a reset
 that is sampled low at one ``axi_clk`` edge.
 
+- ``bvalid`` and ``rvalid`` are low after edge G, as AXI requires of a slave in
+  reset, and stay low until a new access is answered. A response that has not been
+  taken by edge G is withdrawn at G, and an access taken at or before edge G+2 gets
+  no response, even where its token is still finishing.
 - The AXI readies drop at the next ``axi_clk`` edge, G+2. A transfer taken at that
   edge is dropped.
 - The slave's internal reset acts at ``axi_clk`` edges G+4 to H+2. It clears
-  ``bvalid``, ``rvalid`` and ``ENTRY`` and drops every transaction in progress
-  without a response, so a response that has not been taken by edge G+4 is
-  withdrawn. A dropped ``STAGE`` write may or may not have reached the staging
-  register.
+  ``ENTRY`` and drops every transaction in progress. A dropped ``STAGE`` write may
+  or may not have reached the staging register.
 - The ``clk`` side of the handshake is cleared at edges G+4 to H+3. A commit or read
   still waiting for its slot is abandoned and not carried out. A slot at edge G+4,
   if one was already granted, holds ``hdr_ready`` low for its cycle but carries no

@@ -312,7 +312,10 @@ Release counts from the first edge at which the pin is sampled high, and for
   answered, with SLVERR where the reset cuts off a ``STAGE``, ``COMMIT`` or ``DATA``
   access, and each response waits until the master takes it.
 - ``axi_rst_n`` alone drops the AXI transaction in progress and its response, and
-  abandons a commit or read that is still waiting for its slot. A token already in
+  abandons a commit or read that is still waiting for its slot. The pin and its first
+  register hold ``bvalid`` and ``rvalid`` low from the first edge at which the pin is
+  sampled low until the internal reset acts, as AXI requires of a slave in reset
+  (review row R23). A token already in
   flight finishes. Lookups are not affected, but a slot that was already granted
   still holds ``hdr_ready`` low for its cycle, with no token.
 - After ``axi_rst_n`` the AXI readies stay low until no token is in flight. The

@@ -130,6 +130,7 @@ module acl_top (
     .axi_clk      (axi_clk),
     .reset        (!axi_reset_stage[1]),
     .reset_early  (!axi_reset_stage[0]),
+    .reset_pin    (!axi_rst_n),
     .pipe_reset   (!pipe_reset_axi_n),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),

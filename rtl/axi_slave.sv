@@ -5,6 +5,7 @@ module axi_slave #(
   input  logic        axi_clk,
   input  logic        reset,           // internal reset of the axi_clk domain
   input  logic        reset_early,     // axi_rst_n after one register
+  input  logic        reset_pin,       // axi_rst_n as sampled at this edge
   input  logic        pipe_reset,      // rst_n registered on axi_clk
 
   // AXI4-Lite
@@ -119,6 +120,7 @@ module axi_slave #(
   logic [1:0]  response;
   logic [31:0] read_value;
   logic        allowed;
+  logic        withdraw;
 
   always_comb begin
     state_next = state;
@@ -219,6 +221,12 @@ module axi_slave #(
   // Readies stay low while either domain is in reset and until the clk side of the handshake is idle.
   assign allowed = !reset_early & !pipe_reset & link_idle & !ack & (state_next == IDLE);
 
+  // The internal reset acts two axi_clk edges after axi_rst_n is first sampled low. From that
+  // first edge until then, the pin and its first register hold bvalid and rvalid low, so that a
+  // waiting response is withdrawn at once and a response that the clk side gives meanwhile is
+  // never shown: a master reset by the same pin sees no valid from its own reset on.
+  assign withdraw = reset_pin | reset_early;
+
   // STATE REGISTERS
   always_ff @(posedge axi_clk) begin
     if (reset) begin
@@ -243,13 +251,17 @@ module axi_slave #(
       s_axi_awready <= allowed & !aw_full_next & !(ar_full_next & !w_full_next);
       s_axi_wready <= allowed & !w_full_next & !(ar_full_next & !aw_full_next);
       s_axi_arready <= allowed & !ar_full_next & !aw_full_next & !w_full_next;
-      if (respond_write) begin
+      if (withdraw) begin
+        s_axi_bvalid <= 1'b0;
+      end else if (respond_write) begin
         s_axi_bvalid <= 1'b1;
         s_axi_bresp <= response;
       end else if (s_axi_bready) begin
         s_axi_bvalid <= 1'b0;
       end
-      if (respond_read) begin
+      if (withdraw) begin
+        s_axi_rvalid <= 1'b0;
+      end else if (respond_read) begin
         s_axi_rvalid <= 1'b1;
         s_axi_rresp <= response;
       end else if (s_axi_rready) begin

@@ -453,7 +453,8 @@ module acl_top_tb;
   int axi_reset_edge = NEVER;
   int axi_release_edge = NEVER;
   bit clk_rise_pending = 0;
-  bit axi_rise_pending = 0;
+  bit axi_rise_pending = 0;             // from edge G of axi_rst_n until the readies rise
+  bit barred_reported = 0;
   int last_token_edge = NEVER;
   int b_handshake_edge = NEVER;
   int r_handshake_edge = NEVER;
@@ -483,7 +484,6 @@ module acl_top_tb;
     int key;
     bit had_old;
     logic [255:0] old_row;
-    bit cut;
     bit clk_cut;
     int cut_edge;
     bit responded;
@@ -541,15 +541,13 @@ module acl_top_tb;
 
     // taken while a reset is on its way
     if (reset_edge != NEVER && n >= reset_edge && (clk_reset || n < release_edge + 4)) begin
-      op.cut = 1;
       op.clk_cut = 1;
       op.cut_edge = slave_reset_edge;
       op.slot_closed = n > reset_edge;
     end
-    if (axi_reset_edge != NEVER && n >= axi_reset_edge && (axi_reset || n <= axi_reset_edge + 4)) begin
-      op.cut = 1;
-      op.cut_edge = axi_reset_edge + 4;
-    end
+
+    // taken at or after the first edge that samples axi_rst_n low, so never answered
+    if (axi_rise_pending && n >= axi_reset_edge) op.dropped = 1;
     return op;
   endfunction
 
@@ -717,8 +715,6 @@ module acl_top_tb;
   int slverr_count = 0;
 
   function automatic void check_response(int i, int n, logic [1:0] resp, logic [31:0] rdata);
-    bit late_cut = ops[i].cut && n > ops[i].cut_edge;
-    bit slot_op = ops[i].needs_slot || ops[i].may_slot;
     bit stage_write = ops[i].write && ops[i].addr >= STAGE_ADDR && ops[i].addr < DATA_ADDR;
     string what = $sformatf("%s 0x%04h taken at edge %0d", ops[i].write ? "write" : "read", ops[i].addr, ops[i].take_edge);
     ops[i].responded = 1;
@@ -739,20 +735,6 @@ module acl_top_tb;
       if (!ops[i].write && rdata != 0) fail($sformatf("%s answered SLVERR with data 0x%08h", what, rdata));
       if (stage_write) for (int t = 0; t < 5; t++) staging_known[t][ops[i].addr[4:2]] = 0;
       return;
-    end
-
-    // taken around axi_rst_n
-    if (ops[i].cut && !ops[i].clk_cut) begin
-      if (!ops[i].write && resp == SLVERR && rdata != 0) fail($sformatf("%s answered SLVERR with data 0x%08h", what, rdata));
-      if (resp == SLVERR) begin
-        if (stage_write) for (int t = 0; t < 5; t++) staging_known[t][ops[i].addr[4:2]] = 0;
-        return;
-      end
-      if (late_cut && (slot_op || stage_write)) begin
-        fail($sformatf("%s cut off by rst_n answered OKAY", what));
-        return;
-      end
-      if (!slot_op) return;
     end
 
     // normal completion
@@ -938,7 +920,6 @@ module acl_top_tb;
     slave_reset_edge = (axi_edge(n) ? n : n + 1) + 2;
     foreach (ops[i]) begin
       if (!ops[i].responded) begin
-        ops[i].cut = 1;
         ops[i].clk_cut = 1;
         ops[i].cut_edge = slave_reset_edge;
       end
@@ -1047,6 +1028,7 @@ module acl_top_tb;
         axi_reset_edge = n;
         axi_release_edge = NEVER;
         axi_rise_pending = 1;
+        barred_reported = 0;
         if (trace) $display("trace %0d: axi_rst_n sampled low", n);
       end else if (in.axi_rst_n && axi_reset) begin
         axi_reset = 0;
@@ -1061,6 +1043,9 @@ module acl_top_tb;
 
     if (in.hdr_valid && out.hdr_ready) accept_header(n, in.hdr_data);
     if (axi_edge(n)) axi_events(n, in, out);
+
+    // A response not taken by edge G is withdrawn there, and nothing taken so far is answered.
+    if (n == axi_reset_edge) foreach (ops[i]) ops[i].dropped = 1;
 
   endfunction
 
@@ -1115,6 +1100,24 @@ module acl_top_tb;
     end
   endfunction
 
+  // bvalid or rvalid from edge G of axi_rst_n until the readies rise, reported once for each reset
+  function automatic void barred_response(int n, bit write);
+    string channel = write ? "bvalid" : "rvalid";
+    string direction = "read";
+    string cause;
+    if (barred_reported) return;
+    barred_reported = 1;
+    if (write) direction = "write";
+    cause = {"with no ", direction, " outstanding"};
+    foreach (ops[i]) begin
+      string what = $sformatf("%s 0x%04h taken at edge %0d", direction, ops[i].addr, ops[i].take_edge);
+      if (ops[i].write != write) continue;
+      cause = ops[i].responded ? {"the response of the ", what, " was not withdrawn"} : {"answering the ", what};
+      break;
+    end
+    fail($sformatf("%s high after edge %0d, axi_rst_n first sampled low at edge %0d: %s", channel, n, axi_reset_edge, cause));
+  endfunction
+
   function automatic void check_axi(int n, outputs_t out);
     if (n < check_from) return;
 
@@ -1129,7 +1132,9 @@ module acl_top_tb;
     end
 
     // write response
-    if (out.bvalid) begin
+    if (axi_rise_pending) begin
+      if (out.bvalid) barred_response(n, 1);
+    end else if (out.bvalid) begin
       if (last_out.bvalid && b_handshake_edge != n) begin
         if (out.bresp !== last_out.bresp) fail("bresp changed while bvalid waited for bready");
       end else begin
@@ -1138,12 +1143,14 @@ module acl_top_tb;
         if (found < 0) fail("bvalid high with no write outstanding");
         else check_response(found, n, out.bresp, 0);
       end
-    end else if (last_out.bvalid && b_handshake_edge != n && n != axi_reset_edge + 4) begin
+    end else if (last_out.bvalid && b_handshake_edge != n) begin
       fail("bvalid dropped before bready");
     end
 
     // read response
-    if (out.rvalid) begin
+    if (axi_rise_pending) begin
+      if (out.rvalid) barred_response(n, 0);
+    end else if (out.rvalid) begin
       if (last_out.rvalid && r_handshake_edge != n) begin
         if (out.rresp !== last_out.rresp || out.rdata !== last_out.rdata) fail("rdata or rresp changed while rvalid waited for rready");
       end else begin
@@ -1152,7 +1159,7 @@ module acl_top_tb;
         if (found < 0) fail("rvalid high with no read outstanding");
         else check_response(found, n, out.rresp, out.rdata);
       end
-    end else if (last_out.rvalid && r_handshake_edge != n && n != axi_reset_edge + 4) begin
+    end else if (last_out.rvalid && r_handshake_edge != n) begin
       fail("rvalid dropped before rready");
     end
 
@@ -1484,6 +1491,7 @@ module acl_top_tb;
   bit axi_abort = 0;
   int axi_delay_percent = 0;
   bit hold_responses = 0;
+  bit ready_held = 0;                   // bready and rready high between accesses too
 
   task automatic axi_sync();
     do @(sampled); while (!axi_edge(cycle + 1));
@@ -1498,8 +1506,8 @@ module acl_top_tb;
     s_axi_awvalid = 0;
     s_axi_wvalid = 0;
     s_axi_arvalid = 0;
-    s_axi_bready = 0;
-    s_axi_rready = 0;
+    s_axi_bready = ready_held;
+    s_axi_rready = ready_held;
   endtask
 
   task automatic master_write(input logic [15:0] address, input logic [31:0] value, input logic [3:0] strobes,
@@ -1549,7 +1557,7 @@ module acl_top_tb;
     guard = 0;
     forever begin
       bit handshake;
-      s_axi_bready = ready_wait == 0 && !hold_responses;
+      s_axi_bready = ready_held || (ready_wait == 0 && !hold_responses);
       axi_sync();
       handshake = s_axi_bvalid && s_axi_bready;
       response = s_axi_bresp;
@@ -1566,7 +1574,7 @@ module acl_top_tb;
         return;
       end
     end
-    s_axi_bready = 0;
+    s_axi_bready = ready_held;
     completed = 1;
   endtask
 
@@ -1605,7 +1613,7 @@ module acl_top_tb;
     guard = 0;
     forever begin
       bit handshake;
-      s_axi_rready = ready_wait == 0 && !hold_responses;
+      s_axi_rready = ready_held || (ready_wait == 0 && !hold_responses);
       axi_sync();
       handshake = s_axi_rvalid && s_axi_rready;
       response = s_axi_rresp;
@@ -1623,7 +1631,7 @@ module acl_top_tb;
         return;
       end
     end
-    s_axi_rready = 0;
+    s_axi_rready = ready_held;
     completed = 1;
   endtask
 
@@ -1935,6 +1943,15 @@ module acl_top_tb;
       wait_cycles(2 * low_cycles);
       drive_axi_rst_n(1);
       axi_next();
+    endtask
+
+    // Drive axi_rst_n so that it is first sampled at the first axi_clk edge at or after edge_number.
+    static task axi_reset_at(int edge_number, int low_cycles);
+      if (!axi_edge(edge_number)) edge_number++;
+      drive_point();
+      while (cycle < edge_number - 1) wait_cycles(1);
+      if (cycle != edge_number - 1) fail("axi_rst_n edge already passed");
+      axi_reset_pulse(low_cycles);
     endtask
 
     // BACKGROUND ACCESSES
@@ -2859,6 +2876,68 @@ module acl_top_tb;
                count, slverr, written);
     endtask
 
+    // A response that waits for its ready as axi_rst_n falls. The master raises bready and rready from the first edge
+    // that samples the reset low, so a response that outlived that edge would be taken.
+    static task withdrawn_response(string what, bit write, int low_cycles);
+      logic [31:0] value;
+      hold_responses = 1;
+      if (write) background_write(ENTRY_ADDR, key_entry(row_key(2, LEAF, 0, low_cycles)));
+      else background_read(INFO_ADDR);
+      wait_response(write);
+      ready_held = 1;
+      axi_reset_pulse(low_cycles);
+      hold_responses = 0;
+      background_wait();
+      read_ok(ENTRY_ADDR, value);
+      write_ok(ENTRY_ADDR, key_entry(row_key(1, NODE, 0, low_cycles)));
+      ready_held = 0;
+      $display("%s: axi_rst_n at edge %0d for %0d axi_clk cycles", what, axi_reset_edge, low_cycles);
+    endtask
+
+    // axi_rst_n while the token of a COMMIT or DATA read finishes, at distances from its slot. The token lands and its
+    // response never appears. Every second pass holds bready and rready high.
+    static task token_finishing(string what, int key, logic [255:0] row, bit read, int low_cycles);
+      int count = 0;
+      string distances = "";
+      for (int distance = 7; distance <= 15; distance += 2) begin
+        logic [255:0] target_row = count % 2 == 0 ? row : table_programmed[key];
+        ready_held = count % 2 == 1;
+        set_entry(key);
+        if (read) background_read(DATA_ADDR + 16'h4);
+        else begin
+          stage_row(key, target_row);
+          background_write(COMMIT_ADDR, 0);
+        end
+        wait_slot(read ? DATA : COMMIT);
+        axi_reset_at(slot_notice_edge + distance, low_cycles);
+        background_wait();
+        distances = {distances, $sformatf(" %0d", axi_reset_edge - slot_notice_edge)};
+        count++;
+      end
+      ready_held = 0;
+      if (!read) commit_row(key, table_programmed[key]);
+      read_back(key);
+      $display("%s: axi_rst_n for %0d axi_clk cycles at slot +%s", what, low_cycles, distances);
+    endtask
+
+    static task responses_under_axi_reset(int first, logic [111:0] header);
+      int key = row_key(0, VECTOR, first / 128, interval_of(header, 0));
+      logic [255:0] row = table_programmed[key];
+      row[first % 128] = 1'b0;
+
+      // held for their ready
+      withdrawn_response("ENTRY write held", 1, 1);
+      withdrawn_response("INFO read held", 0, 1);
+      withdrawn_response("ENTRY write held", 1, 3);
+      withdrawn_response("INFO read held", 0, 3);
+
+      // tokens still finishing
+      token_finishing("VECTOR commit", key, row, 0, 1);
+      token_finishing("VECTOR commit", key, row, 0, 3);
+      token_finishing("VECTOR read", key, row, 1, 1);
+      token_finishing("VECTOR read", key, row, 1, 3);
+    endtask
+
     static task test_reset_axi();
       int first = lead_rule;
       int key;
@@ -2870,6 +2949,7 @@ module acl_top_tb;
       traffic = RANDOM_TRAFFIC;
       valid_percent = 100;
       wait_cycles(50);
+      responses_under_axi_reset(first, header);
 
       // during a commit that waits for its slot
       key = row_key(0, VECTOR, first / 128, interval_of(header, 0));

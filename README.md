@@ -102,7 +102,7 @@ adds this sentence (`runs/k7_kit_eco_engine_split.rst`). The engine's ECO build 
 Closed: the specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the
 review table (`doc/design_review.rst`, rows R1 to R22, the last eight from the review of the
 through-bus change), the reference model and cases,
-the RTL of both levels (frozen at commit 6e72124), the self-checking bench with its
+the RTL of both levels (frozen at commit 6e72124, and changed since only for review row R23, the AXI valids in reset), the self-checking bench with its
 mutant and coverage results, the constraints of both levels in both modes, the
 engine's global route without overflow (R6), both levels to GDS with a whole sign-off
 run each, and the own checks, each seen to fail on its bad inputs
