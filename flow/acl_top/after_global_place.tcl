@@ -73,6 +73,7 @@ unset_dont_touch [get_nets [lsort -unique $released]]
 
 # SCAN CHAINS AND SPARES
 source $::env(COMMON_FLOW)/scan_stitch.tcl
+source $::env(ACL_TOP_FLOW)/scan_ends.tcl
 
 # The stitch joins the top's chains straight to their ports, after the ports were buffered, so
 # each of those ports gets its own buffer next to its pin. The port keeps a net of its own

@@ -61,9 +61,13 @@ proc buffer_in_front {iterm master name} {
 # arrival plus that lead where the west end came later: the east end captures the through-bus
 # stage path that the west end launches, and in run T7 the east end, tapped 100 ps early while
 # the west end could not be, captured it 183 ps before its launch at global route.
-# Both targets stand ACL_TOP_END_EXTRACTION_ALLOWANCE ahead of the mean (cts.mk).
-proc routed_end_lags {} {
-  set mean [expr {[mean_clock_arrival clk slow] - $::env(ACL_TOP_END_EXTRACTION_ALLOWANCE)}]
+# Both targets stand ACL_TOP_END_EXTRACTION_ALLOWANCE ahead of the mean (cts.mk), or the
+# allowance given.
+proc routed_end_lags {{allowance ""}} {
+  if {$allowance eq ""} {
+    set allowance $::env(ACL_TOP_END_EXTRACTION_ALLOWANCE)
+  }
+  set mean [expr {[mean_clock_arrival clk slow] - $allowance}]
   set lead $::env(ACL_TOP_INPUT_END_LEAD)
   set arrivals {}
   foreach end {west east} {
@@ -86,8 +90,10 @@ proc routed_end_lags {} {
 # Each unit (an engine, or a channel end) earlier than its target by more than the tolerance
 # gets buffers in front of its clock driver: one to learn the step, then, in up to three more
 # rounds, as many as bring it nearest the target without passing the tolerance. lags_command returns each unit's lag, and
-# driver_command the driver of a named unit.
-proc delay_early {lags_command driver_command tolerance} {
+# driver_command the driver of a named unit. change_command runs each round's insertions and
+# prices the wires again.
+set ::routed_delay_stem routed_delay
+proc delay_early {lags_command driver_command tolerance {change_command routed_change}} {
   set master $::env(ACL_TOP_CLOCK_DRIVER)
   set added 0
   set step ""
@@ -108,11 +114,12 @@ proc delay_early {lags_command driver_command tolerance} {
       }
     }
     if {![dict size $counts]} break
-    routed_change {
+    $change_command {
       dict for {name count} $counts {
         set driver [{*}$driver_command $name]
         for {set k 0} {$k < $count} {incr k} {
-          buffer_in_front [$driver findITerm A] $master [regsub -all {[^A-Za-z0-9_]} $name _]_routed_delay_[incr ::routed_delays]
+          buffer_in_front [$driver findITerm A] $master \
+            [regsub -all {[^A-Za-z0-9_]} $name _]_${::routed_delay_stem}_[incr ::routed_delays]
         }
       }
     }

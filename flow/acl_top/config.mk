@@ -46,6 +46,7 @@ export MACRO_PLACEMENT_TCL = $(ACL_TOP_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(ACL_TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(ACL_TOP_FLOW)/after_pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62

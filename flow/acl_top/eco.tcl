@@ -7,9 +7,17 @@ source $::env(FASTROUTE_TCL)
 # Sign-off times one corner a session and takes the register nearest that corner's mean as
 # the ports' reference. With both corners loaded the reference is another register, which
 # read input hold 16 ps better than sign-off on the engine (run E4c). Input hold is repaired
-# here against 20 ps less delay.
-set_input_delay {*}[at_mean_arrival clk] -min -20 [get_ports {hdr_valid hdr_data[*] rst_n pkt_in[*]}]
-set_input_delay {*}[at_mean_arrival axi_clk] -min -20 [get_ports -filter "direction == input" {s_axi_* axi_rst_n}]
+# here against 20 ps less delay. The scan inputs are among them, since T11's sign-off missed
+# hold by 15.8 ps at SS on scan_in[7] in shift mode.
+proc eco_constraints {} {
+  uplevel #0 {
+    source $::env(ACL_TOP_ROOT)/constraints/acl_top/flow.sdc
+    set_propagated_clock [all_clocks]
+    set_input_delay {*}[at_mean_arrival clk] -min -20 [get_ports {hdr_valid hdr_data[*] rst_n pkt_in[*] scan_in[*]}]
+    set_input_delay {*}[at_mean_arrival axi_clk] -min -20 [get_ports -filter "direction == input" {s_axi_* axi_rst_n}]
+  }
+}
+eco_constraints
 
 source $::env(ACL_TOP_ROOT)/flow/common/eco_route.tcl
 
@@ -32,6 +40,33 @@ set guides_before [eco_net_guides $block]
 source $::env(ACL_TOP_ROOT)/flow/field_engine/eco_edits.tcl
 global_route -start_incremental
 global_connect
+
+# CHANNEL ENDS ON THE EXTRACTION
+# Global route aims the ends ahead of their targets by an allowance for the extraction, which
+# did not carry over from run T10 (ends +56 and +47 ps on the mean once extracted) to T11
+# (+26 and -5 ps, so both ends came about 55 ps ahead of the mean at sign-off). Here each end
+# that is still early gets buffers in front of its driver on the extraction itself, toward
+# targets that keep the west end's lead and centre the two ends on the mean, since each end's
+# registers spread over about 38 ps. The new nets carry no parasitics here; the buffers stand
+# at the drivers' inputs, so those nets are short, and the final stage reads the result. The
+# buffers are legalised and routed with the repair's cells.
+source $::env(ACL_TOP_FLOW)/clock_tree.tcl
+source $::env(ACL_TOP_FLOW)/clock_rebalance.tcl
+proc eco_clock_change {script} {
+  uplevel 1 $script
+}
+set ::routed_delay_stem extracted_delay
+set register_gates_before [register_gates]
+set end_allowance [expr {-$::env(ACL_TOP_INPUT_END_LEAD) / 2.0}]
+report_clock_tree_figures 5_eco_clocks_before
+set end_delays [delay_early [list routed_end_lags $end_allowance] end_clock_driver \
+  $::env(ACL_TOP_CLOCK_TOLERANCE) eco_clock_change]
+puts "eco: $end_delays buffers delay the channel ends on the extraction"
+check_register_gates $register_gates_before eco
+eco_constraints
+report_clock_tree_figures 5_eco_clocks_balanced
+report_corner_slack 5_eco_balanced
+
 # The through-bus drive buffers are dont_touch so that no buffer removal in the flow takes
 # them (before_global_place.tcl), which also stopped this repair on their sizing (run T10,
 # ODB-0368 on bus_drive_55, whose held wire reached bus_cross_west at 543.5 ps of slew).

@@ -14,6 +14,11 @@ set ::acl_top_cut_pitch 0.078
 # M6 pad, over the deck's 640 nm limit on M6 (M6.W.2, run T10); eight rows at the cut pitch
 # leave about 0.6 um, and passed drc in run T4a.
 set ::acl_top_stack_rows 8
+# Box at the column's east edge, about mid-height, in um, where the M5-to-M8 stacks are left out
+# (after_pdn.tcl).
+set ::acl_top_stack_free_width 18.0
+set ::acl_top_stack_free_below 44.0
+set ::acl_top_stack_free_above 30.0
 set ::acl_top_bus_end 100.0                ;# length of each end of the middle channel that holds port cells
 
 proc acl_top_um {value} {

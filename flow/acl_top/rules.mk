@@ -31,12 +31,12 @@ ACL_TOP_SYNTH_INPUTS = $(sort $(wildcard $(ACL_TOP_ROOT)/rtl/*.sv)) \
   $(addprefix $(ACL_TOP_ROOT)/constraints/acl_top/, flow.sdc func.sdc) $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, config.mk synth_blackbox.tcl) \
   $(ACL_TOP_ENGINE_SLOW_LIB)
 ACL_TOP_FLOORPLAN_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, geometry.tcl outline.tcl \
-  pins.tcl post_floorplan.tcl bus_paths.tcl bus_regions.tcl macros.tcl pdn.tcl) \
+  pins.tcl post_floorplan.tcl bus_paths.tcl bus_regions.tcl macros.tcl pdn.tcl after_pdn.tcl) \
   $(ACL_TOP_ROOT)/flow/common/scan_replace.tcl $(ACL_TOP_ENGINE_LEF) $(ACL_TOP_ENGINE_FAST_LIB)
 ACL_TOP_PLACE_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, before_global_place.tcl \
   after_global_place.tcl before_detail_place.tcl engine_pins.tcl bus_paths.tcl geometry.tcl) \
   $(addprefix $(ACL_TOP_ROOT)/flow/common/, padding.tcl scan_stitch.tcl spares.tcl constraint_check.tcl \
-  placement_checks.tcl) $(ACL_TOP_ROOT)/flow/acl_top/scan_ports.tcl
+  placement_checks.tcl) $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, scan_ports.tcl scan_ends.tcl)
 ACL_TOP_CTS_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, cts.mk before_cts.tcl after_cts.tcl \
   clock_tree.tcl reports.tcl) $(addprefix $(ACL_TOP_ROOT)/flow/common/, padding.tcl constraint_check.tcl) \
   $(addprefix $(ACL_TOP_ROOT)/constraints/acl_top/, flow.sdc func.sdc) \
@@ -44,7 +44,8 @@ ACL_TOP_CTS_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, cts.mk before_ct
 ACL_TOP_GRT_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, grt.mk before_global_route.tcl \
   after_global_route.tcl clock_tree.tcl clock_rebalance.tcl reports.tcl) $(ACL_TOP_ROOT)/flow/common/padding.tcl
 ACL_TOP_ROUTE_INPUTS = $(ACL_TOP_ROOT)/flow/acl_top/route.mk
-ACL_TOP_ECO_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, eco_setup.tcl eco_extract.tcl eco.tcl reports.tcl) \
+ACL_TOP_ECO_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, eco_setup.tcl eco_extract.tcl eco.tcl reports.tcl \
+  clock_tree.tcl clock_rebalance.tcl) \
   $(ACL_TOP_ROOT)/flow/field_engine/eco_edits.tcl $(ACL_TOP_ROOT)/flow/common/eco_route.tcl \
   $(addprefix $(ACL_TOP_ROOT)/constraints/acl_top/, flow.sdc func.sdc)
 ACL_TOP_FINAL_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, final.mk layer_rc.tcl final_timing.tcl \

@@ -1,0 +1,104 @@
+# CHAIN ENDS ON THE UNGATED TREE
+# A chain's first and last flops are port registers in shift mode, and sign-off holds their
+# clock within the port-skew window. The stitch orders flops by clock net, so a chain can begin
+# or end behind a clock gate: in run T11 a chain head in u_protocol_path.g_word[0] came 92.6 ps
+# after the register mean at SS. Each end that is gated is swapped for the nearest flop of its
+# chain on a clock net straight from a port, and the chain is stitched again in its new order.
+proc scan_ungated {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
+}
+
+proc scan_nearest_ungated {members anchor skip} {
+  lassign [$anchor getLocation] ax ay
+  set best ""
+  set best_distance ""
+  foreach inst $members {
+    if {$inst in $skip || ![scan_ungated $inst]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $ax) + abs($y - $ay)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc scan_restitch {members scan_in scan_out} {
+  set driver [$scan_in getNet]
+  foreach inst $members {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $driver
+    set driver [[$inst findITerm QN] getNet]
+  }
+  $scan_out disconnect
+  $scan_out connect $driver
+}
+
+set block [ord::get_db_block]
+set listing_file $::env(RESULTS_DIR)/scan_chains.txt
+set input [open $listing_file]
+set chains {}
+while {[gets $input line] >= 0} {
+  if {[regexp {^chain (\d+) (\d+) (\S+) (\S+)$} $line - k length in_port out_port]} {
+    dict set chains $k [list $length $in_port $out_port {}]
+  } elseif {[regexp {^  (\S+)$} $line - name]} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "scan_ends: $name in the chain listing is not in the design"
+    }
+    dict set chains $k [list $length $in_port $out_port [concat [lindex [dict get $chains $k] 3] [list $inst]]]
+  } else {
+    error "scan_ends: unparsed line in $listing_file: $line"
+  }
+}
+close $input
+
+set swapped 0
+set kept 0
+set orders {}
+dict for {k chain} $chains {
+  lassign $chain length in_port out_port members
+  if {[llength $members] != $length} {
+    error "scan_ends: chain $k lists [llength $members] flops, its header $length"
+  }
+
+  # A chain with no ungated flop keeps its end, and the line below names it.
+  set head [lindex $members 0]
+  if {![scan_ungated $head]} {
+    set first [scan_nearest_ungated $members $head {}]
+    if {$first eq ""} {
+      puts "scan_ends: chain $k keeps a gated head, [$head getName]: no flop of it is ungated"
+      incr kept
+    } else {
+      set members [linsert [lsearch -all -inline -not -exact $members $first] 0 $first]
+      incr swapped
+    }
+  }
+  set tail [lindex $members end]
+  if {![scan_ungated $tail]} {
+    set last [scan_nearest_ungated $members $tail [list [lindex $members 0]]]
+    if {$last eq ""} {
+      puts "scan_ends: chain $k keeps a gated tail, [$tail getName]: no other flop of it is ungated"
+      incr kept
+    } else {
+      set members [concat [lsearch -all -inline -not -exact $members $last] [list $last]]
+      incr swapped
+    }
+  }
+  dict set orders $k [list $in_port $out_port $members]
+}
+
+set output [open $listing_file w]
+dict for {k order} $orders {
+  lassign $order in_port out_port members
+  scan_restitch $members [$block findBTerm $in_port] [$block findBTerm $out_port]
+  puts $output "chain $k [llength $members] $in_port $out_port"
+  foreach inst $members {
+    puts $output "  [$inst getName]"
+  }
+}
+close $output
+puts "scan_ends: $swapped chain ends moved onto the ungated clock, $kept kept gated"
