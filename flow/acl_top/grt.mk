@@ -28,6 +28,9 @@ export ENABLE_RESISTANCE_AWARE = 1
 # parasitics, in ps at SS: the balance here aims each engine that much after the mean. The
 # engine lines run straight from the clk port, while the top's register tree came 48.4 ps
 # later extracted (run T10: 768.2 ps at global route, 816.6 ps at sign-off), and the engines
-# came 17.4 to 56.2 ps earlier on the mean, 38.9 ps on average.
-export ACL_TOP_ENGINE_EXTRACTION_ALLOWANCE = 40
+# came 17.4 to 56.2 ps earlier on the mean, 38.9 ps on average. In run T11, balanced 26.0 to
+# 33.0 ps after the mean at global route, they came -0.4 to +40.2 ps on it at sign-off, 12.5 ps
+# earlier on average, and an engine's scan output missed its output budget by 12.2 ps. The
+# allowance is the two runs' average.
+export ACL_TOP_ENGINE_EXTRACTION_ALLOWANCE = 25
 
