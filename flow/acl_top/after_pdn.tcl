@@ -18,12 +18,16 @@ foreach name {VDD VSS} {
   set net [[ord::get_db_block] findNet $name]
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
-      if {![$sbox isVia]} continue
-      set via [$sbox getBlockVia]
-      if {$via eq "NULL"} {
-        set via [$sbox getTechVia]
+      # The top grid has no M6 or M7 strap, so every M6 or M7 shape is a stack's pad.
+      if {[$sbox isVia]} {
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] ni {M5 M6 M7}} continue
+      } elseif {[[$sbox getTechLayer] getName] ni {M6 M7}} {
+        continue
       }
-      if {[[$via getBottomLayer] getName] ni {M5 M6 M7}} continue
       set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
       set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
       if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
@@ -33,6 +37,6 @@ foreach name {VDD VSS} {
   }
 }
 if {!$removed} {
-  error "after_pdn: no M5-to-M8 via in the column's east entry"
+  error "after_pdn: no M5-to-M8 stack in the column's east entry"
 }
-puts "after_pdn: $removed M5-to-M8 vias taken out of the column's east entry"
+puts "after_pdn: $removed vias and pads of M5-to-M8 stacks taken out of the column's east entry"
