@@ -57,6 +57,7 @@ while {[gets $input line] >= 0} {
 close $input
 
 set swapped 0
+set traded 0
 set kept 0
 set orders {}
 dict for {k chain} $chains {
@@ -65,14 +66,10 @@ dict for {k chain} $chains {
     error "scan_ends: chain $k lists [llength $members] flops, its header $length"
   }
 
-  # A chain with no ungated flop keeps its end, and the line below names it.
   set head [lindex $members 0]
   if {![scan_ungated $head]} {
     set first [scan_nearest_ungated $members $head {}]
-    if {$first eq ""} {
-      puts "scan_ends: chain $k keeps a gated head, [$head getName]: no flop of it is ungated"
-      incr kept
-    } else {
+    if {$first ne ""} {
       set members [linsert [lsearch -all -inline -not -exact $members $first] 0 $first]
       incr swapped
     }
@@ -80,15 +77,51 @@ dict for {k chain} $chains {
   set tail [lindex $members end]
   if {![scan_ungated $tail]} {
     set last [scan_nearest_ungated $members $tail [list [lindex $members 0]]]
-    if {$last eq ""} {
-      puts "scan_ends: chain $k keeps a gated tail, [$tail getName]: no other flop of it is ungated"
-      incr kept
-    } else {
+    if {$last ne ""} {
       set members [concat [lsearch -all -inline -not -exact $members $last] [list $last]]
       incr swapped
     }
   }
   dict set orders $k [list $in_port $out_port $members]
+}
+
+# A chain with no ungated flop trades its gated end for the nearest ungated flop inside
+# another chain, which takes the gated flop in its place. The hop is longer, and shift runs
+# at 100 MHz.
+foreach k [dict keys $orders] {
+  foreach index {0 end} {
+    set members [lindex [dict get $orders $k] 2]
+    set end_flop [lindex $members $index]
+    if {[scan_ungated $end_flop]} continue
+    lassign [$end_flop getLocation] end_x end_y
+    set best ""
+    set best_distance ""
+    foreach j [dict keys $orders] {
+      if {$j == $k} continue
+      set others [lindex [dict get $orders $j] 2]
+      for {set i 1} {$i < [llength $others] - 1} {incr i} {
+        set inst [lindex $others $i]
+        if {![scan_ungated $inst]} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best [list $j $i $inst]
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} {
+      puts "scan_ends: chain $k keeps a gated end, [$end_flop getName]: no ungated flop is free"
+      incr kept
+      continue
+    }
+    lassign $best j i inst
+    dict set orders $j [lreplace [dict get $orders $j] 2 2 [lreplace [lindex [dict get $orders $j] 2] $i $i $end_flop]]
+    dict set orders $k [lreplace [dict get $orders $k] 2 2 [lreplace $members $index $index $inst]]
+    incr traded
+    puts [format "scan_ends: chain %s takes %s from chain %s for its gated end %s, %.1f um away" \
+      $k [$inst getName] $j [$end_flop getName] [acl_top_um $best_distance]]
+  }
 }
 
 set output [open $listing_file w]
@@ -101,4 +134,4 @@ dict for {k order} $orders {
   }
 }
 close $output
-puts "scan_ends: $swapped chain ends moved onto the ungated clock, $kept kept gated"
+puts "scan_ends: $swapped chain ends moved onto the ungated clock within their chain, $traded traded with another chain, $kept kept gated"
