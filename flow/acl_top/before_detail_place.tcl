@@ -1,4 +1,6 @@
 source $::env(COMMON_FLOW)/padding.tcl
+source $::env(ACL_TOP_FLOW)/stack_free.tcl
+acl_top_clear_stacks pads
 
 # ENGINE INPUT BUFFERS
 # Some engine inputs reach the engine's registers over long wires of its own, 5 to 75 fF a pin

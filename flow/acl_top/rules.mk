@@ -31,10 +31,10 @@ ACL_TOP_SYNTH_INPUTS = $(sort $(wildcard $(ACL_TOP_ROOT)/rtl/*.sv)) \
   $(addprefix $(ACL_TOP_ROOT)/constraints/acl_top/, flow.sdc func.sdc) $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, config.mk synth_blackbox.tcl) \
   $(ACL_TOP_ENGINE_SLOW_LIB)
 ACL_TOP_FLOORPLAN_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, geometry.tcl outline.tcl \
-  pins.tcl post_floorplan.tcl bus_paths.tcl bus_regions.tcl macros.tcl pdn.tcl after_pdn.tcl) \
+  pins.tcl post_floorplan.tcl bus_paths.tcl bus_regions.tcl macros.tcl pdn.tcl after_pdn.tcl stack_free.tcl) \
   $(ACL_TOP_ROOT)/flow/common/scan_replace.tcl $(ACL_TOP_ENGINE_LEF) $(ACL_TOP_ENGINE_FAST_LIB)
 ACL_TOP_PLACE_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, before_global_place.tcl \
-  after_global_place.tcl before_detail_place.tcl engine_pins.tcl bus_paths.tcl geometry.tcl) \
+  after_global_place.tcl before_detail_place.tcl engine_pins.tcl bus_paths.tcl geometry.tcl stack_free.tcl) \
   $(addprefix $(ACL_TOP_ROOT)/flow/common/, padding.tcl scan_stitch.tcl spares.tcl constraint_check.tcl \
   placement_checks.tcl) $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, scan_ports.tcl scan_ends.tcl)
 ACL_TOP_CTS_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, cts.mk before_cts.tcl after_cts.tcl \
