@@ -387,8 +387,12 @@ which does not depend on the phase of ``axi_clk`` against ``clk``.
   The global-route balance therefore aims both ends 50 ps further ahead
   (``ACL_TOP_END_EXTRACTION_ALLOWANCE``). In T11 this did not carry over: its ends came
   out 39 to 78 ps ahead of the mean at sign-off (the west end +26 ps on the mean from
-  global route, the east end -5 ps), and port skew failed on them; the ends are to be
-  balanced on the extraction itself. In T10 the tree stage had tapped the west end
+  global route, the east end -5 ps), and port skew failed on them. From run T12 the ECO
+  therefore balances the ends on the extraction itself, with the same buffers in front
+  of their drivers, toward targets 17.5 ps before (west) and after (east) the mean, which
+  keep the west end's 35 ps lead and leave room for the 38 ps over which each end's
+  registers spread. Global route still aims them 50 ps ahead, because the ECO can only
+  add delay. In T10 the tree stage had tapped the west end
   97.3 ps after its target, nearly all of the 100 ps margin: it ranked the nets near
   the column once by their arrival plus the stage from the nearest net, a prediction
   about 100 ps early on every net, and tried only the twelve nets it ranked best. Each
@@ -465,6 +469,14 @@ placement. Chains may hold 500 flops, and we plan at most 450.
      -
      -
      -
+
+The first and last flop of each chain are port registers in shift mode, and port skew
+holds their clock within 50 ps of the mean. The top's stitch orders the flops of a chain
+by clock net, so a chain can begin or end behind a clock gate, whose registers come later
+(run T11: a chain head in ``u_protocol_path.g_word[0]`` 92.6 ps after the mean at SS).
+From run T12 each gated end is swapped for the nearest flop of its chain on the ungated
+clock, or, where a chain has none, for the nearest ungated flop inside another chain
+(``flow/acl_top/scan_ends.tcl``).
 
 The synthesized flop counts must fit these chains, and both levels do. With the
 staging copies the engine's chains come within about 5 flops of the planned 450,
@@ -684,9 +696,13 @@ cells move to the wire's ends instead:
   pads did not clear the column's centre: T11's detailed router stood at 35 to 36
   markers from its sixth iteration on, all on M6 at x 299 to 306 um and y 99 to 158 um,
   at the edges of the pads there, where the engines' vectors converge on M6 (T10: 81).
-  The column's vertical M5 straps could be fed there by their stacks above and below
-  (the drop of such a grid has not been probed); leaving the stacks out over the AND and
-  the priority encoder, or keeping the vectors off M6 there, is open.
+  The markers lie where the east engines' vectors enter the column. From run T12 the
+  stacks are left out of a box at the column's east edge, 18 um wide and from 44 um
+  below to 30 um above mid-height (``flow/acl_top/stack_free.tcl``), so that M6 and M7
+  are free there. The column's M5 straps run on through the box and are fed by the
+  stacks above and below it, at most 37 um away. The vias go after the grid is built
+  and their pads before detailed placement, because with both gone at the floorplan the
+  global placer diverged (GPL-0305).
 
 Tracks. An eight-cut stack under each M8 strap (0.65 um), with one global-route cell
 (0.6 um) of margin on each side, leaves 1.75 um of M6 in each 3.6 um between straps,

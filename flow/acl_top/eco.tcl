@@ -56,6 +56,10 @@ proc eco_clock_change {script} {
   uplevel 1 $script
 }
 set ::routed_delay_stem extracted_delay
+# The resizer legalises each inserted buffer through the detailed placer, which is not set up
+# in this session until it checks the placement: without it insert_buffer stopped on a
+# floating-point exception (Opendp::pointOffMacro) in a probe on T12's global-route database.
+check_placement
 set register_gates_before [register_gates]
 set end_allowance [expr {-$::env(ACL_TOP_INPUT_END_LEAD) / 2.0}]
 report_clock_tree_figures 5_eco_clocks_before
