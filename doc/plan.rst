@@ -702,7 +702,10 @@ cells move to the wire's ends instead:
   are free there. The column's M5 straps run on through the box and are fed by the
   stacks above and below it, at most 37 um away. The vias go after the grid is built
   and their pads before detailed placement, because with both gone at the floorplan the
-  global placer diverged (GPL-0305).
+  global placer diverged (GPL-0305). T12 routed clean with the box, but both action
+  SRAMs lie in it, and their M4 rails hang on the M5 straps there: ``VDD`` dropped
+  3.26% at ``g_bank[1]`` against 1.92% elsewhere. The box is to leave the stacks over
+  the SRAMs.
 
 Tracks. An eight-cut stack under each M8 strap (0.65 um), with one global-route cell
 (0.6 um) of margin on each side, leaves 1.75 um of M6 in each 3.6 um between straps,

@@ -448,6 +448,17 @@ abstract and are estimates.
      - 34 M6 markers at the column's via stacks; drc M6.S.1 22, M6.AUX.3 6
      - slew 46 pins (398.2 ps); port skew 92.6 ps; five result registers on the ungated tree (gatesim and equivalence fail, fixed in fc688f1, not rebuilt)
      - ``t11_top_grid_and_ends.rst``
+   * - T12
+     - ``acl_top``
+     - aa2318a RTL (review row R23), aa85a6c to 6b604e0 flow: no stacks at the column's east entry, chain ends on the ungated clock, channel ends balanced on the extraction in the ECO, engines aimed 25 ps late; E6c's views rebuilt on a new machine
+     - sign-off (SIGNOFF FAIL)
+     - +23.0 signed off; -29.7 at global route after repair (scan hops timed at 1 GHz)
+     - 0 signed off
+     - +5.0 signed off
+     - 0 at global route (13 iterations)
+     - 0 after the route's eighth iteration and after the ECO; drc and LVS shorts pass
+     - IR drop VDD 3.26% at an action SRAM in the stack-free box; port skew 115.5 ps (two header registers); slew 6 pins (467.7 ps, a ``pkt_in`` port buffer)
+     - ``t12_top_axi_reset_rebuild.rst``
    * - K8
      - ``acl_top`` (kit update)
      - 849f41c, kit stage on T11's routed database and K7's engine views

@@ -17,9 +17,9 @@ and the logic strip below. Its congestion map, `doc/images/field_engine_congesti
 is E6's tree database routed again in the picture's own session. Both are made by
 `make field_engine-images`.
 
-![acl_top final database, run T11](doc/images/acl_top_final.png)
+![acl_top final database, run T12](doc/images/acl_top_final.png)
 
-The top's final database (run T11, `make picture-final`): the four engines as their
+The top's final database (run T12, `make picture-final`): the four engines as their
 abstracts in the corners, the column of the top's logic and SRAMs between them, and the
 through-bus across the middle, between the north and south engines. Its congestion map
 after global route, `doc/images/acl_top_congestion.png`, is T10's tree database routed
@@ -29,12 +29,11 @@ The design is not signed off. The engine, `field_engine`, passes: run E6c gave S
 PASS with 27 checks passing, and its rebuild from the committed files on a new machine gave
 SIGNOFF PASS again with 28 (`lock` now applies) and the same figures. The engine's kit-update ECO build
 (run K7) gives SIGNOFF PASS with its own configuration. The top, `acl_top`, is not signed
-off. Its last build, run T11, fixed T10's via-stack drc, the held bus wires' slew and most of
-its hold misses, but the tree stage put five result registers on the ungated clock tree, so
-its final netlist fails gate-level simulation and equivalence; the flow of commit fc688f1
-mends that step and checks every register's clock source, and has not been rebuilt. T11 also
-fails on 34 routing markers at the column's centre, port skew (92.6 ps), slew on 46 pins and
-an engine scan output (-12.2 ps); the misses are listed below and in `signoff/pending`.
+off. Its last build, run T12, rebuilt from synthesis with the AXI reset fix (review row R23),
+passes setup, hold, gate-level simulation, equivalence, routing, drc and LVS shorts, but
+fails on IR drop at an action SRAM (3.26% on `VDD`, from the stacks left out at the
+column's east entry), port skew on two header registers (115.5 ps) and slew on 6 pins; the
+misses are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -43,10 +42,11 @@ the fakerams' typical-only views, so every slack through an SRAM is an estimate.
 figures are from the whole sign-off run of run E6c, recorded in `runs/signoff.csv` by the
 commit that adds this paragraph. Its flow is that of commit f6b62d2 (E6's routed database
 from the flow of commit 81f4e55, with the ECO stage of f6b62d2). Top figures are from the
-whole sign-off run of run T11 (`runs/t11_top_grid_and_ends.rst`), built from its floorplan by
-the flow of commits 650a1a3 to 168bb07 (commit fc688f1 then changed the tree stage, and
-the route stage's comment changed after it) on the views of the rebuilt E6c, and recorded in
-`runs/signoff.csv` by the commit that adds this sentence; figures marked T10 are from run T10
+whole sign-off run of run T12 (`runs/t12_top_axi_reset_rebuild.rst`), built from synthesis by
+the flow of commit 6b604e0 with the RTL of commit aa2318a on the views of E6c rebuilt on a
+new machine, and recorded in
+`runs/signoff.csv` by the commit that adds this sentence; figures marked T11 are from run T11
+(`runs/t11_top_grid_and_ends.rst`), figures marked T10 are from run T10
 (`runs/t10_top_resistance_aware.rst`, commit 8770674's flow), and figures
 marked T4a are from the last run before the through-bus redesign (commit 9ae22db,
 `runs/t4_top_clock_and_eco.rst`). E6c was rebuilt at commit e6edeb7 after the machine that held
@@ -65,7 +65,7 @@ adds this sentence (`runs/k7_kit_eco_engine_split.rst`). The engine's ECO build 
 | Mutants, top | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 (one more of each proved equivalent) | top sign-off, T4a |
 | Mutants, engine | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | engine sign-off, E6c |
 | Coverage | 90% of lines and branches | 100% and 100% (407 lines, 166 branches) | sign-off runs, E5b and T4a |
-| Gate-level runs | all pass | sign-off's gatesim items: engine 22 of 22; top 11 of 22 on T11 (every test of the final netlist fails: five result registers on the ungated tree, fixed in the flow of commit fc688f1, not rebuilt), 22 of 22 on T10 | sign-off runs, E6c, T11 and T10 |
+| Gate-level runs | all pass | sign-off's gatesim items: engine 22 of 22, top 22 of 22 | sign-off runs, E6c and T12 |
 | Engine setup, signed off | WNS at least 0 | +8.0 ps at SS (passes; the 25 ps margin for the kit update is not kept) | engine sign-off, E6c |
 | Engine hold, signed off | WNS at least 0 | +4.6 ps at FF (passes) | engine sign-off, E6c |
 | Engine clocks (port-register skew, clock slew at TT) | within 50 ps of the mean, 60 ps | pass | engine sign-off, E6c |
@@ -83,19 +83,19 @@ adds this sentence (`runs/k7_kit_eco_engine_split.rst`). The engine's ECO build 
 | Scan shift through every chain | passes | engine passes (8 chains, 645 cycles); top passes (42 chains, longest 445 flops) | own check, E6c, T4a |
 | SLVT share | at most 32% of cells | engine 14.0%, top 0.0% of standard cells | `scripts/vt_mix.py`, E6c, T4a |
 | Engine own checks on the final database | pass | four-state run, n-well taps (869 islands, each tapped) and floorplan targets (with T5d's placed top) pass | own checks, E6c |
-| Size | engine about 21,000, top 19,000, 103,000 placed | engine 18,989 and top 23,561 placed standard cells, 99,517 in the block (T10's top: 25,276); sign-off's `all_levels_cells` counts synthesized logic cells of the top and each engine copy, 62,010 on T11 | E6c's and T11's final databases, T11 sign-off |
+| Size | engine about 21,000, top 19,000, 103,000 placed | engine 18,989 and top 23,953 placed standard cells, 99,909 in the block | E6c's and T12's final databases |
 | Macros | 40 | 40 | synthesis |
-| Top setup, signed off | WNS at least 0 | every register endpoint met at SS; output `scan_out[27]` -12.2 ps (an engine's scan chain output, 1 of 741 output endpoints) (open); T10: -1.3 ps | top sign-off, T11 |
-| Top hold, signed off | WNS at least 0 | -15.8 ps at SS on 2 endpoints, -8.5 ps at FF on 18 (`scan_in[7]` to a scan chain head in `g_word[0]`) (open); T10: -29.4 ps at FF on 271 | top sign-off, T11 |
-| Top port-register skew | within 50 ps of the mean | 92.6 ps at SS (the scan chain head in `g_word[0]`), 54.7 ps at TT; channel ends 39 to 78 ps ahead of the mean at SS (open) | top sign-off, T11 |
-| Top clock slew | 60 ps at TT | 42.6 ps (passes) | top sign-off, T11 |
-| Top slew | 320 ps | 46 pins over at SS, worst 398.2 ps: `pkt_in` port buffers, scan-enable pins and five gates; the held through-bus wires pass (T10: 229 pins, 524.7 ps) (open) | top sign-off, T11 |
-| Top IR drop, engines at their own power | 2.2% | not read on T11 (its workload fails on the final netlist); a probe of T11's grid with the engines' power alone read 1.38% on VDD and 1.98% on VSS (estimate); T10: 2.281% and 2.419% at sign-off | grid probe, T11 (`runs/t11_top_grid_and_ends.rst`) |
-| Top DRC, routing, grid, equivalence, structure | clean | grid and structure pass; equivalence fails on five result registers clocked from the ungated tree (fixed in the flow, not rebuilt); drc fails on M6.S.1 (22) and M6.AUX.3 (6) and routing on 34 M6 markers with 4 shorts, at the column's via stacks; M6.W.2 and V7.M7.EN.1 pass (open) | top sign-off, T11 |
-| Top LVS | clean | 2 shorts at the column's via stacks (open); `wells` is a `tool:` row (2,696; `make wells-check` finds all 4,321 islands tapped) | top sign-off and own check, T11 |
-| Power at the workload (estimate) | report | engine 67.3 mW, top with engines 318.6 mW; not read on T11 | sign-off runs, E6c and T10 (`--only ir,power`) |
-| Flat timing across both levels | met | FF passes; at SS setup -59.1 ps across (an engine's scan chain to `scan_out[40]`) and -5.8 ps at the top (`res_tag[5]`), hold -29.8 ps at the top (`scan_in[7]`); every driver annotated (fails on slack) | own check, T11 |
-| Engine and port clocks at the top | within 50 ps of the clk mean | engines -0.4 to +40.2 ps at SS, +10.0 to +45.7 ps at FF, `axi_clk` +4.3 ps; the scan chain head in `g_word[0]` +92.6 ps at SS (fails) | own check, T11 |
+| Top setup, signed off | WNS at least 0 | +23.0 ps (passes; T11: -12.2 ps at `scan_out[27]`) | top sign-off, T12 |
+| Top hold, signed off | WNS at least 0 | +5.0 ps (passes; T11: -15.8 ps at SS) | top sign-off, T12 |
+| Top port-register skew | within 50 ps of the mean | 115.5 ps at SS, 82.8 ps at TT, 60.8 ps at FF on 2 of 1,382 port registers (`u_protocol_path.protocol_low[4]` and the `hdr_valid` register); channel ends -28.4 to +29.5 ps and scan chain ends -11.6 to +43.8 ps at SS (open) | top sign-off and clock report, T12 |
+| Top clock slew | 60 ps at TT | passes | top sign-off, T12 |
+| Top slew | 320 ps | 6 pins over at SS, worst 467.7 ps on a `pkt_in` port buffer at the end of its held port wire, four gates up to 334.5 ps (open) | top sign-off, T12 |
+| Top IR drop, engines at their own power | 2.2% | `VDD` 3.26% at an action SRAM in the stack-free box at the column's east entry, at most 1.92% elsewhere; `VSS` 2.00% (estimate; open) | top sign-off, T12 |
+| Top DRC, routing, grid, equivalence, structure | clean | pass (T11: 34 routing markers and drc M6.S.1 and M6.AUX.3 at the column's via stacks) | top sign-off, T12 |
+| Top LVS | clean | no shorts; `wells` is a `tool:` row (2,884; `make wells-check` finds all 4,321 islands tapped) | top sign-off and own check, T12 |
+| Power at the workload (estimate) | report | engine 67.3 mW, top with engines 317.45 mW | sign-off runs, E6c and T12 |
+| Flat timing across both levels | met | FF passes; at SS setup -41.8 ps across (an engine's scan chain to `scan_out[27]`) and -29.8 ps at the top (`scan_out[2]`), hold -17.5 ps at the top (`pkt_in[131]`); every driver annotated (fails on slack) | own check, T12 |
+| Engine and port clocks at the top | within 50 ps of the clk mean | engines -41.7 to -14.3 ps at SS and -14.5 to +12.2 ps at FF, `axi_clk` -21.0 ps at SS; two header registers +115.5 and +104.7 ps at SS (fails) | own check, T12 |
 
 ## What is closed and what is open
 
@@ -113,54 +113,36 @@ Open, each with its figure in `signoff/pending`:
 - Engine: E6c is signed off (`runs/e6_engine_rebuild.rst`), but the 25 ps setup margin
   for the kit update is not kept after the ECO's reroutes (+8.0 ps), and the top has not
   yet been signed off on E6c's views (runs T5d and T5g read them).
-- Top, run T11 (`runs/t11_top_grid_and_ends.rst`), built from its floorplan on E6c's views.
-  The redesigned through-bus (plan, "Through-bus and edge ports", reviewed as rows R15 to
-  R22) is routed, and its stage path meets setup, as in T10 (`runs/t10_top_resistance_aware.rst`),
-  which first routed it resistance-aware after runs T5 to T9b had failed it at global route.
-  T11 answered T10's misses at their causes:
-  - the M5-to-M8 via stacks hold eight rows of cuts, so that their M6 pads keep within ASAP7's
-    640 nm (M6.W.2 on 1,577 pads and V7.M7.EN.1 on 214 vias in T10, none now), and the M8/M9
-    mesh is at 7.2 um instead of 10.8 um; a probe of the grid with the engines' power read
-    1.38% and 1.98% (estimate; 2.24% and 2.40% for T10's grid, whose sign-off read 2.281% and
-    2.419%);
-  - the held bus wires are the router's critical nets for the first global route, so they
-    stay on M6 and M7 (T10 ran about half of them partly on M2 to M4), and their slew misses are
-    gone (46 pins over, worst 398.2 ps, against 229 and 524.7 ps);
-  - the tree stage's tap choice corrects its prediction by its earlier tries (the west end
-    tapped +1.8 ps on its target, against +97.3 ps), the global-route balance aims the ends
-    and engines by T10's moves once extracted, and the ECO adds delay cells where its hold
-    repair leaves endpoints; hold is -15.8 ps at SS on 2 endpoints (T10: -29.4 ps at FF on
-    271), the engines stand -0.4 to +40.2 ps on the mean at SS (T10: -41.6 to -23.9).
-
-  Its sign-off run fails on:
-  - function: the tree stage's channel-end step moved a leaf of the result registers'
-    gated tree onto the east end's ungated feed, so five result registers load every cycle;
-    gate-level simulation of the final netlist, equivalence and the RTL comparison fail, and
-    with the workload failing, power and drop were not read. The flow of commit fc688f1
-    takes only ungated leaves there and stops the tree and global-route stages where a
-    register's clock source changes; it has not been rebuilt.
-  - routing, drc, lvs: 34 M6 markers (4 shorts) remain at the column's centre, at the edges
-    of the stacks' M6 pads where the engines' vectors converge (T10: 66 and 14); drc
-    M6.S.1 (22) and M6.AUX.3 (6) there, 2 LVS shorts. Leaving the stacks out over the AND
-    and the priority encoder, or keeping the vectors off M6 there, is the next change.
-  - port skew: 92.6 ps at SS, from a scan chain head in `g_word[0]` (+92.6 ps on the mean),
-    and the channel ends came 39 to 78 ps ahead of the mean: the global-route balance aimed
-    them 50 ps ahead by T10's extraction moves, which T11 did not repeat.
-  - setup: only the output `scan_out[27]` (-12.2 ps, an engine's scan chain output).
-  - The top's ECO for the kit update ran for the first time on T11's routed database (run
-    K8, `runs/k8_kit_eco_top_trial.rst`): 4,963 banned cells replaced, 679 cells added or
-    resized (2.88%) and 333 moved beyond them, hold +5.2 ps at FF after repair; it was
-    stopped in its detailed route (75 violations after six iterations) and wrote no
-    database. `make handoff` on a routed top and release 1.0 are not yet run.
-- The top's `lvs` wells item names 2,696 n-wells inside the engines without a tap on T11
-  (2,884 on T10), while the engine's own run passes the same GDS and `make wells-check`
-  finds all 4,321 islands of T11's flattened GDS tapped. The row is `tool:`, tried again on
-  T11 with signoff 1.6d, and `make wells-check` stands in for the item.
-- Flat timing annotates every driver and fails on slack: on T11 with E6c's engine, the fast
-  corner passes; at SS setup -59.1 ps across the boundary (an engine's scan chain to
-  `scan_out[40]`) and -5.8 ps at `res_tag[5]`, and hold -29.8 ps on a scan input (T10:
-  -49.8, -52.8 and -69.0 ps). The clock report fails on the scan chain head in `g_word[0]`
-  (+92.6 ps on the mean at SS).
+- Top, run T12 (`runs/t12_top_axi_reset_rebuild.rst`), built from synthesis on a new
+  machine, with the RTL of review row R23 and on E6c's rebuilt views. The redesigned
+  through-bus (plan, "Through-bus and edge ports", reviewed as rows R15 to R22) is routed
+  and meets setup, as since T10. T12 answered T11's misses at their causes: the M5-to-M8
+  stacks are left out where the east engines' vectors enter the column, so the top routes
+  clean (T11: 34 markers) and drc and LVS shorts pass; the channel ends are balanced on the
+  extraction in the ECO and lie within the port-skew window; gated scan chain ends are
+  swapped for ungated flops; the fixed tree stage of commit fc688f1 keeps every register's
+  clock source, so gate-level simulation, equivalence and the RTL comparison pass. Setup
+  (+23.0 ps) and hold (+5.0 ps) pass at every corner. Its sign-off run fails on:
+  - IR drop: `VDD` 3.26% at an action SRAM (`VSS` 2.00% passes). Both action SRAMs lie in
+    the stack-free box, and their rails hang on M5 straps fed only from stacks outside it;
+    elsewhere `VDD` drops at most 1.92%. The box must leave the stacks over the SRAMs.
+  - port skew: 115.5 ps at SS on two header port registers (`u_protocol_path.protocol_low[4]`
+    and the `hdr_valid` register), not yet traced; the channel ends, scan chain ends and the
+    other 1,380 port registers lie within 50 ps.
+  - slew: 6 pins at SS, worst 467.7 ps on a `pkt_in` port buffer at the end of its held
+    port wire (T11: 46 pins).
+  - The top's ECO for the kit update ran first on T11's routed database (run K8,
+    `runs/k8_kit_eco_top_trial.rst`), stopped in its detailed route. `make handoff` on a
+    routed top and release 1.0 are not yet run.
+- The top's `lvs` wells item names 2,884 n-wells inside the engines without a tap on T12,
+  while the engine's own run passes the same GDS and `make wells-check` finds every island
+  of the flattened GDS tapped. The row is `tool:`, tried again on T12 with signoff 1.6d,
+  and `make wells-check` stands in for the item.
+- Flat timing annotates every driver and fails on slack: on T12 the fast corner passes; at
+  SS setup -41.8 ps across the boundary (an engine's scan chain to `scan_out[27]`) and
+  -29.8 ps at the top (`scan_out[2]`), and hold -17.5 ps at `pkt_in[131]` (T11: -59.1,
+  -5.8 and -29.8 ps), on ports whose budgets sign-off meets. The clock report fails on the
+  same two header registers (+115.5 and +104.7 ps on the mean at SS).
 - Five engine mutants act only at engine ports that the top reads at a fixed edge or
   not at all (`cfg_rvalid` drives nothing at the top). The bench may not reach inside
   the design, so they are listed, not caught. At the top, 10 and 103 (a rule word's
@@ -244,7 +226,10 @@ took 17 minutes from synthesis to the tree (8 threads), 33 of global route (8), 
 detailed route, about 55 of ECO and final stage (12 each), and its sign-off run about 20
 minutes with 12 jobs. Run T11 took about 15 minutes from floorplan to the tree, 34 of
 global route, 60 of detailed route (20 iterations) and 27 of ECO and final stage (12
-threads each), and its sign-off run 18 minutes with 12 jobs. The kit update's ECO adds about 1 to 2 hours for the engine (7,295 s
+threads each), and its sign-off run 18 minutes with 12 jobs. Run T12 (12 threads a stage, on a
+new machine) took 3 minutes of synthesis and floorplan, 18 of placement, 9 of tree, 37 of
+global route, 20 of detailed route, 17 of ECO and 4 of final stage, and its sign-off run 23
+minutes with 10 jobs; the engine's rebuild before it took 54 minutes. The kit update's ECO adds about 1 to 2 hours for the engine (7,295 s
 in run K6, 7 threads; 3,177 s in run K7, 6 threads, on the newer machine), 10 minutes for its
 views and change check, and 10 to 15 minutes for its sign-off with 6 jobs; the top's (run K8, 8
 threads) reached its detailed route in about 5 minutes and was stopped there after 40. On the machine of run K7 the engine's rebuild took 42 minutes.
