@@ -128,7 +128,10 @@ The drop fault is the stack-free box's: both action SRAMs lie in it at the colum
 edge, and their M4 rails hang on the column's M5 straps, which there are fed only from the
 stacks above and below. Outside the box ``VDD`` drops at most 1.92% (the ``VDD`` voltage
 map, ``ir/VDD.voltage.csv``); ``g_bank[0]`` reads 1.23%. The box must leave the stacks over
-the SRAMs. The two late header registers were not traced in this session.
+the SRAMs. ``u_protocol_path.protocol_low[4]``, at the column's west edge, is clocked from
+``clknet_leaf_25_clk_regs``, which the tree stage's leaf balance put behind five trim
+buffers (``clkbuf_leaf_25_clk_regs_unit_trim_*``); the ``hdr_valid`` register was not
+traced.
 
 The clock report (``make clock-report``) at SS: register mean 727.9 ps; ``pkt_in``
 -28.4 to -2.4 ps and ``pkt_out`` -3.0 to +29.5 ps on it; scan chain ends -11.6 to +43.8 ps;
