@@ -90,7 +90,11 @@ Sign-off
 
 Gatesim (22 runs), equivalence, the RTL comparison, routing, power, drc, LVS shorts and
 slack fail only on T11's pending rows, under which nothing fails any more; those rows are
-removed. What fails:
+removed. The RTL comparison passes every item (compared with ``scan_en`` at 0; its list of
+differing points, ``rtl/points.txt``, is empty), including every register's next state and
+the engines' ``cfg_stage`` inputs, which T11's row had counted among the differences. T11's
+sign-off folder went with the machine that held it, so the items that T11 failed were not
+read. What fails:
 
 .. list-table::
    :header-rows: 1
