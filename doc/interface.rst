@@ -165,8 +165,8 @@ nodes with seven boundaries each:
      - ``c3``
 
 The interval is ``64*c1 + 8*c2 + c3``. With ``INTERVALS`` = 256 the root uses
-boundaries 0 to 2 only (its other slots must hold 0xFFFFFFFF), level 2 uses nodes 0 to 3
-and level 3 uses rows 0 to 31.
+boundaries 0 to 2 only (its other slots hold 0xFFFFFFFF, whatever is written),
+level 2 uses nodes 0 to 3 and level 3 uses rows 0 to 31.
 
 The rule vector of interval ``i`` in a field has bit ``r`` set when rule ``r``'s
 range in that field covers the whole interval. It is stored as four 128-bit words,
@@ -268,9 +268,10 @@ All ready and valid outputs are registers. Address bits 1:0 are ignored. The sla
 handles one transaction at a time. While idle it holds ``awready``, ``wready`` and
 ``arready`` high. The write address and data can arrive in either order or together,
 and each ready drops once its channel has been taken. Once a write channel has been
-taken, ``arready`` drops too, and once a read address has been taken, ``awready`` and
-``wready`` drop, until the operation is complete. When a write and a read are
-taken at the same edge, the write is carried out first. The B or R response is
+taken, ``arready`` drops too, and once a read address has been taken alone,
+``awready`` and ``wready`` drop, until the operation is complete. When a write
+channel is taken at the same edge as the read address, the other write ready stays
+high and the write is carried out first. The B or R response is
 given once the operation is complete, and the readies rise again one ``axi_clk``
 cycle after the response has been taken.
 
@@ -332,10 +333,9 @@ other offset gives SLVERR, with read data 0 and no effect. ``ENTRY`` is cleared 
      - 0 source address, 1 destination address, 2 source port, 3 destination port, 4 top
 
 A ``COMMIT``, ``STAGE`` or ``DATA`` access, read or write, whose target is 5 to 7, or
-whose table is not listed below for its target, gives SLVERR, has no effect and takes
-no update slot. Row bits above a
-table's size are ignored. ``DATA[k]`` for a word that the entry does not have
-returns 0.
+whose table is not listed below for its target, gives SLVERR with read data 0, has
+no effect and takes no update slot. Row bits above a table's size are ignored.
+``DATA[k]`` for a word that the entry does not have returns 0.
 
 Tables
 ~~~~~~
@@ -343,7 +343,8 @@ Tables
 Each target has its own 256-bit staging register of eight words. A commit copies
 the words that the table uses, in the layout below, and leaves the staging register
 unchanged, so entries that share words need only the words that differ. Reading
-``DATA[k]`` returns word ``k`` of the stored entry in the same layout. The ``word``
+``DATA[k]`` returns word ``k`` of the stored entry in the same layout. Bits that the
+entry does not hold (bits 31:4 of ``LABEL`` and ``PSUMMARY``) read as 0. The ``word``
 field is ignored by every table but ``VECTOR`` and ``PVECTOR``, and ``PVECTOR`` reads
 only its bit 0.
 
@@ -488,9 +489,9 @@ sampled high. A pulse shorter than four cycles therefore acts as one of exactly 
   so a commit cut off by ``rst_n`` is written whole or not at all.
 - ``rst_n`` clears no AXI response. Every access that has been taken is answered (a
   write is taken once both its address and its data are), and each response is held,
-  unchanged, until it is taken. A ``STAGE``, ``COMMIT`` or ``DATA`` access that has
-  not been answered before edge S is answered with SLVERR (read data 0) at edge S,
-  or at S+2 if it was taken at S. Its commit follows the token rule above, and a
+  unchanged, until it is taken. A ``STAGE`` or ``COMMIT`` write or a ``DATA`` read
+  that has not been answered before edge S is answered with SLVERR (read data 0) at
+  edge S, or at S+2 if it was taken at S. Its commit follows the token rule above, and a
   ``STAGE`` write answered this way may or may not have reached the staging
   register. Other accesses complete normally. A write of which only the address or
   only the data has been taken by edge S waits for the other ready and is then
@@ -528,6 +529,10 @@ that is sampled low at one ``axi_clk`` edge.
   and is then carried out normally. ``ENTRY`` must be written again first, since
   ``STAGE``, ``COMMIT`` and ``DATA`` act on the entry that it names.
 
+Both resets together, and at power-up. The AXI readies rise at the first
+``axi_clk`` edge that the release rules of both resets allow. A token that
+``rst_n`` has cleared is not waited for, so T+14 does not apply to it.
+
 Scan and test
 -------------
 
@@ -545,7 +550,7 @@ Scan and test
    * - ``test_mode``
      - in
      - 1
-     - High throughout scan test. Holds every SRAM disabled, so no table is written and every SRAM output is forced to zero
+     - High throughout scan test. Holds every SRAM disabled, so no SRAM table is written and every SRAM output is forced to zero
    * - ``scan_in``
      - in
      - 42
@@ -580,7 +585,7 @@ top, as above.
    * - ``rst_n``
      - in
      - 1
-     - Internal reset from the top, active low. The engine registers it once, so its logic is reset at the same edge as the top's
+     - Internal reset from the top, active low. The engine registers it once, so its logic is reset at the same edge as the top's. Let X be the edge at which the pin is sampled low. ``summary_valid`` is low from edge X+1. A token that reaches its table at edge X or earlier is carried out, and a later one is dropped
    * - ``scan_en``, ``test_mode``
      - in
      - 1
@@ -596,7 +601,7 @@ top, as above.
    * - ``summary_valid``, ``summary``
      - out
      - 1, 4
-     - Word summary of the key's interval, registered at edge 4
+     - Word summary of the key's interval, registered at edge 4. ``summary_valid`` is low in a token's position
    * - ``mask``
      - in
      - 4
@@ -624,11 +629,11 @@ top, as above.
    * - ``cfg_stage``, ``cfg_wdata``
      - in
      - 1, 32
-     - Staging word write
+     - Staging word write. A token commits the staging words whose ``cfg_stage`` came at least one cycle before ``cfg_token``. ``cfg_stage`` is low, with ``cfg_sub`` held, from the cycle of ``cfg_token`` until edge 9
    * - ``cfg_rvalid``, ``cfg_rdata``
      - out
      - 1, 32
-     - Read data, registered by edge 9 and held until the next read
+     - Read data. ``cfg_rdata`` is loaded at edge 2 (``ROOT``), 3 (``NODE``), 4 (``LEAF``) or 9 (``VECTOR``) and held until the next read. ``cfg_rvalid`` is high for the one cycle after that edge
 
 The level-3 SRAM latches its address at edge 3 and the rule SRAMs at edge 7, so the
 engine's SRAM ports see at most one access per edge.
