@@ -470,5 +470,16 @@ abstract and are estimates.
      - 75 after the sixth iteration
      - 4,963 swaps; 679 added or resized (2.88%) and 333 moved of 23,603 beyond them; on a base that carries T11's clock-tree fault
      - ``k8_kit_eco_top_trial.rst``
+   * - K9
+     - ``acl_top`` kit ECO
+     - 6b604e0, kit stage on T12's routed database and the rebuilt K7's engine views
+     - sign-off (SIGNOFF FAIL)
+     - -2.1 at SS signed off (1 endpoint)
+     - -2.1 signed off
+     - +0.4 signed off
+     - none (incremental route)
+     - 0 after the eighth iteration; drc passes
+     - 4,904 swaps; 735 of 23,995 changed beyond them (3.1%, check passes); slew 132 pins (484.2 ps); port skew and drop of its base
+     - ``k9_kit_eco_top_t12.rst``
 
 ``size.rst`` records the cell counts and the choice of ``INTERVALS``.

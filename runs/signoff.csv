@@ -14,6 +14,22 @@ acl_top,setup_slack_ns,0.023039
 acl_top,synth_cells,14155
 acl_top,timed_endpoints,20390
 acl_top,wire_length_um,951102
+acl_top_eco,bench_lookups_per_us,961.5
+acl_top_eco,bench_workload_end_ns,81159
+acl_top_eco,bench_workload_start_ns,51137
+acl_top_eco,cell_area_um2,4006.51
+acl_top_eco,core_area_um2,147555
+acl_top_eco,die_area_um2,147555
+acl_top_eco,excepted_endpoints,32
+acl_top_eco,exceptions,5
+acl_top_eco,hold_slack_ns,0.000434
+acl_top_eco,kit_added_removed_pct,2.74006
+acl_top_eco,period_ns,1
+acl_top_eco,power_mw,319.427
+acl_top_eco,setup_slack_ns,-0.002068
+acl_top_eco,synth_cells,14155
+acl_top_eco,timed_endpoints,20390
+acl_top_eco,wire_length_um,953231
 field_engine,bench_lookups_per_us,961.5
 field_engine,bench_workload_end_ns,81159
 field_engine,bench_workload_start_ns,51137

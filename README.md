@@ -28,7 +28,7 @@ again in the picture's own session (`make acl_top-congestion-image`).
 The design is not signed off. The engine, `field_engine`, passes: run E6c gave SIGNOFF
 PASS with 27 checks passing, and its rebuild from the committed files on a new machine gave
 SIGNOFF PASS again with 28 (`lock` now applies) and the same figures. The engine's kit-update ECO build
-(run K7) gives SIGNOFF PASS with its own configuration. The top, `acl_top`, is not signed
+(run K7) gives SIGNOFF PASS with its own configuration, also when rebuilt on this machine. The top, `acl_top`, is not signed
 off. Its last build, run T12, rebuilt from synthesis with the AXI reset fix (review row R23),
 passes setup, hold, gate-level simulation, equivalence, routing, drc and LVS shorts, but
 fails on IR drop at an action SRAM (3.26% on `VDD`, from the stacks left out at the
@@ -54,7 +54,9 @@ its build was replaced, and signed off again with the same figures (`runs/e6_eng
 Figures of the engine's ECO build (the kit update) are from the whole sign-off run of run K7,
 built by the kit stage of commit a99c380 on E6c's database (rebuilt on a new machine from
 commit 4d441b8, with E6c's figures) and recorded in `runs/signoff.csv` by the commit that
-adds this sentence (`runs/k7_kit_eco_engine_split.rst`). The engine's ECO build gives SIGNOFF PASS.
+adds this sentence (`runs/k7_kit_eco_engine_split.rst`). Figures of the top's ECO build are from the whole sign-off run of
+run K9 (`runs/k9_kit_eco_top_t12.rst`, the kit stage of commit 6b604e0 on T12), recorded in
+`runs/signoff.csv` by the commit that adds this sentence. The engine's ECO build gives SIGNOFF PASS.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -75,6 +77,8 @@ adds this sentence (`runs/k7_kit_eco_engine_split.rst`). The engine's ECO build 
 | Engine ECO build (kit update): banned cells, change | none left; at most 5% changed beyond the swaps | none left; 803 of 18,989 (4.2%) beyond 4,258 swaps | `make field_engine-kit-check`, K7 |
 | Engine ECO build: setup and hold, signed off | WNS at least 0 | +2.4 ps at SS, +4.8 ps at FF (pass; the 25 ps margin is used up) | ECO sign-off, K7 |
 | Engine ECO build: slew and clock slew | 320 ps; 60 ps at TT | 0 pins over, worst 307.9 ps; 49.1 ps (pass) | ECO sign-off, K7 |
+| Top ECO build (kit update): banned cells, change | none left; at most 5% changed beyond the swaps | none left; 735 of 23,995 (3.1%) beyond 4,904 swaps | `make acl_top-kit-check`, K9 |
+| Top ECO build: setup, hold and slew, signed off | WNS at least 0; 320 ps | setup -2.1 ps at SS on 1 endpoint, hold +0.4 ps, slew 132 pins over at SS (worst 484.2 ps) (open) | ECO sign-off, K9 |
 | Engine utilization at the floorplan | 52% start | 51.93% | E3 |
 | Top channels | at most 12 um | 11.88 and 12.0 um | T2 floorplan |
 | Die | 2:1, long east-west | 543.24 x 271.62 um | T2 floorplan |
@@ -131,9 +135,12 @@ Open, each with its figure in `signoff/pending`:
     other 1,380 port registers lie within 50 ps.
   - slew: 6 pins at SS, worst 467.7 ps on a `pkt_in` port buffer at the end of its held
     port wire (T11: 46 pins).
-  - The top's ECO for the kit update ran first on T11's routed database (run K8,
-    `runs/k8_kit_eco_top_trial.rst`), stopped in its detailed route. `make handoff` on a
-    routed top and release 1.0 are not yet run.
+- The top's ECO for the kit update, run K9 (`runs/k9_kit_eco_top_t12.rst`) on T12's routed
+  database: 4,904 banned cells replaced and 735 of 23,995 cells (3.1%) changed beyond them
+  (`make acl_top-kit-check` passes), routed clean; its sign-off (`signoff/acl_top_eco.toml`)
+  passes drc, routing and every functional check, and fails on setup by 2.1 ps at one
+  endpoint, slew on 132 pins under the new RC (the stage sizes only the cells it changed),
+  and its base's drop and port skew. `make handoff` and release 1.0 are not yet run.
 - The top's `lvs` wells item names 2,884 n-wells inside the engines without a tap on T12,
   while the engine's own run passes the same GDS and `make wells-check` finds every island
   of the flattened GDS tapped. The row is `tool:`, tried again on T12 with signoff 1.6d,
@@ -177,8 +184,9 @@ Open, each with its figure in `signoff/pending`:
   (321.1 ps) and on clock slew (62.1 ps at TT on 2 pins). K7 splits such wires and clock
   pins with a buffer (`runs/k7_kit_eco_engine_split.rst`) and gives SIGNOFF PASS for the
   engine's ECO build: setup +2.4 ps at SS, hold +4.8 ps at FF, no slew pin over, clock slew
-  49.1 ps at TT, 803 cells (4.2%) changed beyond the swaps. The top's ECO ran on the ECO'd
-  engine's views once, on T11, and was stopped in its detailed route (run K8).
+  49.1 ps at TT, 803 cells (4.2%) changed beyond the swaps. The top's ECO on the ECO'd
+  engine's views was stopped in its detailed route on T11 (run K8) and ran to its sign-off
+  on T12 (run K9).
 
 ## Build and test
 
@@ -231,8 +239,8 @@ new machine) took 3 minutes of synthesis and floorplan, 18 of placement, 9 of tr
 global route, 20 of detailed route, 17 of ECO and 4 of final stage, and its sign-off run 23
 minutes with 10 jobs; the engine's rebuild before it took 54 minutes. The kit update's ECO adds about 1 to 2 hours for the engine (7,295 s
 in run K6, 7 threads; 3,177 s in run K7, 6 threads, on the newer machine), 10 minutes for its
-views and change check, and 10 to 15 minutes for its sign-off with 6 jobs; the top's (run K8, 8
-threads) reached its detailed route in about 5 minutes and was stopped there after 40. On the machine of run K7 the engine's rebuild took 42 minutes.
+views and change check, and 10 to 15 minutes for its sign-off with 6 jobs; the top's (run K9, 6
+threads) took about 41 minutes to its GDS and its sign-off 20 minutes with 12 jobs. On the machine of run K7 the engine's rebuild took 42 minutes.
 
 `build/` holds every result and is never committed. Stages rerun only when the
 content of their inputs changes.
