@@ -182,8 +182,10 @@ must then be written over AXI before the first header is sent.
 
 ``axi_rst_n`` alone recovers the AXI slave without stopping lookups:
 
-- The transaction in progress is dropped without a response. ``bvalid``, ``rvalid`` and
-  ``ENTRY`` are cleared, and a commit or read still waiting for its slot is abandoned. A
+- ``bvalid`` and ``rvalid`` are low from the first ``axi_clk`` edge at which the pin is
+  sampled low, at power-up too, so a response not yet taken is withdrawn there. An access
+  taken up to the next ``axi_clk`` edge gets no response, even where its token finishes.
+  ``ENTRY`` is cleared, and a commit or read still waiting for its slot is abandoned. A
   token already in flight finishes and its read data is discarded. A slot that was already
   granted still holds ``hdr_ready`` low for its one cycle.
 - The readies rise at the first ``axi_clk`` edge at least six ``clk`` edges after release

@@ -62,7 +62,7 @@ are never reset.
      - Dropped without a response
    * - ``bvalid``, ``rvalid``
      - Never cleared. A response waits until it is taken
-     - Cleared
+     - Low from edge G until a new access is answered
    * - ``ENTRY``
      - Kept
      - Cleared to 0

@@ -1119,7 +1119,12 @@ module acl_top_tb;
   endfunction
 
   function automatic void check_axi(int n, outputs_t out);
-    if (n < check_from) return;
+    // valids low from the first edge that samples axi_rst_n low, at power-up too
+    if (n < check_from) begin
+      if (axi_rise_pending && n >= axi_reset_edge && (out.bvalid !== 1'b0 || out.rvalid !== 1'b0))
+        barred_response(n, out.bvalid !== 1'b0);
+      return;
+    end
 
     // axi_clk registers change only on axi_clk edges
     if (!axi_edge(n)) begin
@@ -1319,7 +1324,8 @@ module acl_top_tb;
         else fail("assertion: a header was taken while rst_n acts");
     end
 
-    axi_cleared = axi_reset_history[6:2] != 0;
+    // a waiting response may fall only at edge G, two cycles back
+    axi_cleared = axi_reset_history[2];
     aw_handshake = s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1;
     w_handshake = s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1;
     ar_handshake = s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1;
