@@ -104,8 +104,8 @@ run K9 (`runs/k9_kit_eco_top_t12.rst`, the kit stage of commit 6b604e0 on T12), 
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the
-review table (`doc/design_review.rst`, rows R1 to R22, the last eight from the review of the
-through-bus change), the reference model and cases,
+review table (`doc/design_review.rst`, rows R1 to R23: R15 to R22 from the review of the
+through-bus change, R23 the AXI valids in reset), the reference model and cases,
 the RTL of both levels (frozen at commit 6e72124, and changed since only for review row R23, the AXI valids in reset), the self-checking bench with its
 mutant and coverage results, the constraints of both levels in both modes, the
 engine's global route without overflow (R6), both levels to GDS with a whole sign-off
