@@ -570,7 +570,10 @@ puts "after_cts: $repeaters repeaters on each engine line, $::held buffers hold 
 
 # SRAM TAPS
 # An SRAM leads the registers by a fixed amount for its kind, and is tapped on the tree net
-# within reach that brings it nearest that.
+# within reach that brings it nearest that. A net between trim buffers is no tap: in run T12
+# each action SRAM's driver hung on the net after the first of a leaf's five trims (BUFx2),
+# whose 35 um wire to the SRAM put that leaf's registers, header port registers among them,
+# 104.7 and 115.5 ps after the register mean at SS.
 proc sram_targets {srams} {
   set mean [mean_clock_arrival clk slow]
   set targets {}
@@ -579,8 +582,13 @@ proc sram_targets {srams} {
   }
   return $targets
 }
-set candidates [connect_nearest $srams [tree_nets clk] $reach]
+set candidates [connect_nearest $srams [lmap net [tree_nets clk] {
+  set driver [net_driver $net]
+  if {$driver ne "" && [string match *_unit_trim_* [$driver getName]]} continue
+  set net
+}] $reach]
 choose_taps $srams [sram_targets $srams] $candidates
+check_trim_loads after_cts
 
 # AXI_CLK AGAINST CLK
 # Paths between the two clocks have one clk period, so both trees must have the same mean

@@ -28,9 +28,14 @@ foreach inst [$block getInsts] {
 # overflow there after 30 iterations, 57 of the 62 overflowing gcells at x < 25 um. Each buffer
 # moves to the centre of its loads, inside the end, so that its port net runs over the engine
 # on M6 and M7 (within the 190 um that the plan allows a pin's wire) and comes down to the
-# channel at many places along the end.
+# channel at many places along the end. A buffer stops where its port net would run more than
+# acl_top_port_wire from the pin, measured straight: the external driver alone drives that
+# wire, and in run T12 the only inputs over the slew limit at SS were the port buffers of
+# pkt_in[98] (467.7 ps, 161 um from its pin, routed over 313 um) and pkt_in[101] (325.2 ps,
+# 153 um); no port buffer within 140 um of its pin came over 262 ps, and 165 stood farther.
 lassign [acl_top_middle_channel] channel_y0 channel_y1
 set moved 0
+set shortened 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || ![string match {pkt_in*} [$bterm getName]] && ![string match {hdr_*} [$bterm getName]]} continue
   foreach iterm [[$bterm getNet] getITerms] {
@@ -53,11 +58,19 @@ foreach bterm [$block getBTerms] {
     set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
     set x [expr {min(max($x, [acl_top_dbu 1.0]), [acl_top_dbu [expr {$::acl_top_bus_end - 2.0}]])}]
     set y [expr {min(max($y, [acl_top_dbu $channel_y0]), [acl_top_dbu [expr {$channel_y1 - 0.3}]])}]
+    set pin [$bterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2.0}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2.0}]
+    set excess [expr {abs($x - $pin_x) + abs($y - $pin_y) - [acl_top_dbu $::acl_top_port_wire]}]
+    if {$excess > 0} {
+      set x [expr {max([acl_top_dbu 1.0], $x - min($excess, abs($x - $pin_x)) * ($x > $pin_x ? 1 : -1))}]
+      incr shortened
+    }
     $buffer setLocation [expr {round($x)}] [expr {round($y)}]
     incr moved
   }
 }
-puts "after_global_place: $moved west port buffers moved to their loads"
+puts "after_global_place: $moved west port buffers moved to their loads, $shortened of them held within $::acl_top_port_wire um of their pins"
 
 # PORT NETS
 # Only the through-bus port nets stay held, so that the repair steps can buffer the others and

@@ -75,6 +75,7 @@ if {[file exists $congestion] && [file size $congestion]} {
 }
 check_placement -verbose
 estimate_parasitics -global_routing
+check_trim_loads after_global_route
 
 # TIMING AT GLOBAL ROUTE
 report_corner_slack 5_grt

@@ -380,6 +380,22 @@ proc unit_trims {inst} {
   return $trims
 }
 
+# Each trim buffer drives one pin, the next trim's or its unit's: a trim's delay is set for
+# that load alone.
+proc check_trim_loads {stage} {
+  set misses {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *_unit_trim_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+      lappend misses [$inst getName]
+    }
+  }
+  if {[llength $misses]} {
+    error "$stage: [llength $misses] trim buffers drive other than one pin: [lrange $misses 0 4]"
+  }
+}
+
 proc clock_units {kind} {
   set units {}
   foreach net [nets_below [[[ord::get_db_block] findBTerm clk] getNet]] {

@@ -67,6 +67,7 @@ set end_delays [delay_early [list routed_end_lags $end_allowance] end_clock_driv
   $::env(ACL_TOP_CLOCK_TOLERANCE) eco_clock_change]
 puts "eco: $end_delays buffers delay the channel ends on the extraction"
 check_register_gates $register_gates_before eco
+check_trim_loads eco
 eco_constraints
 report_clock_tree_figures 5_eco_clocks_balanced
 report_corner_slack 5_eco_balanced

@@ -19,7 +19,10 @@ set ::acl_top_stack_rows 8
 set ::acl_top_stack_free_width 18.0
 set ::acl_top_stack_free_below 44.0
 set ::acl_top_stack_free_above 30.0
+set ::acl_top_sram_feed_reach 7.0          ;# from an SRAM in that box east over the channel's M5 straps
 set ::acl_top_bus_end 100.0                ;# length of each end of the middle channel that holds port cells
+set ::acl_top_scan_end_reach 200.0         ;# farthest that a chain's last flop may stand from its scan_out pin
+set ::acl_top_port_wire 140.0              ;# longest straight run from a west input pin to its port buffer
 
 proc acl_top_um {value} {
   return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]

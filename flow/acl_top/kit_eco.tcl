@@ -34,15 +34,27 @@ global_connect
 # Rebuffering is left out of setup repair. On this routed database it builds each net's tree
 # from the global route, and on nets whose route misses one of their pins it stops with
 # RSZ-0074, with the router open or closed and after a fresh global route alike (kit_eco.tcl).
-# Setup is repaired by sizing and pin swaps, slew by sizing the swapped, rebuilt and new cells
-# only, since the through-bus inputs cross the engines with no row for a buffer at the port,
-# and hold buffers take what is left of the 5% change limit.
+# Setup is repaired by sizing and pin swaps, and slew by sizing, since the through-bus inputs
+# cross the engines with no row for a buffer at the port. The swapped, rebuilt and new cells
+# are sized first; then every driver still over the limit, each a change of its own: in run
+# K9, which sized the first kind only, 72 drivers stayed over at SS under the new RC. Hold
+# buffers take what is left of the 5% change limit.
 kit_closed_parasitics $::env(RESULTS_DIR)/5_kit_before.spef
 report_corner_slack 5_kit_swapped
 repair_timing_helper -setup -sequence sizeup,swap,vt_swap
 set held [kit_hold_paid_cells $block $before $banned]
 kit_size_free_drivers 320
 kit_release_cells $held
+# The through-bus drive buffers are held for the flow's buffer removal, and may be sized here,
+# as in the top's first ECO (eco.tcl); most of K9's misses were their held wires' loads.
+set bus_drives [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] bus_drive_*]
+foreach name $bus_drives {
+  [$block findInst $name] setDoNotTouch 0
+}
+kit_size_free_drivers 320
+foreach name $bus_drives {
+  [$block findInst $name] setDoNotTouch 1
+}
 lassign [kit_report_changes $block $before $banned kit_sized] changes cells
 kit_repair_hold_within $block $before [expr {int(floor(0.05 * $cells)) - $changes}]
 report_corner_slack 5_kit_repaired

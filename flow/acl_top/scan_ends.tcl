@@ -37,6 +37,31 @@ proc scan_restitch {members scan_in scan_out} {
   $scan_out connect $driver
 }
 
+# CHAIN ENDS BY THE SCAN_OUT PINS
+# A chain's last flop drives its scan_out pin at the column's north edge in the functional mode
+# too. In run T12 chain 2 ended at u_through_bus.data_out[260] in the middle channel's east
+# end, about 360 um from scan_out[2]: the path took 343 ps over eight repeaters and, with the
+# east end clocked after the register mean, missed flat timing at SS by 29.8 ps. Each chain
+# ends instead on its ungated flop nearest its scan_out pin: the part of the chain from that
+# flop on runs in reverse, so that one hop inside the chain changes and the others keep their
+# length.
+proc scan_nearest_to_pin {members bterm} {
+  set box [$bterm getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  for {set i 1} {$i < [llength $members]} {incr i} {
+    set inst [lindex $members $i]
+    if {![scan_ungated $inst]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $i $distance]
+    }
+  }
+  return $best
+}
+
 set block [ord::get_db_block]
 set listing_file $::env(RESULTS_DIR)/scan_chains.txt
 set input [open $listing_file]
@@ -57,6 +82,7 @@ while {[gets $input line] >= 0} {
 close $input
 
 set swapped 0
+set reversed 0
 set traded 0
 set kept 0
 set orders {}
@@ -82,7 +108,58 @@ dict for {k chain} $chains {
       incr swapped
     }
   }
+  set nearest [scan_nearest_to_pin $members [$block findBTerm $out_port]]
+  if {[llength $nearest] && [lindex $nearest 0] < [llength $members] - 1} {
+    lassign $nearest index distance
+    set old_end [lindex $members end]
+    set members [concat [lrange $members 0 [expr {$index - 1}]] [lreverse [lrange $members $index end]]]
+    incr reversed
+    puts [format "scan_ends: chain %s ends on %s, %.1f um from %s, in place of %s" \
+      $k [[lindex $members end] getName] [acl_top_um $distance] $out_port [$old_end getName]]
+  }
   dict set orders $k [list $in_port $out_port $members]
+}
+
+# A chain whose every ungated flop lies farther than acl_top_scan_end_reach from its scan_out
+# pin (in run T12 the through-bus chains 0 and 3, whose flops all stand in the channel's ends)
+# takes the ungated flop on the same clock inside another chain that lies nearest the pin, if
+# that one lies within the reach, as its last flop, and gives that chain its old last flop in
+# the same place. The new hops run in
+# shift mode only.
+set taken {}
+foreach k [dict keys $orders] {
+  set members [lindex [dict get $orders $k] 2]
+  set out_port [lindex [dict get $orders $k] 1]
+  set box [[$block findBTerm $out_port] getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set end_flop [lindex $members end]
+  lassign [$end_flop getLocation] x y
+  set end_distance [expr {abs($x - $px) + abs($y - $py)}]
+  if {![scan_ungated $end_flop] || $end_distance <= [acl_top_dbu $::acl_top_scan_end_reach]} continue
+  set best ""
+  foreach j [dict keys $orders] {
+    if {$j == $k} continue
+    set others [lindex [dict get $orders $j] 2]
+    for {set i 1} {$i < [llength $others] - 1} {incr i} {
+      set inst [lindex $others $i]
+      if {![scan_ungated $inst] || $inst in $taken} continue
+      if {[[$inst findITerm CLK] getNet] ne [[$end_flop findITerm CLK] getNet]} continue
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$best eq "" || $distance < [lindex $best 3]} {
+        set best [list $j $i $inst $distance]
+      }
+    }
+  }
+  if {$best eq "" || [lindex $best 3] > [acl_top_dbu $::acl_top_scan_end_reach]} continue
+  lassign $best j i inst distance
+  dict set orders $j [lreplace [dict get $orders $j] 2 2 [lreplace [lindex [dict get $orders $j] 2] $i $i $end_flop]]
+  dict set orders $k [lreplace [dict get $orders $k] 2 2 [lreplace $members end end $inst]]
+  lappend taken $inst
+  incr traded
+  puts [format "scan_ends: chain %s takes %s from chain %s as its last flop, %.1f um from %s, in place of %s (%.1f um)" \
+    $k [$inst getName] $j [acl_top_um $distance] $out_port [$end_flop getName] [acl_top_um $end_distance]]
 }
 
 # A chain with no ungated flop trades its gated end for the nearest ungated flop inside
@@ -134,4 +211,4 @@ dict for {k order} $orders {
   }
 }
 close $output
-puts "scan_ends: $swapped chain ends moved onto the ungated clock within their chain, $traded traded with another chain, $kept kept gated"
+puts "scan_ends: $swapped chain ends moved onto the ungated clock within their chain, $reversed chains end nearer their scan_out pin, $traded traded with another chain, $kept kept gated"
