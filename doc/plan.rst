@@ -363,7 +363,9 @@ which does not depend on the phase of ``axi_clk`` against ``clk``.
   engine abstract, so top clock figures that rest on it are estimates.
 - SRAM clock pins are joined to leaves of the register tree after clock tree
   synthesis, not to a separate macro tree, so that each SRAM is clocked with the
-  registers that drive it.
+  registers that drive it. No SRAM hangs on a net between trim buffers, whose
+  ``BUFx2`` is set for one load (T12: an action SRAM's driver on such a net put a
+  leaf's header registers 115.5 ps after the mean at SS).
 - Port registers are balanced to the ``clk`` register mean, within the 50 ps that
   port skew allows. The through-bus registers at the two ends of the middle channel
   are 200 to 270 um from the column, and the tree builder reached them over
@@ -474,9 +476,15 @@ The first and last flop of each chain are port registers in shift mode, and port
 holds their clock within 50 ps of the mean. The top's stitch orders the flops of a chain
 by clock net, so a chain can begin or end behind a clock gate, whose registers come later
 (run T11: a chain head in ``u_protocol_path.g_word[0]`` 92.6 ps after the mean at SS).
-From run T12 each gated end is swapped for the nearest flop of its chain on the ungated
-clock, or, where a chain has none, for the nearest ungated flop inside another chain
-(``flow/acl_top/scan_ends.tcl``).
+Each gated end is swapped for the nearest flop of its chain on the ungated clock, or,
+where a chain has none, for the nearest ungated flop inside another chain
+(``flow/acl_top/scan_ends.tcl``). The last flop drives its ``scan_out`` pin, at the
+column's north edge, in the functional mode too, so each chain then ends on its ungated
+flop nearest that pin, the rest of the chain from there running in reverse, and a chain
+whose ungated flops all lie over 200 um from the pin (those of the channel ends) takes
+the nearest ungated flop on the same clock from inside another chain and gives it its
+old last flop (T12: chain 2 ended 360 um from ``scan_out[2]``, 343 ps of wire and
+repeaters).
 
 The synthesized flop counts must fit these chains, and both levels do. With the
 staging copies the engine's chains come within about 5 flops of the planned 450,
@@ -702,10 +710,15 @@ cells move to the wire's ends instead:
   are free there. The column's M5 straps run on through the box and are fed by the
   stacks above and below it, at most 37 um away. The vias go after the grid is built
   and their pads before detailed placement, because with both gone at the floorplan the
-  global placer diverged (GPL-0305). T12 routed clean with the box, but both action
-  SRAMs lie in it, and their M4 rails hang on the M5 straps there: ``VDD`` dropped
-  3.26% at ``g_bank[1]`` against 1.92% elsewhere. The box is to leave the stacks over
-  the SRAMs.
+  global placer diverged (GPL-0305). Both action SRAMs lie in the box, and their M4 pin
+  stripes hang on the M5 straps there (T12: ``VDD`` 3.26% at ``g_bank[1]`` against
+  1.92% elsewhere). The stacks cannot come back over them, since the vectors take 50 to
+  59 of the 62 M6 tracks in each 4 um of height there (T12, crossing x = 297 um).
+  Instead each SRAM that the box covers has its ``VDD`` and ``VSS`` pin stripes carried
+  east out of it, 120 nm tall, over the M5 straps of the channel beside the column within
+  7 um, which keep their stacks, with a V4 via at each crossing (220 stripes, 440 vias).
+  Sign-off's drop script on T12's grid with these stripes read 1.92% on ``VDD`` and 1.99%
+  on ``VSS``, both elsewhere, and 1.31% at ``g_bank[1]`` (estimate).
 
 Tracks. An eight-cut stack under each M8 strap (0.65 um), with one global-route cell
 (0.6 um) of margin on each side, leaves 1.75 um of M6 in each 3.6 um between straps,
@@ -715,7 +728,10 @@ counts four tracks, and global route ended with 158 overflow there. The 690 west
 then lie from 44.75 to 224.98 um and the 659 east pins from 50.51 to 221.20 um (run
 T11), so no pin is more than 91.1 um from the middle of the die (135.81 um) and 86.2 um
 from the channel's edge. The pin script stops if the mesh's phase leaves too few tracks. A wire
-from a pin to its cell is at most 87 um of M7 and 100 um of M6 long, about 190 um. Over
+from a pin to its cell is at most 87 um of M7 and 100 um of M6 long, about 190 um, and
+the chip's driver alone drives it, so a west input's port buffer stands at the centre of
+its loads but within 140 um of its pin, measured straight (T12: the two port buffers over
+the 320 ps slew limit stood 153 and 161 um away, routed over 313 um). Over
 the 100 um of a channel end, M7 has 1,560 tracks for the 690 wires that come down to
 it. With ends of 80 um (run T5c), global route still left one gcell over in the west end
 after 30 iterations, where the port buffers, the first-stage registers and their hold

@@ -156,13 +156,13 @@ foreach name $bus_drives {
 # Only nets whose pins changed, as on the engine. Run T2 destroyed only the touched nets'
 # wires too, and the router reached 816,297 violations, on a database whose wires had lost
 # their patches to an extraction in the same session.
-# Every detailed route of this session stops after six iterations, since the routed database
-# carries the route stage's last markers at the column's via stacks and the router would spend
-# its 64 iterations on them. In run T11 the ECO's route went from 1,617 markers to 34 in six
-# iterations, as many as the routed database's 37 at the same stacks, and its later iterations
-# took 5 to 6 minutes each. The ECO then stops only where its route leaves more markers than
-# the routed database had.
-set ::acl_top_eco_route_iterations 6
+# Every detailed route of this session stops after ten iterations. A route in this session
+# does not clear markers among wires that it kept: in run T13's first ECO, after a stop on a pin
+# without access (DRT-1231) took the wires of 715 nets in the west channel end, its route stood
+# at 122 markers from the fourth iteration to the thirtieth. Markers that the route leaves are
+# taken up by mending routes in sessions of their own (flow/common/kit_mend.tcl, as in the kit
+# update's ECO), which the make rule runs; it stops the flow if any are left after three.
+set ::acl_top_eco_route_iterations 10
 rename detailed_route acl_top_stock_detailed_route
 proc detailed_route {args} {
   acl_top_stock_detailed_route -droute_end_iter $::acl_top_eco_route_iterations {*}$args
@@ -187,10 +187,7 @@ if {[catch {eco_reroute_changed $block $before $guides_before 5} message]} {
   }
   set routed_markers [drc_markers $::env(REPORTS_DIR)/5_route_drc.rpt]
   set eco_markers [drc_markers $::env(REPORTS_DIR)/5_eco_drc.rpt]
-  puts "eco: $eco_markers DRC markers after the ECO's route, $routed_markers in the routed database"
-  if {$eco_markers > $routed_markers} {
-    error "eco: the ECO's route left more DRC markers than the routed database ($eco_markers against $routed_markers)"
-  }
+  puts "eco: $eco_markers DRC markers after the ECO's route, $routed_markers in the routed database; the mending routes take them up"
 }
 
 # The database is written first, because extraction drops the router's patches.

@@ -46,7 +46,7 @@ ACL_TOP_GRT_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, grt.mk before_gl
 ACL_TOP_ROUTE_INPUTS = $(ACL_TOP_ROOT)/flow/acl_top/route.mk
 ACL_TOP_ECO_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, eco_setup.tcl eco_extract.tcl eco.tcl reports.tcl \
   clock_tree.tcl clock_rebalance.tcl) \
-  $(ACL_TOP_ROOT)/flow/field_engine/eco_edits.tcl $(ACL_TOP_ROOT)/flow/common/eco_route.tcl \
+  $(ACL_TOP_ROOT)/flow/field_engine/eco_edits.tcl $(addprefix $(ACL_TOP_ROOT)/flow/common/, eco_route.tcl kit_eco.tcl kit_mend.tcl) \
   $(addprefix $(ACL_TOP_ROOT)/constraints/acl_top/, flow.sdc func.sdc)
 ACL_TOP_FINAL_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, final.mk layer_rc.tcl final_timing.tcl \
   clock_tree.tcl reports.tcl scan_ports.tcl) $(ACL_TOP_ENGINE_GDS) $(ACL_TOP_ROOT)/flow/common/spare_supplies.tcl
@@ -111,6 +111,13 @@ $(ACL_TOP_ECO): $(ACL_TOP_ROUTED) $(ACL_TOP_STAMPS)/eco.sha
 	cp $(ACL_TOP_ROUTED) $(ACL_TOP_RESULTS)/5_2_route.odb
 	$(ACL_TOP_ORFS) run RUN_SCRIPT=$(ACL_TOP_ROOT)/flow/acl_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract
 	$(ACL_TOP_ORFS) run RUN_SCRIPT=$(ACL_TOP_ROOT)/flow/acl_top/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	for round in 1 2 3; do \
+	  grep -q "violation type" $(ACL_TOP_REPORTS)/5_eco_drc.rpt 2>/dev/null || break; \
+	  (export KIT_MEND_ROUND=$$round KIT_MEND_REPORT=$(ACL_TOP_REPORTS)/5_eco_drc.rpt KIT_ROUTE_ITERATIONS=20 && \
+	    $(ACL_TOP_ORFS) run RUN_SCRIPT=$(ACL_TOP_ROOT)/flow/common/kit_mend.tcl RUN_LOG_NAME_STEM=5_2_eco_mend_$$round) || exit 1; \
+	done
+	@if grep -q "violation type" $(ACL_TOP_REPORTS)/5_eco_drc.rpt 2>/dev/null; then \
+	  echo "acl_top: DRC markers left after the ECO's three mending routes"; exit 1; fi
 	cp $(ACL_TOP_RESULTS)/5_2_route.odb $@
 
 # Filler cells, the final report with extraction, netlist and SPEF, then the GDS. It starts
