@@ -1,10 +1,12 @@
 # THE BOXED SRAMS' FEEDS ON THE ROUTED DATABASE
 # The M4 stripes that carry the boxed SRAMs' pins over the channel's straps (stack_free.tcl) are
-# drawn at the floorplan, before the channel's rows are joined to their own straps by via stacks
-# from M1 to M5. In run T13 one VDD stripe (y 90.16 to 90.28 um) ran through the M4 of such a
-# VSS stack at x 308.03 um, and sign-off's routing check found the short. Before the fill, each
-# stripe ends 50 nm short of the first shape of the other rail that it meets on M4, its vias
-# beyond that end go, and a stripe left without a via over the channel goes with its vias.
+# drawn at the floorplan, before the channel's rows are joined to the straps by via stacks from
+# M1 to M5, on the rails' own heights. In run T13 a VDD stripe ran through the M4 of a VSS rail
+# stack (a short at 308.03, 90.18 um), and where stripes met stacks of their own rail the deck
+# found bends (M4.AUX.3), M4 spacing (M4.S.1) and V4 spacing (V4.S.1-2-3). Before the fill, each
+# stripe ends 60 nm short of the first M4 shape of either rail that is not its own (a rail
+# stack's), its vias beyond that end go, and a stripe left without a via over the channel goes
+# with its vias there. The grid's vias on the SRAM stay.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 source $::env(ACL_TOP_FLOW)/geometry.tcl
@@ -12,7 +14,7 @@ source $::env(ACL_TOP_FLOW)/stack_free.tcl
 
 set block [ord::get_db_block]
 set m4 [[ord::get_db_tech] findLayer M4]
-set gap [acl_top_dbu 0.05]
+set gap [acl_top_dbu 0.06]
 set reach [acl_top_dbu $::acl_top_sram_feed_reach]
 lassign [acl_top_stack_free_box] bx0 by0 bx1 by1
 
@@ -48,40 +50,89 @@ foreach inst [$block getInsts] {
   if {![$master isBlock] || ![string match fakeram* [$master getName]]} continue
   set box [$inst getBBox]
   if {[$box xMax] <= $bx0 || [$box xMin] >= $bx1 || [$box yMax] <= $by0 || [$box yMin] >= $by1} continue
-  foreach name {VDD VSS} other {VSS VDD} {
+  set all [concat [rail_m4 [$block findNet VDD]] [rail_m4 [$block findNet VSS]]]
+  foreach name {VDD VSS} {
     set own [rail_m4 [$block findNet $name]]
-    set foreign [rail_m4 [$block findNet $other]]
     foreach entry $own {
       lassign $entry x0 y0 x1 y1 sbox
       if {[dict exists $gone $sbox] || [$sbox isVia] || $x0 >= [$box xMax] || $x1 <= [$box xMax] || $y0 < [$box yMin] || $y1 > [$box yMax]} continue
       incr stripes
-      set end $x1
-      foreach shape $foreign {
-        lassign $shape fx0 fy0 fx1 fy1
-        if {$fy1 + $gap <= $y0 || $fy0 - $gap >= $y1 || $fx1 + $gap <= $x0 || $fx0 - $gap >= $end} continue
-        set end [expr {min($end, $fx0 - $gap)}]
-      }
-      if {$end == $x1} continue
-      # The stripe's vias over the channel: those beyond the new end go.
-      set kept 0
-      set doomed {}
+      set centre [expr {($y0 + $y1) / 2}]
+      # The stripe's own vias: their M4 lies inside it, centred on it.
+      set feeds {}
       foreach via $own {
         lassign $via vx0 vy0 vx1 vy1 vbox
-        if {[dict exists $gone $vbox] || ![$vbox isVia] || $vx0 < [$box xMax] || $vy0 < $y0 || $vy1 > $y1} continue
-        if {$vx1 > $end} {
+        if {[dict exists $gone $vbox] || ![$vbox isVia]} continue
+        if {$vx0 >= $x0 && $vx1 <= $x1 && $vy0 >= $y0 && $vy1 <= $y1 && abs(($vy0 + $vy1) / 2 - $centre) <= 1} {
+          dict set feeds $vbox [list $vx0 $vx1]
+        }
+      }
+      # A stack of the stripe's own rail that the stripe only partly covers, or passes within
+      # the gap, takes the stripe 48 nm further its way (168 nm, seven times M4's width), so
+      # that the stripe covers its M4 whole; the rails of one net lie 0.54 um apart.
+      set top $y1
+      set bottom $y0
+      foreach shape $own {
+        lassign $shape fx0 fy0 fx1 fy1 fbox
+        if {$fbox eq $sbox || [dict exists $feeds $fbox] || [dict exists $gone $fbox] || $fx0 < [$box xMax]} continue
+        if {$fy1 + $gap <= $y0 || $fy0 - $gap >= $y1 || ($fy0 >= $y0 && $fy1 <= $y1)} continue
+        if {$fy0 > $centre && $fy1 <= $y1 + 48} {
+          set top [expr {$y1 + 48}]
+        } elseif {$fy1 < $centre && $fy0 >= $y0 - 48} {
+          set bottom [expr {$y0 - 48}]
+        }
+      }
+      if {$top != $y1 && $bottom != $y0} {
+        set top $y1
+        set bottom $y0
+      }
+      # The stripe ends the gap short of any other shape of either rail that it does not cover
+      # whole. A stack of its own rail inside it joins it to the strap, and the stripe's own via
+      # on that strap goes (V4.S.1-2-3).
+      set end $x1
+      set joins {}
+      foreach shape $all {
+        lassign $shape fx0 fy0 fx1 fy1 fbox
+        if {$fbox eq $sbox || [dict exists $feeds $fbox] || [dict exists $gone $fbox]} continue
+        if {$fy1 + $gap <= $bottom || $fy0 - $gap >= $top || $fx1 + $gap <= $x0 || $fx0 - $gap >= $end} continue
+        if {$fy0 >= $bottom && $fy1 <= $top && [lsearch -exact $own $shape] >= 0 && $fx0 >= [$box xMax]} {
+          lappend joins [list $fx0 $fx1]
+          continue
+        }
+        set end [expr {min($end, $fx0 - $gap)}]
+      }
+      if {$end == $x1 && $top == $y1 && $bottom == $y0 && ![llength $joins]} continue
+      # Vias over the channel beyond the new end, or on a strap that a stack joins, go; those on
+      # the SRAM stay.
+      set kept 0
+      set doomed {}
+      dict for {vbox span} $feeds {
+        lassign $span vx0 vx1
+        if {$vx0 < [$box xMax]} continue
+        set joined 0
+        foreach join $joins {
+          if {[lindex $join 0] < $vx1 + [acl_top_dbu 0.1] && [lindex $join 1] > $vx0 - [acl_top_dbu 0.1]} {
+            set joined 1
+          }
+        }
+        if {$vx1 > $end || $joined} {
           lappend doomed $vbox
         } else {
           incr kept
         }
       }
+      foreach join $joins {
+        if {[lindex $join 1] <= $end} {
+          incr kept
+        }
+      }
       if {!$kept} {
-        set doomed [lmap via $own {
-          lassign $via vx0 vy0 vx1 vy1 vbox
-          if {[dict exists $gone $vbox] || ![$vbox isVia] || $vx0 < [$box xMax] || $vy0 < $y0 || $vy1 > $y1} continue
+        set doomed [lmap {vbox span} $feeds {
+          if {[lindex $span 0] < [$box xMax]} continue
           set vbox
         }]
       }
-      foreach vbox $doomed {
+      foreach vbox [lsort -unique $doomed] {
         dict set gone $vbox 1
         odb::dbSBox_destroy $vbox
         incr vias_removed
@@ -90,18 +141,38 @@ foreach inst [$block getInsts] {
       dict set gone $sbox 1
       odb::dbSBox_destroy $sbox
       if {$kept} {
-        odb::dbSBox_create $wire $m4 $x0 $y0 $end $y1 STRIPE
+        odb::dbSBox_create $wire $m4 $x0 $bottom $end $top STRIPE
         incr clipped
       } else {
         incr removed
       }
-      puts [format "sram_feed_clip: %s stripe at y %.3f um ends at x %.3f um, %d vias over the channel kept" \
-        $name [acl_top_um [expr {($y0 + $y1) / 2}]] [acl_top_um $end] $kept]
     }
   }
 }
 if {!$stripes} {
   error "sram_feed_clip: no feed stripe of a boxed SRAM found"
 }
-puts "sram_feed_clip: $stripes stripes, $clipped ended short of the other rail, $removed taken out, $vias_removed vias taken out"
+puts "sram_feed_clip: $stripes stripes, $clipped changed, $removed taken out, $vias_removed vias taken out"
+# No stripe over the channel may now come within M4's 24 nm of a rail shape that it does not
+# cover whole. On T13's first final database, before this clip, the same test found 136.
+set all [concat [rail_m4 [$block findNet VDD]] [rail_m4 [$block findNet VSS]]]
+set misses 0
+set column_east [acl_top_dbu [lindex [acl_top_column] 2]]
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  set own [rail_m4 $net]
+  foreach stripe $own {
+    lassign $stripe x0 y0 x1 y1 sbox
+    if {[$sbox isVia] || $x1 <= $column_east} continue
+    foreach shape $all {
+      lassign $shape fx0 fy0 fx1 fy1 fbox
+      if {$fbox eq $sbox || $fx1 <= $x0 || $fx0 >= $x1} continue
+      if {$fy0 >= $y0 && $fy1 <= $y1 && [lsearch -exact $own $shape] >= 0} continue
+      if {$fy1 <= $y0 - [acl_top_dbu 0.024] || $fy0 >= $y1 + [acl_top_dbu 0.024]} continue
+      incr misses
+    }
+  }
+}
+if {$misses} {
+  error "sram_feed_clip: $misses rail shapes on M4 still lie within 24 nm of a feed stripe"
+}
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
