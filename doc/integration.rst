@@ -8,15 +8,16 @@ four placements of the hardened partition ``field_engine`` and 40 SRAM macros, a
 ports, registers, tables and reset behaviour are given in the interface specification.
 
 Every figure below names the run that made it. The engine's release of record is run E6c,
-which passed sign-off. The top is not signed off. Its last whole sign-off run is T11,
-built on E6c's views with the redesigned through-bus and the pin plan described here, eight-cut
-via stacks and a 7.2 um mesh; its final netlist clocks five result registers from the ungated
-tree (a fault of the tree stage, mended in the flow and not yet rebuilt), so its gate-level
-simulation and equivalence fail and its power and drop were not read, and it fails on
-routing markers at the column's centre, port skew, slew on 46 pins and one scan output (see
-Open items). The block's routed database and GDS exist in a build of T11; its LEF, Liberty
-and SDC views have not been written
-(``make handoff`` has not run). Every figure that involves an SRAM is an estimate, because the
+which passed sign-off. The top is not signed off. Its last whole sign-off run is T13
+(``runs/t13_top_sram_feeds_and_taps.rst``), built on E6c's views with the through-bus and
+pin plan described here, eight-cut via stacks on a 7.2 um mesh, no stacks where the east
+engines' vectors enter the column, and the pins of the SRAMs there carried over the channel's
+straps. It passes timing, port skew, drop, gate-level simulation, equivalence and LVS shorts,
+and fails on slew at three ``pkt_in`` port buffers and on routing and drc at those stripes
+(see Open items). The
+block's routed database and GDS exist in a build of T13; its LEF, Liberty and SDC views have
+not been written (``make handoff`` has not run). Every figure that involves an SRAM is an
+estimate, because the
 fakerams have typical-only views (0.7 V, 25 C), and so is every power figure.
 
 The block routes its signals on layers up to M7 and carries its power mesh on M8 and M9
@@ -348,24 +349,22 @@ pins, and has no node inside an engine, so the engine's drop comes on top of the
      - E6c sign-off
    * - Top, engines at their own power
      - 2.2%
-     - 2.281% at ``u_dst_addr`` and 2.419% at ``u_src_port`` (open)
-     - T10, ``signoff --only ir,power`` with E6c's engine power
+     - 1.95% and 1.99% (passes)
+     - T13 sign-off with E6c's engine power
    * - Block
      - 3.0%
-     - not measured as a whole
+     - not measured as a whole; at most 2.45% and 2.38% by adding the two levels' worst figures
      -
 
-The worst nodes of runs T4a and T10 were the engine terminals. Adding E6c's engine figures
-to T10's top figures gives 2.78% on ``VDD`` and 2.81% on ``VSS``, within the 3% budget of the
-block although over the top's 2.2% share; the two worst points need not coincide. T10's
-full via stacks break the kit's M6 width rule and must be shortened, which will raise the
-top's figure again (T4a, with stacks of eight cuts: 2.567% and 2.658%).
+The top's worst nodes need not lie over the engines' worst, so the sum is a bound. Both
+action SRAMs stand where the column's M5 straps are fed only from outside a box without via
+stacks (the vectors' entry, see the plan's Power grid); their M4 pins are carried over the
+channel's straps east of them.
 
 Power at the workload is an estimate, with the bench's workload activity and the fakerams'
 power as their Liberty gives it. An engine draws 67.3 mW (run E6c, and the same in E5b).
-The whole block draws 318.6 mW (run T10, with E6c's engines), which leaves about 49 mW by
-difference for the top's own cells and SRAMs. For the IR run the SRAMs are given the
-specification's figures, 36.5 mW in each engine and 14 mW in the top.
+The whole block draws 317.53 mW (run T13, with E6c's engines). For the IR run the SRAMs are
+given the specification's figures, 36.5 mW in each engine and 14 mW in the top.
 
 Engines
 -------
@@ -416,72 +415,62 @@ engine's GDS in the top's final stage.
 Run E6c signed off with +8.0 ps of setup at SS, +4.6 ps of hold at FF, no pin over the
 slew limit, clock slew within 60 ps at TT, and DRC, LVS and routing clean. Our Vt mix
 check gives 14.0% SLVT cells on it. It does not keep the 25 ps setup margin meant for the
-kit update. The top has not yet been timed against E6c's views after routing.
+kit update. The top's runs T12 and T13 are timed against E6c's views after routing.
 
 Top sign-off figures
 --------------------
 
-The last whole sign-off of the top is run T11's; run T10's, the first of the redesigned
-through-bus, is given beside it.
+Run T13's whole sign-off (``signoff/acl_top.toml``, signoff 1.6d, recorded in
+``runs/signoff.csv``), with our own checks on the same folders.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 14 33 33
+   :widths: 24 14 62
 
    * - Item
      - Limit
-     - Run T10, sign-off
-     - Run T11, sign-off
+     - Run T13
    * - Setup at SS
      - WNS at least 0
-     - -1.3 ps on 1 endpoint (``g_match[1]`` to the priority encoder); ``pkt_out`` passes
-     - every register endpoint passes; -12.2 ps at ``scan_out[27]`` (an engine's scan output)
+     - +11.3 ps on every endpoint
    * - Hold
      - WNS at least 0
-     - -18.4 ps at SS (a scan input) and -29.4 ps at FF on ``pkt_in``, 271 endpoints
-     - -15.8 ps at SS on 2 endpoints, -8.5 ps at FF on 18 (``scan_in[7]``)
+     - +0.5 ps
    * - Port-register skew
      - 50 ps
-     - 54.8 ps at SS, 70.0 ps at FF (``pkt_out`` registers)
-     - 92.6 ps at SS (a scan chain head), 54.7 ps at TT
+     - passes; in our clock report the 1,385 port registers lie within 42.8 ps of the
+       ``clk`` register mean at SS (the header registers -10.6 to +25.7 ps, ``pkt_in``
+       -32.3 to -4.8 ps, ``pkt_out`` -13.7 to +40.2 ps, the scan chain ends -18.0 to
+       +23.0 ps) and the engines' registers -42.1 to -6.6 ps
    * - Clock slew at TT
      - 60 ps
-     - 43.5 ps
-     - 42.6 ps
+     - passes
    * - Data slew at SS
      - 320 ps
-     - 229 pins over, worst 524.7 ps (held bus wires)
-     - 46 pins over, worst 398.2 ps (port buffers, scan enables)
+     - 3 pins over, worst 387.1 ps at the ``pkt_in[134]`` port buffer, whose port wire runs
+       139 um in a straight line and was routed over 308 um, mostly on M7
    * - IR drop
      - 2.2%
-     - 2.281% and 2.419%
-     - not read (the workload fails on the netlist); 1.38% and 1.98% in a probe of the grid
-       with the engines' power alone (estimate)
-   * - Gate-level simulation, equivalence
+     - ``VDD`` 1.95% (at the east edge; the action SRAMs 1.57%), ``VSS`` 1.99% (estimate)
+   * - Gate-level simulation, equivalence, RTL comparison
      - pass
-     - pass
-     - fail: five result registers clocked from the ungated tree
-   * - DRC, routing
+     - pass (22 gate-level runs)
+   * - DRC, routing, LVS shorts
      - clean
-     - drc fails (M6.W.2 on 1,577 via-stack pads), routing fails (66 M6 markers, 14 shorts
-       at the column's stacks)
-     - drc fails (M6.S.1 on 22, M6.AUX.3 on 6), routing fails (34 M6 markers, 4 shorts),
-       both at the column's stacks
-   * - LVS
-     - clean
-     - 5 shorts at the column's stacks; ``wells`` a tool row, for which ``make wells-check``
-       passes
-     - 2 shorts at the column's stacks; ``wells`` as T10
+     - fail: 119 router markers on M4 between feed stripes and signal wires, and 2 M4 bends (drc), in the channel east of the boxed SRAMs; LVS shorts pass; ``wells`` a tool row, for which ``make wells-check`` passes
    * - Global route overflow
      - 0
-     - 0 after 19 iterations
-     - 0 after 17 iterations
+     - 0
 
-Our flat timing across both levels fails on run T11 with E6c's engine. The fast corner
-passes; at SS it reads -59.1 ps of setup across the boundary (an engine's scan chain to
-``scan_out[40]``), -5.8 ps at the top (``res_tag[5]``) and -29.8 ps of hold at the top (a scan
-input). Inside the engines it reads +8.0 ps of setup and +20.7 ps of hold at SS. On run
-T10 it read -49.8, -52.8 and -69.0 ps.
+Our flat timing across both levels fails on run T13 with E6c's engine. The fast corner
+passes; at SS it reads -49.8 ps of setup across the boundary (an engine's scan chain to
+``scan_out[27]``), -24.8 ps at the top (the result register ``u_action_path.u_result.value[74]``
+to ``res_rule[2]``) and -16.9 ps of hold at the top (``pkt_in[129]``). The result registers
+come 24 to 37 ps after the ``clk`` register mean at SS, and flat timing's reference register
+for the port budgets is an engine's, whose clock shares no path with theirs but the port, so
+each side carries its full derate; sign-off, whose reference is a top register, meets the same
+budgets. Inside the engines it reads +8.0 ps of setup and +20.7 ps of hold at SS. Scan shift
+through all 42 chains and the four-state run from reset pass on T13's final netlist.
 
 Building the views
 ------------------
@@ -561,28 +550,27 @@ file has been written yet.
 Open items
 ----------
 
-- The top is not signed off. Run T11's misses are listed above and in
-  ``signoff/pending``: five result registers on the ungated tree (mended in the flow of
-  commit fc688f1, not rebuilt), the routing markers and shorts at the column's via stacks,
-  port skew (a scan chain head and the channel ends), slew on 46 pins, one scan output,
-  and the drop, which was not read.
+- The top is not signed off. Run T13's sign-off fails on slew at three pins at SS (worst
+  387.1 ps at the ``pkt_in[134]`` port buffer, where the held port wire was routed over
+  twice its straight length), and on 119 router markers and 2 M4 bends (drc) where the final
+  stage grew the SRAMs' feed stripes over the channel rows' rail stacks after the route had
+  laid wires beside them; the stripes are to be fitted to the stacks at the floorplan.
+  ``signoff/pending`` lists them.
 - The block's LEF, Liberty, SPEF, netlist and SDC views for the present pin plan have not
   been written: ``make handoff`` has not been run, and ``make signoff`` has not been run
   from a clean checkout in one piece.
-- On T11 the clock reaches the top's registers at 701.7 ps at SS (mean) and 404.2 ps at FF;
-  the channel ends' registers come 39 to 78 ps ahead of that mean at SS.
+- On T13 the clock reaches the top's registers at 723.4 ps at SS (mean).
 - The kit update's ECO build of the engine (run K7, on E6c) passes its own sign-off:
   setup +2.4 ps at SS, hold +4.8 ps at FF, no slew pin over, 803 cells (4.2%) changed
-  beyond 4,258 swaps, no banned cell left. The top's ECO for the kit update ran once, on
-  T11's routed database, and was stopped in its detailed route (run K8: 4,963 swaps, 679
-  cells added or resized and 333 moved beyond them); its ECO build is not yet signed off.
-- The top's drop was last read at sign-off on T10 (2.281% and 2.419%, over the 2.2% share);
-  T11's grid read 1.38% and 1.98% in a probe, and no run measures the block's drop as a whole.
-- The top's ``lvs`` wells item reports 2,696 n-wells without a tap inside the engines on
-  T11, while the engine's own run passes the same GDS and ``make wells-check`` finds all
-  4,321 islands of T11's flattened GDS tapped. The row is a tool row.
-- Flat timing and the clock report fail on run T11 (figures above). The four-state run has
-  not been repeated on E6c's and T11's final netlists.
+  beyond 4,258 swaps, no banned cell left. The top's ECO for the kit update last ran on
+  T12's routed database (run K9: 4,904 swaps, 735 of 23,995 cells changed beyond them,
+  routed clean, ``make acl_top-kit-check`` passes); its sign-off fails on setup by 2.1 ps at
+  one endpoint, slew on 132 pins, and its base's drop and port skew. It has not been run
+  on T13.
+- The top's ``lvs`` wells item reports 2,884 n-wells without a tap inside the engines on
+  T13, while the engine's own run passes the same GDS and ``make wells-check`` finds every
+  island of T13's flattened GDS tapped. The row is a tool row.
+- Flat timing fails on run T13 at SS (figures above); the clock report passes.
 - All SRAM timing and all power are estimates until the SRAMs have slow and fast views.
 - Five engine mutants act only at engine ports that the top reads at a fixed edge or not at
   all, and two top mutants (10 and 103) survive. They are listed, not caught.

@@ -717,10 +717,12 @@ cells move to the wire's ends instead:
   Instead each SRAM that the box covers has its ``VDD`` and ``VSS`` pin stripes carried
   east out of it, 120 nm tall, over the M5 straps of the channel beside the column within
   7 um, which keep their stacks, with a V4 via at each crossing (220 stripes, 440 vias).
-  The channel's rows join their own straps by stacks from M1 to M5 after the floorplan, so
-  before the fill each stripe ends 50 nm short of the other rail's first M4 shape, and one
-  left without a via over the channel goes (``flow/acl_top/sram_feed_clip.tcl``; in T13
-  49 of 218 stripes were ended short and 51 taken out).
+  The channel's rows join their straps by stacks from M1 to M5 after the floorplan, so
+  before the fill each stripe grows 48 nm over a stack of its own rail that it half covers,
+  ends 60 nm short of any other stack, and gives up its via where a stack of its own rail
+  joins it to the strap; one left without a join over the channel goes
+  (``flow/acl_top/sram_feed_clip.tcl``; in T13 131 of 218 stripes were changed and 76 taken
+  out).
 
 Tracks. An eight-cut stack under each M8 strap (0.65 um), with one global-route cell
 (0.6 um) of margin on each side, leaves 1.75 um of M6 in each 3.6 um between straps,

@@ -481,5 +481,16 @@ abstract and are estimates.
      - 0 after the eighth iteration; drc passes
      - 4,904 swaps; 735 of 23,995 changed beyond them (3.1%, check passes); slew 132 pins (484.2 ps); port skew and drop of its base
      - ``k9_kit_eco_top_t12.rst``
+   * - T13
+     - ``acl_top``
+     - aa2318a RTL, 3ce0e55 to 5d2b322 flow: the boxed SRAMs' pins carried over the channel's straps and clipped at the rail stacks, SRAM taps off trim nets, port buffers within 140 um of their pins, chain ends at their ``scan_out`` pins, the ECO's markers mended in a session of their own; T12's synthesis and E6c's views
+     - sign-off (SIGNOFF FAIL)
+     - +11.3 signed off; -36.4 at global route after repair
+     - 0 signed off
+     - +0.5 signed off
+     - 0 at global route
+     - 0 after the route's seventh iteration, and after the ECO's first mending route; sign-off: 119 router markers on M4 and 2 M4 bends at the feed stripes grown after the route
+     - slew 3 pins (387.1 ps, a ``pkt_in`` port buffer); port skew, IR drop (1.95% and 1.99%) and clock report pass
+     - ``t13_top_sram_feeds_and_taps.rst``
 
 ``size.rst`` records the cell counts and the choice of ``INTERVALS``.
