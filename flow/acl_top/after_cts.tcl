@@ -204,11 +204,16 @@ proc trunk_nets {pin} {
   return $trunk
 }
 
-# Target of a unit at the slow corner: the register mean, less the lead of the channel end that
-# it clocks.
+# Target of a unit at the slow corner: the register mean, less the lead of the channel end or
+# of the result registers that it clocks.
 proc unit_target {unit mean} {
   set name [$unit getName]
-  return [expr {[dict exists $::unit_leads $name] ? $mean - [dict get $::unit_leads $name] : $mean}]
+  foreach leads [list $::unit_leads $::unit_aims] {
+    if {[dict exists $leads $name]} {
+      return [expr {$mean - [dict get $leads $name]}]
+    }
+  }
+  return $mean
 }
 
 # The units that the balance moves: all but the channel ends' leaf buffers, which keep their
@@ -398,6 +403,33 @@ detailed_placement
 estimate_parasitics -placement
 set end_candidates [connect_nearest $feeds $candidates $reach]
 puts "after_cts: $fed leaf buffers moved onto the channel-end feeds"
+
+# RESULT REGISTERS
+# The result registers drive the res_* ports, whose budgets count from the register nearest the
+# clk mean. Aimed at the mean in run T13, they came 24 to 37 ps after it once extracted, where
+# sign-off met res_rule[2] by 25.8 ps and flat timing, whose mean the engines' registers draw
+# about 50 ps earlier, missed it by 24.8 ps. Each unit whose registers are mostly result
+# registers is aimed ACL_TOP_RESULT_CLOCK_LEAD ahead of the mean; the paths into them met
+# sign-off by 59.7 ps or more in T13.
+set ::unit_aims {}
+foreach kind {gates leaves} {
+  foreach unit [clock_units $kind] {
+    set pins {}
+    foreach net [nets_below [clock_output $unit] 0] {
+      lappend pins {*}[register_pins $net]
+    }
+    set results [llength [lsearch -all -glob [lmap iterm $pins {[$iterm getInst] getName}] \
+      $::env(ACL_TOP_RESULT_REGISTERS)]]
+    if {[llength $pins] && $results * 2 > [llength $pins]} {
+      dict set ::unit_aims [$unit getName] $::env(ACL_TOP_RESULT_CLOCK_LEAD)
+    }
+  }
+}
+if {![dict size $::unit_aims]} {
+  error "after_cts: no clock gate or leaf buffer clocks mostly result registers"
+}
+puts "after_cts: [dict size $::unit_aims] units of the result registers aimed\
+  $::env(ACL_TOP_RESULT_CLOCK_LEAD) ps ahead of the mean"
 
 set ::unit_trim_count 0
 balance_units gates $reach

@@ -33,6 +33,11 @@ export ACL_TOP_CLOCK_GROUP = 20
 # stage, so they lead by nothing.
 export ACL_TOP_SRAM_CLOCK_LEAD = fakeram7_64x256 50 fakeram_256x64 0
 
+# Registers that drive the res_* ports, and their lead on the clk register mean at the tree
+# stage, in ps at the slow corner (after_cts.tcl), inside the 50 ps port-skew window.
+export ACL_TOP_RESULT_REGISTERS = u_action_path.u_result.*
+export ACL_TOP_RESULT_CLOCK_LEAD = 40
+
 # Lead of the first-stage through-bus registers on the clk register mean, in ps at the slow
 # corner, inside the 50 ps port-skew window.
 export ACL_TOP_INPUT_END_LEAD = 35

@@ -49,7 +49,7 @@ ACL_TOP_ECO_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, eco_setup.tcl ec
   $(ACL_TOP_ROOT)/flow/field_engine/eco_edits.tcl $(addprefix $(ACL_TOP_ROOT)/flow/common/, eco_route.tcl kit_eco.tcl kit_mend.tcl) \
   $(addprefix $(ACL_TOP_ROOT)/constraints/acl_top/, flow.sdc func.sdc)
 ACL_TOP_FINAL_INPUTS = $(addprefix $(ACL_TOP_ROOT)/flow/acl_top/, final.mk layer_rc.tcl final_timing.tcl \
-  clock_tree.tcl reports.tcl scan_ports.tcl sram_feed_clip.tcl geometry.tcl stack_free.tcl) $(ACL_TOP_ENGINE_GDS) \
+  clock_tree.tcl reports.tcl scan_ports.tcl) $(ACL_TOP_ENGINE_GDS) \
   $(ACL_TOP_ROOT)/flow/common/spare_supplies.tcl
 
 define acl_top_stamp
@@ -121,15 +121,13 @@ $(ACL_TOP_ECO): $(ACL_TOP_ROUTED) $(ACL_TOP_STAMPS)/eco.sha
 	  echo "acl_top: DRC markers left after the ECO's three mending routes"; exit 1; fi
 	cp $(ACL_TOP_RESULTS)/5_2_route.odb $@
 
-# The boxed SRAMs' feed stripes clipped at the other rail (sram_feed_clip.tcl), filler cells,
-# the final report with extraction, netlist and SPEF, then the GDS. It starts from the ECO's
-# database, or from the routed one with ACL_TOP_SKIP_ECO=1.
+# Filler cells, the final report with extraction, netlist and SPEF, then the GDS. It starts
+# from the ECO's database, or from the routed one with ACL_TOP_SKIP_ECO=1.
 ACL_TOP_SKIP_ECO ?= 0
 ACL_TOP_FINAL_START := $(if $(filter 1,$(ACL_TOP_SKIP_ECO)),$(ACL_TOP_ROUTED),$(ACL_TOP_ECO))
 $(ACL_TOP_RESULTS)/6_final.gds: $(ACL_TOP_FINAL_START) $(ACL_TOP_STAMPS)/final.sha
 	cp $(ACL_TOP_FINAL_START) $(ACL_TOP_RESULTS)/5_2_route.odb
 	rm -f $(ACL_TOP_RESULTS)/5_3_* $(ACL_TOP_RESULTS)/5_route.* $(ACL_TOP_RESULTS)/6_*
-	$(ACL_TOP_ORFS) run RUN_SCRIPT=$(ACL_TOP_ROOT)/flow/acl_top/sram_feed_clip.tcl RUN_LOG_NAME_STEM=5_2_feed_clip
 	$(ACL_TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 .PHONY: acl_top-synth acl_top-floorplan acl_top-place acl_top-cts acl_top-grt acl_top-route \

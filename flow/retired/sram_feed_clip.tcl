@@ -1,3 +1,7 @@
+# RETIRED: not run by the flow or CI. The top's final stage ran this script from commit 5d2b322
+# to commit 3772be0 (run T13), before the fill; since then the feed stripes are fitted to the
+# rail stacks where they are drawn, at the floorplan (flow/acl_top/stack_free.tcl).
+#
 # THE BOXED SRAMS' FEEDS ON THE ROUTED DATABASE
 # The M4 stripes that carry the boxed SRAMs' pins over the channel's straps (stack_free.tcl) are
 # drawn at the floorplan, before the channel's rows are joined to the straps by via stacks from
