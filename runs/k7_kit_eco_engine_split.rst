@@ -87,3 +87,19 @@ the kit update is used up: the ECO build ends 2.4 ps above zero at SS. The named
 inside the engine, the level-2 node mux's key fan-out to seven comparators, was not read in
 this run. The top's ECO,
 on these views (``build/field_engine/kit_views``), has not run, since the top is not routed.
+
+Rebuilt with the mending of commit b945b65
+------------------------------------------
+
+Commit b945b65 changed ``flow/common/kit_mend.tcl``, an input of the engine's kit stage, so
+the stage ran again from E6c's database at commit a635ed2 (6 threads, 3,574 s). Its first
+route left one marker; the first mending round took the wires of 206 nets within 2 um of it
+and routed clean, and the later routes of the repair passes left none. The stage's last
+slacks were +2.4 ps at SS and +5.2 ps at FF, with no pin over the slew limit. Sign-off
+(``signoff run signoff/field_engine_eco.toml -j 4 --record``, signoff 1.6d) gave::
+
+    SIGNOFF PASS field_engine_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with every figure that it records in ``runs/signoff.csv`` equal to the one above (setup
++2.4 ps, hold +4.8 ps, 3.85% of cells changed beyond the swaps). The top's kit ECO reads
+the views that this stage wrote.

@@ -66,11 +66,94 @@ report_clock_tree_figures 5_eco_clocks_before
 set end_delays [delay_early [list routed_end_lags $end_allowance] end_clock_driver \
   $::env(ACL_TOP_CLOCK_TOLERANCE) eco_clock_change]
 puts "eco: $end_delays buffers delay the channel ends on the extraction"
+
+# RESULT REGISTERS ON THE EXTRACTION
+# The tree stage aims the result registers' units ACL_TOP_RESULT_CLOCK_LEAD ahead of the
+# register mean (after_cts.tcl). In run T14 they came up to 54.9 ps ahead of it once
+# extracted, and 46 of them broke the 50 ps port-skew window. Each leaf buffer that clocks
+# mostly result registers and is early on a target acl_top_result_extracted_lead ahead of the
+# mean gets buffers in front of it, as the channel ends do.
+set ::acl_top_result_extracted_lead 20
+proc result_leaf_lags {} {
+  set target [expr {[mean_clock_arrival clk slow] - $::acl_top_result_extracted_lead}]
+  set lags {}
+  foreach leaf [clock_units leaves] {
+    set names {}
+    foreach net [nets_below [clock_output $leaf] 0] {
+      foreach iterm [register_pins $net] {
+        lappend names [[$iterm getInst] getName]
+      }
+    }
+    set results [lsearch -all -glob $names $::env(ACL_TOP_RESULT_REGISTERS)]
+    if {[llength $results] * 2 > [llength $names]} {
+      dict set lags [$leaf getName] [expr {[unit_arrival $leaf] - $target}]
+    }
+  }
+  if {![dict size $lags]} {
+    error "eco: no leaf buffer clocks mostly result registers"
+  }
+  return $lags
+}
+proc result_leaf_driver {name} {
+  return [[ord::get_db_block] findInst $name]
+}
+set result_delays [delay_early result_leaf_lags result_leaf_driver $::env(ACL_TOP_CLOCK_TOLERANCE) eco_clock_change]
+puts "eco: $result_delays buffers delay the result registers' leaf buffers on the extraction"
 check_register_gates $register_gates_before eco
 check_trim_loads eco
 eco_constraints
 report_clock_tree_figures 5_eco_clocks_balanced
 report_corner_slack 5_eco_balanced
+
+# DELAY CELLS ON PATHS UNDER THE SETUP MARGIN
+# The setup repair below only sizes up. Once the clocks are balanced and before any repair,
+# each delay cell on the worst path of an endpoint under the setup margin steps down one size
+# at a time (HB4xp67 to HB1xp67, same threshold voltage) while the endpoint's hold slack stays
+# at the hold margin, until setup meets its margin. In run T14 it found 17 endpoints under the
+# margin and stepped none down. The two HB4xp67 cells between the pkt_in[93] port buffer and
+# stage_one[93], which missed setup by 14.0 ps at SS at sign-off with 90.3 ps of hold slack at
+# FF, come from this session's own hold repair, whose new nets carry no parasitics here.
+proc eco_trim_delay_cells {} {
+  set stepped 0
+  set names [lmap path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $::env(SETUP_SLACK_MARGIN)] {get_full_name [get_property $path endpoint]}]
+  set left 0
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      incr left
+      continue
+    }
+    set cells {}
+    foreach point [get_property [find_timing_paths -to $pin -path_delay max] points] {
+      set inst [[get_property $point pin] instance]
+      if {[regexp {^HB(\d)xp67_(\S+)$} [get_property $inst ref_name] -> size flavour] && [lsearch -exact $cells $inst] < 0} {
+        lappend cells $inst
+      }
+    }
+    foreach inst $cells {
+      while {[get_property $pin slack_max] < $::env(SETUP_SLACK_MARGIN)} {
+        regexp {^HB(\d)xp67_(\S+)$} [get_property $inst ref_name] -> size flavour
+        if {$size <= 1} break
+        replace_cell $inst HB[expr {$size - 1}]xp67_$flavour
+        if {[get_property $pin slack_min] < $::env(HOLD_SLACK_MARGIN)} {
+          replace_cell $inst HB${size}xp67_$flavour
+          break
+        }
+        incr stepped
+      }
+    }
+    if {[get_property $pin slack_max] < $::env(SETUP_SLACK_MARGIN)} {
+      incr left
+    }
+  }
+  puts "eco: [llength $names] endpoints under the setup margin, $stepped delay-cell steps down, $left endpoints left under it"
+}
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+eco_trim_delay_cells
+set_dont_use $delay_cells
+report_corner_slack 5_eco_trimmed
 
 # The through-bus drive buffers are dont_touch so that no buffer removal in the flow takes
 # them (before_global_place.tcl), which also stopped this repair on their sizing (run T10,
@@ -142,6 +225,7 @@ proc eco_hold_delay_cells {cell limit guard} {
 }
 set ::eco_hold_cells 0
 eco_hold_delay_cells HB1xp67_ASAP7_75t_R 4 40
+
 report_corner_slack 5_eco_hold_cells
 set_dont_use $delay_cells
 
