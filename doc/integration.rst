@@ -8,14 +8,14 @@ four placements of the hardened partition ``field_engine`` and 40 SRAM macros, a
 ports, registers, tables and reset behaviour are given in the interface specification.
 
 Every figure below names the run that made it. The engine's release of record is run E6c,
-which passed sign-off. The top is not signed off. Its last whole sign-off run is T13
-(``runs/t13_top_sram_feeds_and_taps.rst``), built on E6c's views with the through-bus and
-pin plan described here, eight-cut via stacks on a 7.2 um mesh, no stacks where the east
-engines' vectors enter the column, and the pins of the SRAMs there carried over the channel's
-straps. It passes timing, port skew, drop, gate-level simulation, equivalence and LVS shorts,
-and fails on slew at three ``pkt_in`` port buffers and on routing and drc at those stripes
-(see Open items). The
-block's routed database and GDS exist in a build of T13; its LEF, Liberty and SDC views have
+which passed sign-off. The top is not signed off. Its last whole sign-off run is T14
+(``runs/t14_top_fitted_feeds.rst``), built on E6c's views with the through-bus and pin plan
+described here, eight-cut via stacks on a 7.2 um mesh, no stacks where the east engines'
+vectors enter the column, and the pins of the SRAMs there carried over the channel's straps
+on stripes fitted to the rows' rail stacks. It passes hold, port skew, drop, routing, drc,
+gate-level simulation, equivalence and LVS shorts, and fails on setup at one ``pkt_in``
+input and on slew at four pins (see Open items). The
+block's routed database and GDS exist in a build of T14; its LEF, Liberty and SDC views have
 not been written (``make handoff`` has not run). Every figure that involves an SRAM is an
 estimate, because the
 fakerams have typical-only views (0.7 V, 25 C), and so is every power figure.
@@ -349,21 +349,21 @@ pins, and has no node inside an engine, so the engine's drop comes on top of the
      - E6c sign-off
    * - Top, engines at their own power
      - 2.2%
-     - 1.95% and 1.99% (passes)
-     - T13 sign-off with E6c's engine power
+     - 1.97% and 1.99% (passes)
+     - T14 sign-off with E6c's engine power
    * - Block
      - 3.0%
-     - not measured as a whole; at most 2.45% and 2.38% by adding the two levels' worst figures
+     - not measured as a whole; at most 2.47% and 2.38% by adding the two levels' worst figures
      -
 
 The top's worst nodes need not lie over the engines' worst, so the sum is a bound. Both
 action SRAMs stand where the column's M5 straps are fed only from outside a box without via
 stacks (the vectors' entry, see the plan's Power grid); their M4 pins are carried over the
-channel's straps east of them.
+channel's straps east of them, fitted to the channel rows' rail stacks.
 
 Power at the workload is an estimate, with the bench's workload activity and the fakerams'
 power as their Liberty gives it. An engine draws 67.3 mW (run E6c, and the same in E5b).
-The whole block draws 317.53 mW (run T13, with E6c's engines). For the IR run the SRAMs are
+The whole block draws 317.52 mW (run T14, with E6c's engines). For the IR run the SRAMs are
 given the specification's figures, 36.5 mW in each engine and 14 mW in the top.
 
 Engines
@@ -415,12 +415,12 @@ engine's GDS in the top's final stage.
 Run E6c signed off with +8.0 ps of setup at SS, +4.6 ps of hold at FF, no pin over the
 slew limit, clock slew within 60 ps at TT, and DRC, LVS and routing clean. Our Vt mix
 check gives 14.0% SLVT cells on it. It does not keep the 25 ps setup margin meant for the
-kit update. The top's runs T12 and T13 are timed against E6c's views after routing.
+kit update. The top's runs T12 to T14 are timed against E6c's views after routing.
 
 Top sign-off figures
 --------------------
 
-Run T13's whole sign-off (``signoff/acl_top.toml``, signoff 1.6d, recorded in
+Run T14's whole sign-off (``signoff/acl_top.toml``, signoff 1.6d, recorded in
 ``runs/signoff.csv``), with our own checks on the same folders.
 
 .. list-table::
@@ -429,48 +429,52 @@ Run T13's whole sign-off (``signoff/acl_top.toml``, signoff 1.6d, recorded in
 
    * - Item
      - Limit
-     - Run T13
+     - Run T14
    * - Setup at SS
      - WNS at least 0
-     - +11.3 ps on every endpoint
+     - -18.5 ps on 1 of 9,700 endpoints (``pkt_in[93]`` to ``u_through_bus.stage_one[93]``,
+       through two delay cells of the ECO's hold repair); every other endpoint meets
    * - Hold
      - WNS at least 0
-     - +0.5 ps
+     - +4.7 ps
    * - Port-register skew
      - 50 ps
-     - passes; in our clock report the 1,385 port registers lie within 42.8 ps of the
-       ``clk`` register mean at SS (the header registers -10.6 to +25.7 ps, ``pkt_in``
-       -32.3 to -4.8 ps, ``pkt_out`` -13.7 to +40.2 ps, the scan chain ends -18.0 to
-       +23.0 ps) and the engines' registers -42.1 to -6.6 ps
+     - passes; in our clock report the 1,385 port registers lie within 34.8 ps of the
+       ``clk`` register mean at SS (the header registers -15.4 to +18.0 ps, ``pkt_in``
+       -34.2 to -5.9 ps, ``pkt_out`` -6.8 to +34.8 ps, the result registers -22.6 to
+       -4.2 ps, the scan chain ends -15.7 to +27.8 ps) and the engines' registers -36.9 to
+       -1.3 ps
    * - Clock slew at TT
      - 60 ps
      - passes
    * - Data slew at SS
      - 320 ps
-     - 3 pins over, worst 387.1 ps at the ``pkt_in[134]`` port buffer, whose port wire runs
-       139 um in a straight line and was routed over 308 um, mostly on M7
+     - 4 pins over, worst 338.9 ps at the ``pkt_in[140]`` port buffer, whose held port wire
+       the first global route detours on M7
    * - IR drop
      - 2.2%
-     - ``VDD`` 1.95% (at the east edge; the action SRAMs 1.57%), ``VSS`` 1.99% (estimate)
+     - ``VDD`` 1.97%, ``VSS`` 1.99% (estimate)
    * - Gate-level simulation, equivalence, RTL comparison
      - pass
      - pass (22 gate-level runs)
    * - DRC, routing, LVS shorts
      - clean
-     - fail: 119 router markers on M4 between feed stripes and signal wires, and 2 M4 bends (drc), in the channel east of the boxed SRAMs; LVS shorts pass; ``wells`` a tool row, for which ``make wells-check`` passes
+     - pass (drc on the 308 of 1,540 windows that sign-off draws); ``wells`` a tool row,
+       for which ``make wells-check`` passes
    * - Global route overflow
      - 0
      - 0
 
-Our flat timing across both levels fails on run T13 with E6c's engine. The fast corner
-passes; at SS it reads -49.8 ps of setup across the boundary (an engine's scan chain to
-``scan_out[27]``), -24.8 ps at the top (the result register ``u_action_path.u_result.value[74]``
-to ``res_rule[2]``) and -16.9 ps of hold at the top (``pkt_in[129]``). The result registers
-come 24 to 37 ps after the ``clk`` register mean at SS, and flat timing's reference register
-for the port budgets is an engine's, whose clock shares no path with theirs but the port, so
-each side carries its full derate; sign-off, whose reference is a top register, meets the same
-budgets. Inside the engines it reads +8.0 ps of setup and +20.7 ps of hold at SS. Scan shift
-through all 42 chains and the four-state run from reset pass on T13's final netlist.
+Our flat timing across both levels fails on run T14 with E6c's engine. The fast corner
+passes; at SS it reads -41.7 ps of setup across the boundary (an engine's scan chain to
+``scan_out[27]``), -5.7 ps at the top (the result register ``u_action_path.u_result.value[79]``
+to ``res_rule[7]``, 2 endpoints) and -11.1 ps of hold at the top (``scan_in[1]`` to
+``u_through_bus.stage_one[553]``). Flat timing's reference register for the port budgets is
+an engine's, whose clock shares no path with the top's registers but the port, so each side
+carries its full derate; sign-off, whose reference is a top register, meets the same budgets
+but at ``pkt_in[93]``. Inside the engines it reads +8.0 ps of setup and +20.7 ps of hold at
+SS. Scan shift through all 42 chains and the four-state run from reset pass on T14's final
+netlist.
 
 Building the views
 ------------------
@@ -550,27 +554,26 @@ file has been written yet.
 Open items
 ----------
 
-- The top is not signed off. Run T13's sign-off fails on slew at three pins at SS (worst
-  387.1 ps at the ``pkt_in[134]`` port buffer, where the held port wire was routed over
-  twice its straight length), and on 119 router markers and 2 M4 bends (drc) where the final
-  stage grew the SRAMs' feed stripes over the channel rows' rail stacks after the route had
-  laid wires beside them; the stripes are to be fitted to the stacks at the floorplan.
-  ``signoff/pending`` lists them.
+- The top is not signed off. Run T14's sign-off fails on setup by 18.5 ps at one endpoint
+  at SS (``pkt_in[93]`` to ``u_through_bus.stage_one[93]``, through two delay cells that the
+  ECO's hold repair sized on nets without parasitics in its session) and on slew at four
+  pins at SS (worst 338.9 ps at the ``pkt_in[140]`` port buffer, a held port wire that the
+  first global route detours). ``signoff/pending`` lists them.
 - The block's LEF, Liberty, SPEF, netlist and SDC views for the present pin plan have not
   been written: ``make handoff`` has not been run, and ``make signoff`` has not been run
   from a clean checkout in one piece.
-- On T13 the clock reaches the top's registers at 723.4 ps at SS (mean).
-- The kit update's ECO build of the engine (run K7, on E6c) passes its own sign-off:
-  setup +2.4 ps at SS, hold +4.8 ps at FF, no slew pin over, 803 cells (4.2%) changed
-  beyond 4,258 swaps, no banned cell left. The top's ECO for the kit update last ran on
-  T12's routed database (run K9: 4,904 swaps, 735 of 23,995 cells changed beyond them,
-  routed clean, ``make acl_top-kit-check`` passes); its sign-off fails on setup by 2.1 ps at
-  one endpoint, slew on 132 pins, and its base's drop and port skew. It has not been run
-  on T13.
+- On T14 the clock reaches the top's registers at 718.2 ps at SS (mean).
+- The kit update's ECO build of the engine (run K7, on E6c, run again with the mending of
+  commit b945b65) passes its own sign-off: setup +2.4 ps at SS, hold +4.8 ps at FF, no slew
+  pin over, 803 cells (4.2%) changed beyond 4,258 swaps, no banned cell left. The top's ECO
+  for the kit update last ran on T12's routed database (run K9: 4,904 swaps, 735 of 23,995
+  cells changed beyond them, routed clean, ``make acl_top-kit-check`` passes); its sign-off
+  fails on setup by 2.1 ps at one endpoint, slew on 132 pins, and its base's drop and port
+  skew.
 - The top's ``lvs`` wells item reports 2,884 n-wells without a tap inside the engines on
-  T13, while the engine's own run passes the same GDS and ``make wells-check`` finds every
-  island of T13's flattened GDS tapped. The row is a tool row.
-- Flat timing fails on run T13 at SS (figures above); the clock report passes.
+  T12, T13 and T14, while the engine's own run passes the same GDS and ``make wells-check``
+  finds every island of T14's flattened GDS tapped. The row is a tool row.
+- Flat timing fails on run T14 at SS (figures above); the clock report passes.
 - All SRAM timing and all power are estimates until the SRAMs have slow and fast views.
 - Five engine mutants act only at engine ports that the top reads at a fixed edge or not at
   all, and two top mutants (10 and 103) survive. They are listed, not caught.

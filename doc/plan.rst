@@ -367,7 +367,11 @@ which does not depend on the phase of ``axi_clk`` against ``clk``.
   ``BUFx2`` is set for one load (T12: an action SRAM's driver on such a net put a
   leaf's header registers 115.5 ps after the mean at SS).
 - Port registers are balanced to the ``clk`` register mean, within the 50 ps that
-  port skew allows. The through-bus registers at the two ends of the middle channel
+  port skew allows. The result registers, which drive the ``res_*`` ports, are aimed
+  40 ps ahead of it at the tree stage (``ACL_TOP_RESULT_CLOCK_LEAD``): aimed at the mean
+  in run T13 they came 24 to 37 ps after it once extracted, and flat timing, whose
+  reference register the engines' registers draw about 50 ps earlier, missed
+  ``res_rule[2]`` by 24.8 ps. The through-bus registers at the two ends of the middle channel
   are 200 to 270 um from the column, and the tree builder reached them over
   unbuffered wires of up to 160 um, about 130 ps late at FF (run T5). Their leaf
   buffers therefore hang on a driver at each end's centre, fed along the channel by
@@ -716,13 +720,18 @@ cells move to the wire's ends instead:
   59 of the 62 M6 tracks in each 4 um of height there (T12, crossing x = 297 um).
   Instead each SRAM that the box covers has its ``VDD`` and ``VSS`` pin stripes carried
   east out of it, 120 nm tall, over the M5 straps of the channel beside the column within
-  7 um, which keep their stacks, with a V4 via at each crossing (220 stripes, 440 vias).
-  The channel's rows join their straps by stacks from M1 to M5 after the floorplan, so
-  before the fill each stripe grows 48 nm over a stack of its own rail that it half covers,
-  ends 60 nm short of any other stack, and gives up its via where a stack of its own rail
-  joins it to the strap; one left without a join over the channel goes
-  (``flow/acl_top/sram_feed_clip.tcl``; in T13 131 of 218 stripes were changed and 76 taken
-  out).
+  7 um, which keep their stacks, with a V4 via at each crossing. The channel's rows meet
+  those straps in stacks from M1 to M5 with 24 nm M4 pads on every rail, 0.27 um apart
+  and alternating between the nets, so each stripe is fitted to them where it is drawn,
+  once the grid stands and before anything is placed: it grows 48 nm over a pad of its
+  own net that it half covers, ends 60 nm short of any other shape, gives up its via
+  where a stack of its own net that it covers whole joins it to the strap, and on a row
+  at the SRAM's edge stays flush with that edge (a stripe that stood out of the SRAM
+  bent where it left the pin, M4.AUX.3). A row left without a via or a stack over the
+  channel gets no stripe (T14: 143 of 220 rows carried, with 72 vias and 320 joining
+  pads), and the floorplan stops if any rail shape comes within 24 nm of a stripe that
+  does not cover it whole. Fitted after the route instead (T13), the grown stripes met
+  the router's wires beside them (119 M4 markers).
 
 Tracks. An eight-cut stack under each M8 strap (0.65 um), with one global-route cell
 (0.6 um) of margin on each side, leaves 1.75 um of M6 in each 3.6 um between straps,

@@ -492,5 +492,16 @@ abstract and are estimates.
      - 0 after the route's seventh iteration, and after the ECO's first mending route; sign-off: 119 router markers on M4 and 2 M4 bends at the feed stripes grown after the route
      - slew 3 pins (387.1 ps, a ``pkt_in`` port buffer); port skew, IR drop (1.95% and 1.99%) and clock report pass
      - ``t13_top_sram_feeds_and_taps.rst``
+   * - T14
+     - ``acl_top``
+     - aa2318a RTL, a635ed2 flow (feed stripes fitted to the rail stacks at the floorplan, result registers led 40 ps at the tree stage) and 6593dcc ECO (result leaves balanced on the extraction); T12's synthesis and E6c's views
+     - sign-off (SIGNOFF FAIL)
+     - -18.5 signed off (1 endpoint, ``pkt_in[93]``); -27.3 at global route after repair
+     - -18.5 signed off
+     - +4.7 signed off
+     - 0 at global route
+     - 0 after the route's eighth iteration and after the ECO; routing and drc pass
+     - slew 4 pins (338.9 ps, a ``pkt_in`` port buffer); port skew (34.8 ps), IR drop (1.97% and 1.99%) and clock report pass; flat timing at the top -5.7 ps
+     - ``t14_top_fitted_feeds.rst``
 
 ``size.rst`` records the cell counts and the choice of ``INTERVALS``.

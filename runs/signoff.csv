@@ -2,18 +2,18 @@ name,figure,value
 acl_top,bench_lookups_per_us,961.5
 acl_top,bench_workload_end_ns,81159
 acl_top,bench_workload_start_ns,51137
-acl_top,cell_area_um2,3857.15
+acl_top,cell_area_um2,3851.67
 acl_top,core_area_um2,147555
 acl_top,die_area_um2,147555
 acl_top,excepted_endpoints,32
 acl_top,exceptions,5
-acl_top,hold_slack_ns,0.000504
+acl_top,hold_slack_ns,0.004676
 acl_top,period_ns,1
-acl_top,power_mw,317.527
-acl_top,setup_slack_ns,0.011287
+acl_top,power_mw,317.523
+acl_top,setup_slack_ns,-0.018533
 acl_top,synth_cells,14155
 acl_top,timed_endpoints,20390
-acl_top,wire_length_um,953743
+acl_top,wire_length_um,955419
 acl_top_eco,bench_lookups_per_us,961.5
 acl_top_eco,bench_workload_end_ns,81159
 acl_top_eco,bench_workload_start_ns,51137

@@ -17,9 +17,9 @@ and the logic strip below. Its congestion map, `doc/images/field_engine_congesti
 is E6's tree database routed again in the picture's own session. Both are made by
 `make field_engine-images`.
 
-![acl_top final database, run T13](doc/images/acl_top_final.png)
+![acl_top final database, run T14](doc/images/acl_top_final.png)
 
-The top's final database (run T13, `make picture-final`): the four engines as their
+The top's final database (run T14, `make picture-final`): the four engines as their
 abstracts in the corners, the column of the top's logic and SRAMs between them, and the
 through-bus across the middle, between the north and south engines. Its congestion map
 after global route, `doc/images/acl_top_congestion.png`, is T10's tree database routed
@@ -29,12 +29,11 @@ The design is not signed off. The engine, `field_engine`, passes: run E6c gave S
 PASS with 27 checks passing, and its rebuild from the committed files on a new machine gave
 SIGNOFF PASS again with 28 (`lock` now applies) and the same figures. The engine's kit-update ECO build
 (run K7) gives SIGNOFF PASS with its own configuration, also when rebuilt on this machine. The top, `acl_top`, is not signed
-off. Its last build, run T13, rebuilt from the floorplan on T12's synthesis, passes setup,
-hold, port skew, IR drop, gate-level simulation, equivalence and LVS shorts, and fails on
-slew at 3 pins (worst 387.1 ps at a `pkt_in` port buffer whose held wire was routed over
-twice its straight length) and on routing (119 M4 markers) and drc (2 M4 bends) at the feed
-stripes that its final stage grew after the route; the misses are listed below and in
-`signoff/pending`.
+off. Its last build, run T14, rebuilt from the floorplan on T12's synthesis, passes hold,
+port skew, IR drop, routing, drc, gate-level simulation, equivalence and LVS shorts, and
+fails on setup by 18.5 ps at one input endpoint (`pkt_in[93]`, behind two delay cells of the
+ECO's hold repair) and on slew at 4 pins (worst 338.9 ps at a `pkt_in` port buffer whose held
+wire the global route detours); the misses are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -43,10 +42,11 @@ the fakerams' typical-only views, so every slack through an SRAM is an estimate.
 figures are from the whole sign-off run of run E6c, recorded in `runs/signoff.csv` by the
 commit that adds this paragraph. Its flow is that of commit f6b62d2 (E6's routed database
 from the flow of commit 81f4e55, with the ECO stage of f6b62d2). Top figures are from the
-whole sign-off run of run T13 (`runs/t13_top_sram_feeds_and_taps.rst`), built by the flow of
-commit 5d2b322 (from the floorplan, on T12's synthesis of the RTL of commit aa2318a) on E6c's
-views, and recorded in `runs/signoff.csv` by the commit that adds this sentence; figures
-marked T12 are from run T12 (`runs/t12_top_axi_reset_rebuild.rst`, commit 6b604e0's flow),
+whole sign-off run of run T14 (`runs/t14_top_fitted_feeds.rst`), built by the flow of
+commit a635ed2 from the floorplan (on T12's synthesis of the RTL of commit aa2318a) and the
+ECO of commit 6593dcc, on E6c's views, and recorded in `runs/signoff.csv` by the commit that
+adds this sentence; figures marked T13 are from run T13
+(`runs/t13_top_sram_feeds_and_taps.rst`, commit 5d2b322's flow), figures marked T12 are from run T12 (`runs/t12_top_axi_reset_rebuild.rst`, commit 6b604e0's flow),
 figures marked T11 are from run T11
 (`runs/t11_top_grid_and_ends.rst`), figures marked T10 are from run T10
 (`runs/t10_top_resistance_aware.rst`, commit 8770674's flow), and figures
@@ -69,7 +69,7 @@ run K9 (`runs/k9_kit_eco_top_t12.rst`, the kit stage of commit 6b604e0 on T12), 
 | Mutants, top | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 (one more of each proved equivalent) | top sign-off, T4a |
 | Mutants, engine | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | engine sign-off, E6c |
 | Coverage | 90% of lines and branches | 100% and 100% (407 lines, 166 branches) | sign-off runs, E5b and T4a |
-| Gate-level runs | all pass | sign-off's gatesim items: engine 22 of 22, top 22 of 22 | sign-off runs, E6c and T13 |
+| Gate-level runs | all pass | sign-off's gatesim items: engine 22 of 22, top 22 of 22 | sign-off runs, E6c and T14 |
 | Engine setup, signed off | WNS at least 0 | +8.0 ps at SS (passes; the 25 ps margin for the kit update is not kept) | engine sign-off, E6c |
 | Engine hold, signed off | WNS at least 0 | +4.6 ps at FF (passes) | engine sign-off, E6c |
 | Engine clocks (port-register skew, clock slew at TT) | within 50 ps of the mean, 60 ps | pass | engine sign-off, E6c |
@@ -86,22 +86,22 @@ run K9 (`runs/k9_kit_eco_top_t12.rst`, the kit stage of commit 6b604e0 on T12), 
 | Die | 2:1, long east-west | 543.24 x 271.62 um | T2 floorplan |
 | Outline at RTL freeze | die area at most 147,555 um2 at the top and 29,244.2 um2 at the engine | 147,555.0 um2 and 29,244.2 um2 (543.24 x 271.62 um, 225.18 x 129.87 um) | T4a and E5b layouts |
 | Scan chains | at most 500 flops (450 planned) | engine 8 x 444 to 445, top 10 x 432 to 433 | E4c, T4 |
-| Scan shift through every chain | passes | engine passes (8 chains, 645 cycles); top passes (42 chains, longest 445 flops, 645 cycles) | own check, E6c, T13 |
+| Scan shift through every chain | passes | engine passes (8 chains, 645 cycles); top passes (42 chains, longest 445 flops, 645 cycles) | own check, E6c, T14 |
 | SLVT share | at most 32% of cells | engine 14.0%, top 0.0% of standard cells | `scripts/vt_mix.py`, E6c, T4a |
 | Engine own checks on the final database | pass | four-state run, n-well taps (869 islands, each tapped) and floorplan targets (with T5d's placed top) pass | own checks, E6c |
-| Size | engine about 21,000, top 19,000, 103,000 placed | engine 18,989 and top 23,608 placed standard cells, 99,564 in the block | E6c's and T13's final databases |
+| Size | engine about 21,000, top 19,000, 103,000 placed | engine 18,989 and top 23,525 placed standard cells, 99,481 in the block | E6c's and T14's final databases |
 | Macros | 40 | 40 | synthesis |
-| Top setup, signed off | WNS at least 0 | +11.3 ps (passes; T12: +23.0 ps) | top sign-off, T13 |
-| Top hold, signed off | WNS at least 0 | +0.5 ps (passes; T12: +5.0 ps) | top sign-off, T13 |
-| Top port-register skew | within 50 ps of the mean | passes; all 1,385 port registers within 42.8 ps of the mean at SS (T12: 115.5 ps on two header registers) | top sign-off and clock report, T13 |
-| Top clock slew | 60 ps at TT | passes | top sign-off, T13 |
-| Top slew | 320 ps | 3 pins over at SS, worst 387.1 ps on the `pkt_in[134]` port buffer, whose held port wire was routed over 308 um for 139 um in a straight line (open; T12: 6 pins, 467.7 ps) | top sign-off, T13 |
-| Top IR drop, engines at their own power | 2.2% | `VDD` 1.95% (at the east edge; the action SRAMs 1.57%), `VSS` 1.99% (estimate; passes; T12: `VDD` 3.26% at an action SRAM) | top sign-off, T13 |
-| Top DRC, routing, grid, equivalence, structure | clean | fail: 119 router markers on M4 and 2 M4 bends (drc) where the feed stripes of the SRAMs in the stack-free box were grown after the route (open; grid, equivalence and structure pass; T12: pass) | top sign-off, T13 |
-| Top LVS | clean | no shorts; `wells` is a `tool:` row (2,884; `make wells-check` finds every island tapped) | top sign-off and own check, T13 |
-| Power at the workload (estimate) | report | engine 67.3 mW, top with engines 317.53 mW | sign-off runs, E6c and T13 |
-| Flat timing across both levels | met | FF passes; at SS setup -49.8 ps across (an engine's scan chain to `scan_out[27]`) and -24.8 ps at the top (a result register to `res_rule[2]`; T12: -29.8 ps at `scan_out[2]`), hold -16.9 ps at the top (`pkt_in[129]`); every driver annotated (fails on slack) | own check, T13 |
-| Engine and port clocks at the top | within 50 ps of the clk mean | passes: engines -42.1 to -6.6 ps at SS and -15.1 to +16.3 ps at FF, `axi_clk` -15.1 ps at SS, port registers within 42.8 ps | own check, T13 |
+| Top setup, signed off | WNS at least 0 | -18.5 ps at SS on 1 of 9,700 endpoints, `pkt_in[93]` to `stage_one[93]` through two delay cells of the ECO's hold repair (open; T13: +11.3 ps) | top sign-off, T14 |
+| Top hold, signed off | WNS at least 0 | +4.7 ps (passes; T13: +0.5 ps) | top sign-off, T14 |
+| Top port-register skew | within 50 ps of the mean | passes; all 1,385 port registers within 34.8 ps of the mean at SS, the result registers -22.6 to -4.2 ps (T13: within 42.8 ps) | top sign-off and clock report, T14 |
+| Top clock slew | 60 ps at TT | passes | top sign-off, T14 |
+| Top slew | 320 ps | 4 pins over at SS, worst 338.9 ps on the `pkt_in[140]` port buffer, a held port wire that the first global route detours on M7 (open; T13: 3 pins, 387.1 ps) | top sign-off, T14 |
+| Top IR drop, engines at their own power | 2.2% | `VDD` 1.97%, `VSS` 1.99% (estimate; passes; T13: 1.95% and 1.99%) | top sign-off, T14 |
+| Top DRC, routing, grid, equivalence, structure | clean | pass (drc on the 308 of 1,540 windows that sign-off draws; T13: 119 router markers and 2 M4 bends at the feed stripes) | top sign-off, T14 |
+| Top LVS | clean | no shorts; `wells` is a `tool:` row (2,884; `make wells-check` finds every island tapped) | top sign-off and own check, T14 |
+| Power at the workload (estimate) | report | engine 67.3 mW, top with engines 317.52 mW | sign-off runs, E6c and T14 |
+| Flat timing across both levels | met | FF passes; at SS setup -41.7 ps across (an engine's scan chain to `scan_out[27]`) and -5.7 ps at the top (a result register to `res_rule[7]`; T13: -24.8 ps), hold -11.1 ps at the top (`scan_in[1]`); every driver annotated (fails on slack) | own check, T14 |
+| Engine and port clocks at the top | within 50 ps of the clk mean | passes: engines -36.9 to -1.3 ps at SS and -11.6 to +20.6 ps at FF, `axi_clk` -9.2 ps at SS, port registers within 34.8 ps | own check, T14 |
 
 ## What is closed and what is open
 
@@ -119,47 +119,45 @@ Open, each with its figure in `signoff/pending`:
 - Engine: E6c is signed off (`runs/e6_engine_rebuild.rst`), but the 25 ps setup margin
   for the kit update is not kept after the ECO's reroutes (+8.0 ps), and the top has not
   yet been signed off on E6c's views (runs T5d and T5g read them).
-- Top, run T13 (`runs/t13_top_sram_feeds_and_taps.rst`), rebuilt from the floorplan on T12's
-  synthesis (RTL of review row R23) and on E6c's views. It answers T12's four regressions at
-  their causes: each SRAM in the box at the column's east entry, where the M5-to-M8 stacks
-  are left out for the east engines' vectors, has its M4 pins carried over the channel's
-  straps, clear of the rows' rail stacks (drop from 3.26% to 1.95% on `VDD` and 1.99% on `VSS`); no SRAM clock hangs
-  between trim buffers any more (port skew from 115.5 ps to within 50 ps at every corner);
-  a west input's port buffer stands within 140 um of its pin, and each scan chain ends near
-  its `scan_out` pin (the flat-timing miss at `scan_out[2]` is gone). Setup, hold, gate-level
-  simulation, equivalence, the RTL comparison and LVS shorts pass, and so do our scan shift
-  through all 42 chains and the four-state run on its netlist. Its sign-off fails on:
-  - slew: 3 pins at SS, worst 387.1 ps at the `pkt_in[134]` port buffer, whose held port
-    wire runs 139 um in a straight line and was routed over 308 um, mostly on M7 (T12: 6
-    pins, 467.7 ps; T11: 46 pins, 398.2 ps).
-  - routing and drc: 119 router markers on M4 (115 spacings, 2 corner and 2 end-of-line
-    spacings) between `VDD` feed stripes and signal wires at x 306 to 311 um, and 2 M4 bends
-    at the SRAMs' inner edges. The channel rows' rail stacks already stand at the floorplan,
-    but the stripes were drawn without regard to them; the final stage's clip
-    (`flow/acl_top/sram_feed_clip.tcl`) grows a stripe 48 nm over a stack of its own rail,
-    which clears the stacks (its own test finds none within 24 nm) but not the wires that the
-    router had laid beside the stripe. The clip belongs in the floorplan's feed step, before
-    the route; that rebuild has not been run. The clip of commit 29f8eec, which only ended
-    stripes short of the other rail, routed clean but left 235 drc markers at the stacks.
+- Top, run T14 (`runs/t14_top_fitted_feeds.rst`), rebuilt from the floorplan on T12's
+  synthesis (RTL of review row R23) and on E6c's views. Each SRAM in the box at the column's
+  east entry, where the M5-to-M8 stacks are left out for the east engines' vectors, has its
+  M4 pins carried over the channel's straps on stripes fitted to the rows' rail stacks at the
+  floorplan, so routing and drc pass with the drop at 1.97% on `VDD` and 1.99% on `VSS`
+  (T12: 3.26%). No SRAM clock hangs between trim buffers (port skew from T12's 115.5 ps to
+  within 34.8 ps). A west input's port buffer stands within 140 um of its pin, each scan chain
+  ends near its `scan_out` pin, and the result registers are led on the clk mean, so that
+  flat timing at the top reads -5.7 ps (T13: -24.8 ps). Hold, gate-level simulation,
+  equivalence, the RTL comparison and LVS shorts pass, and so do our scan shift through all
+  42 chains and the four-state run on its netlist. Its sign-off fails on:
+  - setup: -18.5 ps at SS at one endpoint, `pkt_in[93]` to `u_through_bus.stage_one[93]`,
+    through two `HB4xp67` cells that the ECO's hold repair sized on nets without parasitics
+    in its session (90.3 ps of hold slack at FF on the first ECO's build). The ECO's step
+    that steps delay cells down runs before that repair and found none on the path.
+  - slew: 4 pins at SS, worst 338.9 ps at the `pkt_in[140]` port buffer (T13: 3 pins,
+    387.1 ps; T12: 6 pins, 467.7 ps; T11: 46 pins, 398.2 ps). The held port wires' detours
+    are in the first global route's guides, taken while it cleared horizontal overflow over
+    the west engine.
+  Scripts that the layout no longer needs stay in `flow/retired/`, outside the build: the
+  final stage's clip of the feed stripes (`flow/retired/sram_feed_clip.tcl`) ran at commits
+  5d2b322 to 3772be0 (run T13).
 - The top's ECO for the kit update last ran on T12 (run K9, `runs/k9_kit_eco_top_t12.rst`):
   4,904 banned cells replaced and 735 of 23,995 cells (3.1%) changed beyond them
   (`make acl_top-kit-check` passes), routed clean; its sign-off (`signoff/acl_top_eco.toml`)
   passes drc, routing and every functional check, and fails on setup by 2.1 ps at one
-  endpoint, slew on 132 pins under the new RC, and its base's drop and port skew. Its stage
-  now sizes every driver over the slew limit (commit 3ce0e55). It has not been run on T13:
-  commit b945b65 changed the mending script that the engine's kit ECO also runs, so that
-  stage starts again from the engine's database (about two hours before the top's), and
-  the run was stopped. `make handoff` and release 1.0 are not yet run.
-- The top's `lvs` wells item names 2,884 n-wells inside the engines without a tap on T13,
-  while the engine's own run passes the same GDS and `make wells-check` finds every island
-  of the flattened GDS tapped. The row is `tool:`, tried again on T13 with signoff 1.6d,
-  and `make wells-check` stands in for the item.
-- Flat timing annotates every driver and fails on slack: on T13 the fast corner passes; at
-  SS setup -49.8 ps across the boundary (an engine's scan chain to `scan_out[27]`) and
-  -24.8 ps at the top (the result register `value[74]` to `res_rule[2]`), and hold -16.9 ps
-  at `pkt_in[129]`, on ports whose budgets sign-off meets. The result registers come 24 to
-  37 ps after the register mean, and flat timing's reference register is an engine's, whose
-  clock shares only the port with theirs. The clock report passes.
+  endpoint, slew on 132 pins under the new RC, and its base's drop and port skew. The
+  engine's kit ECO ran again with the mending of commit b945b65 and gives SIGNOFF PASS with
+  K7's figures (`runs/k7_kit_eco_engine_split.rst`). `make handoff` and release 1.0 are not
+  yet run.
+- The top's `lvs` wells item names 2,884 n-wells inside the engines without a tap on T12,
+  T13 and T14, while the engine's own run passes the same GDS and `make wells-check` finds
+  every island of the flattened GDS tapped. The row is `tool:`, tried again on T14 with
+  signoff 1.6d, and `make wells-check` stands in for the item.
+- Flat timing annotates every driver and fails on slack: on T14 the fast corner passes; at
+  SS setup -41.7 ps across the boundary (an engine's scan chain to `scan_out[27]`) and
+  -5.7 ps at the top (the result register `value[79]` to `res_rule[7]`), and hold -11.1 ps
+  at the top (`scan_in[1]` to a through-bus register), on ports whose budgets sign-off meets.
+  Flat timing's reference register is an engine's. The clock report passes.
 - Five engine mutants act only at engine ports that the top reads at a fixed edge or
   not at all (`cfg_rvalid` drives nothing at the top). The bench may not reach inside
   the design, so they are listed, not caught. At the top, 10 and 103 (a rule word's
