@@ -569,7 +569,9 @@ Open items
   for the kit update last ran on T12's routed database (run K9: 4,904 swaps, 735 of 23,995
   cells changed beyond them, routed clean, ``make acl_top-kit-check`` passes); its sign-off
   fails on setup by 2.1 ps at one endpoint, slew on 132 pins, and its base's drop and port
-  skew.
+  skew. On T14 the top's kit ECO ran to its GDS (run K10: 4,907 swaps, 758 of 23,567 cells
+  changed beyond them, ``make acl_top-kit-check`` passes; its own report +1.7 ps of setup at
+  SS and -2.3 ps of hold at FF); its sign-off has not been run.
 - The top's ``lvs`` wells item reports 2,884 n-wells without a tap inside the engines on
   T12, T13 and T14, while the engine's own run passes the same GDS and ``make wells-check``
   finds every island of T14's flattened GDS tapped. The row is a tool row.

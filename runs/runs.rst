@@ -503,5 +503,16 @@ abstract and are estimates.
      - 0 after the route's eighth iteration and after the ECO; routing and drc pass
      - slew 4 pins (338.9 ps, a ``pkt_in`` port buffer); port skew (34.8 ps), IR drop (1.97% and 1.99%) and clock report pass; flat timing at the top -5.7 ps
      - ``t14_top_fitted_feeds.rst``
+   * - K10
+     - ``acl_top`` kit ECO
+     - 6593dcc, kit stage on T14's routed database and K7's engine views (run again with b945b65's mending)
+     - GDS and change check; sign-off not run
+     - +1.7 at SS in the stage's report
+     - 0.0
+     - -2.3 at FF in the stage's report
+     - none (incremental route)
+     - 0 after the route; no mending round
+     - 4,907 swaps; 758 of 23,567 changed beyond them (3.2%, check passes)
+     - this table
 
 ``size.rst`` records the cell counts and the choice of ``INTERVALS``.

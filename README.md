@@ -79,8 +79,8 @@ run K9 (`runs/k9_kit_eco_top_t12.rst`, the kit stage of commit 6b604e0 on T12), 
 | Engine ECO build (kit update): banned cells, change | none left; at most 5% changed beyond the swaps | none left; 803 of 18,989 (4.2%) beyond 4,258 swaps | `make field_engine-kit-check`, K7 |
 | Engine ECO build: setup and hold, signed off | WNS at least 0 | +2.4 ps at SS, +4.8 ps at FF (pass; the 25 ps margin is used up) | ECO sign-off, K7 |
 | Engine ECO build: slew and clock slew | 320 ps; 60 ps at TT | 0 pins over, worst 307.9 ps; 49.1 ps (pass) | ECO sign-off, K7 |
-| Top ECO build (kit update): banned cells, change | none left; at most 5% changed beyond the swaps | none left; 735 of 23,995 (3.1%) beyond 4,904 swaps (on T12; not run on T13) | `make acl_top-kit-check`, K9 |
-| Top ECO build: setup, hold and slew, signed off | WNS at least 0; 320 ps | on T12: setup -2.1 ps at SS on 1 endpoint, hold +0.4 ps, slew 132 pins over at SS (worst 484.2 ps) (open; not run on T13) | ECO sign-off, K9 |
+| Top ECO build (kit update): banned cells, change | none left; at most 5% changed beyond the swaps | on T14: none left; 758 of 23,567 (3.2%) beyond 4,907 swaps (K9 on T12: 3.1%) | `make acl_top-kit-check`, K10 |
+| Top ECO build: setup, hold and slew, signed off | WNS at least 0; 320 ps | not signed off on T14 (K10: the stage's own report reads +1.7 ps setup at SS and -2.3 ps hold at FF); on T12 (K9) sign-off read setup -2.1 ps at SS on 1 endpoint, hold +0.4 ps, slew 132 pins over | stage report K10, ECO sign-off K9 |
 | Engine utilization at the floorplan | 52% start | 51.93% | E3 |
 | Top channels | at most 12 um | 11.88 and 12.0 um | T2 floorplan |
 | Die | 2:1, long east-west | 543.24 x 271.62 um | T2 floorplan |
@@ -147,8 +147,13 @@ Open, each with its figure in `signoff/pending`:
   passes drc, routing and every functional check, and fails on setup by 2.1 ps at one
   endpoint, slew on 132 pins under the new RC, and its base's drop and port skew. The
   engine's kit ECO ran again with the mending of commit b945b65 and gives SIGNOFF PASS with
-  K7's figures (`runs/k7_kit_eco_engine_split.rst`). `make handoff` and release 1.0 are not
-  yet run.
+  K7's figures (`runs/k7_kit_eco_engine_split.rst`). On T14 the top's kit ECO ran to its
+  GDS (run K10, the kit stage of commit 6593dcc, 5 threads, beside other runs):
+  4,907 swaps, 758 of 23,567 cells (3.2%) changed beyond them, no banned cell left
+  (`make acl_top-kit-check` passes), routed clean; its own report reads +1.7 ps of setup at
+  SS and -2.3 ps of hold at FF. Its sign-off (`signoff/acl_top_eco.toml`) has not been run
+  on K10, so the `acl_top_eco` rows in `signoff/pending` still give K9's figures. `make
+  handoff` and release 1.0 are not yet run.
 - The top's `lvs` wells item names 2,884 n-wells inside the engines without a tap on T12,
   T13 and T14, while the engine's own run passes the same GDS and `make wells-check` finds
   every island of the flattened GDS tapped. The row is `tool:`, tried again on T14 with
@@ -248,7 +253,9 @@ global route, 20 of detailed route, 17 of ECO and 4 of final stage, and its sign
 minutes with 10 jobs; the engine's rebuild before it took 54 minutes. Run T13 (12 threads a
 stage) took 1 minute of floorplan, 7 of placement, 6 of tree, 25 of global route, 17 of
 detailed route, about 35 of ECO with its mending route, and 7 of final stage; its sign-off
-run 24 minutes with 10 jobs. The kit update's ECO adds about 1 to 2 hours for the engine (7,295 s
+run 24 minutes with 10 jobs. Run T14 (8 threads a stage) took 2 minutes of floorplan, 7 of
+placement, 8 of tree, 29 of global route, 24 of detailed route, about 22 of ECO and 4 of
+final stage; its sign-off run about 27 minutes with 10 jobs. The kit update's ECO adds about 1 to 2 hours for the engine (7,295 s
 in run K6, 7 threads; 3,177 s in run K7, 6 threads, on the newer machine), 10 minutes for its
 views and change check, and 10 to 15 minutes for its sign-off with 6 jobs; the top's (run K9, 6
 threads) took about 41 minutes to its GDS and its sign-off 20 minutes with 12 jobs. On the machine of run K7 the engine's rebuild took 42 minutes.
